@@ -1,0 +1,124 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW_DIR ?= build/flow
+PLATFORM_DIR ?= build/platform/asap7
+FLOW_HOME ?= /opt/orfs/flow
+RTL ?= rtl/voq_pkg.sv $(filter-out rtl/voq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_FUNC := constraints/voq_scheduler_func.sdc
+FLOW_SCRIPTS := flow/settings.tcl flow/open.tcl
+
+include tools/tools.mk
+
+export PLATFORM_DIR FLOW_DIR
+
+.PHONY: all platform platform-test synth floorplan place place-picture check-floorplan equiv clean bench test signoff FORCE
+all: place
+
+# CONTENT STAMPS
+# A stamp holds the hashes of its inputs and is rewritten only when they change, so a stage reruns on
+# new content and never on a new date alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^) $(2); echo '$(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# PLATFORM
+platform: $(PLATFORM_DIR)/DROPPED.txt
+
+KIT_FILES = $(sort $(shell find -L $(FLOW_HOME)/platforms/asap7 -type f))
+
+$(PLATFORM_DIR).stamp: flow/platform.py FORCE
+	$(call stamp,$(FLOW_HOME),$(KIT_FILES))
+
+$(PLATFORM_DIR)/DROPPED.txt: $(PLATFORM_DIR).stamp
+	python3 flow/platform.py --source $(FLOW_HOME)/platforms/asap7 --target $(PLATFORM_DIR)
+
+# The 128x64 macro must be gone from every view: its netlist has to fail to link, and the 64x64 one to link.
+platform-test: $(PLATFORM_DIR)/DROPPED.txt
+	@mkdir -p $(FLOW_DIR)/platform_test
+	NETLIST=tests/cases/platform_link_64x64.v TOP=link_64x64 $(PNR_RUN) flow/link_check.tcl > $(FLOW_DIR)/platform_test/64x64.log 2>&1
+	@if NETLIST=tests/cases/platform_link_128x64.v TOP=link_128x64 $(PNR_RUN) flow/link_check.tcl > $(FLOW_DIR)/platform_test/128x64.log 2>&1; then \
+	    echo "fakeregfile_128x64 still links against $(PLATFORM_DIR)"; exit 1; fi
+	@grep -q 'fakeregfile_128x64' $(FLOW_DIR)/platform_test/128x64.log || { echo "link failed for another reason"; exit 1; }
+	@echo "platform-test: fakeregfile_128x64 fails to link, fakeregfile_64x64 links"
+
+# SYNTHESIS
+synth: $(FLOW_DIR)/1_synth.v
+
+$(FLOW_DIR)/1_synth.stamp: $(RTL) tools/synth.tcl $(SDC_FUNC) $(PLATFORM_DIR)/DROPPED.txt FORCE
+	$(call stamp,$(SYNTH_RUN))
+
+$(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.stamp
+	printf '%s\n' $(RTL) > $(FLOW_DIR)/1_synth.files
+	$(SYNTH_RUN) > $(FLOW_DIR)/1_synth.log 2>&1 || { tail -20 $(FLOW_DIR)/1_synth.log; exit 1; }
+	$(SYNTH_SUMMARY) $(FLOW_DIR)/1_synth.log
+
+# LAYOUT STAGES
+# Each stage starts from the database of the one before and writes its own database and DEF.
+define layout_stage
+$(FLOW_DIR)/$(1).stamp: $(2) flow/$(3).tcl $(FLOW_SCRIPTS) $(SDC_FUNC) FORCE
+	$$(call stamp,$$(PNR_RUN))
+
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).stamp
+	@mkdir -p $(FLOW_DIR)/logs
+	NETLIST=$(FLOW_DIR)/1_synth.v SDC=$(SDC_FUNC) $$(PNR_RUN) flow/$(3).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/logs/$(1).log; exit 1; }
+endef
+
+$(eval $(call layout_stage,2_1_floorplan,$(FLOW_DIR)/1_synth.v,floorplan))
+$(eval $(call layout_stage,2_2_grid,$(FLOW_DIR)/2_1_floorplan.def,grid))
+$(eval $(call layout_stage,2_3_scan_swap,$(FLOW_DIR)/2_2_grid.def,scan_swap))
+$(eval $(call layout_stage,3_1_place_seed,$(FLOW_DIR)/2_3_scan_swap.def,place_seed))
+$(eval $(call layout_stage,3_2_scan_stitch,$(FLOW_DIR)/3_1_place_seed.def,scan_stitch))
+$(eval $(call layout_stage,3_3_place,$(FLOW_DIR)/3_2_scan_stitch.def,place))
+$(eval $(call layout_stage,3_4_repair,$(FLOW_DIR)/3_3_place.def,repair))
+$(eval $(call layout_stage,3_5_detail_place,$(FLOW_DIR)/3_4_repair.def,detail_place))
+
+$(FLOW_DIR)/%.def: $(FLOW_DIR)/%.odb ;
+
+floorplan: $(FLOW_DIR)/2_3_scan_swap.odb
+
+# PLACEMENT REPORTS
+$(FLOW_DIR)/reports/3_5_%.summary.txt: $(FLOW_DIR)/3_5_detail_place.odb flow/report.tcl constraints/voq_scheduler_%.sdc
+	SDC=constraints/voq_scheduler_$*.sdc MODE=$* $(PNR_RUN) flow/report.tcl > $(FLOW_DIR)/logs/report_$*.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/logs/report_$*.log; exit 1; }
+	cat $@
+
+place: $(FLOW_DIR)/reports/3_5_func.summary.txt $(FLOW_DIR)/reports/3_5_shift.summary.txt
+
+# PICTURE
+$(FLOW_DIR)/reports/3_5_detail_place.png: $(FLOW_DIR)/3_5_detail_place.odb flow/picture.tcl
+	DEF=$(FLOW_DIR)/3_5_detail_place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl \
+	    > $(FLOW_DIR)/logs/place_picture.log 2>&1 || { tail -5 $(FLOW_DIR)/logs/place_picture.log; exit 1; }
+
+place-picture: $(FLOW_DIR)/reports/3_5_detail_place.png
+
+# FLOORPLAN AND SCAN CHECK
+check-floorplan: $(FLOW_DIR)/3_5_detail_place.odb
+	python3 scripts/check_floorplan.py --settings flow/settings.tcl --platform $(PLATFORM_DIR) \
+	    --floorplan $(FLOW_DIR)/2_1_floorplan.def --placed $(FLOW_DIR)/3_5_detail_place.def
+
+# EQUIVALENCE
+# The placed netlist against the RTL, guided by the stages that synthesis wrote.
+equiv: $(FLOW_DIR)/3_5_detail_place.odb
+	@rm -rf $(FLOW_DIR)/equiv && mkdir -p $(FLOW_DIR)/equiv/inputs
+	$(EQUIV_REFERENCE) -o $(FLOW_DIR)/equiv/inputs/reference.v $(RTL) > $(FLOW_DIR)/equiv/reference.log 2>&1
+	perl -0pe 's/,\s*scan_out\)/)/; s/ output \[8:0\] scan_out;/ wire [8:0] scan_out;/' \
+	    $(FLOW_DIR)/3_5_detail_place.v > $(FLOW_DIR)/equiv/inputs/netlist.v
+	cp -r $(FLOW_DIR)/1_synth_stages $(FLOW_DIR)/equiv/inputs/stages
+	$(EQUIV_JOB) > $(FLOW_DIR)/equiv/job.yaml
+	cd $$(realpath $(FLOW_DIR)/equiv) && $(EQUIV_RUN) > run.log 2>&1 || { tail -5 run.log; exit 1; }
+	$(EQUIV_VERDICT) $(FLOW_DIR)/equiv/run.log
+
+clean:
+	rm -rf $(FLOW_DIR) $(PLATFORM_DIR) $(PLATFORM_DIR).stamp
+
+# Left for the testbench, the regression and the sign-off runs.
+bench:
+
+test:
+
+signoff:
