@@ -1,0 +1,1689 @@
+`timescale 1ns/1ps
+
+module voq_scheduler_tb;
+
+  // SIZES
+  localparam int VOQS = 1024;
+  localparam int DESTINATIONS = 128;
+  localparam longint NEVER = 64'h7fff_ffff_ffff_ffff;
+
+  // LIMITS AND WINDOWS, IN CORE EDGES UNLESS NAMED
+  localparam int LATENCY_LIMIT = 8;
+  localparam int READY_DROP_EDGES = 3;     // pin reset to ready low, own clock
+  localparam int SWEEP_CYCLES = 64;
+  localparam int CORE_READY_EDGES = 66;    // core release to QM readies high
+  localparam int LOOP_CYCLES = 6;          // visit to next visit, less q
+  localparam int WITHDRAW_EDGES = 8;       // withdrawal to last command, idle lanes
+  localparam int FABRIC_CLEAR_EDGES = 72;  // fabric reset to last command
+  localparam int RESPONSE_LIMIT = 64;
+  localparam int SETTLE_IDLE = 16;         // idle head and credit streams before a read
+
+  // Earliest edge, after its handshake at the pins, at which a notified VOQ, a
+  // returned VOQ or a granted credit counts towards the throughput clause. They
+  // follow the latency table, and the credit figure covers the crossing.
+  localparam int NOTIFY_SETTLE = 3;
+  localparam int RETURN_SETTLE = 3;
+  localparam int CREDIT_SETTLE = 16;
+  localparam int RATE_HOLD = 6;
+
+  // CLOCKS AND RESETS
+  real core_period_ns = 1.176;
+  logic core_clk = 1'b0;
+  logic fabric_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic fabric_rst_n = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #0.31;
+    forever #0.8 fabric_clk = ~fabric_clk;
+  end
+
+  // DUT
+  logic qm_notify_valid = 1'b0;
+  logic [31:0] qm_notify_data = '0;
+  logic qm_head_valid = 1'b0;
+  logic [31:0] qm_head_data = '0;
+  logic fab_credit_valid = 1'b0;
+  logic [15:0] fab_credit_data = '0;
+  logic scan_en = 1'b0;
+  logic [8:0] scan_in = '0;
+  wire qm_notify_ready;
+  wire qm_head_ready;
+  wire fab_credit_ready;
+  wire cmd_valid;
+  wire [31:0] cmd_data;
+  wire [8:0] scan_out;
+
+  voq_scheduler dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .fabric_clk(fabric_clk),
+    .fabric_rst_n(fabric_rst_n),
+    .qm_notify_valid(qm_notify_valid),
+    .qm_notify_ready(qm_notify_ready),
+    .qm_notify_data(qm_notify_data),
+    .qm_head_valid(qm_head_valid),
+    .qm_head_ready(qm_head_ready),
+    .qm_head_data(qm_head_data),
+    .fab_credit_valid(fab_credit_valid),
+    .fab_credit_ready(fab_credit_ready),
+    .fab_credit_data(fab_credit_data),
+    .cmd_valid(cmd_valid),
+    .cmd_data(cmd_data),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // RUN SETTINGS
+  string test_name = "workload";
+  int lookahead_entries = 4;  // LOOKAHEAD_ENTRIES of the build, +lookahead=N
+  int unsigned random_state = 32'h1234_5678;
+  int turnaround_low = 2;
+  int turnaround_high = 4;
+  int notify_gap_pct = 0;
+  int credit_gap_pct = 0;
+  longint cycle_limit = 200000;
+  bit trace = 1'b0;
+
+  // RECORDS
+  typedef struct packed {
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [31:0] mask;
+  } notify_item_t;
+
+  typedef struct packed {
+    logic [63:0] due;
+    logic [31:0] data;
+  } head_item_t;
+
+  typedef struct packed {
+    logic [63:0] due;
+    logic [9:0] voq;
+    logic [13:0] length;
+  } arrival_t;
+
+  typedef struct packed {
+    logic [9:0] voq;
+    logic credited;
+  } credit_item_t;
+
+  typedef struct packed {
+    logic [31:0] expected;
+    logic [31:0] mask;
+    logic [63:0] accepted;
+    logic [6:0] quantum_destination;
+    logic quantum_write;
+    logic late;
+  } response_t;
+
+  // QUEUE MANAGER
+  int unsigned packets [VOQS][$];
+  bit announced [VOQS];
+  bit awaiting [VOQS];
+  longint announced_at [VOQS];
+  longint returned_at [VOQS];
+  longint commanded_at [VOQS];
+  int keep_depth [VOQS];
+  int refill_left [VOQS];
+  int respawn_left [VOQS];
+  int respawn_offset [VOQS];
+  int length_low [VOQS];
+  int length_high [VOQS];
+  int turnaround_fixed [VOQS];
+
+  // SCHEDULER STATE AS SEEN AT THE PORTS
+  longint credit_until [VOQS];
+  longint credited_at [VOQS];
+  bit credit_granted [VOQS];
+  int deficit [VOQS];
+  bit fresh [VOQS];
+  bit deficit_known [VOQS];
+  int quantum [DESTINATIONS];
+  int quantum_pending [DESTINATIONS];
+  longint bytes_sent [VOQS];
+  int commands_sent [VOQS];
+  bit tracked [VOQS];
+  int tracked_list [$];
+
+  // STREAMS
+  notify_item_t notify_fifo [$];
+  head_item_t head_list [$];
+  arrival_t arrivals [$];
+  credit_item_t credit_fifo [$];
+  response_t responses [$];
+  longint credit_accepts [$];
+  int config_tag = 0;
+
+  // COUNTERS
+  longint cycle = 0;
+  longint dequeue_count = 0;
+  longint response_count = 0;
+  longint last_activity = 0;
+  int awaiting_count = 0;
+  int errors = 0;
+  int early_notifications = 0;
+  bit running = 1'b0;
+  event core_tick;
+
+  // LATENCY WATCH
+  int latency_voq = -1;
+  longint latency_start = 0;
+  int latency_worst = 0;
+  int latency_measured = 0;
+
+  // RATE WATCH
+  int condition_run = 0;
+  int rate_misses = 0;
+
+  // DRR SHARE WATCH
+  int share_class = -1;
+  int share_count = 0;
+  int share_target = 0;
+  longint bytes_snapshot [VOQS];
+
+  // LOOP WATCH
+  int spacing_voq = -1;
+  int spacing_least = 1000;
+
+  // CASES FROM THE MODEL
+  logic [79:0] voq_cases [64];
+  logic [95:0] config_cases [64];
+  int case_count;
+
+  // RESET CONTROL
+  bit core_assert_request = 1'b0;
+  bit core_release_request = 1'b0;
+  bit fabric_assert_request = 1'b0;
+  bit fabric_release_request = 1'b0;
+  bit core_offer = 1'b0;
+  bit fabric_offer = 1'b0;
+  notify_item_t core_offer_item;
+  credit_item_t fabric_offer_item;
+  int core_reset_edges = 0;
+  longint core_release_cycle = -1000;
+  bit core_ready_watch = 1'b0;
+  int fabric_reset_edges = 0;
+  int fabric_release_edges = 1000;
+  bit fabric_ready_watch = 1'b0;
+  bit fabric_low_seen = 1'b0;
+  longint clear_end = 0;
+  longint core_assert_cycle = -1000;
+  bit x_checks = 1'b0;
+  bit notify_taken = 1'b0;
+  bit notify_force = 1'b0;
+  bit head_taken = 1'b0;
+  bit credit_taken = 1'b0;
+  bit credit_force = 1'b0;
+
+  // COMMON FUNCTIONS
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 30) $display("ERROR cycle %0d: %s", cycle, message);
+  endfunction
+
+  function automatic int unsigned random_word();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    if (high <= low) return low;
+    return low + int'(random_word() % (high - low + 1));
+  endfunction
+
+  function automatic int saturate(int value);
+    if (value > 32767) return 32767;
+    if (value < -32768) return -32768;
+    return value;
+  endfunction
+
+  function automatic void track(int voq);
+    if (!tracked[voq]) begin
+      tracked[voq] = 1'b1;
+      tracked_list.push_back(voq);
+    end
+  endfunction
+
+  function automatic int voq_of(int class_index, int destination);
+    return (class_index << 7) | destination;
+  endfunction
+
+  function automatic bit credited_now(int voq);
+    return credit_until[voq] == NEVER;
+  endfunction
+
+  // QUEUE MANAGER ACTIONS
+  function automatic void enqueue(int voq, int length);
+    notify_item_t item;
+    track(voq);
+    if (packets[voq].size() == 0) begin
+      item.data = {2'b00, 6'd0, 14'(length), 10'(voq)};
+      item.expected = '0;
+      item.mask = '0;
+      notify_fifo.push_back(item);
+    end
+    packets[voq].push_back(length);
+  endfunction
+
+  function automatic void grant(int voq);
+    credit_item_t item;
+    track(voq);
+    item.voq = 10'(voq);
+    item.credited = 1'b1;
+    credit_fifo.push_back(item);
+  endfunction
+
+  function automatic void withdraw(int voq);
+    credit_item_t item;
+    track(voq);
+    item.voq = 10'(voq);
+    item.credited = 1'b0;
+    credit_fifo.push_back(item);
+  endfunction
+
+  // CONFIGURATION PACKETS
+  function automatic logic [31:0] config_packet(logic [1:0] kind, logic [1:0] table_select, int index, int data);
+    config_tag = (config_tag + 1) % 16;
+    return {kind, 4'(config_tag), table_select, 10'(index), 2'b00, 12'(data)};
+  endfunction
+
+  function automatic notify_item_t config_item(logic [31:0] packet, logic [31:0] expected, logic [31:0] mask);
+    notify_item_t item;
+    item.data = packet;
+    item.expected = expected;
+    item.mask = mask;
+    return item;
+  endfunction
+
+  function automatic void send_config(logic [31:0] packet, logic [31:0] expected, logic [31:0] mask);
+    notify_fifo.push_back(config_item(packet, expected, mask));
+  endfunction
+
+  function automatic void config_write_quantum(int destination, int value);
+    logic [31:0] packet;
+    packet = config_packet(2'b01, 2'd0, destination, value);
+    if (value == 0) send_config(packet, {2'b11, packet[29:24], 24'd0}, 32'hffff_ffff);
+    else send_config(packet, {2'b10, packet[29:24], 12'd0, 12'(value)}, 32'hffff_ffff);
+  endfunction
+
+  // An empty mask marks a quantum read whose value is taken at its handshake.
+  function automatic notify_item_t quantum_read_item(int destination);
+    return config_item(config_packet(2'b10, 2'd0, destination, 0), '0, '0);
+  endfunction
+
+  // Only the header of a response whose data the bench cannot know.
+  function automatic void send_config_header(logic [31:0] packet);
+    if (packet[31:30] == 2'b11) send_config(packet, {2'b11, packet[29:24], 24'd0}, 32'hffff_ffff);
+    else send_config(packet, {2'b10, packet[29:24], 24'd0}, 32'hff00_0000);
+  endfunction
+
+  function automatic void config_read_quantum(int destination);
+    notify_fifo.push_back(quantum_read_item(destination));
+  endfunction
+
+  function automatic void config_read_deficit(int voq, int expected);
+    logic [31:0] packet;
+    packet = config_packet(2'b10, 2'd1, voq, 0);
+    send_config(packet, {2'b10, packet[29:24], 5'd0, 3'b000, 16'(expected)}, 32'hffff_ffff);
+  endfunction
+
+  function automatic bit word_holds_eligible(int voq);
+    foreach (tracked_list[i]) begin
+      int other;
+      other = tracked_list[i];
+      if (other / 32 == voq / 32 && announced[other] && packets[other].size() != 0 && credit_granted[other])
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // The summary bit is checked only where a VOQ of the word is eligible and
+  // the word is at rest.
+  function automatic notify_item_t eligibility_read_item(int voq, bit at_rest = 1'b1);
+    logic [31:0] packet;
+    bit summary;
+    summary = at_rest && word_holds_eligible(voq);
+    packet = config_packet(2'b10, 2'd3, voq, 0);
+    return config_item(packet, {2'b10, packet[29:24], 21'd0, summary, credit_granted[voq], announced[voq]},
+                       summary ? 32'hffff_ffff : 32'hffff_fffb);
+  endfunction
+
+  // Deficit, head and eligibility of a VOQ at rest.
+  function automatic void config_read_state(int voq);
+    logic [31:0] packet;
+    logic [15:0] effective;
+    effective = fresh[voq] ? 16'd0 : 16'(deficit[voq]);
+    packet = config_packet(2'b10, 2'd1, voq, 0);
+    send_config(packet, {2'b10, packet[29:24], 5'd0, 2'b00, fresh[voq], effective},
+                deficit_known[voq] ? 32'hffff_ffff : 32'hfffe_0000);
+    packet = config_packet(2'b10, 2'd2, voq, 0);
+    if (packets[voq].size() == 0)
+      send_config(packet, {2'b10, packet[29:24], 9'd0, 1'b0, 14'd0}, 32'hffff_ffff);
+    else
+      send_config(packet, {2'b10, packet[29:24], 9'd0, 1'b1, 14'(packets[voq][0])}, 32'hffff_ffff);
+    notify_fifo.push_back(eligibility_read_item(voq));
+  endfunction
+
+  // COMMAND STREAM
+  task automatic check_dequeue(logic [31:0] word);
+    int voq;
+    int length;
+    int destination;
+    int value;
+    int steps;
+    int turnaround;
+    longint due;
+    head_item_t item;
+    arrival_t arrival;
+    voq = int'(word[9:0]);
+    length = int'(word[23:10]);
+    destination = voq % DESTINATIONS;
+    track(voq);
+
+    if (word[30:28] != 3'(voq >> 7)) fail($sformatf("command for VOQ %0d carries class %0d", voq, word[30:28]));
+    if (word[27:24] != 4'd0) fail($sformatf("command for VOQ %0d has bits 27:24 set", voq));
+    if (!announced[voq] || packets[voq].size() == 0) begin
+      fail($sformatf("command for VOQ %0d, which is not backlogged", voq));
+      return;
+    end
+    if (awaiting[voq]) fail($sformatf("command for VOQ %0d before the head return of its last command", voq));
+    if (cycle > credit_until[voq]) begin
+      if (credit_until[voq] < 0) fail($sformatf("command for VOQ %0d, which was never credited", voq));
+      else fail($sformatf("command for VOQ %0d, %0d edges after its credit ended", voq, cycle - credit_until[voq]));
+    end
+    if (length != int'(packets[voq][0]))
+      fail($sformatf("command for VOQ %0d carries length %0d, head is %0d", voq, length, packets[voq][0]));
+
+    // DRR fold, visits that send nothing included
+    if (deficit_known[voq]) begin
+      value = fresh[voq] ? 0 : deficit[voq];
+      if (value + quantum[destination] > 0) begin
+        value = saturate(value + quantum[destination]);
+      end else begin
+        steps = (-value) / quantum[destination] + 1;
+        value = value + steps * quantum[destination];
+      end
+      deficit[voq] = saturate(value - length);
+    end
+    fresh[voq] = 1'b0;
+
+    // queue manager
+    void'(packets[voq].pop_front());
+    bytes_sent[voq] += length;
+    commands_sent[voq]++;
+    if (voq == spacing_voq && cycle - commanded_at[voq] < spacing_least) spacing_least = int'(cycle - commanded_at[voq]);
+    commanded_at[voq] = cycle;
+    dequeue_count++;
+    if (share_class == voq / DESTINATIONS) begin
+      share_count++;
+      if (share_count == share_target) bytes_snapshot = bytes_sent;
+    end
+    if (packets[voq].size() < keep_depth[voq] && refill_left[voq] > 0) begin
+      packets[voq].push_back(random_range(length_low[voq], length_high[voq]));
+      refill_left[voq]--;
+    end
+    awaiting[voq] = 1'b1;
+    awaiting_count++;
+    turnaround = turnaround_fixed[voq] > 0 ? turnaround_fixed[voq] : random_range(turnaround_low, turnaround_high);
+    item.due = cycle + turnaround;
+    if (packets[voq].size() == 0) begin
+      announced[voq] = 1'b0;
+      item.data = {7'd0, 1'b1, 14'd0, 10'(voq)};
+      if (respawn_left[voq] > 0) begin
+        respawn_left[voq]--;
+        due = longint'(item.due) + longint'(respawn_offset[voq]) - 1;
+        if (due <= cycle) due = cycle + 1;
+        arrival.due = due;
+        arrival.voq = 10'(voq);
+        arrival.length = 14'(random_range(length_low[voq], length_high[voq]));
+        arrivals.push_back(arrival);
+      end
+    end else begin
+      item.data = {7'd0, 1'b0, 14'(packets[voq][0]), 10'(voq)};
+    end
+    head_list.push_back(item);
+
+    if (latency_voq >= 0) begin
+      if (latency_voq == voq) begin
+        if (cycle - latency_start > LATENCY_LIMIT)
+          fail($sformatf("idle latency %0d cycles for VOQ %0d", cycle - latency_start, voq));
+        if (int'(cycle - latency_start) > latency_worst) latency_worst = int'(cycle - latency_start);
+        latency_measured++;
+      end
+      latency_voq = -1;
+    end
+  endtask
+
+  task automatic check_response(logic [31:0] word);
+    response_t expected;
+    response_count++;
+    if (responses.size() == 0) begin
+      fail($sformatf("configuration response %h with no configuration packet open", word));
+      return;
+    end
+    expected = responses.pop_front();
+    if ((word & expected.mask) != (expected.expected & expected.mask))
+      fail($sformatf("configuration response %h, expected %h under mask %h", word, expected.expected, expected.mask));
+    if (expected.quantum_write) quantum_pending[expected.quantum_destination]--;
+  endtask
+
+  // HANDSHAKES
+  task automatic accept_notify(notify_item_t item);
+    int voq;
+    int destination;
+    response_t response;
+    logic [31:0] data;
+    data = item.data;
+    if (latency_voq >= 0) latency_voq = -1;
+    if (data[31:30] == 2'b00) begin
+      voq = int'(data[9:0]);
+      if (awaiting[voq]) early_notifications++;
+      announced[voq] = 1'b1;
+      announced_at[voq] = cycle;
+      fresh[voq] = 1'b1;
+      deficit_known[voq] = quantum_pending[voq % DESTINATIONS] == 0;
+      if (cycle - last_activity >= SETTLE_IDLE && awaiting_count == 0 && responses.size() == 0 &&
+          credited_now(voq) && cycle - credited_at[voq] >= CREDIT_SETTLE && !other_eligible(voq)) begin
+        latency_voq = voq;
+        latency_start = cycle;
+      end
+    end else begin
+      response.expected = item.expected;
+      response.mask = item.mask;
+      if (item.mask == '0) begin
+        response.expected = {2'b10, data[29:24], 12'd0, 12'(quantum[data[20:14]])};
+        response.mask = 32'hffff_ffff;
+      end
+      response.accepted = cycle;
+      response.late = 1'b0;
+      response.quantum_write = 1'b0;
+      response.quantum_destination = data[20:14];
+      if (data[31:30] == 2'b01 && data[25:24] == 2'd0 && data[11:0] != 12'd0) begin
+        destination = int'(data[20:14]);
+        response.quantum_write = 1'b1;
+        quantum[destination] = int'(data[11:0]);
+        quantum_pending[destination]++;
+        for (int class_index = 0; class_index < 8; class_index++) begin
+          voq = voq_of(class_index, destination);
+          if (packets[voq].size() != 0 || awaiting[voq]) deficit_known[voq] = 1'b0;
+        end
+      end
+      responses.push_back(response);
+    end
+  endtask
+
+  task automatic accept_head(logic [31:0] data);
+    int voq;
+    int index;
+    voq = int'(data[9:0]);
+    index = -1;
+    foreach (head_list[i]) if (index < 0 && head_list[i].data[9:0] == data[9:0]) index = i;
+    if (index < 0) begin
+      fail("bench head stream out of step");
+      return;
+    end
+    head_list.delete(index);
+    awaiting[voq] = 1'b0;
+    awaiting_count--;
+    returned_at[voq] = cycle;
+  endtask
+
+  // The window grows by two edges for each credit that may still wait ahead
+  // in the FIFO, and by one edge of arbitration.
+  function automatic longint withdrawal_end();
+    int ahead;
+    longint start;
+    while (credit_accepts.size() != 0 && cycle - credit_accepts[0] > 24) void'(credit_accepts.pop_front());
+    ahead = credit_accepts.size() > 8 ? 8 : credit_accepts.size();
+    start = cycle + 1;
+    if (!core_rst_n) start = cycle + 1000;
+    else if (core_release_cycle + 1 + CORE_READY_EDGES > start) start = core_release_cycle + 1 + CORE_READY_EDGES;
+    return start + WITHDRAW_EDGES + 2 * ahead + 1;
+  endfunction
+
+  task automatic accept_credit(credit_item_t item);
+    int voq;
+    voq = int'(item.voq);
+    credit_granted[voq] = item.credited;
+    if (item.credited) begin
+      if (credit_until[voq] != NEVER) credited_at[voq] = cycle > clear_end ? cycle : clear_end;
+      credit_until[voq] = NEVER;
+    end else begin
+      if (credit_until[voq] == NEVER) credit_until[voq] = withdrawal_end();
+      if (packets[voq].size() != 0 || awaiting[voq]) deficit_known[voq] = 1'b0;
+    end
+    credit_accepts.push_back(cycle);
+  endtask
+
+  // CONDITIONS
+  function automatic bit other_eligible(int voq);
+    foreach (tracked_list[i]) begin
+      int other;
+      other = tracked_list[i];
+      if (other != voq && announced[other] && packets[other].size() != 0 && credit_until[other] >= cycle)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit able_to_send(int voq);
+    if (!deficit_known[voq]) return 1'b0;
+    if (fresh[voq]) return 1'b1;
+    return deficit[voq] + quantum[voq % DESTINATIONS] > 0;
+  endfunction
+
+  function automatic bit rate_condition();
+    int top;
+    int count;
+    top = -1;
+    count = 0;
+    foreach (tracked_list[i]) begin
+      int voq;
+      voq = tracked_list[i];
+      if (announced[voq] && packets[voq].size() != 0 && credit_until[voq] >= cycle && voq / DESTINATIONS > top)
+        top = voq / DESTINATIONS;
+    end
+    if (top < 0) return 1'b0;
+
+    // Visits that send nothing are not counted by the clause, so it holds
+    // only while every credited VOQ of the top class is able to send.
+    foreach (tracked_list[i]) begin
+      int voq;
+      voq = tracked_list[i];
+      if (voq / DESTINATIONS == top && announced[voq] && packets[voq].size() != 0 && credit_until[voq] >= cycle &&
+          (!credited_now(voq) || !able_to_send(voq)))
+        return 1'b0;
+    end
+
+    foreach (tracked_list[i]) begin
+      int voq;
+      voq = tracked_list[i];
+      if (voq / DESTINATIONS == top && announced[voq] && packets[voq].size() != 0 && !awaiting[voq] &&
+          credited_now(voq) && cycle - credited_at[voq] >= CREDIT_SETTLE &&
+          cycle - announced_at[voq] >= NOTIFY_SETTLE && cycle - returned_at[voq] >= RETURN_SETTLE &&
+          able_to_send(voq))
+        count++;
+    end
+    return count >= lookahead_entries;
+  endfunction
+
+  // Credit clears that meet a core reset or its sweep run again after the
+  // sweep, and so do the credits that wait behind them.
+  function automatic void extend_clear();
+    longint ready_edge;
+    if (!core_rst_n) ready_edge = cycle + 1000;
+    else ready_edge = core_release_cycle + 1 + CORE_READY_EDGES;
+    if (ready_edge + FABRIC_CLEAR_EDGES > clear_end) begin
+      for (int voq = 0; voq < VOQS; voq++) begin
+        if (credit_until[voq] != NEVER && credit_until[voq] >= cycle) credit_until[voq] = ready_edge + FABRIC_CLEAR_EDGES;
+        if (credit_until[voq] == NEVER && credited_at[voq] < ready_edge + FABRIC_CLEAR_EDGES)
+          credited_at[voq] = ready_edge + FABRIC_CLEAR_EDGES;
+      end
+      clear_end = ready_edge + FABRIC_CLEAR_EDGES;
+    end
+  endfunction
+
+  // QUEUE MANAGER RESET
+  function automatic void reset_queue_manager();
+    foreach (tracked_list[i]) begin
+      int voq;
+      voq = tracked_list[i];
+      packets[voq].delete();
+      announced[voq] = 1'b0;
+      awaiting[voq] = 1'b0;
+      deficit[voq] = 0;
+      fresh[voq] = 1'b0;
+      deficit_known[voq] = 1'b1;
+      keep_depth[voq] = 0;
+      refill_left[voq] = 0;
+      respawn_left[voq] = 0;
+    end
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      quantum[d] = 1024;
+      quantum_pending[d] = 0;
+    end
+    notify_fifo.delete();
+    head_list.delete();
+    arrivals.delete();
+    responses.delete();
+    awaiting_count = 0;
+    latency_voq = -1;
+    condition_run = 0;
+  endfunction
+
+  // CORE MONITOR
+  always @(posedge core_clk) begin
+    notify_item_t item;
+    cycle = cycle + 1;
+    if (!core_rst_n) core_reset_edges++;
+    else core_reset_edges = 0;
+
+    // unknowns and reset behaviour
+    if (x_checks) begin
+      if ($isunknown(qm_notify_ready) || $isunknown(qm_head_ready) || $isunknown(cmd_valid))
+        fail("unknown value on a core output");
+      if ($isunknown(cmd_data)) fail("cmd_data unknown");
+    end
+    if (core_reset_edges > READY_DROP_EDGES || (core_rst_n && cycle - core_release_cycle <= SWEEP_CYCLES + 1)) begin
+      if (qm_notify_ready !== 1'b0 || qm_head_ready !== 1'b0) fail("queue-manager ready high during core reset or sweep");
+      if (cmd_valid !== 1'b0) fail("cmd_valid high during core reset or sweep");
+    end
+    if (core_ready_watch && qm_notify_ready === 1'b1 && qm_head_ready === 1'b1) begin
+      $display("core readies high %0d edges after the core reset", cycle - core_release_cycle - 1);
+      core_ready_watch = 1'b0;
+    end
+
+    // fabric reset window
+    if (fabric_rst_n === 1'b0 && !fabric_low_seen) begin
+      fabric_low_seen = 1'b1;
+      if (cycle + FABRIC_CLEAR_EDGES > clear_end) clear_end = cycle + FABRIC_CLEAR_EDGES;
+      if (!core_rst_n || cycle - core_release_cycle <= CORE_READY_EDGES) extend_clear();
+      for (int voq = 0; voq < VOQS; voq++) begin
+        if (credit_until[voq] >= cycle) credit_until[voq] = clear_end;
+        if (packets[voq].size() != 0 || awaiting[voq]) deficit_known[voq] = 1'b0;
+      end
+    end
+    if (fabric_rst_n === 1'b1) fabric_low_seen = 1'b0;
+
+    if (core_rst_n && running) begin
+      // commands
+      if (cmd_valid === 1'b1) begin
+        if (trace) $display("T %0d C %h", cycle, cmd_data);
+        last_activity = cycle;
+        if (cmd_data[31]) check_response(cmd_data);
+        else check_dequeue(cmd_data);
+      end
+      if (responses.size() != 0 && !responses[0].late && cycle - responses[0].accepted > RESPONSE_LIMIT) begin
+        fail($sformatf("no configuration response %0d edges after its packet", RESPONSE_LIMIT));
+        responses[0].late = 1'b1;
+      end
+
+      // one grant per cycle under the throughput clause
+      if (condition_run >= RATE_HOLD && cmd_valid !== 1'b1) begin
+        rate_misses++;
+        fail($sformatf("no command while the top class held %0d VOQs able to send", lookahead_entries));
+      end
+      if (rate_condition()) condition_run++;
+      else condition_run = 0;
+
+      // idle latency
+      if (latency_voq >= 0 && cycle - latency_start > LATENCY_LIMIT) begin
+        fail($sformatf("no command for idle VOQ %0d within %0d cycles", latency_voq, LATENCY_LIMIT));
+        latency_voq = -1;
+      end
+
+      // notify stream
+      if (qm_notify_valid && qm_notify_ready === 1'b1) begin
+        notify_taken = 1'b1;
+        if (trace) $display("T %0d N %h", cycle, qm_notify_data);
+        if (notify_fifo.size() == 0) fail("bench notify stream out of step");
+        else begin
+          item = notify_fifo.pop_front();
+          accept_notify(item);
+        end
+        last_activity = cycle;
+      end
+
+      // head stream
+      if (qm_head_valid && qm_head_ready === 1'b1) begin
+        head_taken = 1'b1;
+        if (trace) $display("T %0d H %h", cycle, qm_head_data);
+        if (latency_voq >= 0) latency_voq = -1;
+        accept_head(qm_head_data);
+        last_activity = cycle;
+      end
+
+      // arrivals
+      for (int i = 0; i < arrivals.size(); i++) begin
+        if (arrivals[i].due <= cycle) begin
+          enqueue(int'(arrivals[i].voq), int'(arrivals[i].length));
+          arrivals.delete(i);
+          i--;
+        end
+      end
+    end
+    -> core_tick;
+  end
+
+  // CORE DRIVER
+  always @(negedge core_clk) begin
+    int pick;
+    if (core_assert_request) begin
+      if (trace) $display("T %0d R core", cycle);
+      core_rst_n = 1'b0;
+      core_assert_request = 1'b0;
+      core_assert_cycle = cycle;
+      reset_queue_manager();
+    end
+    if (core_release_request) begin
+      core_rst_n = 1'b1;
+      core_release_request = 1'b0;
+      core_release_cycle = cycle;
+      core_ready_watch = 1'b1;
+      if (clear_end > core_assert_cycle || !fabric_rst_n) extend_clear();
+      if (core_offer) begin
+        notify_fifo.push_front(core_offer_item);
+        notify_force = 1'b1;
+        core_offer = 1'b0;
+      end
+    end
+
+    if (!core_rst_n) begin
+      qm_notify_valid = 1'b0;
+      qm_head_valid = 1'b0;
+    end else begin
+      if (qm_notify_valid && !notify_taken) begin
+        // held until accepted
+      end else if (notify_fifo.size() != 0 && (notify_force || random_range(1, 100) > notify_gap_pct)) begin
+        qm_notify_valid = 1'b1;
+        qm_notify_data = notify_fifo[0].data;
+      end else begin
+        qm_notify_valid = 1'b0;
+      end
+
+      // any head return that is due, in command order
+      if (qm_head_valid && !head_taken) begin
+        // held until accepted
+      end else begin
+        pick = -1;
+        foreach (head_list[i]) if (pick < 0 && head_list[i].due <= cycle + 1) pick = i;
+        qm_head_valid = pick >= 0;
+        if (pick >= 0) qm_head_data = head_list[pick].data;
+      end
+    end
+    notify_taken = 1'b0;
+    notify_force = 1'b0;
+    head_taken = 1'b0;
+  end
+
+  // FABRIC MONITOR
+  always @(posedge fabric_clk) begin
+    credit_item_t item;
+    if (!fabric_rst_n) begin
+      fabric_reset_edges++;
+      fabric_release_edges = 0;
+    end else begin
+      fabric_reset_edges = 0;
+      fabric_release_edges++;
+    end
+
+    if (x_checks && $isunknown(fab_credit_ready)) fail("unknown value on fab_credit_ready");
+    if ((fabric_reset_edges > READY_DROP_EDGES || (fabric_rst_n && fabric_release_edges <= 2)) &&
+        fab_credit_ready !== 1'b0)
+      fail("fab_credit_ready high during fabric reset");
+    if (fabric_ready_watch && fabric_rst_n && fab_credit_ready === 1'b1) begin
+      $display("fab_credit_ready high %0d fabric edges after the fabric reset", fabric_release_edges - 1);
+      fabric_ready_watch = 1'b0;
+    end
+
+    if (fabric_rst_n && fab_credit_valid && fab_credit_ready === 1'b1) begin
+      credit_taken = 1'b1;
+      if (trace) $display("T %0d F %h", cycle, fab_credit_data);
+      item = credit_fifo.pop_front();
+      last_activity = cycle;
+      if (latency_voq >= 0) latency_voq = -1;
+      accept_credit(item);
+    end
+  end
+
+  // FABRIC DRIVER
+  always @(negedge fabric_clk) begin
+    if (fabric_assert_request) begin
+      if (trace) $display("T %0d R fabric", cycle);
+      fabric_rst_n = 1'b0;
+      fabric_assert_request = 1'b0;
+      credit_fifo.delete();
+      foreach (credit_granted[voq]) credit_granted[voq] = 1'b0;
+    end
+    if (fabric_release_request) begin
+      fabric_rst_n = 1'b1;
+      fabric_release_request = 1'b0;
+      fabric_ready_watch = 1'b1;
+      if (fabric_offer) begin
+        credit_fifo.push_front(fabric_offer_item);
+        credit_force = 1'b1;
+        fabric_offer = 1'b0;
+      end
+    end
+
+    if (!fabric_rst_n) begin
+      fab_credit_valid = 1'b0;
+    end else if (fab_credit_valid && !credit_taken) begin
+      // held until accepted
+    end else if (credit_fifo.size() != 0 && (credit_force || random_range(1, 100) > credit_gap_pct)) begin
+      fab_credit_valid = 1'b1;
+      fab_credit_data = {5'd0, credit_fifo[0].credited, credit_fifo[0].voq};
+    end else begin
+      fab_credit_valid = 1'b0;
+    end
+    credit_taken = 1'b0;
+    credit_force = 1'b0;
+  end
+
+  // WAITING
+  task automatic wait_cycles(int count);
+    repeat (count) @(core_tick);
+  endtask
+
+  task automatic wait_quiet(int count);
+    longint start;
+    start = cycle;
+    while (cycle - last_activity < count || notify_fifo.size() != 0 || credit_fifo.size() != 0 ||
+           head_list.size() != 0 || arrivals.size() != 0 || responses.size() != 0) begin
+      @(core_tick);
+      if (cycle - start > 50000) begin
+        fail("bench never became quiet");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_credits();
+    longint start;
+    start = cycle;
+    while (credit_fifo.size() != 0 || fab_credit_valid) begin
+      @(core_tick);
+      if (cycle - start > 20000) begin
+        fail("credit stream stalled");
+        return;
+      end
+    end
+    wait_cycles(CREDIT_SETTLE);
+  endtask
+
+  task automatic wait_clear();
+    while (cycle < clear_end) @(core_tick);
+  endtask
+
+  task automatic wait_until_served(int voq, longint since, int limit);
+    longint start;
+    start = cycle;
+    while (commanded_at[voq] <= since) begin
+      @(core_tick);
+      if (cycle - start > limit) begin
+        fail($sformatf("VOQ %0d got no command", voq));
+        return;
+      end
+    end
+  endtask
+
+  function automatic bit served_out();
+    if (notify_fifo.size() != 0 || head_list.size() != 0 || arrivals.size() != 0 || credit_fifo.size() != 0 ||
+        responses.size() != 0 || awaiting_count != 0)
+      return 1'b0;
+    foreach (tracked_list[i]) begin
+      int voq;
+      voq = tracked_list[i];
+      if (packets[voq].size() != 0 && credit_until[voq] == NEVER) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic drain(int limit);
+    longint start;
+    start = cycle;
+    while (!served_out()) begin
+      @(core_tick);
+      if (cycle - start > limit) begin
+        fail("traffic did not drain");
+        foreach (tracked_list[i]) begin
+          int voq;
+          voq = tracked_list[i];
+          if (packets[voq].size() != 0 && credit_until[voq] == NEVER)
+            $display("  VOQ %0d holds %0d packets, announced %0d, awaiting %0d", voq, packets[voq].size(),
+                     announced[voq], awaiting[voq]);
+        end
+        $display("  open: notify %0d, head %0d, credit %0d, responses %0d, awaiting %0d, arrivals %0d",
+                 notify_fifo.size(), head_list.size(), credit_fifo.size(), responses.size(), awaiting_count,
+                 arrivals.size());
+        return;
+      end
+    end
+    wait_quiet(SETTLE_IDLE);
+  endtask
+
+  task automatic check_rest();
+    foreach (tracked_list[i]) config_read_state(tracked_list[i]);
+    drain(20000);
+  endtask
+
+  // RESETS
+  task automatic wait_ready();
+    longint start;
+    start = cycle;
+    while (qm_notify_ready !== 1'b1 || qm_head_ready !== 1'b1 || fab_credit_ready !== 1'b1) begin
+      @(core_tick);
+      if (cycle - start > CORE_READY_EDGES + 200) begin
+        fail("ready outputs stay low after reset");
+        return;
+      end
+    end
+  endtask
+
+  task automatic power_up();
+    repeat (4) @(posedge core_clk);
+    x_checks = 1'b1;
+    repeat (16) @(posedge core_clk);
+    fabric_release_request = 1'b1;
+    core_release_request = 1'b1;
+    @(posedge core_clk);
+    running = 1'b1;
+    wait_ready();
+    wait_clear();
+  endtask
+
+  task automatic core_reset_assert();
+    @(core_tick);
+    core_assert_request = 1'b1;
+    @(core_tick);
+    running = 1'b0;
+  endtask
+
+  task automatic core_reset_release(bit offer, notify_item_t item);
+    core_offer_item = item;
+    core_offer = offer;
+    core_release_request = 1'b1;
+    @(core_tick);
+    running = 1'b1;
+  endtask
+
+  task automatic fabric_reset_assert();
+    @(core_tick);
+    fabric_assert_request = 1'b1;
+    @(posedge fabric_clk);
+    @(core_tick);
+  endtask
+
+  task automatic fabric_reset_release(int offer_voq);
+    fabric_offer_item.voq = 10'(offer_voq);
+    fabric_offer_item.credited = 1'b1;
+    fabric_offer = offer_voq >= 0;
+    fabric_release_request = 1'b1;
+    @(posedge fabric_clk);
+    @(core_tick);
+  endtask
+
+  // RATE WINDOW
+  task automatic measure_rate(int length, string figure, output real rate);
+    longint start_count;
+    longint start_responses;
+    start_count = dequeue_count;
+    start_responses = response_count;
+    wait_cycles(length);
+    rate = 100.0 * real'(dequeue_count - start_count) / real'(length);
+    if (response_count != start_responses) fail("configuration response inside a rate window");
+    $display("FIGURE %s %0.1f", figure, rate);
+  endtask
+
+  // TRAFFIC SHAPES
+  function automatic void deep_voq(int voq, int depth, int total, int low, int high);
+    keep_depth[voq] = depth;
+    refill_left[voq] = total - depth;
+    length_low[voq] = low;
+    length_high[voq] = high;
+    for (int i = 0; i < depth; i++) enqueue(voq, random_range(low, high));
+  endfunction
+
+  function automatic void single_voq(int voq, int respawns, int offset, int low, int high);
+    keep_depth[voq] = 0;
+    refill_left[voq] = 0;
+    respawn_left[voq] = respawns;
+    respawn_offset[voq] = offset;
+    length_low[voq] = low;
+    length_high[voq] = high;
+    enqueue(voq, random_range(low, high));
+  endfunction
+
+  function automatic void stop_refills();
+    foreach (tracked_list[i]) begin
+      refill_left[tracked_list[i]] = 0;
+      respawn_left[tracked_list[i]] = 0;
+    end
+  endfunction
+
+  // CASE FILES
+  task automatic load_voq_cases(string file);
+    foreach (voq_cases[i]) voq_cases[i] = '1;
+    $readmemh(file, voq_cases);
+    case_count = 0;
+    while (case_count < 64 && voq_cases[case_count] !== '1) case_count++;
+    if (case_count == 0) fail($sformatf("no cases read from %s", file));
+  endtask
+
+  function automatic int case_voq(int i);
+    return int'(voq_cases[i][79:68]);
+  endfunction
+
+  function automatic int case_quantum(int i);
+    return int'(voq_cases[i][67:56]);
+  endfunction
+
+  function automatic int case_length(int i);
+    return int'(voq_cases[i][55:40]);
+  endfunction
+
+  function automatic int case_number(int i);
+    return int'(voq_cases[i][39:24]);
+  endfunction
+
+  function automatic int case_value(int i);
+    return int'(voq_cases[i][23:0]);
+  endfunction
+
+  function automatic int case_deficit(int i);
+    return int'(signed'(voq_cases[i][15:0]));
+  endfunction
+
+  function automatic void set_quantum(int destination, int value);
+    if (quantum[destination] != value) config_write_quantum(destination, value);
+  endfunction
+
+  // RUN: WORKLOAD
+  // At one grant per cycle the head stream runs full, so a head return that
+  // waits on a bank clash is never made up and adds to the QM turnaround. The
+  // window therefore carries no notifications, and the top class has enough
+  // deep VOQs to stay at the throughput clause's condition.
+  task automatic run_workload();
+    real rate;
+    int top [$];
+    int sparse [$];
+    turnaround_low = 2;
+    turnaround_high = 4;
+
+    // four classes credited, the top one over all four leaf words
+    for (int word = 0; word < 4; word++)
+      for (int k = 0; k < 16; k++) top.push_back(voq_of(7, word * 32 + k * 2 + word % 2));
+    foreach (top[i]) grant(top[i]);
+    for (int k = 0; k < 16; k++) grant(voq_of(6, k * 8 + 1));
+    for (int k = 0; k < 16; k++) grant(voq_of(3, k * 8 + 5));
+    for (int k = 0; k < 8; k++) grant(voq_of(0, k * 16 + 7));
+    wait_credits();
+
+    // lower classes backlogged first, then the top class
+    for (int k = 0; k < 16; k++) deep_voq(voq_of(6, k * 8 + 1), 4, 12, 64, 1500);
+    for (int k = 0; k < 16; k++) deep_voq(voq_of(3, k * 8 + 5), 2, 4, 64, 512);
+    for (int k = 0; k < 8; k++) deep_voq(voq_of(0, k * 16 + 7), 3, 6, 1000, 9000);
+    wait_cycles(40);
+    foreach (top[i]) deep_voq(top[i], 12, 70, 64, 1024);
+    wait_cycles(200);
+
+    // re-grants on the credit lane during the window
+    fork
+      for (int i = 0; i < 600; i++) begin
+        grant(i % 2 == 0 ? top[(i / 2) % top.size()] : voq_of(6, (i % 16) * 8 + 1));
+        wait_cycles(5);
+      end
+    join_none
+    measure_rate(3000, "grant_rate_pct", rate);
+    if (rate < 100.0) fail($sformatf("workload grant rate %0.1f%% below 100%%", rate));
+    stop_refills();
+    drain(40000);
+
+    // every VOQ of the top class
+    for (int d = 0; d < 128; d++) grant(voq_of(7, d));
+    wait_credits();
+    for (int d = 0; d < 128; d++) deep_voq(voq_of(7, d), 3, 12, 64, 1024);
+    wait_cycles(160);
+    measure_rate(800, "spread_dense_grant_rate_pct", rate);
+    if (rate < 100.0) fail($sformatf("grant rate %0.1f%% below 100%% with every VOQ eligible", rate));
+    stop_refills();
+    drain(20000);
+
+    // a few VOQs in each leaf word
+    sparse = '{0, 17, 31, 33, 40, 63, 70, 80, 95, 96, 112, 127};
+    foreach (sparse[i]) deep_voq(voq_of(7, sparse[i]), 4, 100, 64, 1024);
+    wait_cycles(60);
+    measure_rate(800, "spread_sparse_grant_rate_pct", rate);
+    if (rate < 100.0) fail($sformatf("grant rate %0.1f%% below 100%% with sparse leaf words", rate));
+    stop_refills();
+    drain(20000);
+    check_rest();
+  endtask
+
+  // RUN: LATENCY
+  task automatic run_latency();
+    int voq;
+    load_voq_cases("tests/cases/latency.hex");
+    for (int i = 0; i < case_count; i++) set_quantum(case_voq(i) % DESTINATIONS, case_quantum(i));
+    for (int i = 0; i < case_count; i++) if (!tracked[case_voq(i)]) grant(case_voq(i));
+    wait_credits();
+    wait_quiet(SETTLE_IDLE);
+
+    // one idle notification at a time, deficit read after each
+    for (int i = 0; i < case_count; i++) begin
+      voq = case_voq(i);
+      enqueue(voq, case_length(i));
+      wait_quiet(SETTLE_IDLE);
+      if (deficit[voq] != case_deficit(i))
+        fail($sformatf("bench fold gives deficit %0d for VOQ %0d, model %0d", deficit[voq], voq, case_deficit(i)));
+      config_read_deficit(voq, case_deficit(i));
+      wait_quiet(SETTLE_IDLE);
+    end
+    $display("FIGURE idle_latency_cycles %0d", latency_worst);
+    if (latency_measured != case_count)
+      fail($sformatf("%0d of %0d idle notifications measured", latency_measured, case_count));
+    check_rest();
+  endtask
+
+  // RUN: CORE RESET ALONE
+  task automatic run_core_reset();
+    int kept [$];
+    int queued [$];
+    notify_item_t offer;
+    longint since;
+    turnaround_low = 2;
+    turnaround_high = 5;
+    for (int d = 0; d < 8; d++) kept.push_back(voq_of(7, d * 13));
+    for (int d = 0; d < 8; d++) kept.push_back(voq_of(2, d * 11 + 3));
+    foreach (kept[i]) grant(kept[i]);
+    config_write_quantum(9, 500);
+    wait_credits();
+    foreach (kept[i]) deep_voq(kept[i], 4, 400, 64, 1500);
+    wait_cycles(300);
+
+    // grants that wait in the FIFO through the reset
+    for (int d = 0; d < 12; d++) queued.push_back(voq_of(5, d * 10 + 2));
+    foreach (queued[i]) grant(queued[i]);
+    core_reset_assert();
+    wait_cycles(24);
+
+    // first transfer: a read that sees the reset values
+    core_reset_release(1'b1, eligibility_read_item(kept[0]));
+    config_read_quantum(9);
+    wait_ready();
+    wait_credits();
+    drain(4000);
+    foreach (tracked_list[i]) config_read_state(tracked_list[i]);
+    drain(4000);
+
+    // traffic on credits granted before the reset
+    foreach (kept[i]) deep_voq(kept[i], 3, 40, 64, 1500);
+    foreach (queued[i]) deep_voq(queued[i], 2, 10, 64, 1500);
+    wait_cycles(200);
+
+    // first transfer: a notification for a VOQ credited before the reset
+    core_reset_assert();
+    wait_cycles(12);
+    offer.data = {2'b00, 6'd0, 14'd700, 10'(kept[1])};
+    offer.expected = '0;
+    offer.mask = '0;
+    packets[kept[1]].push_back(700);
+    since = commanded_at[kept[1]];
+    core_reset_release(1'b1, offer);
+    wait_until_served(kept[1], since, 400);
+    if (commanded_at[kept[1]] - announced_at[kept[1]] > LATENCY_LIMIT)
+      fail($sformatf("first notification after the core reset took %0d cycles",
+                     commanded_at[kept[1]] - announced_at[kept[1]]));
+    $display("first notification after the core reset: command after %0d cycles",
+             commanded_at[kept[1]] - announced_at[kept[1]]);
+    foreach (kept[i]) deep_voq(kept[i], 2, 6, 64, 1500);
+    drain(20000);
+    check_rest();
+  endtask
+
+  // RUN: FABRIC RESET ALONE
+  task automatic run_fabric_reset();
+    int voqs [$];
+    int offer_voq;
+    longint since;
+    turnaround_low = 2;
+    turnaround_high = 5;
+    for (int d = 0; d < 6; d++) voqs.push_back(voq_of(7, d * 21));
+    for (int d = 0; d < 6; d++) voqs.push_back(voq_of(4, d * 19 + 2));
+    for (int d = 0; d < 6; d++) voqs.push_back(voq_of(1, d * 17 + 5));
+    foreach (voqs[i]) grant(voqs[i]);
+    wait_credits();
+    foreach (voqs[i]) deep_voq(voqs[i], 4, 300, 64, 1500);
+    wait_cycles(200);
+
+    // reset while grants are still arriving, a grant in the first cycle after it
+    for (int i = 0; i < 40; i++) grant(voqs[i % voqs.size()]);
+    wait_cycles(6);
+    offer_voq = voqs[7];
+    since = cycle;
+    fabric_reset_assert();
+    enqueue(voq_of(6, 77), 300);
+    repeat (12) @(posedge fabric_clk);
+    fabric_reset_release(offer_voq);
+    wait_until_served(offer_voq, since + FABRIC_CLEAR_EDGES, 2000);
+    wait_clear();
+    wait_cycles(100);
+
+    // credited bits cleared, backlogged bits kept
+    stop_refills();
+    foreach (voqs[i]) if (voqs[i] != offer_voq) notify_fifo.push_back(eligibility_read_item(voqs[i], 1'b0));
+    wait_cycles(100);
+    foreach (voqs[i]) grant(voqs[i]);
+    grant(voq_of(6, 77));
+    drain(40000);
+
+    // fabric reset inside a core reset and its sweep
+    foreach (voqs[i]) deep_voq(voqs[i], 3, 30, 64, 1500);
+    wait_cycles(100);
+    core_reset_assert();
+    wait_cycles(6);
+    fabric_reset_assert();
+    wait_cycles(10);
+    core_reset_release(1'b0, offer_item_none());
+    wait_cycles(20);
+    fabric_reset_release(voqs[3]);
+    wait_ready();
+    wait_clear();
+    wait_credits();
+    wait_quiet(SETTLE_IDLE);
+    foreach (voqs[i]) notify_fifo.push_back(eligibility_read_item(voqs[i]));
+    foreach (voqs[i]) enqueue(voqs[i], 200);
+    since = cycle;
+    wait_until_served(voqs[3], since, 400);
+    wait_cycles(100);
+    foreach (voqs[i]) grant(voqs[i]);
+    drain(20000);
+    check_rest();
+  endtask
+
+  function automatic notify_item_t offer_item_none();
+    notify_item_t item;
+    item = '0;
+    return item;
+  endfunction
+
+  // RUN: R1, NOTIFICATION AGAINST THE EMPTY HEAD RETURN
+  task automatic run_order();
+    int voq;
+    for (int d = 0; d < 16; d++) grant(voq_of(5, 40 + d));
+    grant(voq_of(6, 3));
+    wait_credits();
+
+    // one VOQ at a time, notification from four cycles before to four after
+    for (int offset = -4; offset <= 4; offset++) begin
+      voq = voq_of(5, 40 + offset + 4);
+      turnaround_fixed[voq] = 6;
+      single_voq(voq, 3, offset, 64, 2000);
+      drain(2000);
+      config_read_state(voq);
+      drain(2000);
+    end
+
+    // all together, with other traffic on the streams
+    for (int round = 0; round < 4; round++) begin
+      for (int d = 0; d < 16; d++) begin
+        voq = voq_of(5, 40 + d);
+        turnaround_fixed[voq] = 3 + round;
+        single_voq(voq, 4, d % 9 - 4, 64, 2000);
+      end
+      deep_voq(voq_of(6, 3), 2, 6, 64, 128);
+      drain(8000);
+    end
+    check_rest();
+  endtask
+
+  // RUN: R2, DEFICITS AND DRR SHARES
+  task automatic run_quantum();
+    int voq;
+    int tolerance;
+    int commands;
+    int difference;
+
+    // deficits after long runs, with saturation and debt
+    load_voq_cases("tests/cases/deficit.hex");
+    for (int i = 0; i < case_count; i++) begin
+      set_quantum(case_voq(i) % DESTINATIONS, case_quantum(i));
+      grant(case_voq(i));
+    end
+    wait_credits();
+    wait_quiet(4);
+    for (int i = 0; i < case_count; i++)
+      for (int k = 0; k < case_number(i); k++) enqueue(case_voq(i), case_length(i));
+    drain(60000);
+    for (int i = 0; i < case_count; i++) begin
+      voq = case_voq(i);
+      if (deficit[voq] != case_deficit(i))
+        fail($sformatf("bench fold gives deficit %0d for VOQ %0d, model %0d", deficit[voq], voq, case_deficit(i)));
+      config_read_deficit(voq, case_deficit(i));
+    end
+    drain(2000);
+
+    // byte shares of one class
+    load_voq_cases("tests/cases/drr.hex");
+    commands = case_number(0);
+    tolerance = case_value(0);
+    for (int i = 1; i < case_count; i++) begin
+      set_quantum(case_voq(i) % DESTINATIONS, case_quantum(i));
+      grant(case_voq(i));
+    end
+    wait_credits();
+    wait_quiet(4);
+    foreach (bytes_sent[v]) bytes_sent[v] = 0;
+    share_class = case_voq(1) / DESTINATIONS;
+    share_count = 0;
+    share_target = commands;
+    for (int i = 1; i < case_count; i++) deep_voq(case_voq(i), 6, commands, case_length(i), case_length(i));
+    while (share_count < share_target) wait_cycles(1);
+    for (int i = 1; i < case_count; i++) begin
+      voq = case_voq(i);
+      difference = int'(bytes_snapshot[voq]) - case_value(i);
+      if (difference > tolerance || difference < -tolerance)
+        fail($sformatf("VOQ %0d sent %0d bytes in %0d commands of its class, model %0d", voq, bytes_snapshot[voq],
+                       commands, case_value(i)));
+    end
+    share_class = -1;
+    stop_refills();
+    drain(60000);
+    check_rest();
+  endtask
+
+  // RUN: R4, SINGLE-PACKET VOQS AND A CREDIT BURST
+  task automatic run_rates();
+    real rate;
+    turnaround_low = 2;
+    turnaround_high = 4;
+    for (int d = 0; d < 48; d++) grant(voq_of(7, d * 2 + 8));
+    for (int d = 0; d < 8; d++) grant(voq_of(2, d * 16));
+    wait_credits();
+    for (int d = 0; d < 8; d++) deep_voq(voq_of(2, d * 16), 3, 10, 64, 512);
+    for (int d = 0; d < 48; d++) single_voq(voq_of(7, d * 2 + 8), 80, random_range(-3, 3), 64, 1024);
+    wait_cycles(100);
+    measure_rate(1500, "single_grant_rate_pct", rate);
+    stop_refills();
+    drain(20000);
+
+    // deep VOQs with a credit on every fabric cycle
+    for (int d = 0; d < 24; d++) deep_voq(voq_of(7, d * 5 + 1), 6, 90, 64, 1024);
+    wait_cycles(80);
+    credit_gap_pct = 0;
+    for (int i = 0; i < 1200; i++) begin
+      case (i % 4)
+        0: grant(voq_of(7, (i / 4) % 24 * 5 + 1));
+        1: grant(voq_of(1, i % 128));
+        2: withdraw(voq_of(1, (i + 64) % 128));
+        default: grant(voq_of(4, i % 128));
+      endcase
+    end
+    measure_rate(1500, "burst_grant_rate_pct", rate);
+    if (rate < 100.0) fail($sformatf("grant rate %0.1f%% below 100%% under a credit burst", rate));
+    stop_refills();
+    drain(20000);
+    check_rest();
+  endtask
+
+  // RUN: R5, EXACTLY LOOKAHEAD_ENTRIES DEEP VOQS
+  // The rate is held to the loop that the RTL shows, which must be no longer
+  // than LOOP_CYCLES plus q.
+  task automatic run_loop();
+    real rate;
+    real predicted;
+    int voqs [$];
+    int loop;
+    for (int d = 0; d < lookahead_entries; d++) voqs.push_back(voq_of(7, d * 37 % 128));
+    foreach (voqs[i]) grant(voqs[i]);
+    wait_credits();
+    for (int turnaround = 1; turnaround <= 3; turnaround += 2) begin
+      foreach (voqs[i]) begin
+        turnaround_fixed[voqs[i]] = turnaround;
+        deep_voq(voqs[i], 4, 200, 64, 1024);
+      end
+      wait_cycles(60);
+      spacing_voq = voqs[0];
+      spacing_least = 1000;
+      measure_rate(700, turnaround == 1 ? "loop_grant_rate_pct" : "loop_slow_grant_rate_pct", rate);
+      spacing_voq = -1;
+      loop = spacing_least - turnaround;
+      predicted = 100.0 * real'(lookahead_entries) / real'(loop + turnaround);
+      if (predicted > 100.0) predicted = 100.0;
+      $display("loop of %0d + %0d cycles predicts %0.1f%%", loop, turnaround, predicted);
+      if (loop > LOOP_CYCLES) fail($sformatf("visit loop of %0d + q cycles, longer than %0d + q", loop, LOOP_CYCLES));
+      if (rate < predicted - 1.5 || rate > predicted + 1.5)
+        fail($sformatf("grant rate %0.1f%% against %0.1f%% from the loop", rate, predicted));
+      stop_refills();
+      drain(20000);
+    end
+    check_rest();
+  endtask
+
+  // RUN: R6 AND R9, WITHDRAWALS
+  task automatic run_withdraw();
+    int target;
+    int voq;
+    target = voq_of(3, 40);
+
+    // withdrawal against the leaf word being fetched, at every phase
+    for (int d = 0; d < 8; d++) grant(voq_of(3, d * 3));
+    for (int d = 32; d < 48; d += 4) grant(voq_of(3, d));
+    grant(target);
+    wait_credits();
+    for (int delay = 0; delay < 24; delay++) begin
+      for (int d = 0; d < 8; d++) single_voq(voq_of(3, d * 3), 0, 0, 64, 256);
+      for (int d = 32; d < 48; d += 4) single_voq(voq_of(3, d), 0, 0, 64, 256);
+      single_voq(target, 0, 0, 64, 256);
+      wait_cycles(delay);
+      withdraw(target);
+      wait_cycles(40);
+      grant(target);
+      drain(4000);
+    end
+
+    // withdrawals against lookahead entries of every class
+    for (int c = 0; c < 8; c++)
+      for (int d = 0; d < 4; d++) grant(voq_of(c, c * 9 + d * 31));
+    wait_credits();
+    for (int c = 0; c < 7; c++)
+      for (int d = 0; d < 4; d++) deep_voq(voq_of(c, c * 9 + d * 31), 3, 8, 64, 1024);
+    for (int d = 0; d < 4; d++) deep_voq(voq_of(7, 7 * 9 + d * 31), 6, 60, 64, 1024);
+    wait_cycles(40);
+    for (int c = 0; c < 8; c++) withdraw(voq_of(c, c * 9 + 31));
+    wait_cycles(60);
+    for (int c = 0; c < 8; c++) withdraw(voq_of(c, c * 9 + 62));
+    stop_refills();
+    drain(20000);
+    wait_cycles(100);
+    for (int c = 0; c < 8; c++) begin
+      grant(voq_of(c, c * 9 + 31));
+      grant(voq_of(c, c * 9 + 62));
+    end
+    drain(20000);
+
+    // withdrawal and grant while a command waits for its head return
+    voq = voq_of(7, 100);
+    grant(voq);
+    wait_credits();
+    turnaround_fixed[voq] = 12;
+    for (int round = 0; round < 6; round++) begin
+      deep_voq(voq, 3, 3, 64, 512);
+      while (!awaiting[voq]) wait_cycles(1);
+      withdraw(voq);
+      grant(voq);
+      drain(4000);
+    end
+    check_rest();
+  endtask
+
+  // RUN: R7, NOTIFICATION INTO A BANK UNDER VISITS
+  task automatic run_bank();
+    int voq;
+    int expected;
+    int length;
+    for (int d = 0; d < 16; d++) set_quantum(d * 4, 16);
+    set_quantum(64, 700);
+    set_quantum(68, 1);
+    for (int d = 0; d < 16; d++) grant(voq_of(6, d * 4));
+    grant(voq_of(6, 64));
+    grant(voq_of(6, 68));
+    grant(voq_of(6, 13));
+    wait_credits();
+    wait_quiet(4);
+    for (int d = 0; d < 16; d++) deep_voq(voq_of(6, d * 4), 3, 3, 1500, 1500);
+    wait_cycles(30);
+
+    // bank 0 is visited every cycle, while VOQs of the same bank are notified
+    for (int round = 0; round < 12; round++) begin
+      voq = round % 2 == 0 ? voq_of(6, 64) : voq_of(6, 68);
+      length = 500 + round * 300;
+      enqueue(voq, length);
+      while (packets[voq].size() != 0 || awaiting[voq]) wait_cycles(1);
+      wait_cycles(SETTLE_IDLE);
+      expected = quantum[voq % DESTINATIONS] - length;
+      if (deficit[voq] != expected) fail("bench fold disagrees with the fresh rule");
+      config_read_deficit(voq, expected);
+      enqueue(voq_of(6, 13), 100);
+      wait_cycles(20);
+    end
+    drain(40000);
+    check_rest();
+  endtask
+
+  // RUN: CONFIGURATION
+  task automatic run_config();
+    int voqs [$];
+
+    // every table and kind against the model
+    foreach (config_cases[i]) config_cases[i] = '1;
+    $readmemh("tests/cases/config.hex", config_cases);
+    case_count = 0;
+    while (case_count < 64 && config_cases[case_count] !== '1) begin
+      send_config(config_cases[case_count][95:64], config_cases[case_count][63:32], config_cases[case_count][31:0]);
+      case_count++;
+    end
+    if (case_count == 0) fail("no configuration cases read");
+    wait_quiet(SETTLE_IDLE);
+
+    // responses against a saturated command slot
+    for (int d = 0; d < 12; d++) voqs.push_back(voq_of(7, d * 10 + 1));
+    foreach (voqs[i]) grant(voqs[i]);
+    wait_credits();
+    foreach (voqs[i]) deep_voq(voqs[i], 4, 60, 64, 1024);
+    wait_cycles(40);
+    for (int i = 0; i < 40; i++) begin
+      config_read_quantum(i * 3);
+      if (i % 5 == 0) send_config_header(config_packet(2'b10, 2'(1 + i % 3), voqs[i % 12], 0));
+      if (i % 7 == 0) send_config_header(config_packet(2'b11, 2'(i % 4), i, i));
+      wait_cycles(i % 4);
+    end
+
+    // quantum write to destinations in traffic
+    config_write_quantum(11, 300);
+    config_write_quantum(21, 4095);
+    config_read_quantum(11);
+    wait_cycles(50);
+    config_write_quantum(11, 0);
+    config_read_quantum(11);
+    stop_refills();
+    drain(20000);
+    check_rest();
+  endtask
+
+  // RUN: RANDOM TRAFFIC
+  task automatic run_random();
+    int voqs [$];
+    int voq;
+    turnaround_low = 1;
+    turnaround_high = 8;
+    notify_gap_pct = 20;
+    credit_gap_pct = 30;
+    for (int i = 0; i < 48; i++) begin
+      voq = random_range(0, VOQS - 1);
+      if (!tracked[voq]) voqs.push_back(voq);
+      track(voq);
+    end
+    foreach (voqs[i]) grant(voqs[i]);
+    wait_credits();
+    for (int step = 0; step < 400; step++) begin
+      voq = voqs[random_range(0, voqs.size() - 1)];
+      case (random_range(0, 9))
+        0, 1, 2: if (packets[voq].size() == 0) single_voq(voq, random_range(0, 3), random_range(-3, 3), 1, 16383);
+        3, 4: enqueue(voq, random_range(1, 2048));
+        5: withdraw(voq);
+        6, 7: grant(voq);
+        8: config_read_quantum(random_range(0, 127));
+        default: if (packets[voq].size() == 0 && !awaiting[voq])
+          set_quantum(voq % DESTINATIONS, random_range(1, 4095));
+      endcase
+      wait_cycles(random_range(0, 12));
+    end
+    stop_refills();
+    foreach (voqs[i]) grant(voqs[i]);
+    drain(60000);
+    check_rest();
+  endtask
+
+  // MAIN
+  initial begin
+    int seed;
+    for (int voq = 0; voq < VOQS; voq++) begin
+      packets[voq].delete();
+      announced[voq] = 1'b0;
+      awaiting[voq] = 1'b0;
+      announced_at[voq] = -1000;
+      returned_at[voq] = -1000;
+      commanded_at[voq] = -1000;
+      keep_depth[voq] = 0;
+      refill_left[voq] = 0;
+      respawn_left[voq] = 0;
+      respawn_offset[voq] = 0;
+      length_low[voq] = 64;
+      length_high[voq] = 64;
+      turnaround_fixed[voq] = 0;
+      credit_until[voq] = -1;
+      credited_at[voq] = 0;
+      credit_granted[voq] = 1'b0;
+      deficit[voq] = 0;
+      fresh[voq] = 1'b0;
+      deficit_known[voq] = 1'b1;
+      bytes_sent[voq] = 0;
+      bytes_snapshot[voq] = 0;
+      commands_sent[voq] = 0;
+      tracked[voq] = 1'b0;
+    end
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      quantum[d] = 1024;
+      quantum_pending[d] = 0;
+    end
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("lookahead=%d", lookahead_entries));
+    if ($value$plusargs("seed=%d", seed)) random_state = 32'h1234_5678 ^ (seed * 32'h9e37_79b9);
+    if (random_state == 0) random_state = 1;
+    trace = $test$plusargs("trace");
+
+    power_up();
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "core_reset": run_core_reset();
+      "fabric_reset": run_fabric_reset();
+      "r1_order": run_order();
+      "r2_quantum": run_quantum();
+      "r4_rates": run_rates();
+      "r5_loop": run_loop();
+      "r6_r9_withdraw": run_withdraw();
+      "r7_deficit": run_bank();
+      "config": run_config();
+      "random": run_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    $display("commands %0d, responses %0d, cycles %0d, notifications ahead of their head return %0d",
+             dequeue_count, response_count, cycle, early_notifications);
+    if (rate_misses != 0) $display("missed %0d required grants", rate_misses);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  end
+
+  // WATCHDOG
+  initial begin
+    void'($value$plusargs("cycles=%d", cycle_limit));
+    wait (cycle >= cycle_limit);
+    $display("ERROR cycle %0d: watchdog", cycle);
+    $display("BENCH FAIL (watchdog)");
+    $finish;
+  end
+
+endmodule
