@@ -1,0 +1,431 @@
+// Class engine: cached leaf words, round-robin visit choice and lookahead entries of one class.
+module voq_class_engine
+  import voq_pkg::*;
+#(
+  parameter int CLASS = 0,
+  parameter int LOOKAHEAD_ENTRIES = 4
+) (
+  input  logic                   clk,
+  input  logic                   reset,
+
+  // VOQ MAPS OF THIS CLASS
+  input  logic [127:0]           outstanding,
+  input  logic [127:0]           empty_pending,
+  input  logic [127:0]           fresh,
+
+  // ELIGIBILITY WRITE
+  input  logic                   write_valid,
+  input  logic [4:0]             write_word,
+  input  logic [63:0]            write_mask,
+  input  logic [63:0]            write_data,
+
+  // LEAF FETCH
+  input  logic [3:0]             summary,
+  input  logic [3:0]             hot,              // words changed since their last fetch
+  output logic                   fetch_request,
+  output logic [1:0]             fetch_word,
+  input  logic                   fetch_granted,
+  input  logic                   fetch_in_flight,
+  output logic                   idle,
+  input  logic                   land_valid,
+  input  logic [1:0]             land_word,
+  input  logic [31:0]            land_backlogged,
+  input  logic [31:0]            land_credited,
+
+  // VISIT
+  input  logic                   pop,
+  output logic                   visit_request,
+  output logic [1:0]             visit_word,
+  output logic [4:0]             visit_bit,
+  output logic [31:0]            visit_one_hot,
+  output logic                   visit_fresh,
+  input  logic                   visit_won,
+
+  // LOOKAHEAD ENTRIES
+  input  logic                   push_valid,
+  input  logic [6:0]             push_destination,
+  input  logic [LENGTH_BITS-1:0] push_length,
+  output logic                   head_valid,
+  output logic [6:0]             head_destination,
+  output logic [LENGTH_BITS-1:0] head_length,
+
+  // WITHDRAWAL
+  input  logic                   withdraw_valid,
+  input  logic                   withdraw_word,    // the whole leaf word of withdraw_voq
+  input  logic [VOQ_BITS-1:0]    withdraw_voq,
+  output logic                   drop_valid,
+  output logic [1:0]             drop_word,
+  output logic [31:0]            drop_mask
+);
+
+  localparam int SLOTS = 4;
+  localparam int SLOT_BITS = $clog2(SLOTS + 1);   // slot count
+  localparam int INDEX_BITS = $clog2(SLOTS);      // slot number
+  localparam int ENTRY_BITS = 7 + LENGTH_BITS;
+  localparam int COUNT_BITS = $clog2(LOOKAHEAD_ENTRIES + 2);
+  localparam logic [2:0] CLASS_ID = 3'(CLASS);
+
+  // WORD SLOTS
+  // Slot 0 is the oldest word and the later slots are prefetched words in
+  // fetch order. Valid slots are always packed from slot 0.
+  logic [SLOTS-1:0] slot_valid;
+  logic [1:0]       slot_word [SLOTS];
+  logic [31:0]      slot_backlogged [SLOTS];
+  logic [31:0]      slot_credited [SLOTS];
+  logic [31:0]      slot_served [SLOTS];
+  logic [31:0]      served [SLOTS - 1];   // the last slot is never visited in place
+  logic [4:0]       pointer;             // round-robin start in slot 0
+  logic [1:0]       last_word;           // last word fetched on the engine's own request
+  logic             visit_pending;       // a visit of this engine is in V1
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS - 1; slot++) begin
+      slot_served[slot] = served[slot];
+    end
+    slot_served[SLOTS - 1] = '0;
+  end
+
+  // CANDIDATES
+  // The outstanding and empty-pending bits come straight from the maps, so
+  // every copy of a word sees them in the cycle after they change.
+  logic [31:0]      eligible [SLOTS];
+  logic [31:0]      candidates [SLOTS];
+  logic [SLOTS-1:0] has_candidate;
+  logic [31:0]      waiting;
+  logic             has_waiting;
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      logic [31:0] outstanding_bits;
+      logic [31:0] pending_bits;
+      outstanding_bits = outstanding[32*slot_word[slot] +: 32];
+      pending_bits = empty_pending[32*slot_word[slot] +: 32];
+      eligible[slot] = slot_backlogged[slot] & slot_credited[slot] & ~pending_bits & ~slot_served[slot];
+      candidates[slot] = slot_valid[slot] ? eligible[slot] & ~outstanding_bits : '0;
+      has_candidate[slot] = |candidates[slot];
+    end
+  end
+
+  assign waiting = slot_valid[0] ? eligible[0] : '0;
+  assign has_waiting = |waiting;
+
+  // FIND NEXT SET
+  logic [SLOTS-1:0] found;
+  logic [4:0]       index [SLOTS];
+  logic [31:0]      one_hot [SLOTS];
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_find
+    voq_find_next find (
+      .bits    (candidates[slot]),
+      .pointer (slot == 0 ? pointer : 5'd0),
+      .found   (found[slot]),
+      .index   (index[slot]),
+      .one_hot (one_hot[slot])
+    );
+  end
+
+  // HELD WORDS
+  logic [3:0]           held;
+  logic [3:0]           unheld;
+  logic [3:0]           wanted;
+  logic [SLOT_BITS-1:0] slot_count;
+
+  always_comb begin
+    held = fetch_in_flight ? 4'b0001 << last_word : 4'b0000;
+    slot_count = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (slot_valid[slot]) begin
+        held[slot_word[slot]] = 1'b1;
+      end
+      slot_count = slot_count + SLOT_BITS'(slot_valid[slot]);
+    end
+  end
+
+  assign unheld = summary & ~held;
+  assign wanted = unheld & hot;
+
+  // RETIREMENT
+  // Slot 0 is retired when it has nothing left to visit and either nothing
+  // left to wait for or a later slot has a candidate. A word whose VOQs all
+  // wait on head returns is held, so the engine does not refetch in a loop,
+  // unless every slot is stuck like it while a word that no slot holds has
+  // changed since it was last fetched.
+  logic                  evict;
+  logic                  retire;
+  logic [INDEX_BITS-1:0] visit_slot;
+
+  assign evict = slot_count == SLOT_BITS'(SLOTS) && !(|has_candidate) && (|wanted);
+  assign retire = slot_valid[0] && !has_candidate[0]
+               && (!has_waiting || (|has_candidate[SLOTS-1:1]) || evict);
+
+  // A visit from a later slot always comes with the retirement of slot 0,
+  // so its served bit moves down with the word.
+  always_comb begin
+    visit_slot = '0;
+    for (int slot = SLOTS - 1; slot >= 0; slot--) begin
+      if (found[slot]) begin
+        visit_slot = INDEX_BITS'(slot);
+      end
+    end
+  end
+
+  assign visit_word = slot_word[visit_slot];
+  assign visit_bit = index[visit_slot];
+  assign visit_one_hot = one_hot[visit_slot];
+
+  // The fresh bit is looked up here from the candidate, because a lookup by
+  // VOQ number in V1 would sit in series with the deficit adder.
+  assign visit_fresh = |(fresh[32*visit_word +: 32] & visit_one_hot);
+
+  // FREE PLACES
+  // Entries and the visit in V1 both hold a place. The pop arrives late, so
+  // both outcomes are ready before it.
+  logic [LOOKAHEAD_ENTRIES-1:0] entry_valid;
+  logic [ENTRY_BITS-1:0]        entry [LOOKAHEAD_ENTRIES];
+  logic [COUNT_BITS-1:0]        entry_count;
+  logic [COUNT_BITS-1:0]        places_used;
+  logic                         room_after_pop;
+  logic                         room_without_pop;
+
+  always_comb begin
+    entry_count = '0;
+    for (int position = 0; position < LOOKAHEAD_ENTRIES; position++) begin
+      entry_count = entry_count + COUNT_BITS'(entry_valid[position]);
+    end
+  end
+
+  assign places_used = entry_count + COUNT_BITS'(visit_pending);
+  assign room_without_pop = places_used < COUNT_BITS'(LOOKAHEAD_ENTRIES);
+  assign room_after_pop = places_used <= COUNT_BITS'(LOOKAHEAD_ENTRIES);
+  assign visit_request = (|has_candidate) && (pop ? room_after_pop : room_without_pop);
+
+  // LEAF FETCH REQUEST
+  // The next word after the last one fetched goes first among the changed
+  // words that no slot holds, then among the words that no slot holds, and a
+  // held word is fetched again only when the summary marks no other.
+  logic [SLOT_BITS-1:0] kept_count;
+  logic [SLOT_BITS:0]   committed;
+
+  assign kept_count = slot_count - SLOT_BITS'(retire);
+  assign committed = (SLOT_BITS+1)'(kept_count) + (SLOT_BITS+1)'(fetch_in_flight);
+  assign idle = committed == '0;
+
+  always_comb begin
+    logic [1:0] word;
+    fetch_word = last_word;
+    for (int step = 4; step >= 1; step--) begin
+      word = last_word + 2'(step);
+      if (summary[word]) begin
+        fetch_word = word;
+      end
+    end
+    for (int step = 4; step >= 1; step--) begin
+      word = last_word + 2'(step);
+      if (unheld[word]) begin
+        fetch_word = word;
+      end
+    end
+    for (int step = 4; step >= 1; step--) begin
+      word = last_word + 2'(step);
+      if (wanted[word]) begin
+        fetch_word = word;
+      end
+    end
+  end
+
+  assign fetch_request = (|summary) && committed < (SLOT_BITS+1)'(SLOTS);
+
+  // SLOT UPDATE
+  // Order of work: eligibility write, served bit of the visit, retirement
+  // of slot 0, then the landing fetch into the first free slot.
+  logic [SLOTS-1:0] snooped_valid;
+  logic [1:0]       snooped_word [SLOTS];
+  logic [31:0]      snooped_backlogged [SLOTS];
+  logic [31:0]      snooped_credited [SLOTS];
+  logic [31:0]      snooped_served [SLOTS];
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      logic hit;
+      hit = write_valid && write_word == {CLASS_ID, slot_word[slot]};
+      snooped_valid[slot] = slot_valid[slot];
+      snooped_word[slot] = slot_word[slot];
+      snooped_backlogged[slot] = slot_backlogged[slot];
+      snooped_credited[slot] = slot_credited[slot];
+      snooped_served[slot] = slot_served[slot];
+      if (hit) begin
+        snooped_backlogged[slot] = (slot_backlogged[slot] & ~write_mask[31:0]) | (write_data[31:0] & write_mask[31:0]);
+        snooped_credited[slot] = (slot_credited[slot] & ~write_mask[63:32]) | (write_data[63:32] & write_mask[63:32]);
+      end
+    end
+    if (visit_won) begin
+      snooped_served[visit_slot] = snooped_served[visit_slot] | visit_one_hot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slot_valid <= '0;
+      pointer <= '0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        slot_word[slot] <= '0;
+        slot_backlogged[slot] <= '0;
+        slot_credited[slot] <= '0;
+      end
+      for (int slot = 0; slot < SLOTS - 1; slot++) begin
+        served[slot] <= '0;
+      end
+    end else begin
+      for (int slot = 0; slot < SLOTS - 1; slot++) begin
+        slot_valid[slot] <= retire ? snooped_valid[slot + 1] : snooped_valid[slot];
+        slot_word[slot] <= retire ? snooped_word[slot + 1] : snooped_word[slot];
+        slot_backlogged[slot] <= retire ? snooped_backlogged[slot + 1] : snooped_backlogged[slot];
+        slot_credited[slot] <= retire ? snooped_credited[slot + 1] : snooped_credited[slot];
+        served[slot] <= retire ? snooped_served[slot + 1] : snooped_served[slot];
+      end
+      slot_valid[SLOTS - 1] <= retire ? 1'b0 : snooped_valid[SLOTS - 1];
+      slot_word[SLOTS - 1] <= snooped_word[SLOTS - 1];
+      slot_backlogged[SLOTS - 1] <= snooped_backlogged[SLOTS - 1];
+      slot_credited[SLOTS - 1] <= snooped_credited[SLOTS - 1];
+
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (land_valid && slot == int'(kept_count)) begin
+          slot_valid[slot] <= 1'b1;
+          slot_word[slot] <= land_word;
+          slot_backlogged[slot] <= land_backlogged;
+          slot_credited[slot] <= land_credited;
+        end
+      end
+      for (int slot = 0; slot < SLOTS - 1; slot++) begin
+        if (land_valid && slot == int'(kept_count)) begin
+          served[slot] <= '0;
+        end
+      end
+
+      if (retire) begin
+        pointer <= (visit_won && visit_slot == INDEX_BITS'(1)) ? index[1] + 5'd1 : 5'd0;
+      end else if (visit_won) begin
+        pointer <= index[0] + 5'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      last_word <= '0;
+      visit_pending <= 1'b0;
+    end else begin
+      if (fetch_granted) begin
+        last_word <= fetch_word;
+      end
+      visit_pending <= visit_won;
+    end
+  end
+
+  // WITHDRAWAL MATCH
+  logic [LOOKAHEAD_ENTRIES-1:0] entry_drop;
+  logic [LOOKAHEAD_ENTRIES-1:0] entry_lost;
+
+  always_comb begin
+    drop_mask = '0;
+    for (int position = 0; position < LOOKAHEAD_ENTRIES; position++) begin
+      logic [6:0] destination;
+      destination = entry[position][ENTRY_BITS-1 -: 7];
+      entry_drop[position] = entry_valid[position] && withdraw_valid
+                          && withdraw_voq[9:7] == CLASS_ID
+                          && withdraw_voq[6:5] == destination[6:5]
+                          && (withdraw_word || withdraw_voq[4:0] == destination[4:0]);
+      // An entry popped in the withdrawal's own cycle has left as a command,
+      // so its outstanding bit must stay until the head return.
+      entry_lost[position] = entry_drop[position] && !(position == 0 && pop);
+      if (entry_lost[position]) begin
+        drop_mask[destination[4:0]] = 1'b1;
+      end
+    end
+  end
+
+  assign drop_valid = |entry_lost;
+  assign drop_word = withdraw_voq[6:5];
+
+  // ENTRY QUEUE
+  // Dropped entries are squeezed out in the same cycle. Both pop outcomes
+  // are packed ahead of the pop, and the push lands behind the survivors.
+  logic [LOOKAHEAD_ENTRIES-1:0] keep_without_pop;
+  logic [LOOKAHEAD_ENTRIES-1:0] keep_after_pop;
+  logic [ENTRY_BITS-1:0]        packed_without_pop [LOOKAHEAD_ENTRIES];
+  logic [ENTRY_BITS-1:0]        packed_after_pop [LOOKAHEAD_ENTRIES];
+  logic [COUNT_BITS-1:0]        count_without_pop;
+  logic [COUNT_BITS-1:0]        count_after_pop;
+
+  always_comb begin
+    keep_without_pop = entry_valid & ~entry_drop;
+    keep_after_pop = keep_without_pop;
+    keep_after_pop[0] = 1'b0;
+  end
+
+  always_comb begin
+    logic [COUNT_BITS-1:0] rank_without_pop;
+    logic [COUNT_BITS-1:0] rank_after_pop;
+    rank_without_pop = '0;
+    rank_after_pop = '0;
+    for (int position = 0; position < LOOKAHEAD_ENTRIES; position++) begin
+      packed_without_pop[position] = '0;
+      packed_after_pop[position] = '0;
+    end
+    for (int source = 0; source < LOOKAHEAD_ENTRIES; source++) begin
+      for (int position = 0; position < LOOKAHEAD_ENTRIES; position++) begin
+        if (keep_without_pop[source] && rank_without_pop == COUNT_BITS'(position)) begin
+          packed_without_pop[position] = packed_without_pop[position] | entry[source];
+        end
+        if (keep_after_pop[source] && rank_after_pop == COUNT_BITS'(position)) begin
+          packed_after_pop[position] = packed_after_pop[position] | entry[source];
+        end
+      end
+      rank_without_pop = rank_without_pop + COUNT_BITS'(keep_without_pop[source]);
+      rank_after_pop = rank_after_pop + COUNT_BITS'(keep_after_pop[source]);
+    end
+    count_without_pop = rank_without_pop;
+    count_after_pop = rank_after_pop;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      entry_valid <= '0;
+      for (int position = 0; position < LOOKAHEAD_ENTRIES; position++) begin
+        entry[position] <= '0;
+      end
+    end else begin
+      for (int position = 0; position < LOOKAHEAD_ENTRIES; position++) begin
+        logic [COUNT_BITS-1:0] survivors;
+        survivors = pop ? count_after_pop : count_without_pop;
+        if (COUNT_BITS'(position) < survivors) begin
+          entry_valid[position] <= 1'b1;
+          entry[position] <= pop ? packed_after_pop[position] : packed_without_pop[position];
+        end else if (push_valid && COUNT_BITS'(position) == survivors) begin
+          entry_valid[position] <= 1'b1;
+          entry[position] <= {push_destination, push_length};
+        end else begin
+          entry_valid[position] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign head_valid = entry_valid[0];
+  assign head_destination = entry[0][ENTRY_BITS-1 -: 7];
+  assign head_length = entry[0][LENGTH_BITS-1:0];
+
+  // CHECKS
+  no_entry_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    !push_valid || (pop ? count_after_pop : count_without_pop) < COUNT_BITS'(LOOKAHEAD_ENTRIES));
+
+  no_slot_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    !land_valid || kept_count < SLOT_BITS'(SLOTS));
+
+  later_visit_retires : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    !(visit_won && visit_slot != '0) || retire);
+
+  pop_needs_head : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    !pop || head_valid);
+
+endmodule

@@ -1,0 +1,195 @@
+// Visit lane: V0 arbiter, V1 deficit round-robin and V2 write-back.
+module voq_visit_lane
+  import voq_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    reset,
+
+  // V0 REQUESTS
+  input  logic [7:0]              visit_request,
+  input  logic [1:0]              visit_word [8],
+  input  logic [4:0]              visit_bit [8],
+  input  logic [7:0]              visit_fresh,
+  output logic [7:0]              visit_won,
+  input  logic                    config_visit,
+  input  logic [VOQ_BITS-1:0]     config_voq,
+
+  // BANK READ
+  output logic                    read_valid,
+  output logic [VOQ_BITS-1:0]     read_voq,
+  input  logic [DEFICIT_BITS-1:0] read_deficit,
+  input  logic                    read_head_valid,
+  input  logic [LENGTH_BITS-1:0]  read_head_length,
+
+  // V1 LOOKUPS
+  input  logic                    notify_valid,
+  input  logic [VOQ_BITS-1:0]     notify_voq,
+  output logic [6:0]              quantum_destination,
+  input  logic [QUANTUM_BITS-1:0] quantum,
+  output logic                    visit_clear,
+  output logic [VOQ_BITS-1:0]     visit_voq,
+
+  // WITHDRAWAL
+  input  logic                    withdraw_valid,
+  input  logic                    withdraw_word,
+  input  logic [VOQ_BITS-1:0]     withdraw_voq,
+
+  // LOOKAHEAD PUSH
+  output logic [7:0]              push_valid,
+  output logic [6:0]              push_destination,
+  output logic [LENGTH_BITS-1:0]  push_length,
+
+  // V2
+  output logic                    writeback_valid,
+  output logic [VOQ_BITS-1:0]     writeback_voq,
+  output logic [DEFICIT_BITS-1:0] writeback_deficit,
+  output logic                    result_clear,
+  output logic [VOQ_BITS-1:0]     result_voq
+);
+
+  // V0 ARBITER
+  // A configuration read takes the lane first, then the classes by priority.
+  logic [2:0] winner;
+  logic       any_request;
+
+  always_comb begin
+    winner = '0;
+    any_request = 1'b0;
+    for (int engine = 0; engine < 8; engine++) begin
+      if (visit_request[engine]) begin
+        winner = 3'(engine);
+        any_request = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    visit_won = '0;
+    visit_won[winner] = any_request && !config_visit;
+  end
+
+  assign read_valid = config_visit || any_request;
+  assign read_voq = config_visit ? config_voq : {winner, visit_word[winner], visit_bit[winner]};
+
+  // V1 REGISTER
+  logic                v1_valid;
+  logic                v1_config;
+  logic [VOQ_BITS-1:0] v1_voq;
+  logic                v1_fresh;
+  logic                notify_last_valid;
+  logic [VOQ_BITS-1:0] notify_last_voq;
+  logic                withdraw_last_valid;
+  logic                withdraw_last_word;
+  logic [VOQ_BITS-1:0] withdraw_last_voq;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      v1_valid <= 1'b0;
+      v1_config <= 1'b0;
+      v1_voq <= '0;
+      v1_fresh <= 1'b0;
+      notify_last_valid <= 1'b0;
+      notify_last_voq <= '0;
+      withdraw_last_valid <= 1'b0;
+      withdraw_last_word <= 1'b0;
+      withdraw_last_voq <= '0;
+    end else begin
+      v1_valid <= read_valid;
+      v1_config <= config_visit;
+      v1_voq <= read_voq;
+      v1_fresh <= visit_fresh[winner];
+      notify_last_valid <= notify_valid;
+      notify_last_voq <= notify_voq;
+      withdraw_last_valid <= withdraw_valid;
+      withdraw_last_word <= withdraw_word;
+      withdraw_last_voq <= withdraw_voq;
+    end
+  end
+
+  // V1 WITHDRAWAL
+  // The engine drops its own entries, and the visit lane drops the visits
+  // that the engine chose before the withdrawal reached its slot.
+  logic visit;
+  logic dropped;
+  logic match_now;
+  logic match_last;
+
+  assign visit = v1_valid && !v1_config;
+  assign match_now = withdraw_valid && v1_voq[9:5] == withdraw_voq[9:5]
+                  && (withdraw_word || v1_voq[4:0] == withdraw_voq[4:0]);
+  assign match_last = withdraw_last_valid && v1_voq[9:5] == withdraw_last_voq[9:5]
+                   && (withdraw_last_word || v1_voq[4:0] == withdraw_last_voq[4:0]);
+  assign dropped = match_now || match_last;
+
+  // V1 DEFICIT ROUND-ROBIN
+  // Both sums are formed from the read deficit at once, so the send decision
+  // and the subtraction do not follow each other.
+  localparam logic signed [17:0] DEFICIT_MAX = 18'sd32767;
+  localparam logic signed [17:0] DEFICIT_MIN = -18'sd32768;
+
+  logic                    visit_fresh_now;
+  logic signed [17:0]      base;
+  logic signed [17:0]      sum;
+  logic signed [17:0]      sum_after_send;
+  logic [DEFICIT_BITS-1:0] ceiling_after_send;
+  logic                    over;
+  logic                    positive;
+  logic                    send;
+  logic [DEFICIT_BITS-1:0] sum_limited;
+  logic [DEFICIT_BITS-1:0] after_send;
+  logic [DEFICIT_BITS-1:0] new_deficit;
+
+  assign quantum_destination = v1_voq[6:0];
+  // A notification in the V0 cycle sets the fresh bit after V0 read it.
+  assign visit_fresh_now = v1_fresh || (notify_last_valid && notify_last_voq == v1_voq);
+  assign base = visit_fresh_now ? 18'sd0 : 18'(signed'(read_deficit));
+  assign sum = base + 18'(quantum);
+  assign sum_after_send = base + 18'(quantum) - 18'(read_head_length);
+  assign ceiling_after_send = 16'h7fff - 16'(read_head_length);
+
+  assign over = sum > DEFICIT_MAX;
+  assign positive = sum > 18'sd0;
+  assign send = visit && !dropped && positive && read_head_valid;
+  assign sum_limited = over ? DEFICIT_MAX[15:0] : sum[15:0];
+
+  always_comb begin
+    if (over) begin
+      after_send = ceiling_after_send;
+    end else if (sum_after_send < DEFICIT_MIN) begin
+      after_send = DEFICIT_MIN[15:0];
+    end else begin
+      after_send = sum_after_send[15:0];
+    end
+  end
+
+  assign new_deficit = send ? after_send : sum_limited;
+
+  assign visit_clear = visit && !dropped;
+  assign visit_voq = v1_voq;
+
+  always_comb begin
+    push_valid = '0;
+    push_valid[v1_voq[9:7]] = send;
+  end
+
+  assign push_destination = v1_voq[6:0];
+  assign push_length = read_head_length;
+
+  // V2 REGISTER
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      writeback_valid <= 1'b0;
+      result_clear <= 1'b0;
+      writeback_voq <= '0;
+      writeback_deficit <= '0;
+    end else begin
+      writeback_valid <= visit && !dropped;
+      result_clear <= visit && !send;
+      writeback_voq <= v1_voq;
+      writeback_deficit <= new_deficit;
+    end
+  end
+
+  assign result_voq = writeback_voq;
+
+endmodule
