@@ -1,0 +1,62 @@
+source [file join [file dirname [info script]] .. scripts open_design.tcl]
+open_design $FLOW_DIR/5_2_route.odb
+read_constraints_after_tree
+
+# PARASITICS
+# Sign-off's own SPEF files are read where a run has left them, one a corner, else those that the route
+# stage extracted. ASAP7 has one set of extraction rules, so both corners share the flow's file.
+proc load_parasitics {} {
+  set spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : ""}]
+  set slow [glob -nocomplain $spef_dir/*SS*.spef]
+  set fast [glob -nocomplain $spef_dir/*FF*.spef]
+  if {$spef_dir ne "" && [llength $slow] == 1 && [llength $fast] == 1} {
+    foreach mode {func shift} {
+      read_spef -corner ${mode}_slow [lindex $slow 0]
+      read_spef -corner ${mode}_fast [lindex $fast 0]
+    }
+    puts "eco: parasitics from $spef_dir"
+  } else {
+    read_spef $::FLOW_DIR/5_2_route.spef
+    puts "eco: parasitics of the route stage"
+  }
+}
+
+proc slew_violations {} {
+  set count 0
+  foreach line [split [report_check_types -max_slew -max_capacitance -violators] "\n"] {
+    if {[regexp {\(VIOLATED\)} $line]} { incr count }
+  }
+  return $count
+}
+
+load_parasitics
+report_corners $REPORTS_DIR/5_3_eco_before.rpt
+set setup_miss [expr {[worst_scene_slack max] < 0}]
+set hold_miss [expr {[worst_scene_slack min] < 0}]
+set limit_miss [slew_violations]
+puts "eco: setup [expr {$setup_miss ? "misses" : "met"}], hold [expr {$hold_miss ? "misses" : "met"}], $limit_miss slew or load violations"
+
+# REPAIR
+# Only what misses is repaired, and the changed nets are routed again from the global routes on.
+if {$setup_miss || $hold_miss || $limit_miss} {
+  global_route -start_incremental
+  if {$limit_miss} { repair_design }
+  if {$setup_miss} { repair_timing -setup -setup_margin 0 }
+  if {$hold_miss} { repair_timing -hold -hold_margin 0 }
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $REPORTS_DIR/5_3_eco_drc.rpt \
+    -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER \
+    -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 -verbose 1
+
+  write_db $FLOW_DIR/5_3_eco.odb
+  write_def $FLOW_DIR/5_3_eco.def
+  extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules
+  write_spef $FLOW_DIR/5_3_eco_output.spef
+  read_spef $FLOW_DIR/5_3_eco_output.spef
+  report_corners $REPORTS_DIR/5_3_eco.rpt
+} else {
+  write_db $FLOW_DIR/5_3_eco.odb
+  write_def $FLOW_DIR/5_3_eco.def
+  file copy -force $REPORTS_DIR/5_3_eco_before.rpt $REPORTS_DIR/5_3_eco.rpt
+}

@@ -1,0 +1,5 @@
+create_clock -name core_clk -period 1176 [get_ports core_clk]
+set_input_delay -clock core_clk -max 470 [get_ports qm_data]
+set_input_delay -clock core_clk -min 0 [get_ports qm_data]
+set_output_delay -clock core_clk -max 590 [get_ports cmd_data]
+set_output_delay -clock core_clk -min 0 [get_ports cmd_data]

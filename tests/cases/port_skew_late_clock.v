@@ -1,0 +1,34 @@
+module voq_scheduler (core_clk, qm_data, cmd_data);
+ input core_clk;
+ input qm_data;
+ output cmd_data;
+
+ wire late_clock0;
+ wire late_clock1;
+ wire late_clock2;
+ wire late_clock3;
+ wire late_clock4;
+ wire late_clock5;
+ wire late_clock6;
+ wire late_clock7;
+ wire late_clock8;
+ wire stage0;
+ wire stage1;
+ wire stage2;
+ wire stage3;
+ wire stage4;
+ BUFx2_ASAP7_75t_L clock_delay0 (.A(core_clk), .Y(late_clock1));
+ BUFx2_ASAP7_75t_L clock_delay1 (.A(late_clock1), .Y(late_clock2));
+ BUFx2_ASAP7_75t_L clock_delay2 (.A(late_clock2), .Y(late_clock3));
+ BUFx2_ASAP7_75t_L clock_delay3 (.A(late_clock3), .Y(late_clock4));
+ BUFx2_ASAP7_75t_L clock_delay4 (.A(late_clock4), .Y(late_clock5));
+ BUFx2_ASAP7_75t_L clock_delay5 (.A(late_clock5), .Y(late_clock6));
+ BUFx2_ASAP7_75t_L clock_delay6 (.A(late_clock6), .Y(late_clock7));
+ BUFx2_ASAP7_75t_L clock_delay7 (.A(late_clock7), .Y(late_clock8));
+ DFFHQNx1_ASAP7_75t_L port_flop (.CLK(late_clock8), .D(qm_data), .QN(stage0));
+ DFFHQNx1_ASAP7_75t_L inner_flop0 (.CLK(core_clk), .D(stage0), .QN(stage1));
+ DFFHQNx1_ASAP7_75t_L inner_flop1 (.CLK(core_clk), .D(stage1), .QN(stage2));
+ DFFHQNx1_ASAP7_75t_L inner_flop2 (.CLK(core_clk), .D(stage2), .QN(stage3));
+ DFFHQNx1_ASAP7_75t_L inner_flop3 (.CLK(core_clk), .D(stage3), .QN(stage4));
+ BUFx2_ASAP7_75t_L output_buffer (.A(stage4), .Y(cmd_data));
+endmodule
