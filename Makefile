@@ -13,7 +13,7 @@ include tools/tools.mk
 
 export PLATFORM_DIR FLOW_DIR
 
-.PHONY: all platform platform-test synth floorplan place place-picture check-floorplan equiv clean bench test signoff FORCE
+.PHONY: all platform platform-test synth floorplan place place-picture check-floorplan equiv clean bench test signoff gate gate-case function-ci early FORCE
 all: place
 
 # CONTENT STAMPS
@@ -116,9 +116,43 @@ equiv: $(FLOW_DIR)/3_5_detail_place.odb
 clean:
 	rm -rf $(FLOW_DIR) $(PLATFORM_DIR) $(PLATFORM_DIR).stamp
 
-# Left for the testbench, the regression and the sign-off runs.
+# PLACED DESIGN GATE
+# CI stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
+# unconnected supply pin, in each mode.
+gate: $(FLOW_DIR)/3_5_detail_place.odb flow/gate.tcl
+	for mode in func shift; do \
+	    STAGE=3_5_detail_place GATE_SDC=constraints/voq_scheduler_$$mode.sdc $(PNR_RUN) flow/gate.tcl \
+	        > $(FLOW_DIR)/logs/gate_$$mode.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/gate_$$mode.log; exit 1; }; \
+	    tail -1 $(FLOW_DIR)/logs/gate_$$mode.log; \
+	done
+
+# The gate must fail on a constraint that names a port the block does not have.
+gate-case: $(FLOW_DIR)/3_5_detail_place.odb flow/gate.tcl
+	@if STAGE=3_5_detail_place GATE_SDC=tests/cases/gate_unmatched.sdc $(PNR_RUN) flow/gate.tcl \
+	    > $(FLOW_DIR)/logs/gate_case.log 2>&1; then echo "gate passed a constraint that matches nothing"; exit 1; fi
+	@grep -q 'unmatched constraint' $(FLOW_DIR)/logs/gate_case.log || { tail -5 $(FLOW_DIR)/logs/gate_case.log; exit 1; }
+	@echo "gate-case: the unmatched constraint was caught"
+
+# TESTBENCH
 bench:
+	tools/run_bench.sh all
 
-test:
+# SIGN-OFF
+SIGNOFF_CONFIG := signoff/voq_scheduler.toml
+SIGNOFF_DIR := build/signoff
 
-signoff:
+function-ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/ci-function
+
+early: $(FLOW_DIR)/3_5_detail_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_5_detail_place.def --out $(SIGNOFF_DIR)/ci-early
+
+# CI: function on the RTL, the flow through placement with its gate and floorplan check, equivalence
+# of the placed netlist with the RTL, and the sign-off command's early constraint check.
+test: platform-test function-ci place gate gate-case check-floorplan equiv early
+
+# Full rebuild to GDS, the sign-off command on the routed block, and the own checks.
+signoff: platform-test place gate check-floorplan equiv gds handoff checks-backend
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_DIR)/voq_scheduler
+
+include tools/backend.mk
