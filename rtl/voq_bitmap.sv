@@ -118,6 +118,8 @@ module voq_bitmap
       stage_bit <= '0;
       previous_write_valid <= 1'b0;
       previous_write_word <= '0;
+      previous_write_mask <= '0;
+      previous_write_data <= '0;
     end else begin
       stage_valid <= read_valid;
       stage_word <= read_word;
@@ -126,12 +128,9 @@ module voq_bitmap
       stage_bit <= config_read_voq[4:0];
       previous_write_valid <= write_valid;
       previous_write_word <= write_word;
+      previous_write_mask <= write_mask;
+      previous_write_data <= write_data;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    previous_write_mask <= write_mask;
-    previous_write_data <= write_data;
   end
 
   always_comb begin

@@ -7,6 +7,7 @@ module voq_class_engine
 ) (
   input  logic                   clk,
   input  logic                   reset,
+  input  logic                   reset_n_pin,      // pin level, read by the checks only
 
   // VOQ MAPS OF THIS CLASS
   input  logic [127:0]           outstanding,
@@ -416,16 +417,19 @@ module voq_class_engine
   assign head_length = entry[0][LENGTH_BITS-1:0];
 
   // CHECKS
-  no_entry_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  // Held off while the pin or the synchronized reset is asserted. The
+  // synchronized reset is unknown for its first two edges, and the pin
+  // covers them.
+  no_entry_overflow : assert property (@(posedge clk) disable iff (reset_n_pin !== 1'b1 || reset !== 1'b0)
     !push_valid || (pop ? count_after_pop : count_without_pop) < COUNT_BITS'(LOOKAHEAD_ENTRIES));
 
-  no_slot_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  no_slot_overflow : assert property (@(posedge clk) disable iff (reset_n_pin !== 1'b1 || reset !== 1'b0)
     !land_valid || kept_count < SLOT_BITS'(SLOTS));
 
-  later_visit_retires : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  later_visit_retires : assert property (@(posedge clk) disable iff (reset_n_pin !== 1'b1 || reset !== 1'b0)
     !(visit_won && visit_slot != '0) || retire);
 
-  pop_needs_head : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  pop_needs_head : assert property (@(posedge clk) disable iff (reset_n_pin !== 1'b1 || reset !== 1'b0)
     !pop || head_valid);
 
 endmodule

@@ -5,17 +5,20 @@ module voq_credit_sync
   // FABRIC SIDE
   input  logic                fabric_clk,
   input  logic                fabric_reset,
+  input  logic                fabric_reset_n_pin,  // pin level, read by the checks only
   input  logic                fab_credit_valid,
   output logic                fab_credit_ready,
   input  logic [15:0]         fab_credit_data,
 
   // CORE SIDE
   input  logic                core_clk,
+  input  logic                core_reset,          // read by the checks only
+  input  logic                core_reset_n_pin,    // pin level, read by the checks only
   output logic                credit_valid,
   input  logic                credit_ready,
   output logic [VOQ_BITS-1:0] credit_voq,
   output logic                credit_granted,
-  output logic                fabric_reset_seen   // from a fabric reset until the read side is released
+  output logic                fabric_reset_seen    // from a fabric reset until the read side is released
 );
 
   localparam int ENTRY_BITS = VOQ_BITS + 1;
@@ -185,21 +188,28 @@ module voq_credit_sync
   assign {credit_granted, credit_voq} = storage[read_binary[ADDRESS_BITS-1:0]];
 
   // CHECKS
+  // Each side's checks are held off while its pin or synchronized reset is
+  // asserted. The synchronized reset is unknown for its first two edges,
+  // and the pin covers them.
   always_ff @(posedge fabric_clk) begin
-    if (fab_credit_ready) begin
-      assert (!handshake_busy);
-    end
-    if (flush) begin
-      assert (!push);
+    if (fabric_reset_n_pin && !fabric_reset) begin
+      if (fab_credit_ready) begin
+        assert (!handshake_busy);
+      end
+      if (flush) begin
+        assert (!push);
+      end
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (pop) begin
-      assert (read_gray != write_gray_core);
-    end
-    if (fabric_reset_seen) begin
-      assert (!credit_valid);
+    if (core_reset_n_pin && !core_reset) begin
+      if (pop) begin
+        assert (read_gray != write_gray_core);
+      end
+      if (fabric_reset_seen) begin
+        assert (!credit_valid);
+      end
     end
   end
 

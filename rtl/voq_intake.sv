@@ -4,6 +4,7 @@ module voq_intake
 (
   input  logic                clk,
   input  logic                core_reset,
+  input  logic                reset_n_pin,        // pin level, read by the checks only
 
   // QUEUE MANAGER
   input  logic                qm_notify_valid,
@@ -38,7 +39,7 @@ module voq_intake
   logic [5:0] sweep_word;
   logic       sweep_request;
   logic       sweep_accept;
-  logic       intake_open;   // both QM streams may transfer
+  logic       intake_open;   // sweep done, QM streams may open
 
   assign sweep_request = sweep_active && !core_reset;
   assign sweep_accept = sweep_request && ev_ready;
@@ -59,7 +60,37 @@ module voq_intake
 
   assign sweep_busy = core_reset || sweep_active;
 
+  // CREDIT CLEAR
+  // The pending flag ignores the core reset, so a fabric reset seen during a
+  // core reset still clears every credited bit once the sweep is done.
+  logic       clear_pending;
+  logic [4:0] clear_word;
+  logic       clear_request;
+  logic       clear_accept;
+
+  always_ff @(posedge clk) begin
+    if (fabric_reset_seen) begin
+      clear_pending <= 1'b1;
+    end else if (clear_accept && clear_word == 5'(LEAF_WORDS - 1)) begin
+      clear_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset || fabric_reset_seen) begin
+      clear_word <= '0;
+    end else if (clear_accept) begin
+      clear_word <= clear_word + 5'd1;
+    end
+  end
+
+  assign clear_request = clear_pending && !fabric_reset_seen && !sweep_busy;
+
   // NOTIFICATION STREAM
+  // The stream stays closed until the last credit clear has passed the lane.
+  // At power-up the credited half of the eligibility macro is unknown until
+  // then, and a leaf fetch for a notification would land those bits.
+  logic        notify_open;
   logic        notify_in_ready;
   logic        notify_valid;
   logic        notify_ready;
@@ -70,7 +101,7 @@ module voq_intake
   ) notify_buffer (
     .clk       (clk),
     .reset     (core_reset),
-    .in_valid  (qm_notify_valid && intake_open),
+    .in_valid  (qm_notify_valid && notify_open),
     .in_ready  (notify_in_ready),
     .in_data   (qm_notify_data),
     .out_valid (notify_valid),
@@ -78,7 +109,8 @@ module voq_intake
     .out_data  (notify_data)
   );
 
-  assign qm_notify_ready = notify_in_ready && intake_open && !core_reset;
+  assign notify_open = intake_open && !fabric_reset_seen && !clear_pending;
+  assign qm_notify_ready = notify_in_ready && notify_open && !core_reset;
 
   // HEAD-RETURN STREAM
   localparam int HEAD_BITS = 25;
@@ -118,7 +150,7 @@ module voq_intake
   voq_event_t notify_event;
 
   always_comb begin
-    unique case (notify_data[31:30])
+    case (notify_data[31:30])
       PKT_NOTIFY:    notify_event.kind = EV_NOTIFY;
       PKT_CFG_WRITE: notify_event.kind = EV_CFG_WRITE;
       PKT_CFG_READ:  notify_event.kind = EV_CFG_READ;
@@ -133,32 +165,6 @@ module voq_intake
     notify_event.data = notify_data[11:0];
     notify_event.error = notify_data[31:30] == PKT_RESERVED;
   end
-
-  // CREDIT CLEAR
-  // The pending flag ignores the core reset, so a fabric reset seen during a
-  // core reset still clears every credited bit once the sweep is done.
-  logic       clear_pending;
-  logic [4:0] clear_word;
-  logic       clear_request;
-  logic       clear_accept;
-
-  always_ff @(posedge clk) begin
-    if (fabric_reset_seen) begin
-      clear_pending <= 1'b1;
-    end else if (clear_accept && clear_word == 5'(LEAF_WORDS - 1)) begin
-      clear_pending <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (core_reset || fabric_reset_seen) begin
-      clear_word <= '0;
-    end else if (clear_accept) begin
-      clear_word <= clear_word + 5'd1;
-    end
-  end
-
-  assign clear_request = clear_pending && !fabric_reset_seen && !sweep_busy;
 
   // CREDIT SIDE
   // Credits wait behind the sweep and the credit clear, so a grant that
@@ -228,18 +234,26 @@ module voq_intake
   assign clear_accept = ev_ready && grant_credit && clear_request;
 
   // CHECKS
+  // Held off while the pin or the synchronized reset is asserted. The
+  // synchronized reset is unknown for its first two edges, and the pin
+  // covers them.
   always_ff @(posedge clk) begin
-    if (grant_credit) begin
-      assert (!grant_notify && !sweep_request);
-    end
-    if (sweep_request) begin
-      assert (!grant_notify);
-    end
-    if (sweep_busy) begin
-      assert (!qm_notify_ready && !qm_head_ready);
-    end
-    if (credit_ready) begin
-      assert (!clear_pending && !sweep_busy);
+    if (reset_n_pin && !core_reset) begin
+      if (grant_credit) begin
+        assert (!grant_notify && !sweep_request);
+      end
+      if (sweep_request) begin
+        assert (!grant_notify);
+      end
+      if (sweep_busy) begin
+        assert (!qm_notify_ready && !qm_head_ready);
+      end
+      if (clear_pending) begin
+        assert (!qm_notify_ready);
+      end
+      if (credit_ready) begin
+        assert (!clear_pending && !sweep_busy);
+      end
     end
   end
 

@@ -62,17 +62,20 @@ module voq_scheduler
   logic                fabric_reset_seen;
 
   voq_credit_sync credit_sync (
-    .fabric_clk        (fabric_clk),
-    .fabric_reset      (fabric_reset),
-    .fab_credit_valid  (fab_credit_valid),
-    .fab_credit_ready  (fab_credit_ready),
-    .fab_credit_data   (fab_credit_data),
-    .core_clk          (core_clk),
-    .credit_valid      (credit_valid),
-    .credit_ready      (credit_ready),
-    .credit_voq        (credit_voq),
-    .credit_granted    (credit_granted),
-    .fabric_reset_seen (fabric_reset_seen)
+    .fabric_clk         (fabric_clk),
+    .fabric_reset       (fabric_reset),
+    .fabric_reset_n_pin (fabric_rst_n),
+    .fab_credit_valid   (fab_credit_valid),
+    .fab_credit_ready   (fab_credit_ready),
+    .fab_credit_data    (fab_credit_data),
+    .core_clk           (core_clk),
+    .core_reset         (core_reset),
+    .core_reset_n_pin   (core_rst_n),
+    .credit_valid       (credit_valid),
+    .credit_ready       (credit_ready),
+    .credit_voq         (credit_voq),
+    .credit_granted     (credit_granted),
+    .fabric_reset_seen  (fabric_reset_seen)
   );
 
   // INTAKE
@@ -87,6 +90,7 @@ module voq_scheduler
   voq_intake intake (
     .clk               (core_clk),
     .core_reset        (core_reset),
+    .reset_n_pin       (core_rst_n),
     .qm_notify_valid   (qm_notify_valid),
     .qm_notify_ready   (qm_notify_ready),
     .qm_notify_data    (qm_notify_data),
@@ -185,6 +189,7 @@ module voq_scheduler
   voq_update_pipe update (
     .clk               (core_clk),
     .reset             (core_reset),
+    .reset_n_pin       (core_rst_n),
     .ev_valid          (ev_valid),
     .ev_ready          (ev_ready),
     .ev_kind           (ev.kind),
@@ -292,6 +297,7 @@ module voq_scheduler
     ) class_engine (
       .clk              (core_clk),
       .reset            (core_reset),
+      .reset_n_pin      (core_rst_n),
       .outstanding      (outstanding[128*engine +: 128]),
       .empty_pending    (empty_pending[128*engine +: 128]),
       .fresh            (fresh[128*engine +: 128]),

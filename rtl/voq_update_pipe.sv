@@ -4,6 +4,7 @@ module voq_update_pipe
 (
   input  logic                   clk,
   input  logic                   reset,
+  input  logic                   reset_n_pin,      // pin level, read by the checks only
 
   // EVENT LANE
   input  logic                   ev_valid,
@@ -319,23 +320,23 @@ module voq_update_pipe
       notify_record_valid <= 1'b0;
       stage_voq <= '0;
       v3_voq <= '0;
+      v3_deficit <= '0;
       return_record_voq <= '0;
+      return_record_field <= '0;
       notify_record_voq <= '0;
+      notify_record_field <= '0;
     end else begin
       stage_voq <= read_voq;
       v3_valid <= writeback_valid;
       v3_voq <= writeback_voq;
+      v3_deficit <= writeback_deficit;
       return_record_valid <= hr_writes;
       return_record_voq <= hr.voq;
+      return_record_field <= return_field;
       notify_record_valid <= is_notify;
       notify_record_voq <= ev_voq;
+      notify_record_field <= notify_field;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    v3_deficit <= writeback_deficit;
-    return_record_field <= return_field;
-    notify_record_field <= notify_field;
   end
 
   // V1 BANK MUX AND FORWARDING
@@ -372,10 +373,13 @@ module voq_update_pipe
   assign read_head_length = head_forwarded[13:0];
 
   // CHECKS
-  one_head_writer : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  // Held off while the pin or the synchronized reset is asserted. The
+  // synchronized reset is unknown for its first two edges, and the pin
+  // covers them.
+  one_head_writer : assert property (@(posedge clk) disable iff (reset_n_pin !== 1'b1 || reset !== 1'b0)
     !(hr_writes && is_notify && hr.voq[1:0] == ev_voq[1:0]));
 
-  sweep_alone : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  sweep_alone : assert property (@(posedge clk) disable iff (reset_n_pin !== 1'b1 || reset !== 1'b0)
     !(is_sweep && (hr_accept || writeback_valid)));
 
 endmodule
