@@ -2,8 +2,8 @@ Integration notes
 =================
 
 The chip holds two copies of ``voq_scheduler``, one for each ingress core. It
-is a hard block of about 174 x 88 um (estimate before synthesis), long west
-to east, with the queue manager and the fabric interface on its west side and
+is a hard block of 198.828 x 101.520 um (die of the run r04 placement), long
+west to east, with the queue manager and the fabric interface on its west side and
 the dequeue engine on its east side. Its behaviour at the pins is specified in the VOQ scheduler interface
 document.
 
@@ -71,6 +71,14 @@ cycles of its own clock with that clock running. The queue manager is reset
 with ``core_rst_n``. At power-up both resets must be asserted, and they may
 be released in either order.
 
+The queue manager must wait for each ready after a reset. ``qm_head_ready``
+rises once the core reset and its sweep are over. ``qm_notify_ready`` also
+waits for the credit clears that follow a fabric reset, so after power-up it
+rises later than ``qm_head_ready``. A fabric reset alone closes
+``qm_notify_ready`` for the clears and leaves ``qm_head_ready`` high. The
+interface document gives the cycle counts (section Cycle counts set by the
+RTL, rows A and B).
+
 Power
 -----
 
@@ -78,9 +86,9 @@ The block's supply pins are its vertical M7 straps, 0.544 um wide, a VDD and
 a VSS strap side by side every 10.8 um. The chip's M8 straps run west to
 east across the block. We assume VDD and VSS straps alternating every
 10 um, so each net every 20 um, placed symmetric about the block's
-horizontal centre line with a VSS strap on it. For a block 88.32 um tall this
-puts VSS at y = 4.16, 24.16, 44.16, 64.16 and 84.16 um and VDD at y = 14.16,
-34.16, 54.16 and 74.16 um, from the south edge. The chip must not widen this
+horizontal centre line with a VSS strap on it. For a block 101.52 um tall
+this puts VSS at y = 10.76, 30.76, 50.76, 70.76 and 90.76 um and VDD at
+y = 0.76, 20.76, 40.76, 60.76, 80.76 and 100.76 um, from the south edge. The chip must not widen this
 pitch.
 
 The feed points are the crossings of each net's M7 straps under the same
@@ -125,8 +133,8 @@ Scan
 ----
 
 The block has nine chains. ``scan_in[7:0]`` and ``scan_out[7:0]`` are eight
-chains on ``core_clk`` of about 1,100 flops each, and bit 8 is one chain on
-``fabric_clk`` of about 130 flops (estimates). ``scan_en`` selects shift and
+chains on ``core_clk`` of 1,114 or 1,115 flops each, and bit 8 is one chain
+on ``fabric_clk`` of 133 flops (run r04). ``scan_en`` selects shift and
 is also the test enable of the block's clock gates. It must be low in
 functional mode. The chains are ordered by placement, so their order comes
 with the routed netlist.

@@ -152,9 +152,10 @@ The three input streams use valid and ready:
   and ready are both high.
 - Once the source raises valid, it holds valid and data unchanged until the
   transfer.
-- Ready is driven from a flop and never waits for valid. The block may lower
+- Ready is driven from flops and never waits for valid. The block may lower
   ready in any cycle. It does so when a skid buffer or the credit FIFO is
-  full, when the event lane is busy, and in reset and sweep.
+  full, when the event lane is busy, in reset and sweep, and on
+  ``qm_notify_ready`` while the credit clears of a fabric reset run.
 - The command stream has no ready. The east side must take each cycle in
   which ``cmd_valid`` is high. ``cmd_data`` carries no meaning while
   ``cmd_valid`` is low, but it is never unknown after reset.
@@ -352,7 +353,7 @@ rules below hold for every quantum (1 to 4,095) and length (0 to 16,383):
 - Idle latency is at most 8 core cycles. It counts from the edge that accepts
   a notification for an idle, credited VOQ to the edge at which its command
   is sampled at the east pins, with no other event, entry or response in the
-  way. Table 9 row D holds the plan's value.
+  way. Table 9 row D holds the measured value.
 
 Throughput clause
 ~~~~~~~~~~~~~~~~~
@@ -368,7 +369,7 @@ the earliest R + q cycles after its previous visit, with R in Table 9 row E,
 so one VOQ takes at most one grant in R + q cycles. A class whose only
 eligible VOQs are N deep VOQs, with no other class backlogged, therefore gets
 N / (R + q) grants per cycle when N is below R + q. For example, four deep
-VOQs with q = 1 give 4/7 of the cycles. No scheduler that keeps one dequeue
+VOQs with q = 1 give 4/6 of the cycles. No scheduler that keeps one dequeue
 outstanding per VOQ can do better, because the next head length is known only
 after the head return. A steady rate of one grant per cycle needs at least
 R + q such VOQs in the class.
@@ -381,7 +382,8 @@ Notification and empty head return of one VOQ
 
 The QM can empty a VOQ and refill it before the empty head return reaches the
 block, so the notification can arrive before, after or in the same cycle as
-that head return. All three orders give one outcome. The VOQ stays
+that head return. All three orders give one outcome. Both writes need the
+same head bank, so the same cycle becomes one of the two other orders. The VOQ stays
 backlogged, its head is {valid, notified length}, it is fresh, it is no
 longer outstanding, and its next visit reads the deficit as zero and sends
 the notified length. A head return for a fresh VOQ does not clear the head or
@@ -392,9 +394,10 @@ Head return and notification on one head bank
 
 Head state sits in four banks by destination bits 1:0, each with one write
 port. When a head return and a notification need the same bank in one cycle,
-one of them waits one cycle. On repeated clashes the two lanes take turns.
-Both writes land. The waiting stream's ready can drop for that cycle. For different VOQs the order is free. For the same VOQ the
-outcome is the one above.
+one of them waits one cycle, and the ready of the waiting stream is low for
+that cycle. The first clash after a core reset goes to the head return, and
+the two lanes then take turns. Both writes land. For different VOQs the
+order is free. For the same VOQ the outcome is the one above.
 
 Credit withdrawal against entries and visits in flight
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -406,7 +409,7 @@ VOQ stays outstanding until its head return. A removed entry or visit never
 produces a command, so the QM sees nothing for it.
 
 The VOQ keeps its head and backlogged state. A removed entry had already
-stored its deficit, and a removed visit had not. The testbench cannot see
+stored its deficit, which is not refunded, and a removed visit had not. The testbench cannot see
 which case happened, so after a withdrawal the VOQ's deficit and fresh bit
 are either their values before the removed visit or their values after its
 DRR step. Both are correct. When the credit is granted again, the VOQ is
@@ -423,11 +426,13 @@ granted again is an error.
 Quantum write during a visit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A visit reads its destination's quantum in its first stage. A visit that
-overlaps the write of that destination's quantum uses the old or the new
-value, and the order is free. A visit that starts after the write
-response has been sampled at the east pins uses the new value. One quantum
-serves the destination's VOQs in all eight classes.
+A visit uses the quantum in force in its DRR stage (V1). A write applies to
+every visit whose DRR stage falls in or after the cycle two before the one in
+which the write's response is on ``cmd_data``. Earlier visits use the old
+value.
+Every visit that starts after the response has been sampled at the east
+pins therefore uses the new value. One quantum serves the destination's VOQs
+in all eight classes.
 
 Configuration response and dequeue command
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -435,10 +440,11 @@ Configuration response and dequeue command
 A response always wins the command slot. The grant stage holds its pick for
 one cycle and nothing is lost. Each response costs one grant slot, so the
 testbench leaves configuration traffic out of the windows in which it
-measures the grant rate. The response latency for a read or write with free
-ports is Table 9 row H. A read of tables 1 to 3 waits for a cycle in which
-its memory's read port is free, so its latency has no fixed bound, and the
-testbench allows 64 core cycles.
+measures the grant rate. A read of table 1 or 2 takes the memory read ahead
+of every visit, and a read of table 3 takes it ahead of every leaf fetch, so
+every packet's response follows Table 9 row H once the packet is on the
+event lane. The wait for the event lane comes on top, and the testbench
+allows 64 core cycles from acceptance to response.
 
 Eligibility write and leaf fetch of one word
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -533,10 +539,15 @@ edge at which ``fabric_rst_n`` is sampled low, unless a new grant for it was
 accepted after the reset.
 
 ``fab_credit_ready`` stays low during the reset and until the reset handshake
-between the two domains completes, at fabric edge C of Table 9. The QM ports
-stay open, though notifications share the event lane with the clear events.
-A credit accepted after the fabric reset is applied after all 32 clear
-events, so no new grant is lost.
+between the two domains completes, at fabric edge C of Table 9. A credit
+accepted after the fabric reset is applied after all 32 clear events, so no
+new grant is lost.
+
+``qm_head_ready`` stays high. ``qm_notify_ready`` falls a few core cycles
+after the fabric reset, once the reset has crossed into the core (Table 9
+row A), and stays low until the last clear event has passed the event lane
+(row B). The clears therefore have the event lane alone. A notification
+accepted before ``qm_notify_ready`` falls is handled normally.
 
 Power-up and overlapping resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -544,7 +555,9 @@ Power-up and overlapping resets
 At power-up both resets must be asserted, and they may be released in either
 order. Both then act. The sweep clears the core's memories, and the clear
 events clear every credited bit after the sweep. The result is that no VOQ is
-backlogged or credited, and all quanta are 1,024. When a fabric reset
+backlogged or credited, and all quanta are 1,024. ``qm_head_ready`` then
+rises at edge B as after a core reset alone, and ``qm_notify_ready`` only
+after the clear events (row B). When a fabric reset
 overlaps a core reset or its sweep, the clear events run after the sweep. A
 core reset that interrupts the clear events starts them again after its
 sweep, so all credited bits are clear before the first credit accepted after
@@ -568,50 +581,68 @@ handled like any other:
 Cycle counts set by the RTL
 ---------------------------
 
-The rules above are fixed. The numbers below follow from the planned
-pipeline, and each row is replaced by the value measured on the RTL. Rows
-marked estimate are derived in this document, because the plan gives no
-figure for them. Edge 0 is the first edge named in the row.
+The rules above are fixed. The numbers below are taken from the RTL. Where a
+row names a testbench run, the simulator measured the value in that run, and
+the other rows are derived from the pipeline. Edge 0 is the first edge named
+in the row.
 
 .. list-table:: Table 9. Cycle counts set by the RTL
    :header-rows: 1
-   :widths: 6 64 30
+   :widths: 6 54 40
 
    * - row
      - count
-     - plan value
+     - value
    * - A
      - edges of the port's clock from the first edge with the pin reset
        sampled low to the first edge from which ready is sampled low
-     - 3
+     - 2 for the QM readies on a core reset. ``fab_credit_ready`` passes the
+       same two-flop synchronizer and falls at the same fabric edge on a
+       fabric reset. On a fabric reset alone, ``qm_notify_ready`` is sampled
+       low from 6 to 7 core edges after the first core edge with
+       ``fabric_rst_n`` sampled low.
    * - B
      - core edges from the first edge with ``core_rst_n`` sampled high to the
-       first edge with both QM readies sampled high
-     - 66 (2 synchronizer, 64 sweep)
+       first edge with the QM readies sampled high
+     - 66 for both readies after a core reset alone (2 synchronizer, 64
+       sweep). After power-up, or a fabric reset inside a core reset,
+       ``qm_head_ready`` 66 and ``qm_notify_ready`` 98. In general
+       ``qm_notify_ready`` rises at the later of 98 core edges after the core
+       release and 39 core edges after the fabric release, and after a
+       fabric reset alone 38 to 39 core edges after the fabric release
+       (core_reset, fabric_reset).
    * - C
      - fabric edges from the first edge with ``fabric_rst_n`` sampled high to
        the first edge with ``fab_credit_ready`` sampled high
-     - 8 (estimate)
+     - 6 (fabric_reset)
    * - D
      - idle latency in core cycles, limit 8
-     - 6
+     - 6 (latency)
    * - E
      - R, core cycles from a VOQ's visit to its next visit, less the QM
        turnaround q
-     - 6
+     - 5 (r5_loop, 66.7% at q = 1 and 49.9% at q = 3)
    * - F
      - last core edge at which a command for a withdrawn VOQ can be sampled,
        from the first core edge after the accepting fabric edge
-     - 8 (estimate)
+     - 8. The withdrawal reaches the event lane 5.1 ns at best and 7.5 ns
+       at worst after the fabric pins, and a command can follow one cycle
+       later at most. The r6_r9_withdraw run holds every withdrawal to this
+       bound, with the additions for load given above, and passes.
    * - G
      - last core edge at which a command for a VOQ credited before a fabric
        reset can be sampled, from the first core edge with ``fabric_rst_n``
        sampled low
-     - 72 with the QM stream busy, 40 with it idle (estimate)
+     - Not re-measured since ``qm_notify_ready`` closes during the clears.
+       The 32 clears then hold the event lane alone and end about 32 cycles
+       after the handshake, and a command follows the clear of its word by
+       one cycle at most. The fabric_reset run holds the window to 72 and
+       passes.
    * - H
      - core edges from the accepting edge of a configuration packet to its
-       response, ports free
-     - 4 (estimate)
+       response, event lane free
+     - 4, event lane at edge 1, response register loaded at the end of
+       cycle 2, grant stage in cycle 3, response at the pins at edge 4
    * - I
      - sweep length in core cycles
-     - 64
+     - 64 (core_reset)

@@ -16,7 +16,7 @@ specified in the VOQ scheduler interface document, and this document does not
 repeat it.
 
 We build the block flat, as one level, on ASAP7 with nine
-``fakeregfile_64x64`` two-port macros. At about 48,000 instances a partition
+``fakeregfile_64x64`` two-port macros. At about 60,000 instances a partition
 would only cut the grant loop and the bank read path, and those are the two
 paths that set the clock.
 
@@ -35,8 +35,9 @@ Function
 - The bitmap holds a backlogged and a credited bit per VOQ in the
   eligibility macro, and a 32-bit summary in flops that marks the leaf words
   that may hold an eligible VOQ.
-- Eight class engines run DRR across destinations. Each holds
-  ``LOOKAHEAD_ENTRIES`` entries of {destination, length} for its next VOQs.
+- Eight class engines run DRR across destinations. Each holds up to four
+  leaf words of its class and ``LOOKAHEAD_ENTRIES`` entries of
+  {destination, length} for its next VOQs.
 - The grant stage picks the highest class with an entry and issues one
   command (VOQ, class, length) per cycle to the east.
 - The quantum table holds 128 quanta of 12 bits in flops, one per
@@ -69,8 +70,8 @@ Units
    * - bitmap
      - eligibility macro, summary, leaf-fetch arbiter with patching
    * - class engine, eight
-     - current and prefetched leaf words (backlogged, credited, outstanding,
-       served), round-robin pointer, find-next-set, lookahead entries
+     - four word slots (backlogged, credited, served), round-robin pointer,
+       one find-next-set per slot, lookahead entries
    * - grant stage
      - strict-priority pick over the engines' head entries, command register
    * - quantum table
@@ -165,28 +166,42 @@ V0 and written back in V2.
   set, which it then cancels. A credit writes its bit with the mask. When the
   eligibility write port is otherwise free, the lane writes the pending
   backlogged clears of one leaf word in one masked write.
-- Leaf fetch. Each engine prefetches the next leaf word that the summary
-  marks while its current word still has set bits ahead of the pointer, so a
-  word change costs no visit. A fetched word is patched with each
-  eligibility write issued in or after its read cycle, and with the three
-  maps, before the engine adopts it. A fetch that finds nothing backlogged
-  and credited clears the summary bit, unless a write set it meanwhile.
+- Leaf fetch. Each engine holds up to four leaf words in word slots, the
+  oldest in slot 0 and the others fetched ahead in fetch order. It fetches
+  the next word that the summary marks while a slot is free, and a visit
+  can be taken from any slot with a candidate, so a word change costs no
+  visit. A fetched word is patched with each eligibility write issued in or
+  after its read cycle before the engine adopts it. A write that lands at
+  the read edge is overlaid from a registered copy, and a write in the data
+  cycle is overlaid on the landing word and snooped into the slots that
+  hold that word. The outstanding and empty-pending bits are taken straight
+  from the maps. A fetch that finds nothing backlogged and credited clears
+  the summary bit, unless a write set it meanwhile.
 - The visit lane takes one visit per cycle. V0 is the visit arbiter (strict
   priority over the engines with a free lookahead place), the winner's
-  find-next-set over its 32-VOQ word from the round-robin pointer, and the
-  clear of the served bit. V0 drives the read address of the deficit and
-  head banks and reads the quantum and fresh bit. V1 passes the bank mux,
-  applies the DRR rule, and writes the lookahead entry and the outstanding
-  bit. V2 writes the deficit back and clears the fresh bit unless a
-  notification set it after V0. V1 takes forwarded deficits from V1 and V2 of
-  earlier visits to the same word.
+  find-next-set from the round-robin pointer, the clear of the served bit
+  and the set of the outstanding bit. V0 drives the read address of the
+  deficit and head banks. Each engine looks up the fresh bit of its
+  candidate in V0, and the lane registers the winner's. V1 passes the bank
+  mux, reads the quantum, applies the DRR rule and writes the lookahead
+  entry. It treats the VOQ as fresh if the registered bit is set or a
+  notification for the same VOQ passed the event lane in the previous
+  cycle. V2 writes the deficit back, clears the fresh bit unless a
+  notification set it after V0, and clears the outstanding bit if the visit
+  sent nothing. V1 takes forwarded deficits from V1 and V2 of earlier visits
+  to the same word.
 - The grant stage G0 picks by strict priority over the engines' head entries,
   pops the winner and loads the command register.
 
 A credit withdrawal, and each credit-clear event of a fabric reset, also
 removes the VOQs that it uncredits from the lookahead entries and from V0 and
-V1, and clears their outstanding bits. The interface document states the last
-cycle at which such a VOQ can still release a command.
+V1, and clears their outstanding bits. The deficit stored by a removed entry
+is not refunded. A withdrawal that passes the event lane in cycle T can still
+release a command that is on ``cmd_data`` in cycle T+1, and never one from
+T+2. From the fabric pins to the event lane it takes one fabric cycle and
+three core cycles, 5.1 ns at best and 7.5 ns at worst without contention,
+and one core cycle more when it loses the event arbiter. The interface
+document gives the resulting bound at the pins.
 
 .. list-table:: Port use per cycle, at most one read and one write per macro
    :header-rows: 1
@@ -196,15 +211,20 @@ cycle at which such a VOQ can still release a command.
      - read
      - write
    * - deficit bank
-     - visit, or a configuration read when no visit uses the bank
+     - visit, or a configuration read of table 1 or 2
      - visit write-back, sweep
    * - head bank
-     - visit, or a configuration read when no visit uses the bank
+     - visit, or a configuration read of table 1 or 2
      - head return or notification, taking turns on a clash, sweep
    * - eligibility
-     - leaf fetch, or a configuration read in a free cycle
+     - leaf fetch, or a configuration read of table 3
      - notification, credit, sweep, credit clear, or one word of deferred
        backlogged clears
+
+A configuration read of table 1 or 2 enters V0 as a pseudo-visit ahead of
+every engine, and a read of table 3 takes the eligibility read port ahead of
+every leaf fetch. Every configuration packet therefore reaches its response
+in a fixed number of cycles once the event lane has taken it.
 
 The fresh map replaces a deficit clear at notification, so the deficit banks
 have a single writer in operation and a notification does not wait on them.
@@ -213,16 +233,24 @@ Class engines and the grant loop
 --------------------------------
 
 Each engine walks its class's 128 destinations in four leaf words of 32. Its
-round-robin pointer runs through the current word, and find-next-set picks
+round-robin pointer runs through the word in slot 0, and find-next-set picks
 the next VOQ that is backlogged, credited, not outstanding and not yet served
-in this pass. The engine counts its entries and its visits in flight against
-``LOOKAHEAD_ENTRIES``.
+in this pass. The other slots are searched from their first bit, and the
+visit goes to the lowest slot that has a candidate. Slot 0 is retired when
+it has nothing left to visit and either nothing left to wait for or a later
+slot has a candidate. A word whose VOQs all await head returns is held, so
+the engine does not fetch it again in a loop. The engine counts its entries
+and its visit in V1 against ``LOOKAHEAD_ENTRIES``.
+
+We use four slots instead of a current and one prefetched word. Two
+prefetch slots gave 81% of the cycles on single-packet VOQs, and three
+failed the loop test with four VOQs in four different words.
 
 The grant loop is G0's pop together with V0. A pop frees a lookahead place,
 the engine wins the visit arbiter, finds the next set bit and clears it, all
 in one cycle. The loop covers the strict-priority pick across eight classes,
-find-next-set over a 32-VOQ word from the pointer, and the clear of the
-served bit. Its timing budget is derived under Timing budgets.
+find-next-set over each slot's 32-VOQ word, the choice of slot, and the clear
+of the served bit. Its timing budget is derived under Timing budgets.
 
 DRR rule
 --------
@@ -277,9 +305,11 @@ Latency from a notification into an idle, credited VOQ, without contention:
      - command valid at the east pins
 
 That is six cycles against the specification's limit of eight, for any
-quantum and length, because the first visit always sends. The rebank adds no
-stage, so the figure is the same before and after it. The line cards' credit
-timing fixes the limit, so no stage can be added to absorb timing trouble.
+quantum and length, because the first visit always sends. The latency run
+measures 6. If the engine already holds the VOQ's word, the fetch drops out
+and the command is at the pins at cycle 5. If the engine is busy without the
+word, it is there at cycle 7. The line cards' credit timing fixes the limit,
+so no stage can be added to absorb timing trouble.
 
 Throughput
 ----------
@@ -290,9 +320,10 @@ head return and able to send.
 
 A visit reaches a grantable entry two cycles after V0, so two places are in
 flight at full rate. Four places leave two for a visit that sends nothing or
-for a late fetch. A VOQ can be visited again only after its head return. With
-q the QM turnaround, from the command at the east pins to the head return at
-the west pins, the loop is as follows:
+for a late fetch. The outstanding bit is set in V0, so a VOQ can be visited
+again only after its head return. With q the QM turnaround, from the command
+at the east pins to the head return at the west pins, the loop is as
+follows:
 
 .. list-table::
    :header-rows: 1
@@ -301,9 +332,9 @@ the west pins, the loop is as follows:
    * - cycle
      - step
    * - t
-     - V0 visits VOQ x
+     - V0 visits VOQ x and sets its outstanding bit
    * - t+1
-     - V1 writes the entry and sets the outstanding bit
+     - V1 writes the entry
    * - t+2
      - G0 pops the entry, at the earliest
    * - t+3
@@ -311,16 +342,15 @@ the west pins, the loop is as follows:
    * - t+3+q
      - head return at the west pins
    * - t+5+q
-     - outstanding bit clear in the map and in the engine
-   * - t+6+q
      - next V0 of x, at the earliest
 
-One VOQ therefore takes at most one grant every 6 + q cycles. Four deep VOQs
-alone in a class with q = 1 give 4/7 of the cycles, and a steady grant per
-cycle needs at least 6 + q such VOQs in the class. With one dequeue
+One VOQ therefore takes at most one grant every R + q cycles, with R = 5.
+Four deep VOQs alone in a class with q = 1 give 4/6 of the cycles, and a
+steady grant per cycle needs at least 5 + q such VOQs in the class. With one dequeue
 outstanding per VOQ no design can do better, because the next head length is
 known only after the head return. The workload run holds the top class at the
-clause's condition, and the r5_loop run shows the rate the loop predicts.
+clause's condition. The r5_loop run measures 66.7% at q = 1 and 49.9% at
+q = 3, as N / (R + q) predicts for N = 4.
 
 Clocks and modes
 ----------------
@@ -359,9 +389,17 @@ Resets
 ------
 
 ``core_rst_n`` and ``fabric_rst_n`` are asynchronous at the pins. Each passes
-a reset synchronizer of its domain, and all flops reset synchronously
+a reset synchronizer of its domain, and the flops reset synchronously
 behind it, because ASAP7's scan flops have no reset. The QM is reset with the
 core.
+
+A few flops have no reset:
+
+- the stages of both reset synchronizers,
+- the synchronizer that carries the fabric reset request into the core,
+- the synchronizer that carries the handshake answer back,
+- the write-pointer synchronizer, whose read side stays in reset until the
+  cleared pointer has arrived.
 
 - A core reset alone clears the core's flops and starts a 64-cycle sweep that
   writes zero to every word of the deficit and head banks and to the
@@ -377,9 +415,14 @@ core.
 - At power-up both resets act. The sweep and the clear events together leave
   no VOQ backlogged or credited.
 
-Each ready stays low while the logic behind it is in reset or sweeping. The
-sweep and the clear events pass the event lane like other events, so they
-cannot be overwritten by an event in flight. The interface document gives
+Each ready stays low while the logic behind it is in reset or sweeping.
+``qm_notify_ready`` also stays low from shortly after a fabric reset until
+the last clear event has passed, so the clears have the event lane alone. At
+power-up the credited half of the eligibility memory is unknown until then,
+and a leaf fetch for a notification would take in those bits.
+``qm_head_ready`` is not closed by a fabric reset. The sweep and the clear
+events pass the event lane like other events, so they cannot be overwritten
+by an event in flight. The interface document gives
 the ready timing, the outcome of overlapping resets and the first transfer
 after each reset.
 
@@ -389,9 +432,9 @@ Scan and clock gating
 The block has full scan with nine chains, eight on ``core_clk`` and one on
 ``fabric_clk``, so no chain mixes clocks. ``scan_in[7:0]`` and
 ``scan_out[7:0]`` are the core chains, and bit 8 is the fabric chain. The
-chains are stitched in placement order after global placement. With about
-9,000 flops, a core chain holds about 1,100 flops and the fabric chain about
-130 (estimates), so one load takes about 5.5 us at 200 MHz. Resets act through
+chains are stitched in placement order after global placement. In run r04
+each core chain holds 1,114 or 1,115 flops and the fabric chain 133, so one
+load takes about 5.6 us at 200 MHz. Resets act through
 the flops' data path, so shift is not disturbed by them. The macros are not
 on the chains.
 
@@ -406,92 +449,148 @@ Size
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 46 18 18 18
 
    * - part
      - flops
      - logic cells
+     - instances
    * - quantum table, 128 x 12
      - 1,536
+     -
      -
    * - three VOQ maps, 3 x 1,024
      - 3,072
      -
+     -
    * - eight class engines, ``LOOKAHEAD_ENTRIES`` = 4
      - 2,100
+     -
      -
    * - pipelines, intake, synchronizer, grant stage
      - 2,300
      -
-   * - total, rough count
+     -
+   * - total, rough count from the plan
      - 9,000
      - 22,000
-   * - instances, first synthesis at ``LOOKAHEAD_ENTRIES`` = 4
-     - to be measured at first synthesis
-     - to be measured at first synthesis
+     - 31,000
+   * - first synthesis, ``LOOKAHEAD_ENTRIES`` = 4, RTL before the fourth
+       word slot
+     - 8,465
+     - 35,717
+     - 52,475
+   * - run r01, ``LOOKAHEAD_ENTRIES`` = 4, RTL with four word slots
+     - 9,046
+     - not broken down
+     - 59,800
 
-The rough count gives about 31,000 instances, well below the 48,000 planned.
-One lookahead entry is 21 flops (destination 7, length 14). With its pop
-shift and the match logic for withdrawals, one more entry in all eight
-engines adds about 700 instances (estimate), so the range from 2 to 6 moves
-the count by about 2,800.
+The first synthesis counts 52,475 instances, among them 8,465 flops, 35,717
+logic cells, 8,008 inverters, 146 buffers, 128 clock gates and the nine
+macros. Run r01 synthesizes the RTL with four word slots per engine, with
+the slow LVT cells, at each legal value of ``LOOKAHEAD_ENTRIES``. The
+simulator runs the twelve testbench runs on the same RTL at each value up to
+4.
 
-The first synthesis at 4 counts the cells. ``LOOKAHEAD_ENTRIES`` is then set
-within 2 to 6 to come nearest the planned size. If the count is still off, we
-correct the planned size, and no logic is added or cut to meet it. A larger
-setting makes the throughput clause ask for more eligible VOQs, so the chosen
-value also fixes the workload run's condition. The specification's limits
-allow 64,000 cells, well above either count.
+.. list-table:: Size and rate by ``LOOKAHEAD_ENTRIES`` (run r01)
+   :header-rows: 1
+   :widths: 12 12 12 12 52
+
+   * - value
+     - cells
+     - registers
+     - area, um2
+     - one grant per cycle in the workload run
+   * - 2
+     - 56,418
+     - 8,694
+     - 9,797
+     - no, cycles without a command while the top class held two VOQs able
+       to send (workload, core_reset, r4_rates, r6_r9_withdraw and config
+       fail)
+   * - 3
+     - 59,132
+     - 8,870
+     - 10,118
+     - no (workload, r4_rates, r6_r9_withdraw and config fail)
+   * - 4
+     - 59,800
+     - 9,046
+     - 10,173
+     - yes, all twelve runs pass
+   * - 5
+     - 62,982
+     - 9,222
+     - 10,566
+     - not run
+   * - 6
+     - 65,808
+     - 9,398
+     - 10,948
+     - not run
+
+We set ``LOOKAHEAD_ENTRIES`` to 4, the smallest value that keeps one grant
+per cycle. Each step adds 176 registers, 22 in each engine. A larger value
+would make the throughput clause ask for more eligible VOQs, so the chosen
+value also fixes the workload run's condition.
+
+The planned size of 48,000 instances is corrected to about 60,000. The
+rough count missed three things:
+
+- The four word slots per engine add about 1,000 flops and their logic.
+  They are needed for the full rate on sparse leaf words and for the rate
+  on single-packet VOQs.
+- Registers are kept by name and polarity for sign-off.
+- The scan-compatible flops of the kit have only a QN output, which puts
+  about 8,000 inverters behind them.
+
+The specification's limits set 64,000 cells, and synthesis may hold 1.5
+times that, 96,000.
 
 Floorplan
 ---------
 
-Area estimate, with the macros at their abstract size (8.36 x 28.00 um) and
-cells at the kit's areas:
+The outline is drawn from the synthesized netlist. Run r04 places the RTL
+with four word slots and starts from its synthesis:
 
-.. list-table::
+.. list-table:: Area at the start of placement (run r04)
    :header-rows: 1
    :widths: 60 40
 
    * - item
      - um2
-   * - nine macros, 9 x 234.1
+   * - nine macros at their abstract size, 8.36 x 28.00 um
      - 2,107
-   * - 9,000 scan flops at 0.3645
-     - 3,281
-   * - 22,000 logic cells at about 0.10
-     - 2,200
-   * - clock gates, clock tree, taps
-     - about 110
-   * - total (estimate)
-     - 7,700
+   * - 59,526 cells at the kit's areas
+     - 8,109
+   * - total
+     - 10,216
 
 At 54% starting utilization, counting macros with cells, the core needs
-7,700 / 0.54 = 14,260 um2. A 2:1 core gives a height of the square root of
-14,260 / 2, or 84.4 um, so the core is 170 x 84 um (14,280 um2, 53.9%),
-snapped to the 0.270 um rows and 0.054 um sites. A margin of 2.16 um on each
-side makes the die about 174.3 x 88.3 um. The outline is redrawn from the
-first synthesis count by the same rule.
+10,216 / 0.54 = 18,919 um2. A 2:1 core gives a height of the square root of
+18,919 / 2, or 97.3 um. Snapped to the 0.270 um rows and 0.054 um sites, the
+core is 360 rows by 3,602 sites, 194.508 x 97.200 um (18,906 um2, 54.0%). A
+margin of 2.16 um on each side makes the die 198.828 x 101.520 um.
 
 Each column stacks the head bank of one index over the deficit bank of the
-same index, with a 4.32 um gap between them. The stack is 60.3 um of the
-84 um height and is centred, so about 11.8 um of rows remain above and below
-it, and the update lanes cross the band in those rows. Each macro is mirrored
-about its vertical axis (``MY``), so that its pins, on the west side of the
-master, face east into the channel that holds that pair's read mux, write
-registers and drivers. A pair is read at one index by one visit, so its two
-read buses leave east together toward the engines. The eligibility macro is
-centred at the east end of the band beside the engines, with its pins east.
-Each macro has a 2.16 um halo.
+same index, with a gap of 4.32 um between them, 4.4 um once snapped to rows.
+The stack is 60.4 um of the 97.2 um height and is centred, so about 18.4 um
+of rows remain above and below it, and the update lanes cross the band in
+those rows. Each macro is mirrored about its vertical axis (``MY``), so
+that its pins, on the west side of the master, face east into the channel
+that holds that pair's read mux, write registers and drivers. A pair is read
+at one index by one visit, so its two read buses leave east together toward
+the engines. The eligibility macro is centred at the east end of the band
+beside the engines, with its pins east. Each macro has a 2.16 um halo.
 
 The channel holds about 100 flops and 150 other cells per pair (estimate),
 about 110 um2 at 54% density, which is 2 um of width over the stack. We size
-it at 7.6 um including the east halo, which leaves room for the escape of
-about 400 M4 pins per pair. The column pitch is then 2.16 + 8.36 + 7.6 =
-18.1 um, and the band is about 89 um long with the eligibility macro and its
-channel.
+it at 8.64 um including the east halo, which leaves room for the escape of
+about 400 M4 pins per pair. The column pitch is then 2.16 + 8.36 + 8.64 =
+19.16 um, 19.17 um once snapped to sites. The band starts 12% of the core
+width in from the west edge.
 
-.. list-table:: Regions, west to east, in core coordinates (plan)
+.. list-table:: Regions, west to east, in core coordinates (run r04)
    :header-rows: 1
    :widths: 20 15 65
 
@@ -499,14 +598,14 @@ channel.
      - x, um
      - content
    * - west strip
-     - 0 to 34
-     - intake, configuration unit, credit synchronizer, event arbiter, one
-       fifth of the core width
+     - 0 to 23.3
+     - intake, configuration unit, credit synchronizer, event arbiter
    * - macro band
-     - 34 to 123
-     - four columns at an 18.1 um pitch, eligibility macro at the east end
+     - 23.3 to 117
+     - four columns at a 19.17 um pitch, eligibility macro from 100.0 to
+       108.3 um with its channel east of it
    * - east
-     - 123 to 170
+     - 117 to 194.5
      - quantum table and VOQ maps next to the band, eight engines in a
        column, grant stage at the east pins
 
@@ -535,7 +634,7 @@ channel.
 
 The pin placer orders the pins along their edges next to their port
 registers, and the routed database gives the final order. The west edge
-holds one pin per 0.95 um, a small share of its M4 tracks.
+holds one pin per 1.1 um, a small share of its M4 tracks.
 Signals route on M1 to M7. M8 and M9 belong to the chip's power grid, and no
 chip signal crosses the block.
 
@@ -617,8 +716,8 @@ kit's layer resistances, the worst path runs over a macro column:
      - 4.2
 
 Over plain rows the same estimate gives about 2 mV. The figures rest on the
-1.5 mW assumption and a logic estimate, and the workload's power run
-replaces them.
+1.5 mW assumption and a logic estimate. The workload's power run will replace
+them, and neither power nor IR drop has been measured yet.
 
 Timing budgets
 --------------
@@ -713,6 +812,32 @@ and the two budgets below are estimates.
 The write-back and the forwarding compare run back across the band to the
 macros' write pins, inside the same V1 and V2 budgets.
 
+.. list-table:: Layout results so far
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - run
+     - design
+     - result
+   * - r02
+     - placement of an earlier RTL, core 184.95 x 92.61 um at 53.9%
+     - worst setup slack +71.6 ps in ``func`` and +101.1 ps in ``shift``,
+       TNS 0
+   * - r03
+     - route of the r02 placement
+     - 0 detailed-route violations, setup +52.0 ps at SS, hold +11.1 ps at
+       FF, port skew 16.0 ps, clock skew 28.7 ps, clock slew 29 ps,
+       ``core_clk`` latency 227 to 247 ps, 3,570 hold buffers
+   * - r04
+     - placement of the full RTL, 59,526 cells, core 194.508 x 97.200 um at
+       54.0%
+     - worst setup slack +47.4 ps in ``func`` and +140.7 ps in ``shift``,
+       TNS 0
+
+Every path that starts or ends at a macro uses the typical model with the
+10% derate, so its slack at SS and FF is an estimate. The r04 placement has
+no routed result and no hold or sign-off check recorded yet.
+
 Verification
 ------------
 
@@ -756,8 +881,8 @@ grant-rate figure comes from the workload alone.
    * - r2_quantum
      - long run at quantum 4,095 and length 64, deficit saturation
    * - r4_rates
-     - single-packet VOQs, and a credit burst at the full fabric rate, each
-       printing its rate
+     - single-packet VOQs, whose rate is printed and not bound, and a credit
+       burst at the full fabric rate, which must keep one grant per cycle
    * - r5_loop
      - exactly ``LOOKAHEAD_ENTRIES`` deep VOQs in the only backlogged class
        at a fixed q, rate against the loop's prediction
@@ -770,8 +895,12 @@ grant-rate figure comes from the workload alone.
    * - config
      - every table and kind, quantum write of 0, reserved kind, response
        order, response against the command slot
+   * - random
+     - random notifications, head returns, grants, withdrawals, quantum
+       writes and reads on 48 VOQs, QM turnaround 1 to 8
 
 Our own scripts add a scan shift simulation through every chain, a short
 four-state simulation in which no control output is unknown after reset, and
-a flat timing run. No run has been made yet, so the figures in this document
-is a plan value or an estimate.
+a flat timing run. Every testbench run passes in the simulator on the RTL
+with ``LOOKAHEAD_ENTRIES`` = 4. Figures in this document that name no run or
+testbench run are plan values or estimates.
