@@ -91,7 +91,12 @@ $(FLOW_DIR)/layout_picture.stamp: $(FLOW_DIR)/6_final.def flow/picture.tcl FORCE
 $(FLOW_DIR)/reports/layout.png: $(FLOW_DIR)/layout_picture.stamp
 	DEF=$(FLOW_DIR)/6_final.def IMAGE=$(abspath $@) $(PICTURE_RUN) flow/picture.tcl > $(FLOW_DIR)/logs/layout_picture.log 2>&1
 
-picture: $(FLOW_DIR)/reports/layout.png
+# The small picture for the README shows the cells and macros without wires.
+$(FLOW_DIR)/reports/layout_small.png: $(FLOW_DIR)/6_final.odb flow/picture.tcl
+	DEF=$(FLOW_DIR)/6_final.def IMAGE=$(abspath $@) HIDE_WIRES=1 WIDTH=900 $(PICTURE_RUN) flow/picture.tcl \
+	    > $(FLOW_DIR)/logs/layout_small_picture.log 2>&1
+
+picture: $(FLOW_DIR)/reports/layout.png $(FLOW_DIR)/reports/layout_small.png
 
 # HAND-OFF VIEWS
 # One session a corner, so that no view mixes corners.
