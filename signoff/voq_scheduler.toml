@@ -1,4 +1,4 @@
-include = "signoff/voq_scheduler.limits.toml"
+include = ["signoff/voq_scheduler.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
