@@ -1,0 +1,60 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow corner (setup) and the fast corner
+(hold) in func mode unless a column says otherwise; a dash means the stage was not reached or the
+figure was not taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells, core area
+     - record
+   * - r01
+     - f47afdf
+     - synthesis, five values of LOOKAHEAD_ENTRIES
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 56,418 to 65,808
+     - r01_lookahead_sweep.rst
+   * - r02
+     - before f47afdf
+     - detailed placement
+     - +71.6
+     - 0
+     - \-
+     - \-
+     - \-
+     - 52,475, 184.95 x 92.61 um
+     - r02_first_placement.rst
+   * - r03
+     - before f47afdf
+     - routed, GDS
+     - +52.0
+     - 0
+     - +11.1
+     - none
+     - 0 (router)
+     - 61,406 placed
+     - r03_first_route.rst
+   * - r04
+     - f47afdf
+     - detailed placement
+     - +47.4
+     - 0
+     - \-
+     - \-
+     - \-
+     - 59,526, 194.51 x 97.20 um
+     - r04_placement.rst
