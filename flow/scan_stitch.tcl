@@ -203,9 +203,9 @@ proc buffer_groups {source_net loads size cell prefix} {
     set inputs {}
     set index 0
     foreach group [split_by_place $loads $size] {
-        set name "${prefix}_$index"
-        set buffer [odb::dbInst_create $block $master $name]
-        set net [odb::dbNet_create $block $name]
+        # A buffer and its output net must not share a name, or the netlist cannot be read back.
+        set buffer [odb::dbInst_create $block $master "${prefix}_buffer_$index"]
+        set net [odb::dbNet_create $block "${prefix}_$index"]
         [$buffer findITerm Y] connect $net
         [$buffer findITerm A] connect $source_net
         set x 0
