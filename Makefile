@@ -142,7 +142,7 @@ SIGNOFF_CONFIG := signoff/voq_scheduler.toml
 SIGNOFF_DIR := build/signoff
 
 function-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/ci-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/ci-function
 
 early: $(FLOW_DIR)/3_5_detail_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_5_detail_place.def --out $(SIGNOFF_DIR)/ci-early
@@ -152,7 +152,9 @@ early: $(FLOW_DIR)/3_5_detail_place.odb
 test: platform-test function-ci place gate gate-case check-floorplan equiv early
 
 # Full rebuild to GDS, the sign-off command on the routed block, and the own checks.
+# The IR feed points follow the final layout's M7 straps, so they are written again first.
 signoff: platform-test place gate check-floorplan equiv gds handoff checks-backend
+	python3 scripts/power_sources.py --def $(FLOW_DIR)/6_final.def --output signoff/power_sources.toml
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_DIR)/voq_scheduler
 
 include tools/backend.mk
