@@ -30,7 +30,10 @@ failed=0
 
 report() {
   local name=$1 log=$2 status=$3
-  if [ "$status" -eq 0 ] && [ "$(tail -n 1 "$log")" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+  # Verilator closes with summary lines of its own after the bench's verdict.
+  local last
+  last=$(grep -v '^- ' "$log" | tail -n 1)
+  if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
     echo "PASS $name"
   else
     echo "FAIL $name ($(grep -m 1 -E 'ERROR|%Error|BENCH FAIL' "$log"))"
