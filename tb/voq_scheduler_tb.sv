@@ -177,6 +177,7 @@ module voq_scheduler_tb;
   longint latency_start = 0;
   int latency_worst = 0;
   int latency_measured = 0;
+  int latency_exact = 0;      // idle latency that every measurement must equal, 0 for none
 
   // RATE WATCH
   int condition_run = 0;
@@ -456,6 +457,9 @@ module voq_scheduler_tb;
       if (latency_voq == voq) begin
         if (cycle - latency_start > LATENCY_LIMIT)
           fail($sformatf("idle latency %0d cycles for VOQ %0d", cycle - latency_start, voq));
+        else if (latency_exact != 0 && cycle - latency_start != latency_exact)
+          fail($sformatf("idle latency %0d cycles for VOQ %0d, expected %0d", cycle - latency_start, voq,
+                         latency_exact));
         if (int'(cycle - latency_start) > latency_worst) latency_worst = int'(cycle - latency_start);
         latency_measured++;
       end
@@ -951,8 +955,30 @@ module voq_scheduler_tb;
     wait_quiet(SETTLE_IDLE);
   endtask
 
+  // A VOQ that was never notified has never been visited, so its deficit
+  // word reads zero. Class 0 and the class that differs in bit 1 share the
+  // leaf-word index of every tracked VOQ.
+  task automatic check_untouched();
+    bit asked [VOQS];
+    int count;
+    count = 0;
+    foreach (tracked_list[i]) begin
+      int mirror [2];
+      mirror[0] = voq_of(0, tracked_list[i] % DESTINATIONS);
+      mirror[1] = tracked_list[i] ^ 256;
+      foreach (mirror[k]) begin
+        if (!tracked[mirror[k]] && !asked[mirror[k]] && count < 256) begin
+          asked[mirror[k]] = 1'b1;
+          config_read_deficit(mirror[k], 0);
+          count++;
+        end
+      end
+    end
+  endtask
+
   task automatic check_rest();
     foreach (tracked_list[i]) config_read_state(tracked_list[i]);
+    check_untouched();
     drain(20000);
   endtask
 
@@ -1146,12 +1172,32 @@ module voq_scheduler_tb;
     if (rate < 100.0) fail($sformatf("grant rate %0.1f%% below 100%% with sparse leaf words", rate));
     stop_refills();
     drain(20000);
+
+    // each lower class on top in turn, with the class below it starved
+    for (int class_index = 6; class_index >= 0; class_index--) begin
+      int upper [$];
+      int lower [$];
+      for (int k = 0; k < 12; k++) upper.push_back(voq_of(class_index, (k % 4) * 32 + (k * 13 + class_index * 5) % 32));
+      if (class_index > 0)
+        for (int k = 0; k < 6; k++) lower.push_back(voq_of(class_index - 1, k * 21 + class_index));
+      foreach (upper[i]) grant(upper[i]);
+      foreach (lower[i]) grant(lower[i]);
+      wait_credits();
+      foreach (lower[i]) deep_voq(lower[i], 2, 4, 64, 1024);
+      foreach (upper[i]) deep_voq(upper[i], 4, 60, 64, 1024);
+      wait_cycles(60);
+      measure_rate(300, $sformatf("class%0d_grant_rate_pct", class_index), rate);
+      if (rate < 100.0) fail($sformatf("grant rate %0.1f%% below 100%% with class %0d on top", rate, class_index));
+      stop_refills();
+      drain(20000);
+    end
     check_rest();
   endtask
 
   // RUN: LATENCY
   task automatic run_latency();
     int voq;
+    latency_exact = 6;
     load_voq_cases("tests/cases/latency.hex");
     for (int i = 0; i < case_count; i++) set_quantum(case_voq(i) % DESTINATIONS, case_quantum(i));
     for (int i = 0; i < case_count; i++) if (!tracked[case_voq(i)]) grant(case_voq(i));
@@ -1171,6 +1217,23 @@ module voq_scheduler_tb;
     $display("FIGURE idle_latency_cycles %0d", latency_worst);
     if (latency_measured != case_count)
       fail($sformatf("%0d of %0d idle notifications measured", latency_measured, case_count));
+
+    // every class and leaf word, several bit positions
+    for (int class_index = 0; class_index < 8; class_index++)
+      for (int word = 0; word < 4; word++)
+        for (int k = 0; k < 3; k++) grant(voq_of(class_index, word * 32 + (class_index * 11 + word * 7 + k * 13) % 32));
+    wait_credits();
+    wait_quiet(SETTLE_IDLE);
+    latency_measured = 0;
+    for (int k = 0; k < 3; k++)
+      for (int class_index = 0; class_index < 8; class_index++)
+        for (int word = 0; word < 4; word++) begin
+          voq = voq_of(class_index, word * 32 + (class_index * 11 + word * 7 + k * 13) % 32);
+          enqueue(voq, 64 + 97 * word + 13 * class_index);
+          wait_quiet(SETTLE_IDLE);
+        end
+    if (latency_measured != 96) fail($sformatf("%0d of 96 idle notifications measured", latency_measured));
+    latency_exact = 0;
     check_rest();
   endtask
 
@@ -1491,6 +1554,14 @@ module voq_scheduler_tb;
     end
     drain(20000);
 
+    // every class against a full credit pattern, class 0 last so that its
+    // untouched VOQs can be read first
+    for (int c = 7; c >= 1; c--) credit_pattern(c);
+    check_untouched();
+    drain(4000);
+    credit_pattern(0);
+    for (int c = 0; c < 8; c++) withdraw_stress(c);
+
     // withdrawal and grant while a command waits for its head return
     voq = voq_of(7, 100);
     grant(voq);
@@ -1504,6 +1575,83 @@ module voq_scheduler_tb;
       drain(4000);
     end
     check_rest();
+  endtask
+
+  // CREDIT PATTERNS
+  // Every VOQ of a class is backlogged while half of them hold credit, with
+  // the pattern flipped from word to word. Grants to the same class and to the
+  // class that differs in bit 1 write the words while the engine holds them.
+  task automatic credit_pattern(int class_index);
+    int credited [$];
+    int waiting [$];
+    for (int destination = 0; destination < DESTINATIONS; destination++) begin
+      if (((destination ^ (destination >> 5) ^ class_index) & 1) == 0)
+        credited.push_back(voq_of(class_index, destination));
+      else
+        waiting.push_back(voq_of(class_index, destination));
+    end
+    foreach (waiting[i]) withdraw(waiting[i]);
+    foreach (credited[i]) grant(credited[i]);
+    wait_credits();
+
+    foreach (waiting[i]) enqueue(waiting[i], 64 + i);
+    foreach (credited[i]) deep_voq(credited[i], 1, 3, 64, 600);
+    for (int i = 0; i < waiting.size(); i++) begin
+      grant(credited[(i * 7) % credited.size()]);
+      grant(waiting[i] ^ 256);
+      if (i % 4 == 0) uncredited_read(waiting[i]);
+      wait_cycles(2);
+    end
+    drain(20000);
+
+    // credit for the waiting half
+    for (int i = 0; i < waiting.size(); i += 5) uncredited_read(waiting[i]);
+    drain(4000);
+    for (int i = waiting.size() - 1; i >= 0; i--) grant(waiting[i]);
+    drain(20000);
+
+    foreach (credited[i]) withdraw(credited[i]);
+    foreach (waiting[i]) begin
+      withdraw(waiting[i]);
+      withdraw(waiting[i] ^ 256);
+    end
+    wait_credits();
+    drain(4000);
+    for (int i = 0; i < DESTINATIONS; i += 3) notify_fifo.push_back(eligibility_read_item(voq_of(class_index, i), 1'b0));
+    drain(4000);
+  endtask
+
+  // Table 3 of a backlogged VOQ that holds no credit, summary bit not checked.
+  function automatic void uncredited_read(int voq);
+    logic [31:0] packet;
+    packet = config_packet(2'b10, 2'd3, voq, 0);
+    send_config(packet, {2'b10, packet[29:24], 21'd0, 3'b001}, 32'hffff_fffb);
+  endfunction
+
+  // WITHDRAWAL STRESS
+  // Long head-return times keep commands open while their VOQs are withdrawn
+  // and granted again, and reads hold the grant stage so the entries fill.
+  task automatic withdraw_stress(int class_index);
+    int voqs [$];
+    int voq;
+    for (int k = 0; k < 12; k++) voqs.push_back(voq_of(class_index, (class_index % 4) * 32 + (k * 11 + 16) % 32));
+    foreach (voqs[i]) begin
+      grant(voqs[i]);
+      turnaround_fixed[voqs[i]] = 8 + (i * 5) % 20;
+    end
+    wait_credits();
+    foreach (voqs[i]) deep_voq(voqs[i], 3, 30, 64, 1024);
+    for (int round = 0; round < 40; round++) begin
+      voq = voqs[random_range(0, voqs.size() - 1)];
+      withdraw(voq);
+      if (round % 3 == 0) repeat (4) config_read_quantum(random_range(0, DESTINATIONS - 1));
+      wait_cycles(random_range(0, 6));
+      grant(voq);
+      wait_cycles(random_range(2, 10));
+    end
+    stop_refills();
+    drain(20000);
+    foreach (voqs[i]) turnaround_fixed[voqs[i]] = 0;
   endtask
 
   // RUN: R7, NOTIFICATION INTO A BANK UNDER VISITS
