@@ -92,6 +92,7 @@ module voq_class_engine
   logic [31:0]      eligible [SLOTS];
   logic [31:0]      candidates [SLOTS];
   logic [SLOTS-1:0] has_candidate;
+  logic [SLOTS-1:0] served_only;         // a VOQ held back by its served bit alone
   logic [31:0]      waiting;
   logic             has_waiting;
 
@@ -99,11 +100,14 @@ module voq_class_engine
     for (int slot = 0; slot < SLOTS; slot++) begin
       logic [31:0] outstanding_bits;
       logic [31:0] pending_bits;
+      logic [31:0] ready;
       outstanding_bits = outstanding[32*slot_word[slot] +: 32];
       pending_bits = empty_pending[32*slot_word[slot] +: 32];
+      ready = slot_backlogged[slot] & slot_credited[slot] & ~pending_bits & ~outstanding_bits;
       eligible[slot] = slot_backlogged[slot] & slot_credited[slot] & ~pending_bits & ~slot_served[slot];
-      candidates[slot] = slot_valid[slot] ? eligible[slot] & ~outstanding_bits : '0;
+      candidates[slot] = slot_valid[slot] ? ready & ~slot_served[slot] : '0;
       has_candidate[slot] = |candidates[slot];
+      served_only[slot] = slot_valid[slot] && |(ready & slot_served[slot]);
     end
   end
 
@@ -126,38 +130,69 @@ module voq_class_engine
   end
 
   // HELD WORDS
+  // The word in flight is the landing word, which also covers a fetch that a
+  // notification made for the idle engine.
+  logic [3:0]           in_flight;
   logic [3:0]           held;
+  logic [3:0]           held_after_retire;
   logic [3:0]           unheld;
-  logic [3:0]           wanted;
+  logic [3:0]           unheld_after_retire;
   logic [SLOT_BITS-1:0] slot_count;
 
   always_comb begin
-    held = fetch_in_flight ? 4'b0001 << last_word : 4'b0000;
+    in_flight = fetch_in_flight ? 4'b0001 << land_word : 4'b0000;
+    held = in_flight;
+    held_after_retire = in_flight;
     slot_count = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
       if (slot_valid[slot]) begin
         held[slot_word[slot]] = 1'b1;
+        if (slot != 0) begin
+          held_after_retire[slot_word[slot]] = 1'b1;
+        end
       end
       slot_count = slot_count + SLOT_BITS'(slot_valid[slot]);
     end
   end
 
   assign unheld = summary & ~held;
-  assign wanted = unheld & hot;
+  assign unheld_after_retire = summary & ~held_after_retire;
 
   // RETIREMENT
   // Slot 0 is retired when it has nothing left to visit and either nothing
-  // left to wait for or a later slot has a candidate. A word whose VOQs all
-  // wait on head returns is held, so the engine does not refetch in a loop,
-  // unless every slot is stuck like it while a word that no slot holds has
-  // changed since it was last fetched.
-  logic                  evict;
+  // left to wait for or a later slot with a candidate or with a VOQ held back
+  // by its served bit. A word whose VOQs all wait on head returns is held, so
+  // the engine does not refetch it in a loop.
+  logic                  nothing_later;
   logic                  retire;
+  logic                  restart;
   logic [INDEX_BITS-1:0] visit_slot;
 
-  assign evict = slot_count == SLOT_BITS'(SLOTS) && !(|has_candidate) && (|wanted);
+  assign nothing_later = !(|has_candidate[SLOTS-1:1]) && !(|served_only[SLOTS-1:1]);
   assign retire = slot_valid[0] && !has_candidate[0]
-               && (!has_waiting || (|has_candidate[SLOTS-1:1]) || evict);
+               && (!nothing_later || (!served_only[0] && !has_waiting));
+
+  // A word that has finished its pass starts the next one in place, because
+  // the slot copy is kept current and a refetch would leave visit gaps. The
+  // pass is restarted with the visit of its last candidate where there is
+  // one, so the next visit follows without a gap.
+  logic several;                         // slot 0 has two candidates or more
+
+  always_comb begin
+    logic [31:0] any;
+    logic [31:0] two;
+    any = candidates[0];
+    two = '0;
+    for (int width = 1; width < 32; width = 2 * width) begin
+      for (int bit_index = 0; bit_index + width < 32; bit_index += 2 * width) begin
+        two[bit_index] = two[bit_index] || two[bit_index + width] || (any[bit_index] && any[bit_index + width]);
+        any[bit_index] = any[bit_index] || any[bit_index + width];
+      end
+    end
+    several = two[0];
+  end
+
+  assign restart = served_only[0] && nothing_later && (!has_candidate[0] || (visit_won && !several));
 
   // A visit from a later slot always comes with the retirement of slot 0,
   // so its served bit moves down with the word.
@@ -201,40 +236,39 @@ module voq_class_engine
   assign visit_request = (|has_candidate) && (pop ? room_after_pop : room_without_pop);
 
   // LEAF FETCH REQUEST
-  // The next word after the last one fetched goes first among the changed
-  // words that no slot holds, then among the words that no slot holds, and a
-  // held word is fetched again only when the summary marks no other.
+  // Only words that no slot holds are fetched, the changed ones first, each
+  // group from the word after the last one fetched. Both choices are made
+  // ahead of the retirement, which arrives late.
   logic [SLOT_BITS-1:0] kept_count;
   logic [SLOT_BITS:0]   committed;
+  logic [1:0]           next_word;
+  logic [1:0]           next_word_after_retire;
 
   assign kept_count = slot_count - SLOT_BITS'(retire);
   assign committed = (SLOT_BITS+1)'(kept_count) + (SLOT_BITS+1)'(fetch_in_flight);
   assign idle = committed == '0;
 
-  always_comb begin
+  function automatic logic [1:0] pick_word(logic [3:0] free, logic [3:0] changed, logic [1:0] last);
     logic [1:0] word;
-    fetch_word = last_word;
+    pick_word = last;
     for (int step = 4; step >= 1; step--) begin
-      word = last_word + 2'(step);
-      if (summary[word]) begin
-        fetch_word = word;
+      word = last + 2'(step);
+      if (free[word]) begin
+        pick_word = word;
       end
     end
     for (int step = 4; step >= 1; step--) begin
-      word = last_word + 2'(step);
-      if (unheld[word]) begin
-        fetch_word = word;
+      word = last + 2'(step);
+      if (free[word] && changed[word]) begin
+        pick_word = word;
       end
     end
-    for (int step = 4; step >= 1; step--) begin
-      word = last_word + 2'(step);
-      if (wanted[word]) begin
-        fetch_word = word;
-      end
-    end
-  end
+  endfunction
 
-  assign fetch_request = (|summary) && committed < (SLOT_BITS+1)'(SLOTS);
+  assign next_word = pick_word(unheld, hot, last_word);
+  assign next_word_after_retire = pick_word(unheld_after_retire, hot, last_word);
+  assign fetch_word = retire ? next_word_after_retire : next_word;
+  assign fetch_request = retire ? |unheld_after_retire : |unheld;
 
   // SLOT UPDATE
   // Order of work: eligibility write, served bit of the visit, retirement
@@ -284,6 +318,9 @@ module voq_class_engine
         slot_credited[slot] <= retire ? snooped_credited[slot + 1] : snooped_credited[slot];
         served[slot] <= retire ? snooped_served[slot + 1] : snooped_served[slot];
       end
+      if (restart) begin
+        served[0] <= '0;
+      end
       slot_valid[SLOTS - 1] <= retire ? 1'b0 : snooped_valid[SLOTS - 1];
       slot_word[SLOTS - 1] <= snooped_word[SLOTS - 1];
       slot_backlogged[SLOTS - 1] <= snooped_backlogged[SLOTS - 1];
@@ -303,7 +340,7 @@ module voq_class_engine
         end
       end
 
-      if (retire) begin
+      if (retire || restart) begin
         pointer <= (visit_won && visit_slot == INDEX_BITS'(1)) ? index[1] + 5'd1 : 5'd0;
       end else if (visit_won) begin
         pointer <= index[0] + 5'd1;
@@ -417,6 +454,22 @@ module voq_class_engine
   assign head_length = entry[0][LENGTH_BITS-1:0];
 
   // CHECKS
+  logic word_twice;
+
+  always_comb begin
+    word_twice = 1'b0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (slot_valid[slot] && in_flight[slot_word[slot]]) begin
+        word_twice = 1'b1;
+      end
+      for (int other = slot + 1; other < SLOTS; other++) begin
+        if (slot_valid[slot] && slot_valid[other] && slot_word[slot] == slot_word[other]) begin
+          word_twice = 1'b1;
+        end
+      end
+    end
+  end
+
   // Held off while the pin or the synchronized reset is asserted. The
   // synchronized reset is unknown for its first two edges, and the pin
   // covers them.
@@ -425,6 +478,9 @@ module voq_class_engine
 
   no_slot_overflow : assert property (@(posedge clk) disable iff (reset_n_pin !== 1'b1 || reset !== 1'b0)
     !land_valid || kept_count < SLOT_BITS'(SLOTS));
+
+  no_word_twice : assert property (@(posedge clk) disable iff (reset_n_pin !== 1'b1 || reset !== 1'b0)
+    !word_twice);
 
   later_visit_retires : assert property (@(posedge clk) disable iff (reset_n_pin !== 1'b1 || reset !== 1'b0)
     !(visit_won && visit_slot != '0) || retire);
