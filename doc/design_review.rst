@@ -9,8 +9,9 @@ faults below, most severe first, and the specification carries every fix. A
 later change to the architecture gets the same review.
 
 The last two columns name the testbench runs that cover each finding and
-their result as it stands. Every run passes in the simulator on the RTL with
-``LOOKAHEAD_ENTRIES`` = 4. The random run adds random traffic on all streams.
+their result as it stands. Every run passes in both simulators on the RTL of
+commit 8b5e4cf with ``LOOKAHEAD_ENTRIES`` = 4. The random run adds random
+traffic on all streams.
 
 .. list-table::
    :header-rows: 1
@@ -49,9 +50,10 @@ their result as it stands. Every run passes in the simulator on the RTL with
        costs a fetch and two idle visit slots. The rate falls to 32 of 34
        cycles (94%), or 80% with four VOQs per word.
      - critical
-     - Each engine holds four leaf words in word slots and can visit from
-       any slot with a candidate, so a word change costs no visit.
-     - workload
+     - Each engine holds four leaf words in word slots, each word in one
+       slot only, and can visit from any slot with a candidate, so a word
+       change costs no visit.
+     - workload, r6_r9_withdraw
      - passes, one grant per cycle in its dense and sparse windows
    * - R4
      - With single-packet VOQs every grant brings an empty head return and a
@@ -65,7 +67,7 @@ their result as it stands. Every run passes in the simulator on the RTL with
        read port serves leaf fetches only.
      - r4_rates
      - passes. The burst keeps one grant per cycle. The single-packet rate
-       is 82.7%, printed and not bound.
+       is 80.8%, printed and not bound.
    * - R5
      - Exactly four deep VOQs in class 7 and a one-cycle QM turnaround. Each
        VOQ can be revisited only every 7 cycles, so the rate is 4/7, while

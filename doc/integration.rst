@@ -2,7 +2,7 @@ Integration notes
 =================
 
 The chip holds two copies of ``voq_scheduler``, one for each ingress core. It
-is a hard block of 198.828 x 101.520 um (die of the run r04 placement), long
+is a hard block of 198.828 x 101.520 um (die of runs r04 and r06), long
 west to east, with the queue manager and the fabric interface on its west side and
 the dequeue engine on its east side. Its behaviour at the pins is specified in the VOQ scheduler interface
 document.
@@ -96,10 +96,34 @@ net's M8 straps, where the chip's V7 vias drop onto our straps. The block's
 sign-off takes these points, on M7, as its power sources.
 
 Static IR drop is limited to 2% per rail at the typical corner (0.70 V), and
-the drops of the two levels add. The block takes 1.0% (7.0 mV) from its M7
-straps to its cells and macros, and the chip keeps 1.0% (7.0 mV) from its
-bumps to the block's M7 straps. The block draws about 38 mA per rail
-(estimate, with 1.5 mW for each of its nine macros).
+the drops of the two levels add. Run r06 (RTL of commit 9cf3172) fed the
+block at 72 VDD and 90 VSS points, where the assumed M8 straps cross the
+block's M7 straps, and measured the drop below against the plan's split.
+
+.. list-table:: Static IR drop per rail, 0.70 V
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - level
+     - plan
+     - run r06
+   * - block, from its M7 straps to cell and macro pins
+     - 1.0%, 7.0 mV
+     - 1.57%, 10.96 mV
+   * - chip, from its bumps to the block's M7 straps
+     - 1.0%, 7.0 mV
+     - 0.43%, 3.04 mV left
+   * - total, the limit
+     - 2.0%, 14.0 mV
+     - 2.0%, 14.0 mV
+
+The block's drop is within the 2% limit but above its planned 1% share.
+With the assumed M8 pitch the chip therefore keeps only 0.43% for its own
+grid, or it must feed the block's M7 straps more densely. The workload
+draws about 100 mA per rail in run r06 (VOQ scheduler specification,
+section Sign-off results). Most of it is macro power
+taken from the macro's typical-only model, so the current and the drop are
+estimates.
 
 Views
 -----

@@ -16,7 +16,7 @@ specified in the VOQ scheduler interface document, and this document does not
 repeat it.
 
 We build the block flat, as one level, on ASAP7 with nine
-``fakeregfile_64x64`` two-port macros. At about 60,000 instances a partition
+``fakeregfile_64x64`` two-port macros. At about 65,000 instances a partition
 would only cut the grant loop and the bank read path, and those are the two
 paths that set the clock.
 
@@ -167,14 +167,17 @@ V0 and written back in V2.
   eligibility write port is otherwise free, the lane writes the pending
   backlogged clears of one leaf word in one masked write.
 - Leaf fetch. Each engine holds up to four leaf words in word slots, the
-  oldest in slot 0 and the others fetched ahead in fetch order. It fetches
-  the next word that the summary marks while a slot is free, and a visit
-  can be taken from any slot with a candidate, so a word change costs no
-  visit. A fetched word is patched with each eligibility write issued in or
-  after its read cycle before the engine adopts it. A write that lands at
-  the read edge is overlaid from a registered copy, and a write in the data
-  cycle is overlaid on the landing word and snooped into the slots that
-  hold that word. The outstanding and empty-pending bits are taken straight
+  oldest in slot 0 and the others fetched ahead in fetch order. A word is
+  held in one slot only. While a slot is free, the engine fetches a word
+  that the summary marks and that no slot holds and no fetch is bringing
+  in. Words changed since their last fetch go first, and each group is
+  taken in order from the word after the last one fetched. A visit can be
+  taken from any slot with a candidate, so a word change costs no visit. A
+  fetched word is patched with each eligibility write issued in or after
+  its read cycle before the engine adopts it. A write that lands at the
+  read edge is overlaid from a registered copy, and a write in the data
+  cycle is overlaid on the landing word and snooped into the slot that
+  holds that word. The outstanding and empty-pending bits are taken straight
   from the maps. A fetch that finds nothing backlogged and credited clears
   the summary bit, unless a write set it meanwhile.
 - The visit lane takes one visit per cycle. V0 is the visit arbiter (strict
@@ -236,11 +239,32 @@ Each engine walks its class's 128 destinations in four leaf words of 32. Its
 round-robin pointer runs through the word in slot 0, and find-next-set picks
 the next VOQ that is backlogged, credited, not outstanding and not yet served
 in this pass. The other slots are searched from their first bit, and the
-visit goes to the lowest slot that has a candidate. Slot 0 is retired when
-it has nothing left to visit and either nothing left to wait for or a later
-slot has a candidate. A word whose VOQs all await head returns is held, so
-the engine does not fetch it again in a loop. The engine counts its entries
-and its visit in V1 against ``LOOKAHEAD_ENTRIES``.
+visit goes to the lowest slot that has a candidate. The engine counts its
+entries and its visit in V1 against ``LOOKAHEAD_ENTRIES``.
+
+Slot 0 is retired when it has no candidate left and one of the following
+holds:
+
+- a later slot has a candidate,
+- a later slot has a VOQ that is held back only by its served bit,
+- slot 0 has nothing left to wait for, neither a VOQ awaiting its head
+  return nor one held back by its served bit.
+
+A word whose VOQs all await head returns is therefore held, and the engine
+does not fetch it again in a loop. When slot 0 has finished its pass and no
+later slot has anything to offer, its served bits are cleared and its
+pointer is reset in place. Where the pass still has one candidate, this
+happens with the visit of that candidate, so the next pass follows without
+a gap. No refetch is needed, because the slot's copy is kept current from
+the eligibility writes and from the live outstanding and empty-pending maps.
+
+The rule dates from commit 8b5e4cf. Before it, slot 0 was evicted only when
+no slot had a candidate, and a word could be fetched again while a slot
+still held it. The r6_r9_withdraw run then found cycles without a command
+while the top class held four VOQs able to send, because the four slots held
+words 0, 2, 0 and 3 while word 1 had eligible VOQs. The assertion
+``no_word_twice`` in the engine checks that no word sits in two slots, or in
+a slot and in a fetch at once.
 
 We use four slots instead of a current and one prefetched word. Two
 prefetch slots gave 81% of the cycles on single-packet VOQs, and three
@@ -351,6 +375,10 @@ outstanding per VOQ no design can do better, because the next head length is
 known only after the head return. The workload run holds the top class at the
 clause's condition. The r5_loop run measures 66.7% at q = 1 and 49.9% at
 q = 3, as N / (R + q) predicts for N = 4.
+
+On single-packet VOQs the rate is printed and not bound. The r4_rates run
+measures 80.8% on the RTL of commit 8b5e4cf, against 82.7% before that
+commit.
 
 Clocks and modes
 ----------------
@@ -484,6 +512,11 @@ Size
      - 9,046
      - not broken down
      - 59,800
+   * - synthesis of commit 8b5e4cf, ``LOOKAHEAD_ENTRIES`` = 4, one slot
+       per word
+     - 9,046
+     - not broken down
+     - 65,022
 
 The first synthesis counts 52,475 instances, among them 8,465 flops, 35,717
 logic cells, 8,008 inverters, 146 buffers, 128 clock gates and the nine
@@ -534,18 +567,25 @@ per cycle. Each step adds 176 registers, 22 in each engine. A larger value
 would make the throughput clause ask for more eligible VOQs, so the chosen
 value also fixes the workload run's condition.
 
-The planned size of 48,000 instances is corrected to about 60,000. The
+Commit 8b5e4cf grows the synthesized netlist from 59,526 to 65,022 cells
+and from 10,173 to 10,667 um2, with the same 9,046 registers. The added
+logic finds the words that no slot holds, with and without slot 0, and
+restarts a pass in place.
+
+The planned size of 48,000 instances is corrected to about 65,000. The
 rough count missed three things:
 
 - The four word slots per engine add about 1,000 flops and their logic.
   They are needed for the full rate on sparse leaf words and for the rate
-  on single-packet VOQs.
+  on single-packet VOQs. Holding each word in one slot and restarting a
+  pass in place adds about 5,500 cells more.
 - Registers are kept by name and polarity for sign-off.
 - The scan-compatible flops of the kit have only a QN output, which puts
   about 8,000 inverters behind them.
 
-The specification's limits set 64,000 cells, and synthesis may hold 1.5
-times that, 96,000.
+The specification's limits set 64,000 cells, and the locked ceiling is 1.5
+times that, 96,000. The count of 65,022 is above the setting and well within
+the ceiling.
 
 Floorplan
 ---------
@@ -670,7 +710,7 @@ IR drop is analysed at the typical corner, 0.70 V, where the specification's
 2% per rail is 14.0 mV. The chip's grid and our grid are in series, so their
 drops add and the limit is shared out:
 
-.. list-table:: IR budget per rail
+.. list-table:: IR budget per rail (plan)
    :header-rows: 1
    :widths: 60 20 20
 
@@ -715,9 +755,11 @@ kit's layer resistances, the worst path runs over a macro column:
    * - total, against the block's 7.0
      - 4.2
 
-Over plain rows the same estimate gives about 2 mV. The figures rest on the
-1.5 mW assumption and a logic estimate. The workload's power run will replace
-them, and neither power nor IR drop has been measured yet.
+Over plain rows the same estimate gives about 2 mV. These figures are the
+plan and rest on the 1.5 mW assumption and a logic estimate. Run r06
+measured the power (see Sign-off results) and a block drop above the
+block's planned share and within the 2% limit. The measured drop and what
+it leaves for the chip are given in the Integration notes, section Power.
 
 Timing budgets
 --------------
@@ -835,8 +877,65 @@ macros' write pins, inside the same V1 and V2 budgets.
        TNS 0
 
 Every path that starts or ends at a macro uses the typical model with the
-10% derate, so its slack at SS and FF is an estimate. The r04 placement has
-no routed result and no hold or sign-off check recorded yet.
+10% derate, so its slack at SS and FF is an estimate. Run r06 routes and
+checks the RTL that followed r04, and its results are given below.
+
+Sign-off results
+----------------
+
+Run r06 is the first full sign-off run. It takes the RTL of commit 9cf3172,
+which is before the slot change of commit 8b5e4cf, and lays it out on the
+r04 outline.
+
+.. list-table:: Sign-off results (run r06)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - result
+   * - setup slack
+     - +43.6 ps at SS in ``func``, +169 ps in ``shift``
+   * - hold slack
+     - +9.9 ps at FF
+   * - ``core_clk``
+     - latency 232 ps, skew 20.6 ps, slew 30 ps
+   * - port skew
+     - 9.4 ps
+   * - DRC
+     - 0 violations
+   * - LVS
+     - pass
+   * - router violations
+     - 0
+   * - placed cells, utilization
+     - 71,326, 63.4%
+   * - core, die
+     - 18,906 um2, 20,185 um2
+   * - power, workload run
+     - 69.7 mW, of which 55.9 mW in the macros (estimate)
+   * - static IR drop
+     - within the 2% limit, given in the Integration notes, section Power
+
+The macro power is the clock-pin energy of the macro's Liberty model plus
+the 1.5 mW per macro that the limits add. The macro has a typical model
+only, so the macro power, the total and the IR drop are estimates. The
+activity comes from a simulation without cell delays, so glitch power is
+left out.
+
+Some checks are partial. The DRC deck ran on 44 of the die's 220 windows,
+and 26,246 markers in 13 rules that stock blocks break too were not judged.
+The kit has no LVS deck, so the layout's metal and vias were traced to the
+cell pins and no device was extracted, and the macros were taken as their
+LEF pins. Equivalence was checked with ``scan_en`` at 0 only.
+
+Run r06 did not sign off. The r6_r9_withdraw run failed on the RTL, in
+the gate simulations, under coverage and in the mutation run, with the
+missed grant that commit 8b5e4cf removes (see Class engines and the grant
+loop). The netlist
+checks flagged 12 unread inputs, the reserved bits of credit grants and
+head returns, and the credit FIFO's crossings, because neither was listed
+yet. Commit a7ca81e lists them. The RTL of commit 8b5e4cf, at 65,022 cells,
+has not yet been laid out, so none of the figures above covers it.
 
 Verification
 ------------
@@ -901,6 +1000,12 @@ grant-rate figure comes from the workload alone.
 
 Our own scripts add a scan shift simulation through every chain, a short
 four-state simulation in which no control output is unknown after reset, and
-a flat timing run. Every testbench run passes in the simulator on the RTL
-with ``LOOKAHEAD_ENTRIES`` = 4. Figures in this document that name no run or
-testbench run are plan values or estimates.
+a flat timing run. Every testbench run passes in both simulators on the RTL
+of commit 8b5e4cf with ``LOOKAHEAD_ENTRIES`` = 4. Figures in this document
+that name no run, testbench run or commit are plan values or estimates.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 8b5e4cf. A later RTL change needs a reason from
+a report, a review finding or a failing test.
