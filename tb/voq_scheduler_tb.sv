@@ -193,6 +193,15 @@ module voq_scheduler_tb;
   int spacing_voq = -1;
   int spacing_least = 1000;
 
+  // EXACT LATENCY AND ORDER WATCH
+  int latency_due [int];        // notified VOQ to its exact latency
+  longint command_due [int];    // VOQ to the edge of its command
+  int order_class = -1;
+  int order_expected [$];       // next commands of order_class
+  int return_due [int];         // VOQ to its command delay after a head return
+  int stall_voq = -1;           // its command starts a run of quantum reads
+  int stall_reads = 0;
+
   // CASES FROM THE MODEL
   logic [79:0] voq_cases [64];
   logic [95:0] config_cases [64];
@@ -397,6 +406,20 @@ module voq_scheduler_tb;
       return;
     end
     if (awaiting[voq]) fail($sformatf("command for VOQ %0d before the head return of its last command", voq));
+    if (command_due.exists(voq)) begin
+      if (cycle != command_due[voq])
+        fail($sformatf("command for VOQ %0d at edge %0d, expected at %0d", voq, cycle, command_due[voq]));
+      command_due.delete(voq);
+    end
+    if (order_class == voq / DESTINATIONS && order_expected.size() != 0) begin
+      if (voq != order_expected[0])
+        fail($sformatf("command for VOQ %0d where VOQ %0d is next in round-robin order", voq, order_expected[0]));
+      void'(order_expected.pop_front());
+    end
+    if (voq == stall_voq) begin
+      for (int i = 0; i < stall_reads; i++) notify_fifo.push_back(quantum_read_item(i));
+      stall_voq = -1;
+    end
     if (cycle > credit_until[voq]) begin
       if (credit_until[voq] < 0) fail($sformatf("command for VOQ %0d, which was never credited", voq));
       else fail($sformatf("command for VOQ %0d, %0d edges after its credit ended", voq, cycle - credit_until[voq]));
@@ -495,6 +518,10 @@ module voq_scheduler_tb;
       announced_at[voq] = cycle;
       fresh[voq] = 1'b1;
       deficit_known[voq] = quantum_pending[voq % DESTINATIONS] == 0;
+      if (latency_due.exists(voq)) begin
+        command_due[voq] = cycle + latency_due[voq];
+        latency_due.delete(voq);
+      end
       if (cycle - last_activity >= SETTLE_IDLE && awaiting_count == 0 && responses.size() == 0 &&
           credited_now(voq) && cycle - credited_at[voq] >= CREDIT_SETTLE && !other_eligible(voq)) begin
         latency_voq = voq;
@@ -539,6 +566,10 @@ module voq_scheduler_tb;
     awaiting[voq] = 1'b0;
     awaiting_count--;
     returned_at[voq] = cycle;
+    if (return_due.exists(voq) && !data[24]) begin
+      command_due[voq] = cycle + return_due[voq];
+      return_due.delete(voq);
+    end
   endtask
 
   // The window grows by two edges for each credit that may still wait ahead
@@ -667,6 +698,7 @@ module voq_scheduler_tb;
   // CORE MONITOR
   always @(posedge core_clk) begin
     notify_item_t item;
+    int late [$];
     cycle = cycle + 1;
     if (!core_rst_n) core_reset_edges++;
     else core_reset_edges = 0;
@@ -718,6 +750,13 @@ module voq_scheduler_tb;
       end
       if (rate_condition()) condition_run++;
       else condition_run = 0;
+
+      late.delete();
+      foreach (command_due[voq]) if (cycle > command_due[voq]) late.push_back(voq);
+      foreach (late[i]) begin
+        fail($sformatf("no command for VOQ %0d by edge %0d", late[i], command_due[late[i]]));
+        command_due.delete(late[i]);
+      end
 
       // idle latency
       if (latency_voq >= 0 && cycle - latency_start > LATENCY_LIMIT) begin
@@ -1191,6 +1230,7 @@ module voq_scheduler_tb;
       stop_refills();
       drain(20000);
     end
+    for (int class_index = 7; class_index >= 0; class_index--) spread_refill(class_index);
     check_rest();
   endtask
 
@@ -1234,7 +1274,203 @@ module voq_scheduler_tb;
         end
     if (latency_measured != 96) fail($sformatf("%0d of 96 idle notifications measured", latency_measured));
     latency_exact = 0;
+    for (int class_index = 0; class_index < 8; class_index++) busy_latency(class_index);
+    for (int class_index = 0; class_index < 8; class_index++) lookahead_order(class_index);
+    for (int class_index = 0; class_index < 8; class_index++) begin
+      for (int first_word = 0; first_word < 4; first_word++)
+        for (int step = 2; step <= 4; step++) word_choice(class_index, first_word, step, first_word * 3 + step - 2);
+    end
+    for (int class_index = 0; class_index < 8; class_index++)
+      for (int first_word = 0; first_word < 4; first_word++)
+        for (int step = 1; step <= 3; step++) word_return(class_index, first_word, step, first_word * 3 + step - 1);
     check_rest();
+  endtask
+
+  // BUSY ENGINE LATENCY
+  // A notification into a word that the engine neither holds nor fetches
+  // takes the engine's own fetch, one cycle after the idle case.
+  task automatic busy_latency(int class_index);
+    int first;
+    int second;
+    int held;
+    int other;
+    int spare;
+    int chosen [3];
+    for (int word = 0; word < 4; word++) begin
+      first = voq_of(class_index, word * 32 + (class_index * 5 + 3) % 32);
+      other = (word + 1 + class_index % 3) % 4;
+      spare = (word + 1) % 4 == other ? (word + 2) % 4 : (word + 1) % 4;
+      second = voq_of(class_index, other * 32 + (class_index * 7 + word * 9 + 1) % 32);
+      held = voq_of(class_index, spare * 32 + (class_index * 3 + word * 11 + 20) % 32);
+      chosen = '{first, second, held};
+      foreach (chosen[i]) begin
+        grant(chosen[i]);
+        set_quantum(chosen[i] % DESTINATIONS, 1024);
+      end
+      wait_credits();
+      wait_quiet(SETTLE_IDLE);
+
+      // back to back, the first one wakes the engine
+      latency_due[first] = 6;
+      latency_due[second] = 7;
+      enqueue(first, 64 + 40 * word);
+      enqueue(second, 100 + 40 * word);
+      wait_quiet(SETTLE_IDLE);
+
+      // the engine holds a word whose VOQ awaits its head return
+      turnaround_fixed[held] = 30;
+      enqueue(held, 200);
+      while (!awaiting[held]) wait_cycles(1);
+      latency_due[second] = 7;
+      enqueue(second, 300 + word);
+      wait_quiet(SETTLE_IDLE);
+      turnaround_fixed[held] = 0;
+      if (latency_due.size() != 0 || command_due.size() != 0) fail("busy latency not measured");
+    end
+  endtask
+
+  // LOOKAHEAD ORDER
+  // Quantum reads hold the grant stage with their responses, so the engine
+  // fills every lookahead place. voqs[3] returns after the other four have
+  // taken the places and must follow them.
+  task automatic lookahead_order(int class_index);
+    int voqs [5];
+    int base;
+    base = voq_of(class_index, class_index % 4 * 32 + 1);
+    voqs = '{base, base + 4, base + 8, base + 10, base + 12};
+    foreach (voqs[i]) begin
+      grant(voqs[i]);
+      set_quantum(voqs[i] % DESTINATIONS, 1024);
+    end
+    wait_credits();
+    wait_quiet(SETTLE_IDLE);
+
+    foreach (voqs[i]) begin
+      turnaround_fixed[voqs[i]] = i == 3 ? 24 : 12;
+      deep_voq(voqs[i], 3, 3, 64, 1024);
+    end
+    order_class = class_index;
+    order_expected = '{voqs[0], voqs[1], voqs[2], voqs[3], voqs[4], voqs[0], voqs[1], voqs[2], voqs[4], voqs[3]};
+    stall_voq = voqs[4];
+    stall_reads = 40;
+    drain(4000);
+    if (order_expected.size() != 0) fail($sformatf("class %0d left %0d commands of its order", class_index,
+                                                   order_expected.size()));
+    order_class = -1;
+    foreach (voqs[i]) turnaround_fixed[voqs[i]] = 0;
+  endtask
+
+  // SPREAD CLASS WITH REFILLING WORDS
+  // Deep VOQs keep the class at the throughput condition in every leaf word,
+  // while single-packet VOQs empty and refill their words. Eligibility reads
+  // take the leaf read port at random, so several words can wait for a fetch.
+  task automatic spread_refill(int class_index);
+    int deep [$];
+    int single [$];
+    int voq;
+    for (int word = 0; word < 4; word++) begin
+      for (int k = 0; k < 2; k++)
+        deep.push_back(voq_of(class_index, word * 32 + (class_index * 3 + word * 5 + k * 16) % 32));
+      for (int k = 0; k < 3; k++)
+        single.push_back(voq_of(class_index, word * 32 + (class_index * 3 + word * 5 + k * 5 + 3) % 32));
+    end
+    foreach (deep[i]) grant(deep[i]);
+    foreach (single[i]) grant(single[i]);
+    wait_credits();
+    foreach (deep[i]) deep_voq(deep[i], 2, 40, 64, 1024);
+    foreach (single[i]) single_voq(single[i], 12, random_range(-3, 3), 64, 1024);
+    for (int step = 0; step < 120; step++) begin
+      if (random_range(0, 1) == 0) voq = deep[random_range(0, deep.size() - 1)];
+      else voq = single[random_range(0, single.size() - 1)];
+      send_config_header(config_packet(2'b10, 2'd3, voq, 0));
+      wait_cycles(random_range(0, 6));
+    end
+    stop_refills();
+    drain(20000);
+  endtask
+
+  // WORD CHOICE
+  // Word first_word is fetched alone, so it is the last word fetched. The
+  // visit of VOQ waiting then retires its word while the leaf read port serves
+  // a notification for an idle engine, which leaves the changed word of VOQ
+  // wanted and the unchanged word of waiting free together. The changed word
+  // goes first, so wanted is two cycles behind the idle latency.
+  task automatic word_choice(int class_index, int first_word, int step, int index);
+    int warm;
+    int waiting;
+    int wanted;
+    int filler;
+    int blocker;
+    warm = voq_of(class_index, first_word * 32 + (index * 7 + 2) % 32);
+    waiting = voq_of(class_index, (first_word + 1) % 4 * 32 + (index * 5 + 9) % 32);
+    wanted = voq_of(class_index, (first_word + step) % 4 * 32 + (index * 3 + 17) % 32);
+    filler = voq_of((class_index + 1) % 8, 80 + index);
+    blocker = voq_of((class_index + 2) % 8, 100 + index);
+    grant(warm);
+    grant(waiting);
+    grant(wanted);
+    set_quantum(waiting % DESTINATIONS, 1024);
+    set_quantum(wanted % DESTINATIONS, 1024);
+    withdraw(filler);
+    withdraw(blocker);
+    wait_credits();
+
+    enqueue(warm, 128);
+    wait_quiet(SETTLE_IDLE);
+
+    turnaround_fixed[waiting] = 30;
+    latency_due[wanted] = 8;
+    enqueue(waiting, 200);
+    enqueue(filler, 64);
+    enqueue(wanted, 300);
+    enqueue(blocker, 64);
+    wait_quiet(SETTLE_IDLE);
+    turnaround_fixed[waiting] = 0;
+    if (latency_due.size() != 0 || command_due.size() != 0) fail("word choice latency not measured");
+
+    grant(filler);
+    grant(blocker);
+    wait_credits();
+    wait_quiet(SETTLE_IDLE);
+  endtask
+
+  // UNCHANGED WORD
+  // As above without VOQ wanted, so the word of waiting is the only free word
+  // and has not changed since its fetch. It must be fetched again at once, so
+  // the head return finds the word held and waiting follows five cycles later.
+  task automatic word_return(int class_index, int first_word, int step, int index);
+    int warm;
+    int waiting;
+    int fillers [2];
+    int blocker;
+    warm = voq_of(class_index, first_word * 32 + (index * 7 + 2) % 32);
+    waiting = voq_of(class_index, (first_word + step) % 4 * 32 + (index * 5 + 9) % 32);
+    fillers = '{voq_of((class_index + 1) % 8, 40 + index), voq_of((class_index + 3) % 8, 40 + index)};
+    blocker = voq_of((class_index + 2) % 8, 60 + index);
+    grant(warm);
+    grant(waiting);
+    set_quantum(waiting % DESTINATIONS, 1024);
+    foreach (fillers[i]) withdraw(fillers[i]);
+    withdraw(blocker);
+    wait_credits();
+
+    enqueue(warm, 128);
+    wait_quiet(SETTLE_IDLE);
+
+    turnaround_fixed[waiting] = 1;
+    return_due[waiting] = 5;
+    enqueue(waiting, 200);
+    enqueue(waiting, 210);
+    foreach (fillers[i]) enqueue(fillers[i], 64);
+    enqueue(blocker, 64);
+    wait_quiet(SETTLE_IDLE);
+    turnaround_fixed[waiting] = 0;
+    if (return_due.size() != 0 || command_due.size() != 0) fail("return latency not measured");
+
+    foreach (fillers[i]) grant(fillers[i]);
+    grant(blocker);
+    wait_credits();
+    wait_quiet(SETTLE_IDLE);
   endtask
 
   // RUN: CORE RESET ALONE
