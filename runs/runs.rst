@@ -58,3 +58,33 @@ figure was not taken.
      - \-
      - 59,526, 194.51 x 97.20 um
      - r04_placement.rst
+   * - r05
+     - 9cf3172
+     - routed, sign-off stopped on the netlist read
+     - +36.8 (flow)
+     - 0
+     - +9.7 (flow)
+     - none
+     - 0 (router)
+     - 59,526
+     - r05_r06_first_signoff.rst
+   * - r06
+     - 9cf3172
+     - routed, GDS, sign-off
+     - +43.6
+     - 0
+     - +9.9
+     - none
+     - 0
+     - 59,517, 71,326 placed, 194.51 x 97.20 um
+     - r05_r06_first_signoff.rst
+   * - r07
+     - 8b5e4cf
+     - routed, GDS, sign-off
+     - +58.0
+     - 0
+     - +9.4
+     - none
+     - 0
+     - 65,013, 78,292 placed, 199.15 x 99.63 um
+     - r07_frozen_rtl_signoff.rst
