@@ -88,3 +88,13 @@ figure was not taken.
      - 0
      - 65,013, 78,292 placed, 199.15 x 99.63 um
      - r07_frozen_rtl_signoff.rst
+   * - r08
+     - 8b5e4cf
+     - sign-off of the r07 layout, SIGNOFF PASS
+     - +58.0
+     - 0
+     - +9.4
+     - none
+     - 0
+     - 65,013, 78,292 placed, 199.15 x 99.63 um
+     - r08_signoff_pass.rst
