@@ -2,7 +2,7 @@ Integration notes
 =================
 
 The chip holds two copies of ``voq_scheduler``, one for each ingress core. It
-is a hard block of 198.828 x 101.520 um (die of runs r04 and r06), long
+is a hard block of 203.472 x 103.950 um (die of runs r07 and r08), long
 west to east, with the queue manager and the fabric interface on its west side and
 the dequeue engine on its east side. Its behaviour at the pins is specified in the VOQ scheduler interface
 document.
@@ -86,9 +86,9 @@ The block's supply pins are its vertical M7 straps, 0.544 um wide, a VDD and
 a VSS strap side by side every 10.8 um. The chip's M8 straps run west to
 east across the block. We assume VDD and VSS straps alternating every
 10 um, so each net every 20 um, placed symmetric about the block's
-horizontal centre line with a VSS strap on it. For a block 101.52 um tall
-this puts VSS at y = 10.76, 30.76, 50.76, 70.76 and 90.76 um and VDD at
-y = 0.76, 20.76, 40.76, 60.76, 80.76 and 100.76 um, from the south edge. The chip must not widen this
+horizontal centre line with a VSS strap on it. For a block 103.95 um tall
+this puts VSS at y = 11.975, 31.975, 51.975, 71.975 and 91.975 um and VDD at
+y = 1.975, 21.975, 41.975, 61.975, 81.975 and 101.975 um, from the south edge. The chip must not widen this
 pitch.
 
 The feed points are the crossings of each net's M7 straps under the same
@@ -96,8 +96,8 @@ net's M8 straps, where the chip's V7 vias drop onto our straps. The block's
 sign-off takes these points, on M7, as its power sources.
 
 Static IR drop is limited to 2% per rail at the typical corner (0.70 V), and
-the drops of the two levels add. Run r06 (RTL of commit 9cf3172) fed the
-block at 72 VDD and 90 VSS points, where the assumed M8 straps cross the
+the drops of the two levels add. Run r08 (RTL of commit 8b5e4cf) fed the
+block at 76 VDD and 95 VSS points, where the assumed M8 straps cross the
 block's M7 straps, and measured the drop below against the plan's split.
 
 .. list-table:: Static IR drop per rail, 0.70 V
@@ -106,21 +106,21 @@ block's M7 straps, and measured the drop below against the plan's split.
 
    * - level
      - plan
-     - run r06
+     - run r08
    * - block, from its M7 straps to cell and macro pins
      - 1.0%, 7.0 mV
-     - 1.57%, 10.96 mV
+     - 1.46%, 10.25 mV (VSS; VDD 1.45%)
    * - chip, from its bumps to the block's M7 straps
      - 1.0%, 7.0 mV
-     - 0.43%, 3.04 mV left
+     - 0.54%, 3.75 mV left
    * - total, the limit
      - 2.0%, 14.0 mV
      - 2.0%, 14.0 mV
 
 The block's drop is within the 2% limit but above its planned 1% share.
-With the assumed M8 pitch the chip therefore keeps only 0.43% for its own
+With the assumed M8 pitch the chip therefore keeps only 0.54% for its own
 grid, or it must feed the block's M7 straps more densely. The workload
-draws about 100 mA per rail in run r06 (VOQ scheduler specification,
+draws about 100 mA per rail in run r08 (VOQ scheduler specification,
 section Sign-off results). Most of it is macro power
 taken from the macro's typical-only model, so the current and the drop are
 estimates.

@@ -883,38 +883,38 @@ checks the RTL that followed r04, and its results are given below.
 Sign-off results
 ----------------
 
-Run r06 is the first full sign-off run. It takes the RTL of commit 9cf3172,
-which is before the slot change of commit 8b5e4cf, and lays it out on the
-r04 outline.
+Run r08 signs the block off. It judges the routed layout of run r07, which
+takes the frozen RTL of commit 8b5e4cf from synthesis to GDS, with the
+testbench and configuration of commit 20abe9b, and every check passes.
 
-.. list-table:: Sign-off results (run r06)
+.. list-table:: Sign-off results (run r08)
    :header-rows: 1
    :widths: 40 60
 
    * - item
      - result
-   * - setup slack
-     - +43.6 ps at SS in ``func``, +169 ps in ``shift``
+   * - setup slack, ``func``
+     - +58.0 ps at SS, +269.6 ps at TT, +314.2 ps at FF
+   * - setup slack, ``shift``
+     - +128.0 ps at SS
    * - hold slack
-     - +9.9 ps at FF
+     - +9.4 ps at FF in both modes, +34.8 ps at SS
    * - ``core_clk``
-     - latency 232 ps, skew 20.6 ps, slew 30 ps
+     - latency 225 ps at SS, skew 26.6 ps, slew 29.7 ps
    * - port skew
-     - 9.4 ps
-   * - DRC
-     - 0 violations
-   * - LVS
-     - pass
-   * - router violations
-     - 0
-   * - placed cells, utilization
-     - 71,326, 63.4%
+     - 14.8 ps
+   * - DRC, LVS, router violations
+     - 0, pass, 0
+   * - cells at synthesis, placed cells, utilization
+     - 65,013, 78,292, 63.3%
    * - core, die
-     - 18,906 um2, 20,185 um2
+     - 199.15 x 99.63 um, 203.47 x 103.95 um
    * - power, workload run
-     - 69.7 mW, of which 55.9 mW in the macros (estimate)
+     - 70.1 mW, of which about 56 mW in the macros (estimate)
    * - static IR drop
-     - within the 2% limit, given in the Integration notes, section Power
+     - 1.45% on VDD, 1.46% on VSS (estimate)
+   * - mutants caught
+     - 26 of 30 overall, 16 of 20 in control logic
 
 The macro power is the clock-pin energy of the macro's Liberty model plus
 the 1.5 mW per macro that the limits add. The macro has a typical model
@@ -922,20 +922,17 @@ only, so the macro power, the total and the IR drop are estimates. The
 activity comes from a simulation without cell delays, so glitch power is
 left out.
 
-Some checks are partial. The DRC deck ran on 44 of the die's 220 windows,
-and 26,246 markers in 13 rules that stock blocks break too were not judged.
+Some checks are partial. The DRC deck ran on 47 of the die's 231 windows,
+and 29,221 markers in 13 rules that stock blocks break too were not judged.
 The kit has no LVS deck, so the layout's metal and vias were traced to the
 cell pins and no device was extracted, and the macros were taken as their
 LEF pins. Equivalence was checked with ``scan_en`` at 0 only.
 
-Run r06 did not sign off. The r6_r9_withdraw run failed on the RTL, in
-the gate simulations, under coverage and in the mutation run, with the
-missed grant that commit 8b5e4cf removes (see Class engines and the grant
-loop). The netlist
-checks flagged 12 unread inputs, the reserved bits of credit grants and
-head returns, and the credit FIFO's crossings, because neither was listed
-yet. Commit a7ca81e lists them. The RTL of commit 8b5e4cf, at 65,022 cells,
-has not yet been laid out, so none of the figures above covers it.
+The first full run (r06, RTL of commit 9cf3172) failed on the missed grant
+that commit 8b5e4cf removes (see Class engines and the grant loop), on 12
+unread reserved input bits and on the credit FIFO's crossings, which were
+not listed yet. Run r07 passed every check but the mutant draw, which the
+testbench of commit 20abe9b then met.
 
 Verification
 ------------
