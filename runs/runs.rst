@@ -98,3 +98,13 @@ figure was not taken.
      - 0
      - 65,013, 78,292 placed, 199.15 x 99.63 um
      - r08_signoff_pass.rst
+   * - r09
+     - 8b5e4cf
+     - make signoff from a clean checkout, SIGNOFF PASS
+     - +58.0
+     - 0
+     - +9.4
+     - none
+     - 0
+     - 65,013, 78,292 placed, 199.15 x 99.63 um
+     - r09_clean_checkout_signoff.rst

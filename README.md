@@ -17,7 +17,7 @@ strip at the west edge and the class engines east of the band. Die 203.5 x 104.0
 
 The block is signed off: the sign-off command gave SIGNOFF PASS on the routed layout of run r07 in run
 r08 (RTL commit 8b5e4cf, testbench and configuration of commit 20abe9b), and the own checks passed on
-the same layout. Figures that rest on the macro's typical-only model (paths through a macro, macro
+the same layout. `make signoff` repeated the pass from a clean checkout (run r09). Figures that rest on the macro's typical-only model (paths through a macro, macro
 power, static drop) are estimates. `runs/runs.rst` lists every run and its record.
 
 | target | limit | measured | run (RTL commit) |
