@@ -299,12 +299,13 @@ slot, so no dequeue command leaves in that cycle.
      - quantum, index[6:0] destination
      - data[11:0] is stored and returned in the response's [11:0]. A value of
        0 is refused with the error bit, and the table keeps its value.
-     - [11:0] quantum, 1,024 after a core reset
+     - [11:0] quantum in units of 8 bytes, 2,048 (16,384 bytes) after a
+       core reset
    * - 1
      - deficit, index[9:0] VOQ
      - refused with the error bit
-     - [15:0] effective deficit in two's complement, 0 while fresh. [16]
-       fresh, [17] outstanding, [18] empty pending
+     - [15:0] stored deficit in bytes, two's complement. [16] fresh, [17]
+       outstanding, [18] empty pending, [19] prepaid
    * - 2
      - head, index[9:0] VOQ
      - refused with the error bit
@@ -336,18 +337,34 @@ Scheduling seen at the ports
 A VOQ is backlogged from its notification until an empty head return. It can
 be granted when it is backlogged, credited and not outstanding. It is
 outstanding from its dequeue command until its head return is applied. The
-rules below hold for every quantum (1 to 4,095) and length (0 to 16,383):
+rules below hold for every quantum (1 to 4,095, in units of 8 bytes) and
+length (0 to 16,383 bytes):
 
 - A dequeue command carries the VOQ, its class and its current head length,
   taken from the notification or the last non-empty head return.
 - A VOQ never gets a second command before its head return is accepted.
 - Inside a class, destinations are served by deficit round-robin as the
-  specification states it (section DRR rule). A VOQ sends at most one packet
-  per visit, and the first visit after a notification always sends. Each
-  visit adds the quantum and sends exactly when the sum is positive, so the
-  deficit follows from the lengths sent and the quantum alone. Once the VOQ
-  is empty or uncredited and the streams have settled, table 1 returns that
-  value, except in the free cases of a withdrawal or a quantum write below.
+  specification states it (section DRR rule). A VOQ takes one turn per pass
+  of its leaf word, gets one quantum per turn and sends one packet per
+  visit while its deficit is positive. A fresh VOQ drops a positive deficit
+  and keeps a debt, and the debt is waived only when no other VOQ of its
+  class is backlogged and credited.
+- The deficit after a command follows from the port traffic in these cases.
+  A visit that starts from a deficit of zero or below, or of a fresh VOQ,
+  adds 8 x quantum bytes, as often as needed until the sum is positive, and
+  subtracts the length sent. A visit of a VOQ that is not fresh and holds a
+  positive deficit subtracts the length alone, when the VOQ is the only one
+  of its class that is backlogged or outstanding. With other VOQs in the
+  class such a visit may also add a quantum, because the pass may have
+  ended meanwhile, and the deficit is then known only within that choice. Once the VOQ is
+  empty or uncredited and the streams have settled, table 1 returns the
+  deficit, except in the free cases of a withdrawal or a quantum write
+  below.
+- The waiver applies when no other VOQ of the block has been both
+  backlogged and credited from 32 core cycles before the notification until
+  the command. The debt is kept when another VOQ of the same class has been
+  backlogged and credited through the whole of that span. In other cases the
+  choice is free.
 - Strict priority orders the classes. The grant stage picks the highest class
   that holds a grantable entry.
 - Idle latency is at most 8 core cycles. It counts from the edge that accepts
@@ -359,9 +376,11 @@ Throughput clause
 ~~~~~~~~~~~~~~~~~
 
 One grant leaves per core cycle while the top backlogged class has at least
-``LOOKAHEAD_ENTRIES`` VOQs that are backlogged, credited, not awaiting their
-head return and able to send. A VOQ is able to send when its effective deficit
-plus its destination's quantum is positive.
+``LOOKAHEAD_ENTRIES`` VOQs that are backlogged, credited and not awaiting
+their head return, and every quantum of the class, times 8 bytes, is at
+least the length of every packet that its VOQs have sent or hold. The reset
+quantum meets that for every length. Under such quanta every visit sends.
+With smaller quanta the rate is not bound.
 
 A VOQ can be granted again only after its head return. The specification
 derives the loop (section Throughput). A VOQ granted once is visited again at
@@ -385,8 +404,8 @@ block, so the notification can arrive before, after or in the same cycle as
 that head return. All three orders give one outcome. Both writes need the
 same head bank, so the same cycle becomes one of the two other orders. The VOQ stays
 backlogged, its head is {valid, notified length}, it is fresh, it is no
-longer outstanding, and its next visit reads the deficit as zero and sends
-the notified length. A head return for a fresh VOQ does not clear the head or
+longer outstanding, and its next visit starts a turn as a fresh visit and
+sends the notified length once the sum is positive. A head return for a fresh VOQ does not clear the head or
 the backlogged state.
 
 Head return and notification on one head bank
@@ -404,16 +423,20 @@ Credit withdrawal against entries and visits in flight
 
 A withdrawal removes the VOQ from all lookahead entries and all visits in
 the first two visit stages, and clears its outstanding bit for each one
-removed. A command already chosen by the grant stage still leaves, and that
-VOQ stays outstanding until its head return. A removed entry or visit never
-produces a command, so the QM sees nothing for it.
+removed and for no other. A command already chosen by the grant stage still
+leaves, and that VOQ stays outstanding until its head return, whatever
+withdrawals and grants follow. A removed entry or visit never produces a
+command, so the QM sees nothing for it.
 
-The VOQ keeps its head and backlogged state. A removed entry had already
-stored its deficit, which is not refunded, and a removed visit had not. The testbench cannot see
-which case happened, so after a withdrawal the VOQ's deficit and fresh bit
-are either their values before the removed visit or their values after its
-DRR step. Both are correct. When the credit is granted again, the VOQ is
-visited normally from the stored state.
+The VOQ keeps its head and backlogged state. A removed visit had stored
+nothing. A removed entry had stored its deficit, so the VOQ becomes prepaid,
+and its next visit that sends stores the sum without subtracting the length
+again. Each packet sent is therefore charged once. The testbench cannot see
+which case happened, so after a withdrawal the VOQ's deficit, fresh bit and
+prepaid bit are free until its next command, and the deficit after that
+command is either the value from the stored state or the value of one
+charged visit. When the credit is granted again, the VOQ is visited normally
+from the stored state.
 
 The last command for a withdrawn VOQ is sampled at the east pins no later
 than core edge F of Table 9. Edge 0 is the first core edge after the fabric
@@ -505,8 +528,8 @@ Core reset alone
    * - state
      - after a core reset alone
    * - quantum table
-     - 1,024 for each destination
-   * - deficit, head, fresh, outstanding, empty pending
+     - 2,048 (16,384 bytes) for each destination
+   * - deficit, head, fresh, outstanding, empty pending, prepaid
      - zero, the maps by the reset itself and the memories by a sweep that
        follows it (Table 9 row I)
    * - backlogged bits and summary
@@ -555,7 +578,7 @@ Power-up and overlapping resets
 At power-up both resets must be asserted, and they may be released in either
 order. Both then act. The sweep clears the core's memories, and the clear
 events clear every credited bit after the sweep. The result is that no VOQ is
-backlogged or credited, and all quanta are 1,024. ``qm_head_ready`` then
+backlogged or credited, and all quanta are 2,048. ``qm_head_ready`` then
 rises at edge B as after a core reset alone, and ``qm_notify_ready`` only
 after the clear events (row B). When a fabric reset
 overlaps a core reset or its sweep, the clear events run after the sweep. A

@@ -41,7 +41,7 @@ Function
 - The grant stage picks the highest class with an entry and issues one
   command (VOQ, class, length) per cycle to the east.
 - The quantum table holds 128 quanta of 12 bits in flops, one per
-  destination, written by configuration.
+  destination, in units of 8 bytes, written by configuration.
 
 A credit sets or clears the VOQ's credited state, which persists across
 dequeues. Credits arriving at 625 MHz could not pace 850 million grants a
@@ -66,12 +66,13 @@ Units
      - head-return lane, event lane, visit lane, forwarding network, write
        ports of all nine macros
    * - VOQ state flops
-     - three 1,024-bit maps (outstanding, fresh, empty pending)
+     - four 1,024-bit maps (outstanding, fresh, empty pending, prepaid)
    * - bitmap
      - eligibility macro, summary, leaf-fetch arbiter with patching
    * - class engine, eight
-     - four word slots (backlogged, credited, served), round-robin pointer,
-       one find-next-set per slot, lookahead entries
+     - four word slots (backlogged, credited, charged, served, pass
+       parity), round-robin pointer, one find-next-set per slot, lookahead
+       entries
    * - grant stage
      - strict-priority pick over the engines' head entries, command register
    * - quantum table
@@ -120,12 +121,17 @@ Memories
    * - fresh
      - 1,024 x 1
      - flops
-     - notified since the last visit, so the next visit reads the deficit as
-       zero
+     - notified since the last visit, so the next visit starts a turn and
+       drops a positive deficit
    * - empty pending
      - 1,024 x 1
      - flops
      - empty head return seen, backlogged bit in the macro not yet cleared
+   * - prepaid
+     - 1,024 x 1
+     - flops
+     - a lookahead entry that had been charged was removed by a withdrawal,
+       so the next packet is already paid for
 
 The memory release withdrew the 128x64 two-port macro, which held the
 deficits (two macros) and the head lengths (two macros). Each becomes two
@@ -161,9 +167,12 @@ V0 and written back in V2.
   length. The lane never touches the eligibility macro.
 - The event lane takes one event per cycle: notifications, credits,
   configuration, sweep words, credit clears and deferred backlogged clears. A
-  notification writes the head field, sets the fresh bit, and sets the
-  backlogged bit in the macro unless an empty-pending bit for it is still
-  set, which it then cancels. A credit writes its bit with the mask. When the
+  notification writes the head field, sets the fresh bit, writes its
+  backlogged bit to the macro, cancels its empty-pending bit and sets the
+  summary bit of its leaf word. It does all of this whether or not the
+  empty-pending bit was set, because a fetch may have cleared the summary bit
+  while the empty-pending bit masked the VOQ. A credit writes its bit with
+  the mask, and a grant also sets the summary bit. When the
   eligibility write port is otherwise free, the lane writes the pending
   backlogged clears of one leaf word in one masked write.
 - Leaf fetch. Each engine holds up to four leaf words in word slots, the
@@ -178,28 +187,37 @@ V0 and written back in V2.
   read edge is overlaid from a registered copy, and a write in the data
   cycle is overlaid on the landing word and snooped into the slot that
   holds that word. The outstanding and empty-pending bits are taken straight
-  from the maps. A fetch that finds nothing backlogged and credited clears
-  the summary bit, unless a write set it meanwhile.
+  from the maps. A fetch that finds nothing backlogged, credited and not
+  empty pending clears the summary bit. A notification or a grant for the
+  word in the same cycle wins, and a notification or grant accepted earlier
+  is already in the fetched word through the patching.
 - The visit lane takes one visit per cycle. V0 is the visit arbiter (strict
   priority over the engines with a free lookahead place), the winner's
-  find-next-set from the round-robin pointer, the clear of the served bit
-  and the set of the outstanding bit. V0 drives the read address of the
-  deficit and head banks. Each engine looks up the fresh bit of its
-  candidate in V0, and the lane registers the winner's. V1 passes the bank
-  mux, reads the quantum, applies the DRR rule and writes the lookahead
-  entry. It treats the VOQ as fresh if the registered bit is set or a
-  notification for the same VOQ passed the event lane in the previous
-  cycle. V2 writes the deficit back, clears the fresh bit unless a
-  notification set it after V0, and clears the outstanding bit if the visit
-  sent nothing. V1 takes forwarded deficits from V1 and V2 of earlier visits
-  to the same word.
+  find-next-set from the round-robin pointer and the set of the outstanding
+  bit. V0 drives the read address of the deficit and head banks. Each engine
+  looks up its candidate's fresh and prepaid bits, whether the candidate is
+  charged in this pass, and whether the class holds another backlogged and
+  credited VOQ, and the lane registers the winner's. V1 passes the bank mux,
+  reads the quantum, applies the DRR rule and writes the lookahead entry. It
+  treats the VOQ as fresh if the registered bit is set or a notification for
+  the same VOQ passed the event lane in the previous cycle. V2 writes the
+  deficit back, clears the fresh bit unless a notification set it after V0,
+  clears the prepaid bit of a visit that sent, clears the outstanding bit if
+  the visit sent nothing, and returns the turn's outcome to the engine. V1
+  takes forwarded deficits from V1 and V2 of earlier visits to the same
+  word.
 - The grant stage G0 picks by strict priority over the engines' head entries,
   pops the winner and loads the command register.
 
 A credit withdrawal, and each credit-clear event of a fabric reset, also
 removes the VOQs that it uncredits from the lookahead entries and from V0 and
-V1, and clears their outstanding bits. The deficit stored by a removed entry
-is not refunded. A withdrawal that passes the event lane in cycle T can still
+V1. It clears the outstanding bit of each VOQ that it removes there and of no
+other. A VOQ whose command has left, or leaves from the grant stage in the
+withdrawal's own cycle, stays outstanding until its head return, so a new
+grant cannot bring a second command ahead of that return. A removed visit has
+stored nothing. A removed entry has stored its deficit, so it sets the VOQ's
+prepaid bit, and the next visit that sends does not charge the packet again
+(section DRR rule). A withdrawal that passes the event lane in cycle T can still
 release a command that is on ``cmd_data`` in cycle T+1, and never one from
 T+2. From the fabric pins to the event lane it takes one fabric cycle and
 three core cycles, 5.1 ns at best and 7.5 ns at worst without contention,
@@ -237,28 +255,56 @@ Class engines and the grant loop
 
 Each engine walks its class's 128 destinations in four leaf words of 32. Its
 round-robin pointer runs through the word in slot 0, and find-next-set picks
-the next VOQ that is backlogged, credited, not outstanding and not yet served
-in this pass. The other slots are searched from their first bit, and the
-visit goes to the lowest slot that has a candidate. The engine counts its
-entries and its visit in V1 against ``LOOKAHEAD_ENTRIES``.
+the next VOQ that is backlogged, credited, not empty pending, not
+outstanding and not served in this pass. The other slots are searched from
+their first bit, and the visit goes to the lowest slot that has a candidate.
+The engine counts its entries and its visit in V1 against
+``LOOKAHEAD_ENTRIES``.
 
-Slot 0 is retired when it has no candidate left and one of the following
-holds:
+A pass of a word starts when the word lands in a slot or when slot 0
+restarts in place. Each slot keeps two bits per VOQ for its pass. The charged
+bit says that the VOQ has had its quantum in this pass, and the served bit
+says that its turn in this pass is over. V2 returns each visit's outcome to
+the slot that holds the word: it sets the charged bit, and it sets the
+served bit unless the visit sent and left a positive deficit. A VOQ whose
+turn goes on is therefore offered again in the same pass once its head
+return clears the outstanding bit. The outcome arrives two cycles after V0,
+when the pass may have restarted, so each slot also keeps a pass parity that
+toggles at each restart, and an outcome whose parity no longer matches is
+dropped. The VOQ then simply starts its turn in the new pass.
 
-- a later slot has a candidate,
-- a later slot has a VOQ that is held back only by its served bit,
-- slot 0 has nothing left to wait for, neither a VOQ awaiting its head
-  return nor one held back by its served bit.
+Slot 0 is retired only when it has nothing left to visit, to wait for or to
+serve in the next round: no candidate, no VOQ whose turn goes on or whose
+visit is in flight, and no VOQ held back by its served bit. A VOQ is held
+back by its served bit when it is backlogged, credited, not empty pending
+and not outstanding, and its turn in this pass is over. A class has four
+words and the engine four slots, so holding a word never keeps another word
+out. Later slots are visited in place meanwhile.
 
 A word whose VOQs all await head returns is therefore held, and the engine
-does not fetch it again in a loop. When slot 0 has finished its pass and no
-later slot has anything to offer, its served bits are cleared and its
-pointer is reset in place. Where the pass still has one candidate, this
-happens with the visit of that candidate, so the next pass follows without
-a gap. No refetch is needed, because the slot's copy is kept current from
-the eligibility writes and from the live outstanding and empty-pending maps.
+does not fetch it again in a loop. A word whose VOQs have finished their
+turns is held too, because a refetch would start a new pass and give those
+VOQs a second turn in the round. Words of one class therefore move through
+their rounds together.
 
-The rule dates from commit 8b5e4cf. Before it, slot 0 was evicted only when
+When no slot has a candidate left and some VOQ is held back by its served
+bit, every slot starts its next pass in place. The charged and served bits
+are cleared, each parity toggles and slot 0's pointer is reset. This starts
+the next round when no VOQ is ready in the current one. A VOQ whose turn is
+still going on takes the new round's quantum at its next visit, on top of
+its positive deficit. Where one candidate is left in the engine, the restart
+comes with the visit of that candidate, so the next round follows without a
+gap. No refetch is needed, because the slot's copy is kept current from the
+eligibility writes and from the live outstanding and empty-pending maps.
+
+The visit goes to the first slot with a candidate, counted from a first
+slot that moves on by one at each new round. With a fixed order the VOQs of
+the last word would be visited at the end of every round, and their turns
+would be cut short by the next round each time, so their share would fall
+towards one packet a round. The s3_weights run showed a heavy to light ratio
+of 1.91 instead of 2.00 with a fixed order, and 2.00 with the moving one.
+
+The four-slot rule dates from commit 8b5e4cf. Before it, slot 0 was evicted only when
 no slot had a candidate, and a word could be fetched again while a slot
 still held it. The r6_r9_withdraw run then found cycles without a command
 while the top class held four VOQs able to send, because the four slots held
@@ -279,26 +325,60 @@ of the served bit. Its timing budget is derived under Timing budgets.
 DRR rule
 --------
 
-The deficit is a signed 16-bit value that saturates at -32,768 and 32,767.
-Quanta run from 1 to 4,095 bytes, configuration refuses 0, and the reset
-value is 1,024. A visit does the following:
+The deficit is a signed 16-bit byte count that saturates at -32,768 and
+32,767. A quantum is 12 bits in units of 8 bytes, so it runs from 8 to 32,760
+bytes. Configuration refuses 0. The reset value is 2,048 (16,384 bytes),
+which covers the longest head length of 16,383 bytes.
 
-- It takes the stored deficit, or zero if the VOQ is fresh.
-- It adds the destination's quantum and saturates the sum.
-- If the sum is positive, the VOQ sends one packet of its head length. The
-  new deficit is the saturated sum less the length, and the VOQ is
-  outstanding until its head return.
+Each VOQ takes one turn per pass of its word. A turn starts with the VOQ's
+first visit in the pass, which adds one quantum. The VOQ then sends one
+packet per visit while its deficit stays positive, and comes back after each
+head return. A VOQ sends one packet per visit because its next head length
+is unknown until the head return. A visit does the following:
+
+- The base is the stored deficit. If the VOQ is fresh, a positive deficit is
+  dropped and a negative one is kept, as in ordinary DRR, where an emptied
+  queue loses its credit but here can also owe a debt. When no other VOQ of
+  the class is backlogged and credited, the debt is waived as well and the
+  base is zero.
+- If the VOQ is fresh or not yet charged in this pass, the quantum in bytes
+  is added to the base and the sum saturates. Otherwise the sum is the base.
+- If the VOQ is prepaid, it sends its head packet, the new deficit is the
+  sum, and the prepaid bit is cleared.
+- Otherwise, if the sum is positive, the VOQ sends one packet of its head
+  length, and the new deficit is the sum less the length, saturated.
 - Otherwise the new deficit is the sum, and nothing is sent.
 
-The first visit after a notification therefore always sends, whatever the
-quantum and length. A VOQ sends one packet per visit, because its next head
-length is unknown until the head return. A quantum below the packet length
-sets a weight, and a VOQ in debt costs a visit that sends nothing.
+A visit that sends leaves the VOQ outstanding until its head return. If the
+new deficit is positive, the turn goes on and the VOQ is offered again in
+the same pass. Otherwise the turn is over until the next pass. A pass that
+ends while a turn goes on leaves the positive deficit in place, and the
+VOQ's first visit in the next pass adds the quantum to it.
+
+Whether another VOQ of the class is backlogged and credited is taken from
+the engine in V0. It is so when a word slot holds another VOQ whose cached
+backlogged and credited bits are set and which is not empty pending, or when
+the summary marks a word of the class that no slot holds. A summary bit can
+stay set for a few cycles after its word drains, until a fetch clears it, so
+the debt is waived only once the class has settled.
+
+Three consequences matter:
+
+- With every quantum of a class at or above the head lengths of its VOQs,
+  every visit sends. A turn starts at -(L - 1) or above, where L is the last
+  length sent, so adding the quantum gives a positive sum. The reset value
+  covers every length.
+- The first visit after a notification into an idle class sends, because
+  the debt is waived, so the latency bound holds for every quantum and
+  length.
+- A VOQ that empties after every packet still pays its debt while its class
+  is contended, so equal quanta give equal shares whatever the arrival
+  pattern. A withdrawal never charges a packet twice.
 
 A send leaves at least 1 - 16,383 = -16,382, so the lower bound is never
-reached. The upper bound acts when the lengths stay below the quantum. With
-quantum 4,095 and length 64 every visit adds 4,031, the ninth visit saturates
-the sum, and the deficit then stays at 32,767 - 64 = 32,703.
+reached. The upper bound acts when a pass ends while a turn goes on and the
+next quantum lands on top of the remainder, for example with quanta above
+16,384 bytes.
 
 Latency
 -------
@@ -329,7 +409,8 @@ Latency from a notification into an idle, credited VOQ, without contention:
      - command valid at the east pins
 
 That is six cycles against the specification's limit of eight, for any
-quantum and length, because the first visit always sends. The latency run
+quantum and length, because the first visit into an idle class always
+sends. The latency run
 measures 6. If the engine already holds the VOQ's word, the fetch drops out
 and the command is at the pins at cycle 5. If the engine is busy without the
 word, it is there at cycle 7. The line cards' credit timing fixes the limit,
@@ -339,12 +420,19 @@ Throughput
 ----------
 
 One grant per cycle holds while the top backlogged class has at least
-``LOOKAHEAD_ENTRIES`` VOQs that are backlogged, credited, not awaiting their
-head return and able to send.
+``LOOKAHEAD_ENTRIES`` VOQs that are backlogged, credited and not awaiting
+their head return, and each quantum of the class covers the head lengths of
+its VOQs. The reset quantum covers every length. Under that configuration
+every visit sends (section DRR rule), so the clause asks nothing of the
+deficits.
+
+Quanta below the packet lengths are legal and set weights, but then a turn
+can start in debt and cost a visit that sends nothing. The rate is then
+printed and not bound.
 
 A visit reaches a grantable entry two cycles after V0, so two places are in
-flight at full rate. Four places leave two for a visit that sends nothing or
-for a late fetch. The outstanding bit is set in V0, so a VOQ can be visited
+flight at full rate. Four places leave two for a late fetch or a word
+change. The outstanding bit is set in V0, so a VOQ can be visited
 again only after its head return. With q the QM turnaround, from the command
 at the east pins to the head return at the west pins, the loop is as
 follows:
