@@ -13,6 +13,7 @@ module voq_class_engine
   input  logic [127:0]           outstanding,
   input  logic [127:0]           empty_pending,
   input  logic [127:0]           fresh,
+  input  logic [127:0]           prepaid,
 
   // ELIGIBILITY WRITE
   input  logic                   write_valid,
@@ -40,7 +41,17 @@ module voq_class_engine
   output logic [4:0]             visit_bit,
   output logic [31:0]            visit_one_hot,
   output logic                   visit_fresh,
+  output logic                   visit_prepaid,
+  output logic                   visit_first,      // not yet charged in this pass
+  output logic                   visit_alone,      // no other VOQ of the class backlogged and credited
+  output logic                   visit_parity,
   input  logic                   visit_won,
+
+  // TURN OUTCOME, V2
+  input  logic                   outcome_valid,
+  input  logic [VOQ_BITS-1:0]    outcome_voq,
+  input  logic                   outcome_parity,
+  input  logic                   outcome_finished,
 
   // LOOKAHEAD ENTRIES
   input  logic                   push_valid,
@@ -74,16 +85,21 @@ module voq_class_engine
   logic [31:0]      slot_backlogged [SLOTS];
   logic [31:0]      slot_credited [SLOTS];
   logic [31:0]      slot_served [SLOTS];
-  logic [31:0]      served [SLOTS - 1];   // the last slot is never visited in place
+  logic [31:0]      slot_charged [SLOTS];
+  logic [SLOTS-1:0] slot_parity;
+  logic [31:0]      served [SLOTS];
+  logic [31:0]      charged [SLOTS];
+  logic [SLOTS-1:0] parity;              // toggles at each restart of the pass
   logic [4:0]       pointer;             // round-robin start in slot 0
   logic [1:0]       last_word;           // last word fetched on the engine's own request
   logic             visit_pending;       // a visit of this engine is in V1
 
   always_comb begin
-    for (int slot = 0; slot < SLOTS - 1; slot++) begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
       slot_served[slot] = served[slot];
+      slot_charged[slot] = charged[slot];
+      slot_parity[slot] = parity[slot];
     end
-    slot_served[SLOTS - 1] = '0;
   end
 
   // CANDIDATES
@@ -159,48 +175,70 @@ module voq_class_engine
   assign unheld_after_retire = summary & ~held_after_retire;
 
   // RETIREMENT
-  // Slot 0 is retired when it has nothing left to visit and either nothing
-  // left to wait for or a later slot with a candidate or with a VOQ held back
-  // by its served bit. A word whose VOQs all wait on head returns is held, so
-  // the engine does not refetch it in a loop.
-  logic                  nothing_later;
+  // Slot 0 is retired only when it has nothing left to visit, to wait for or
+  // to serve in the next round. A word whose VOQs all wait on head returns
+  // is held, so the engine does not refetch it in a loop. A word whose VOQs
+  // have finished their turns is held too, because a refetch would start a
+  // new pass and give them a second turn in the round. Later slots are
+  // visited in place meanwhile, and a class has no more words than the
+  // engine has slots.
   logic                  retire;
-  logic                  restart;
+  logic [SLOTS-1:0]      restart;
   logic [INDEX_BITS-1:0] visit_slot;
 
-  assign nothing_later = !(|has_candidate[SLOTS-1:1]) && !(|served_only[SLOTS-1:1]);
-  assign retire = slot_valid[0] && !has_candidate[0]
-               && (!nothing_later || (!served_only[0] && !has_waiting));
+  assign retire = slot_valid[0] && !has_candidate[0] && !has_waiting && !served_only[0];
 
-  // A word that has finished its pass starts the next one in place, because
-  // the slot copy is kept current and a refetch would leave visit gaps. The
-  // pass is restarted with the visit of its last candidate where there is
-  // one, so the next visit follows without a gap.
-  logic several;                         // slot 0 has two candidates or more
+  // When no slot has a candidate left and some VOQ is held back by its
+  // served bit, every slot starts its next pass in place, which starts the
+  // next round. A VOQ whose turn is still going on then takes the new
+  // round's quantum at its next visit, so no word misses a round.
+  // The slot copy is kept current, so no refetch is needed. Where one
+  // candidate is left, the restart comes with its visit, so the next visit
+  // follows without a gap.
+  logic [SLOTS-1:0] several;             // two candidates or more in the slot
+  logic             one_slot;
+  logic             last_candidate;
 
   always_comb begin
-    logic [31:0] any;
-    logic [31:0] two;
-    any = candidates[0];
-    two = '0;
-    for (int width = 1; width < 32; width = 2 * width) begin
-      for (int bit_index = 0; bit_index + width < 32; bit_index += 2 * width) begin
-        two[bit_index] = two[bit_index] || two[bit_index + width] || (any[bit_index] && any[bit_index + width]);
-        any[bit_index] = any[bit_index] || any[bit_index + width];
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      logic [31:0] any;
+      logic [31:0] two;
+      any = candidates[slot];
+      two = '0;
+      for (int width = 1; width < 32; width = 2 * width) begin
+        for (int bit_index = 0; bit_index + width < 32; bit_index += 2 * width) begin
+          two[bit_index] = two[bit_index] || two[bit_index + width] || (any[bit_index] && any[bit_index + width]);
+          any[bit_index] = any[bit_index] || any[bit_index + width];
+        end
       end
+      several[slot] = two[0];
     end
-    several = two[0];
   end
 
-  assign restart = served_only[0] && nothing_later && (!has_candidate[0] || (visit_won && !several));
+  assign one_slot = (has_candidate & (has_candidate - SLOTS'(1))) == '0;
+  assign last_candidate = one_slot && !several[visit_slot];
 
-  // A visit from a later slot always comes with the retirement of slot 0,
-  // so its served bit moves down with the word.
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      restart[slot] = slot_valid[slot] && (|served_only) && (!(|has_candidate) || (visit_won && last_candidate));
+    end
+  end
+
+  // SLOT ORDER
+  // The visit goes to the first slot with a candidate, counting from a first
+  // slot that moves on by one at each new round. With a fixed order the VOQs
+  // of the last word would be visited at the end of every round, and their
+  // turns would be cut short by the next round each time. The turn outcome
+  // of a visit follows its word down when slot 0 retires.
+  logic [INDEX_BITS-1:0] first_slot;
+
   always_comb begin
     visit_slot = '0;
-    for (int slot = SLOTS - 1; slot >= 0; slot--) begin
+    for (int step = SLOTS - 1; step >= 0; step--) begin
+      logic [INDEX_BITS-1:0] slot;
+      slot = first_slot + INDEX_BITS'(step);
       if (found[slot]) begin
-        visit_slot = INDEX_BITS'(slot);
+        visit_slot = slot;
       end
     end
   end
@@ -209,9 +247,38 @@ module voq_class_engine
   assign visit_bit = index[visit_slot];
   assign visit_one_hot = one_hot[visit_slot];
 
-  // The fresh bit is looked up here from the candidate, because a lookup by
-  // VOQ number in V1 would sit in series with the deficit adder.
+  // The fresh and prepaid bits are looked up here from the candidate,
+  // because a lookup by VOQ number in V1 would sit in series with the
+  // deficit adder.
   assign visit_fresh = |(fresh[32*visit_word +: 32] & visit_one_hot);
+  assign visit_prepaid = |(prepaid[32*visit_word +: 32] & visit_one_hot);
+  assign visit_first = !(|(slot_charged[visit_slot] & visit_one_hot));
+  assign visit_parity = slot_parity[visit_slot];
+
+  // OTHER VOQS OF THE CLASS
+  // A word that no slot holds counts by its summary bit, which may still be
+  // set for a word that has drained, so the answer errs towards keeping a
+  // debt.
+  logic [3:0] slot_words;
+  logic       other_in_slots;
+
+  always_comb begin
+    slot_words = '0;
+    other_in_slots = 1'b0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      logic [31:0] live;
+      live = slot_backlogged[slot] & slot_credited[slot] & ~empty_pending[32*slot_word[slot] +: 32];
+      if (INDEX_BITS'(slot) == visit_slot) begin
+        live = live & ~visit_one_hot;
+      end
+      if (slot_valid[slot]) begin
+        slot_words[slot_word[slot]] = 1'b1;
+        other_in_slots = other_in_slots || |live;
+      end
+    end
+  end
+
+  assign visit_alone = !other_in_slots && !(|(summary & ~slot_words));
 
   // FREE PLACES
   // Entries and the visit in V1 both hold a place. The pop arrives late, so
@@ -271,30 +338,48 @@ module voq_class_engine
   assign fetch_request = retire ? |unheld_after_retire : |unheld;
 
   // SLOT UPDATE
-  // Order of work: eligibility write, served bit of the visit, retirement
-  // of slot 0, then the landing fetch into the first free slot.
+  // Order of work: eligibility write, turn outcome, retirement of slot 0,
+  // then the landing fetch into the first free slot. An outcome from a pass
+  // that has since restarted no longer matches the parity and is dropped.
   logic [SLOTS-1:0] snooped_valid;
   logic [1:0]       snooped_word [SLOTS];
   logic [31:0]      snooped_backlogged [SLOTS];
   logic [31:0]      snooped_credited [SLOTS];
   logic [31:0]      snooped_served [SLOTS];
+  logic [31:0]      snooped_charged [SLOTS];
+  logic [SLOTS-1:0] snooped_parity;
+  logic [31:0]      outcome_bit;
+
+  assign outcome_bit = 32'd1 << outcome_voq[4:0];
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       logic hit;
+      logic outcome_hit;
       hit = write_valid && write_word == {CLASS_ID, slot_word[slot]};
+      outcome_hit = outcome_valid && slot_valid[slot]
+                 && outcome_voq[9:5] == {CLASS_ID, slot_word[slot]} && outcome_parity == slot_parity[slot];
       snooped_valid[slot] = slot_valid[slot];
       snooped_word[slot] = slot_word[slot];
       snooped_backlogged[slot] = slot_backlogged[slot];
       snooped_credited[slot] = slot_credited[slot];
       snooped_served[slot] = slot_served[slot];
+      snooped_charged[slot] = slot_charged[slot];
       if (hit) begin
         snooped_backlogged[slot] = (slot_backlogged[slot] & ~write_mask[31:0]) | (write_data[31:0] & write_mask[31:0]);
         snooped_credited[slot] = (slot_credited[slot] & ~write_mask[63:32]) | (write_data[63:32] & write_mask[63:32]);
       end
-    end
-    if (visit_won) begin
-      snooped_served[visit_slot] = snooped_served[visit_slot] | visit_one_hot;
+      if (outcome_hit) begin
+        snooped_charged[slot] = slot_charged[slot] | outcome_bit;
+        if (outcome_finished) begin
+          snooped_served[slot] = slot_served[slot] | outcome_bit;
+        end
+      end
+      if (restart[slot]) begin
+        snooped_served[slot] = '0;
+        snooped_charged[slot] = '0;
+      end
+      snooped_parity[slot] = slot_parity[slot] ^ restart[slot];
     end
   end
 
@@ -307,9 +392,11 @@ module voq_class_engine
         slot_backlogged[slot] <= '0;
         slot_credited[slot] <= '0;
       end
-      for (int slot = 0; slot < SLOTS - 1; slot++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
         served[slot] <= '0;
+        charged[slot] <= '0;
       end
+      parity <= '0;
     end else begin
       for (int slot = 0; slot < SLOTS - 1; slot++) begin
         slot_valid[slot] <= retire ? snooped_valid[slot + 1] : snooped_valid[slot];
@@ -317,14 +404,16 @@ module voq_class_engine
         slot_backlogged[slot] <= retire ? snooped_backlogged[slot + 1] : snooped_backlogged[slot];
         slot_credited[slot] <= retire ? snooped_credited[slot + 1] : snooped_credited[slot];
         served[slot] <= retire ? snooped_served[slot + 1] : snooped_served[slot];
-      end
-      if (restart) begin
-        served[0] <= '0;
+        charged[slot] <= retire ? snooped_charged[slot + 1] : snooped_charged[slot];
+        parity[slot] <= retire ? snooped_parity[slot + 1] : snooped_parity[slot];
       end
       slot_valid[SLOTS - 1] <= retire ? 1'b0 : snooped_valid[SLOTS - 1];
       slot_word[SLOTS - 1] <= snooped_word[SLOTS - 1];
       slot_backlogged[SLOTS - 1] <= snooped_backlogged[SLOTS - 1];
       slot_credited[SLOTS - 1] <= snooped_credited[SLOTS - 1];
+      served[SLOTS - 1] <= snooped_served[SLOTS - 1];
+      charged[SLOTS - 1] <= snooped_charged[SLOTS - 1];
+      parity[SLOTS - 1] <= snooped_parity[SLOTS - 1];
 
       for (int slot = 0; slot < SLOTS; slot++) begin
         if (land_valid && slot == int'(kept_count)) begin
@@ -334,15 +423,17 @@ module voq_class_engine
           slot_credited[slot] <= land_credited;
         end
       end
-      for (int slot = 0; slot < SLOTS - 1; slot++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
         if (land_valid && slot == int'(kept_count)) begin
           served[slot] <= '0;
+          charged[slot] <= '0;
+          parity[slot] <= 1'b0;
         end
       end
 
-      if (retire || restart) begin
+      if (retire || restart[0]) begin
         pointer <= (visit_won && visit_slot == INDEX_BITS'(1)) ? index[1] + 5'd1 : 5'd0;
-      end else if (visit_won) begin
+      end else if (visit_won && visit_slot == '0) begin
         pointer <= index[0] + 5'd1;
       end
     end
@@ -352,11 +443,17 @@ module voq_class_engine
     if (reset) begin
       last_word <= '0;
       visit_pending <= 1'b0;
+      first_slot <= '0;
     end else begin
       if (fetch_granted) begin
         last_word <= fetch_word;
       end
       visit_pending <= visit_won;
+      if (|restart) begin
+        first_slot <= first_slot + INDEX_BITS'(1) - INDEX_BITS'(retire && first_slot != '0);
+      end else if (retire && first_slot != '0) begin
+        first_slot <= first_slot - INDEX_BITS'(1);
+      end
     end
   end
 
@@ -482,8 +579,8 @@ module voq_class_engine
   no_word_twice : assert property (@(posedge clk) disable iff (reset_n_pin !== 1'b1 || reset !== 1'b0)
     !word_twice);
 
-  later_visit_retires : assert property (@(posedge clk) disable iff (reset_n_pin !== 1'b1 || reset !== 1'b0)
-    !(visit_won && visit_slot != '0) || retire);
+  visit_has_candidate : assert property (@(posedge clk) disable iff (reset_n_pin !== 1'b1 || reset !== 1'b0)
+    !visit_won || has_candidate[visit_slot]);
 
   pop_needs_head : assert property (@(posedge clk) disable iff (reset_n_pin !== 1'b1 || reset !== 1'b0)
     !pop || head_valid);

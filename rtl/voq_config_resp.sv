@@ -30,6 +30,7 @@ module voq_config_resp
   input  logic [VOQS-1:0]         fresh,
   input  logic [VOQS-1:0]         outstanding,
   input  logic [VOQS-1:0]         empty_pending,
+  input  logic [VOQS-1:0]         prepaid,
   input  logic                    result_clear,
   input  logic [VOQ_BITS-1:0]     result_voq,
 
@@ -100,13 +101,13 @@ module voq_config_resp
   logic                    voq_fresh;
   logic                    voq_outstanding;
   logic                    voq_pending;
-  logic [DEFICIT_BITS-1:0] effective_deficit;
+  logic                    voq_prepaid;
   logic [23:0]             table_data;
 
   assign voq_fresh = fresh[stage_voq];
   assign voq_outstanding = outstanding[stage_voq] && !(result_clear && result_voq == stage_voq);
   assign voq_pending = empty_pending[stage_voq];
-  assign effective_deficit = voq_fresh ? '0 : read_deficit;
+  assign voq_prepaid = prepaid[stage_voq];
 
   always_comb begin
     table_data = '0;
@@ -115,7 +116,7 @@ module voq_config_resp
     end else begin
       case (stage_table)
         TABLE_QUANTUM:     table_data = {12'd0, quantum_read};
-        TABLE_DEFICIT:     table_data = {5'd0, voq_pending, voq_outstanding, voq_fresh, effective_deficit};
+        TABLE_DEFICIT:     table_data = {4'd0, voq_prepaid, voq_pending, voq_outstanding, voq_fresh, read_deficit};
         TABLE_HEAD:        table_data = {9'd0, read_head_valid, read_head_length};
         TABLE_ELIGIBILITY: table_data = {21'd0, read_summary, read_credited, read_backlogged};
       endcase

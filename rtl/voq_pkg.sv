@@ -9,10 +9,11 @@ package voq_pkg;
   localparam int LENGTH_BITS = 14;
   localparam int DEFICIT_BITS = 16;
   localparam int QUANTUM_BITS = 12;
+  localparam int QUANTUM_SHIFT = 3;       // quantum unit of 8 bytes
   localparam int LEAF_WORDS = 32;
   localparam int LEAF_BITS = 32;
   localparam int BANK_WORDS = 64;
-  localparam logic [QUANTUM_BITS-1:0] QUANTUM_RESET = 12'd1024;
+  localparam logic [QUANTUM_BITS-1:0] QUANTUM_RESET = 12'd2048;
 
   // PACKET KINDS
   localparam logic [1:0] PKT_NOTIFY = 2'b00;

@@ -118,11 +118,20 @@ module voq_scheduler
   logic [VOQS-1:0]     outstanding;
   logic [VOQS-1:0]     fresh;
   logic [VOQS-1:0]     empty_pending;
+  logic [VOQS-1:0]     prepaid;
   logic [7:0]          visit_won;
   logic [1:0]          visit_word [8];
   logic [4:0]          visit_bit [8];
   logic [31:0]         visit_one_hot [8];
   logic [7:0]          visit_fresh;
+  logic [7:0]          visit_prepaid;
+  logic [7:0]          visit_first;
+  logic [7:0]          visit_alone;
+  logic [7:0]          visit_parity;
+  logic                prepaid_clear;
+  logic                outcome_valid;
+  logic                outcome_parity;
+  logic                outcome_finished;
   logic                return_clear;
   logic [VOQ_BITS-1:0] return_voq;
   logic                result_clear;
@@ -161,9 +170,12 @@ module voq_scheduler
     .deferred_clear (deferred_clear),
     .deferred_word  (deferred_word),
     .deferred_mask  (deferred_mask),
+    .prepaid_clear  (prepaid_clear),
+    .prepaid_voq    (visit_voq),
     .outstanding    (outstanding),
     .fresh          (fresh),
-    .empty_pending  (empty_pending)
+    .empty_pending  (empty_pending),
+    .prepaid        (prepaid)
   );
 
   // UPDATE PIPELINE
@@ -301,6 +313,7 @@ module voq_scheduler
       .outstanding      (outstanding[128*engine +: 128]),
       .empty_pending    (empty_pending[128*engine +: 128]),
       .fresh            (fresh[128*engine +: 128]),
+      .prepaid          (prepaid[128*engine +: 128]),
       .write_valid      (eligibility_write),
       .write_word       (eligibility_word),
       .write_mask       (eligibility_mask),
@@ -322,7 +335,15 @@ module voq_scheduler
       .visit_bit        (visit_bit[engine]),
       .visit_one_hot    (visit_one_hot[engine]),
       .visit_fresh      (visit_fresh[engine]),
+      .visit_prepaid    (visit_prepaid[engine]),
+      .visit_first      (visit_first[engine]),
+      .visit_alone      (visit_alone[engine]),
+      .visit_parity     (visit_parity[engine]),
       .visit_won        (visit_won[engine]),
+      .outcome_valid    (outcome_valid),
+      .outcome_voq      (result_voq),
+      .outcome_parity   (outcome_parity),
+      .outcome_finished (outcome_finished),
       .push_valid       (push_valid[engine]),
       .push_destination (push_destination),
       .push_length      (push_length),
@@ -349,6 +370,10 @@ module voq_scheduler
     .visit_word          (visit_word),
     .visit_bit           (visit_bit),
     .visit_fresh         (visit_fresh),
+    .visit_prepaid       (visit_prepaid),
+    .visit_first         (visit_first),
+    .visit_alone         (visit_alone),
+    .visit_parity        (visit_parity),
     .visit_won           (visit_won),
     .config_visit        (config_visit),
     .config_voq          (config_voq),
@@ -363,6 +388,7 @@ module voq_scheduler
     .quantum             (visit_quantum),
     .visit_clear         (visit_clear),
     .visit_voq           (visit_voq),
+    .prepaid_clear       (prepaid_clear),
     .withdraw_valid      (withdraw_valid),
     .withdraw_word       (withdraw_word),
     .withdraw_voq        (withdraw_voq),
@@ -373,7 +399,10 @@ module voq_scheduler
     .writeback_voq       (writeback_voq),
     .writeback_deficit   (writeback_deficit),
     .result_clear        (result_clear),
-    .result_voq          (result_voq)
+    .result_voq          (result_voq),
+    .outcome_valid       (outcome_valid),
+    .outcome_parity      (outcome_parity),
+    .outcome_finished    (outcome_finished)
   );
 
   // QUANTUM TABLE AND CONFIGURATION
@@ -422,6 +451,7 @@ module voq_scheduler
     .fresh                    (fresh),
     .outstanding              (outstanding),
     .empty_pending            (empty_pending),
+    .prepaid                  (prepaid),
     .result_clear             (result_clear),
     .result_voq               (result_voq),
     .eligibility_read         (eligibility_read),

@@ -1,4 +1,4 @@
-// Outstanding, fresh and empty-pending bits of every VOQ.
+// Outstanding, fresh, empty-pending and prepaid bits of every VOQ.
 module voq_state_maps
   import voq_pkg::*;
 (
@@ -30,9 +30,14 @@ module voq_state_maps
   input  logic [4:0]          deferred_word,
   input  logic [31:0]         deferred_mask,
 
+  // PREPAID
+  input  logic                prepaid_clear,       // prepaid visit that sent
+  input  logic [VOQ_BITS-1:0] prepaid_voq,
+
   output logic [VOQS-1:0]     outstanding,
   output logic [VOQS-1:0]     fresh,
-  output logic [VOQS-1:0]     empty_pending
+  output logic [VOQS-1:0]     empty_pending,
+  output logic [VOQS-1:0]     prepaid
 );
 
   function automatic logic [31:0] bit_select(input logic valid, input logic [VOQ_BITS-1:0] voq, input logic [4:0] word);
@@ -91,6 +96,27 @@ module voq_state_maps
           clear_bits = clear_bits | deferred_mask;
         end
         empty_pending[LEAF_BITS*word +: LEAF_BITS] <= (empty_pending[LEAF_BITS*word +: LEAF_BITS] & ~clear_bits) | set_bits;
+      end
+    end
+  end
+
+  // PREPAID
+  // A dropped entry had already stored its charge, so its VOQ's next send is
+  // not charged again. The set never meets a clear of the same VOQ, because a
+  // VOQ with an entry is outstanding and cannot be in V1.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      prepaid <= '0;
+    end else begin
+      for (int word = 0; word < LEAF_WORDS; word++) begin
+        logic [31:0] set_bits;
+        logic [31:0] clear_bits;
+        set_bits = '0;
+        if (drop_valid[word / 4] && drop_word[word / 4] == 2'(word % 4)) begin
+          set_bits = drop_mask[word / 4];
+        end
+        clear_bits = bit_select(prepaid_clear, prepaid_voq, 5'(word));
+        prepaid[LEAF_BITS*word +: LEAF_BITS] <= (prepaid[LEAF_BITS*word +: LEAF_BITS] & ~clear_bits) | set_bits;
       end
     end
   end

@@ -10,6 +10,10 @@ module voq_visit_lane
   input  logic [1:0]              visit_word [8],
   input  logic [4:0]              visit_bit [8],
   input  logic [7:0]              visit_fresh,
+  input  logic [7:0]              visit_prepaid,
+  input  logic [7:0]              visit_first,
+  input  logic [7:0]              visit_alone,
+  input  logic [7:0]              visit_parity,
   output logic [7:0]              visit_won,
   input  logic                    config_visit,
   input  logic [VOQ_BITS-1:0]     config_voq,
@@ -28,6 +32,7 @@ module voq_visit_lane
   input  logic [QUANTUM_BITS-1:0] quantum,
   output logic                    visit_clear,
   output logic [VOQ_BITS-1:0]     visit_voq,
+  output logic                    prepaid_clear,
 
   // WITHDRAWAL
   input  logic                    withdraw_valid,
@@ -44,7 +49,10 @@ module voq_visit_lane
   output logic [VOQ_BITS-1:0]     writeback_voq,
   output logic [DEFICIT_BITS-1:0] writeback_deficit,
   output logic                    result_clear,
-  output logic [VOQ_BITS-1:0]     result_voq
+  output logic [VOQ_BITS-1:0]     result_voq,
+  output logic                    outcome_valid,
+  output logic                    outcome_parity,
+  output logic                    outcome_finished
 );
 
   // V0 ARBITER
@@ -76,6 +84,10 @@ module voq_visit_lane
   logic                v1_config;
   logic [VOQ_BITS-1:0] v1_voq;
   logic                v1_fresh;
+  logic                v1_prepaid;
+  logic                v1_first;
+  logic                v1_alone;
+  logic                v1_parity;
   logic                notify_last_valid;
   logic [VOQ_BITS-1:0] notify_last_voq;
   logic                withdraw_last_valid;
@@ -88,6 +100,10 @@ module voq_visit_lane
       v1_config <= 1'b0;
       v1_voq <= '0;
       v1_fresh <= 1'b0;
+      v1_prepaid <= 1'b0;
+      v1_first <= 1'b0;
+      v1_alone <= 1'b0;
+      v1_parity <= 1'b0;
       notify_last_valid <= 1'b0;
       notify_last_voq <= '0;
       withdraw_last_valid <= 1'b0;
@@ -98,6 +114,10 @@ module voq_visit_lane
       v1_config <= config_visit;
       v1_voq <= read_voq;
       v1_fresh <= visit_fresh[winner];
+      v1_prepaid <= visit_prepaid[winner];
+      v1_first <= visit_first[winner];
+      v1_alone <= visit_alone[winner];
+      v1_parity <= visit_parity[winner];
       notify_last_valid <= notify_valid;
       notify_last_voq <= notify_voq;
       withdraw_last_valid <= withdraw_valid;
@@ -123,12 +143,15 @@ module voq_visit_lane
 
   // V1 DEFICIT ROUND-ROBIN
   // Both sums are formed from the read deficit at once, so the send decision
-  // and the subtraction do not follow each other.
+  // and the subtraction do not follow each other. The quantum is added at
+  // the start of a turn only, and the flags that choose it are registered.
   localparam logic signed [17:0] DEFICIT_MAX = 18'sd32767;
   localparam logic signed [17:0] DEFICIT_MIN = -18'sd32768;
 
   logic                    visit_fresh_now;
+  logic signed [17:0]      stored;
   logic signed [17:0]      base;
+  logic [17:0]             addend;
   logic signed [17:0]      sum;
   logic signed [17:0]      sum_after_send;
   logic [DEFICIT_BITS-1:0] ceiling_after_send;
@@ -142,14 +165,28 @@ module voq_visit_lane
   assign quantum_destination = v1_voq[6:0];
   // A notification in the V0 cycle sets the fresh bit after V0 read it.
   assign visit_fresh_now = v1_fresh || (notify_last_valid && notify_last_voq == v1_voq);
-  assign base = visit_fresh_now ? 18'sd0 : 18'(signed'(read_deficit));
-  assign sum = base + 18'(quantum);
-  assign sum_after_send = base + 18'(quantum) - 18'(read_head_length);
+  assign stored = 18'(signed'(read_deficit));
+
+  // A fresh visit drops a positive deficit and keeps a debt, unless its
+  // class has nothing else to serve.
+  always_comb begin
+    if (!visit_fresh_now) begin
+      base = stored;
+    end else if (v1_alone || !read_deficit[DEFICIT_BITS-1]) begin
+      base = 18'sd0;
+    end else begin
+      base = stored;
+    end
+  end
+
+  assign addend = (visit_fresh_now || v1_first) ? 18'(quantum) << QUANTUM_SHIFT : 18'd0;
+  assign sum = base + signed'(addend);
+  assign sum_after_send = base + signed'(addend) - 18'(read_head_length);
   assign ceiling_after_send = 16'h7fff - 16'(read_head_length);
 
   assign over = sum > DEFICIT_MAX;
   assign positive = sum > 18'sd0;
-  assign send = visit && !dropped && positive && read_head_valid;
+  assign send = visit && !dropped && read_head_valid && (positive || v1_prepaid);
   assign sum_limited = over ? DEFICIT_MAX[15:0] : sum[15:0];
 
   always_comb begin
@@ -162,10 +199,12 @@ module voq_visit_lane
     end
   end
 
-  assign new_deficit = send ? after_send : sum_limited;
+  // A prepaid packet was charged by the entry that a withdrawal removed.
+  assign new_deficit = (send && !v1_prepaid) ? after_send : sum_limited;
 
   assign visit_clear = visit && !dropped;
   assign visit_voq = v1_voq;
+  assign prepaid_clear = send && v1_prepaid;
 
   always_comb begin
     push_valid = '0;
@@ -176,20 +215,31 @@ module voq_visit_lane
   assign push_length = read_head_length;
 
   // V2 REGISTER
+  logic v2_sent;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       writeback_valid <= 1'b0;
       result_clear <= 1'b0;
       writeback_voq <= '0;
       writeback_deficit <= '0;
+      v2_sent <= 1'b0;
+      outcome_parity <= 1'b0;
     end else begin
       writeback_valid <= visit && !dropped;
       result_clear <= visit && !send;
       writeback_voq <= v1_voq;
       writeback_deficit <= new_deficit;
+      v2_sent <= send;
+      outcome_parity <= v1_parity;
     end
   end
 
   assign result_voq = writeback_voq;
+
+  // TURN OUTCOME
+  // A send that leaves a positive deficit keeps the turn going.
+  assign outcome_valid = writeback_valid;
+  assign outcome_finished = !v2_sent || writeback_deficit[DEFICIT_BITS-1] || writeback_deficit == '0;
 
 endmodule
