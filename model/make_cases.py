@@ -15,36 +15,41 @@ def voq_record(voq, quantum, length, count, value):
     return "%03x%03x%04x%04x%06x" % (voq, quantum, length, count, value & 0xFFFFFF)
 
 
-def write(name, lines):
+def write(name, lines, note):
     with open(os.path.join(CASES, name), "w") as handle:
         handle.write(HEADER + "\n")
+        handle.write("// " + note + "\n")
         for line in lines:
             handle.write(line + "\n")
+    print("%s: %s" % (name, note))
 
 
 # LATENCY
 # Single packets into idle, credited VOQs, three rounds, so that every VOQ
-# comes back in debt and must still send on its first visit.
+# comes back in debt. The block is idle, so the debt is waived and the first
+# visit sends whatever the quantum.
 
 def latency_cases():
     quanta = {1: 1, 2: 4095, 33: 1, 64: 17, 127: 1}
     voqs = [(7, 1), (0, 2), (3, 33), (5, 64), (1, 127), (6, 0),
             (2, 31), (4, 32), (7, 95), (0, 96), (6, 1), (3, 1)]
     lengths = [1, 64, 16383, 9000, 4096, 4095, 1500, 16383, 2, 16383, 1024, 8191]
+    deficits = {}
     lines = []
     for round_index in range(3):
         for position, (class_index, destination) in enumerate(voqs):
             voq = model.voq_number(class_index, destination)
             quantum = quanta.get(destination, model.QUANTUM_RESET)
             length = lengths[(position + round_index * 5) % len(lengths)]
-            deficit, _ = model.deficit_after(quantum, [length])
-            lines.append(voq_record(voq, quantum, length, 1, deficit))
-    write("latency.hex", lines)
+            deficits[voq], _ = model.deficit_after(quantum, [length], deficits.get(voq, 0), True, True)
+            lines.append(voq_record(voq, quantum, length, 1, deficits[voq]))
+    write("latency.hex", lines, "deficit after each idle notification, debt waived")
 
 
 # DEFICIT
-# Deep VOQs of fixed length, one destination each; the deficit after the last
-# packet, read by configuration, includes saturation and debt.
+# Deep VOQs of fixed length, one destination and class each, so each is alone
+# in its class and no pass ends while its turn goes on. The deficit after the
+# last packet, read by configuration, covers long turns and debt.
 
 def deficit_cases():
     cases = [
@@ -52,7 +57,7 @@ def deficit_cases():
         (6, 20, 100, 1500, 12),
         (5, 30, 1, 300, 3),
         (4, 40, 4095, 16383, 6),
-        (3, 50, 1024, 1024, 20),
+        (3, 50, 128, 1024, 20),
         (2, 60, 2048, 100, 40),
         (1, 70, 3000, 9001, 5),
     ]
@@ -60,7 +65,7 @@ def deficit_cases():
     for class_index, destination, quantum, length, count in cases:
         deficit, _ = model.deficit_after(quantum, [length] * count)
         lines.append(voq_record(model.voq_number(class_index, destination), quantum, length, count, deficit))
-    write("deficit.hex", lines)
+    write("deficit.hex", lines, "deficit of a VOQ alone in its class after count packets")
 
 
 # DRR SHARES
@@ -69,16 +74,108 @@ def deficit_cases():
 
 def drr_cases():
     destinations = [3, 11, 19, 27, 35, 43, 51, 59, 67, 75, 83, 91, 99, 107, 115, 123]
-    quanta = [100, 200, 300, 400, 150, 250, 350, 450, 120, 220, 320, 420, 180, 280, 380, 480]
+    quanta_bytes = [100, 200, 300, 400, 150, 250, 350, 450, 120, 220, 320, 420, 180, 280, 380, 480]
+    quanta = [(value + model.QUANTUM_UNIT // 2) // model.QUANTUM_UNIT for value in quanta_bytes]
     lengths = [1500, 1000, 2000, 1200, 900, 1600, 3000, 1500, 800, 1400, 2500, 1100, 700, 2200, 1900, 1300]
     commands = 300
     voqs = [model.voq_number(4, d) for d in destinations]
     sent = model.drr_shares(voqs, quanta, lengths, commands)
-    tolerance = 2 * (max(lengths) + max(quanta))
+    tolerance = 2 * (max(lengths) + model.QUANTUM_UNIT * max(quanta))
     lines = [voq_record(0xFFF, 0, 0, commands, tolerance)]
     for voq, quantum, length in zip(voqs, quanta, lengths):
         lines.append(voq_record(voq, quantum, length, commands, sent[voq]))
-    write("drr.hex", lines)
+    write("drr.hex", lines, "bytes per VOQ after %d commands of the class, tolerance %d bytes"
+          % (commands, tolerance))
+
+
+# WEIGHTS
+# 128 deep VOQs of class 7 with 512-byte packets, even destinations at twice
+# the quantum of odd ones. The window holds whole rounds of the model and at
+# most one partial round, in which all sends may be heavy or all light, so
+# the ratio bound follows from one round's counts. The first record holds the
+# window in commands, the ratio and the tolerance in thousandths.
+
+def weight_cases():
+    light, heavy, length = 64, 128, 512
+    voqs = [model.voq_number(7, d) for d in range(model.DESTINATIONS)]
+    quanta = [heavy if d % 2 == 0 else light for d in range(model.DESTINATIONS)]
+    round_length = model.DESTINATIONS * (heavy + light) * model.QUANTUM_UNIT // (2 * length)
+    rounds = 40
+    order = model.command_trace(voqs, quanta, [length] * len(voqs), rounds * round_length)
+    heavy_round = sum(1 for voq, _ in order if voq % 2 == 0) // rounds
+    light_round = round_length - heavy_round
+    ratio = heavy_round / light_round
+    tolerance = max(heavy_round * (rounds + 1) / (light_round * rounds) - ratio,
+                    ratio - heavy_round * rounds / (light_round * (rounds + 1)))
+    window = rounds * round_length
+    lines = [voq_record(0xFFF, 0, length, window, (int(round(ratio * 1000)) << 12) | int(tolerance * 1000 + 0.999))]
+    lines.append(voq_record(voqs[0], heavy, length, 0, 0))
+    lines.append(voq_record(voqs[1], light, length, 0, 0))
+    write("weights.hex", lines, "round of %d commands, %d heavy and %d light, ratio %.3f, tolerance %.3f over %d rounds"
+          % (round_length, heavy_round, light_round, ratio, tolerance, rounds))
+
+
+# DEBT
+# VOQ A holds one packet and is notified again right after each empty head
+# return, while B and sixteen other deep VOQs of its word stay backlogged, all
+# at quantum 128 and 9,216 bytes. Over any window the model gives A and B the
+# same bytes within one packet, and one packet more is allowed for where the
+# RTL's passes fall against the window ends. The last record is A's deficit
+# after a notification into an idle block at quantum 1, debt waived.
+
+def debt_cases():
+    class_index, quantum, length = 5, 128, 9216
+    others = [2, 3, 5, 7, 8, 10, 12, 14, 17, 19, 21, 23, 25, 26, 28, 30]
+    first, second = model.voq_number(class_index, 31), model.voq_number(class_index, 0)
+    voqs = [second] + [model.voq_number(class_index, d) for d in others] + [first]
+    window = 24 * len(voqs)
+    order = model.command_trace(voqs, [quantum] * len(voqs), [length] * len(voqs), 3 * window, refilled={first})
+    sent = {first: [0], second: [0]}
+    for voq, sent_length in order:
+        for key in sent:
+            sent[key].append(sent[key][-1] + (sent_length if voq == key else 0))
+    worst = 0
+    for size in range(window, window + len(voqs)):
+        for start in range(len(voqs), len(order) - size):
+            difference = (sent[first][start + size] - sent[first][start]) - (sent[second][start + size] - sent[second][start])
+            worst = max(worst, abs(difference))
+    tolerance = worst + length
+    deficit, _ = model.deficit_after(quantum, [length] * 20, 0, True)
+    _, waived = model.visit(deficit, True, 1, length, True, True)
+    lines = [voq_record(0xFFF, 0, 0, window, tolerance)]
+    lines.append(voq_record(first, quantum, length, 0, deficit))
+    lines.append(voq_record(second, quantum, length, 0, deficit))
+    lines += [voq_record(model.voq_number(class_index, d), quantum, length, 0, deficit) for d in others]
+    lines.append(voq_record(first, 1, length, 1, waived))
+    write("debt.hex", lines, "window %d commands, model difference at most %d bytes, tolerance %d bytes"
+          % (window, worst, tolerance))
+
+
+# PREPAID
+# A class 3 VOQ at quantum 128 with a 9,216-byte packet, visited while its
+# entry is held back, then withdrawn and granted again several times. Each
+# record is the table 1 word expected after a step: count 0 after a visit
+# that stored an entry, count 1 after a withdrawal, count 2 after the drain.
+
+def prepaid_cases():
+    quantum, length, withdrawals = 128, 9216, 4
+    voq = model.voq_number(3, 45)
+    scheduler = model.Scheduler()
+    scheduler.quantum[voq & 0x7F] = quantum
+    scheduler.credit(voq, True)
+    scheduler.notify(voq, length)
+    lines = []
+    for step in range(withdrawals):
+        scheduler.visit_next(3)
+        lines.append(voq_record(voq, quantum, length, 0, scheduler.deficit_word(voq)))
+        scheduler.credit(voq, False)
+        lines.append(voq_record(voq, quantum, length, 1, scheduler.deficit_word(voq)))
+        scheduler.credit(voq, True)
+    sent, _ = scheduler.next_command()
+    scheduler.head_return(sent, 0, True)
+    lines.append(voq_record(voq, quantum, length, 2, scheduler.deficit_word(voq)))
+    write("prepaid.hex", lines, "one charge of %d bytes and %d quanta after %d withdrawals, deficit %d"
+          % (length, withdrawals + 1, withdrawals, scheduler.deficit[voq]))
 
 
 # CONFIGURATION
@@ -88,6 +185,7 @@ def drr_cases():
 def config_cases():
     scheduler = model.Scheduler()
     full = 0xFFFFFFFF
+    reset = model.QUANTUM_RESET
     steps = [
         (model.KIND_WRITE, model.TABLE_QUANTUM, 5, 300, full),
         (model.KIND_READ, model.TABLE_QUANTUM, 5, 0, full),
@@ -107,17 +205,18 @@ def config_cases():
         (model.KIND_READ, model.TABLE_DEFICIT, 1023, 0, full),
         (model.KIND_RESERVED, model.TABLE_QUANTUM, 5, 9, full),
         (model.KIND_RESERVED, model.TABLE_HEAD, 9, 0, full),
-        (model.KIND_WRITE, model.TABLE_QUANTUM, 5, 1024, full),
-        (model.KIND_WRITE, model.TABLE_QUANTUM, 6, 1024, full),
-        (model.KIND_WRITE, model.TABLE_QUANTUM, 127, 1024, full),
-        (model.KIND_WRITE, model.TABLE_QUANTUM, 3, 1024, full),
+        (model.KIND_READ, model.TABLE_QUANTUM, 64, 0, full),
+        (model.KIND_WRITE, model.TABLE_QUANTUM, 5, reset, full),
+        (model.KIND_WRITE, model.TABLE_QUANTUM, 6, reset, full),
+        (model.KIND_WRITE, model.TABLE_QUANTUM, 127, reset, full),
+        (model.KIND_WRITE, model.TABLE_QUANTUM, 3, reset, full),
         (model.KIND_READ, model.TABLE_QUANTUM, 127, 0, full),
     ]
     lines = []
     for tag, (kind, table, index, data, mask) in enumerate(steps):
         packet = model.config_packet(kind, tag, table, index, data)
         lines.append("%08x%08x%08x" % (packet, scheduler.config(packet), mask))
-    write("config.hex", lines)
+    write("config.hex", lines, "packet, response and mask after a core reset, quanta restored to %d" % reset)
 
 
 def main():
@@ -125,6 +224,9 @@ def main():
     latency_cases()
     deficit_cases()
     drr_cases()
+    weight_cases()
+    debt_cases()
+    prepaid_cases()
     config_cases()
     return 0
 

@@ -5,7 +5,8 @@ import sys
 VOQS = 1024
 DESTINATIONS = 128
 CLASSES = 8
-QUANTUM_RESET = 1024
+QUANTUM_RESET = 2048
+QUANTUM_UNIT = 8
 DEFICIT_MIN = -32768
 DEFICIT_MAX = 32767
 
@@ -78,25 +79,45 @@ def decode(word, stream):
 
 # DRR
 
-def visit(deficit, fresh, quantum, length):
-    """One visit: returns (sends, new deficit)."""
-    total = saturate((0 if fresh else deficit) + quantum)
+def visit(deficit, fresh, quantum, length, first=True, waiver=False, prepaid=False):
+    """One visit: returns (sends, new deficit). The quantum is in units of 8 bytes."""
+    base = deficit
+    if fresh and (base > 0 or waiver):
+        base = 0
+    total = saturate(base + QUANTUM_UNIT * quantum) if fresh or first else base
+    if prepaid:
+        return True, total
     if total > 0:
         return True, saturate(total - length)
     return False, total
 
 
-def deficit_after(quantum, lengths, deficit=0, fresh=True):
-    """Deficit and visit count after a VOQ has sent every length in order."""
-    visits = 0
+def turn_goes_on(sends, deficit):
+    return sends and deficit > 0
+
+
+def trajectory(quantum, lengths, deficit=0, fresh=True, waiver=False):
+    """Visits and deficit after each length sent by a VOQ alone in its class.
+    Its pass never ends while its turn goes on, so no quantum lands mid-turn."""
+    steps = []
+    first = True
     for length in lengths:
+        visits = 0
         while True:
             visits += 1
-            sends, deficit = visit(deficit, fresh, quantum, length)
+            sends, deficit = visit(deficit, fresh, quantum, length, first, waiver)
             fresh = False
+            first = not turn_goes_on(sends, deficit)
             if sends:
                 break
-    return deficit, visits
+        steps.append((length, visits, deficit))
+    return steps
+
+
+def deficit_after(quantum, lengths, deficit=0, fresh=True, waiver=False):
+    """Deficit and visit count after a VOQ alone in its class has sent every length in order."""
+    steps = trajectory(quantum, lengths, deficit, fresh, waiver)
+    return steps[-1][2], sum(step[1] for step in steps)
 
 
 class Scheduler:
@@ -112,14 +133,20 @@ class Scheduler:
         self.deficit = [0] * VOQS
         self.fresh = [False] * VOQS
         self.outstanding = [False] * VOQS
+        self.prepaid = [False] * VOQS
         self.backlogged = [False] * VOQS
         self.head_valid = [False] * VOQS
         self.head_length = [0] * VOQS
         self.pointer = [0] * CLASSES
+        self.charged = [set() for _ in range(CLASSES)]
+        self.served = [set() for _ in range(CLASSES)]
+        self.entries = [[] for _ in range(CLASSES)]
         self.visits = [0] * VOQS
 
     def fabric_reset(self):
-        self.credited = [False] * VOQS
+        for voq in range(VOQS):
+            if self.credited[voq]:
+                self.credit(voq, False)
 
     # EVENTS
 
@@ -141,12 +168,25 @@ class Scheduler:
 
     def credit(self, voq, credited):
         self.credited[voq] = bool(credited)
+        if credited:
+            return
+        # A removed entry has stored its deficit, so the VOQ is prepaid.
+        entries = self.entries[voq >> 7]
+        if voq in entries:
+            entries.remove(voq)
+            self.outstanding[voq] = False
+            self.prepaid[voq] = True
 
     def eligible(self, voq):
         return self.backlogged[voq] and self.credited[voq] and not self.outstanding[voq] and self.head_valid[voq]
 
     def summary(self, word):
         return any(self.backlogged[v] and self.credited[v] for v in range(word * 32, word * 32 + 32))
+
+    def alone(self, voq):
+        """No other VOQ of the class is backlogged and credited."""
+        base = voq & ~0x7F
+        return not any(self.backlogged[v] and self.credited[v] for v in range(base, base + DESTINATIONS) if v != voq)
 
     def config(self, packet):
         kind = packet >> 30
@@ -164,46 +204,74 @@ class Scheduler:
         if table == TABLE_QUANTUM:
             return response_word(False, tag, table, self.quantum[index & 0x7F])
         if table == TABLE_DEFICIT:
-            effective = 0 if self.fresh[index] else self.deficit[index] & 0xFFFF
-            value = effective | (self.fresh[index] << 16) | (self.outstanding[index] << 17)
-            return response_word(False, tag, table, value)
+            return response_word(False, tag, table, self.deficit_word(index))
         if table == TABLE_HEAD:
             return response_word(False, tag, table, self.head_length[index] | (self.head_valid[index] << 14))
         value = int(self.backlogged[index]) | (int(self.credited[index]) << 1) | (int(self.summary(leaf_word(index))) << 2)
         return response_word(False, tag, table, value)
 
+    def deficit_word(self, voq):
+        """Table 1 read data: stored deficit, fresh, outstanding, empty pending (never set here), prepaid."""
+        return ((self.deficit[voq] & 0xFFFF) | (self.fresh[voq] << 16) | (self.outstanding[voq] << 17)
+                | (self.prepaid[voq] << 19))
+
     # VISITS AND COMMANDS
+    # One pass per class: each VOQ takes one turn, and a VOQ whose turn goes
+    # on is offered again in the same pass. A pass ends when every VOQ that
+    # can be visited is served.
 
     def visit(self, voq):
+        class_index = voq >> 7
         destination = voq & 0x7F
         self.visits[voq] += 1
+        first = voq not in self.charged[class_index]
+        waiver = self.fresh[voq] and self.alone(voq)
+        prepaid = self.prepaid[voq]
         sends, self.deficit[voq] = visit(self.deficit[voq], self.fresh[voq], self.quantum[destination],
-                                         self.head_length[voq])
+                                         self.head_length[voq], first, waiver, prepaid)
         self.fresh[voq] = False
+        self.charged[class_index].add(voq)
+        if not turn_goes_on(sends, self.deficit[voq]):
+            self.served[class_index].add(voq)
         if sends:
+            self.prepaid[voq] = False
             self.outstanding[voq] = True
+            self.entries[class_index].append(voq)
         return sends
 
     def top_class(self):
         for class_index in range(CLASSES - 1, -1, -1):
+            if self.entries[class_index]:
+                return class_index
             if any(self.eligible(voq_number(class_index, d)) for d in range(DESTINATIONS)):
                 return class_index
         return None
 
-    def next_command(self):
-        """Visits in round-robin order within the top class until one sends."""
-        class_index = self.top_class()
-        if class_index is None:
-            return None
-        while True:
+    def visit_next(self, class_index):
+        """Visits the next VOQ of the class in round-robin order; returns it, or None."""
+        for restart in range(2):
             for step in range(DESTINATIONS):
                 destination = (self.pointer[class_index] + step) % DESTINATIONS
                 voq = voq_number(class_index, destination)
-                if self.eligible(voq):
+                if self.eligible(voq) and voq not in self.served[class_index]:
                     self.pointer[class_index] = (destination + 1) % DESTINATIONS
-                    if self.visit(voq):
-                        return voq, self.head_length[voq]
-                    break
+                    self.visit(voq)
+                    return voq
+            self.charged[class_index].clear()
+            self.served[class_index].clear()
+            self.pointer[class_index] = 0
+        return None
+
+    def next_command(self):
+        """Visits within the top class until an entry waits, then issues it."""
+        class_index = self.top_class()
+        if class_index is None:
+            return None
+        while not self.entries[class_index]:
+            if self.visit_next(class_index) is None:
+                return None
+        voq = self.entries[class_index].pop(0)
+        return voq, self.head_length[voq]
 
 
 def drr_shares(voqs, quanta, lengths, commands):
@@ -219,6 +287,26 @@ def drr_shares(voqs, quanta, lengths, commands):
         sent[voq] += length
         scheduler.head_return(voq, length, False)
     return sent
+
+
+def command_trace(voqs, quanta, lengths, commands, refilled=()):
+    """Command order of one class of credited VOQs; VOQs in refilled hold one
+    packet and are notified again right after each empty head return."""
+    scheduler = Scheduler()
+    for voq, quantum, length in zip(voqs, quanta, lengths):
+        scheduler.quantum[voq & 0x7F] = quantum
+        scheduler.credit(voq, True)
+        scheduler.notify(voq, length)
+    order = []
+    for _ in range(commands):
+        voq, length = scheduler.next_command()
+        order.append((voq, length))
+        if voq in refilled:
+            scheduler.head_return(voq, 0, True)
+            scheduler.notify(voq, length)
+        else:
+            scheduler.head_return(voq, length, False)
+    return order
 
 
 # COMMAND LINE
@@ -253,10 +341,7 @@ def main(argv):
             print("voq %4d quantum %4d bytes %8d share %.4f" % (
                 voq, args.quanta[args.voqs.index(voq)], sent[voq], sent[voq] / total))
     elif args.command == "deficit":
-        deficit, fresh = 0, True
-        for length in args.lengths:
-            deficit, visits = deficit_after(args.quantum, [length], deficit, fresh)
-            fresh = False
+        for length, visits, deficit in trajectory(args.quantum, args.lengths):
             print("length %5d visits %5d deficit %6d" % (length, visits, deficit))
     else:
         print(decode(args.value, args.stream))
