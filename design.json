@@ -60,12 +60,12 @@
    "+test=latency",
    "+test=core_reset",
    "+test=fabric_reset",
-   "+test=r1_order",
-   "+test=r2_quantum",
+   "+test=r1_s1_order",
+   "+test=r2_s3_quantum",
    "+test=r4_rates",
-   "+test=r5_loop",
-   "+test=r6_r9_withdraw",
-   "+test=r7_deficit",
+   "+test=r5_s4_loop",
+   "+test=r6_r9_s2_s6_withdraw",
+   "+test=r7_s5_deficit",
    "+test=config",
    "+test=random"
   ]

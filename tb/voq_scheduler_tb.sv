@@ -5,6 +5,8 @@ module voq_scheduler_tb;
   // SIZES
   localparam int VOQS = 1024;
   localparam int DESTINATIONS = 128;
+  localparam int QUANTUM_RESET = 2048;
+  localparam int QUANTUM_UNIT = 8;         // bytes per quantum step
   localparam longint NEVER = 64'h7fff_ffff_ffff_ffff;
 
   // LIMITS AND WINDOWS, IN CORE EDGES UNLESS NAMED
@@ -17,6 +19,8 @@ module voq_scheduler_tb;
   localparam int FABRIC_CLEAR_EDGES = 72;  // fabric reset to last command
   localparam int RESPONSE_LIMIT = 64;
   localparam int SETTLE_IDLE = 16;         // idle head and credit streams before a read
+  localparam int WAIVER_IDLE = 32;         // no other VOQ eligible this long before a waived notification
+  localparam int OPTION_LIMIT = 16;        // deficit states kept per VOQ before it counts as unknown
 
   // Earliest edge, after its handshake at the pins, at which a notified VOQ, a
   // returned VOQ or a granted credit counts towards the throughput clause. They
@@ -96,6 +100,8 @@ module voq_scheduler_tb;
     logic [31:0] data;
     logic [31:0] expected;
     logic [31:0] mask;
+    logic [OPTION_LIMIT-1:0][19:0] alternatives;  // read data [19:0], any one matches
+    logic [4:0] alternative_count;
   } notify_item_t;
 
   typedef struct packed {
@@ -114,9 +120,18 @@ module voq_scheduler_tb;
     logic credited;
   } credit_item_t;
 
+  // Table 1 state that the ports allow: deficit, fresh and prepaid
+  typedef struct packed {
+    logic [15:0] value;
+    logic fresh;
+    logic prepaid;
+  } option_t;
+
   typedef struct packed {
     logic [31:0] expected;
     logic [31:0] mask;
+    logic [OPTION_LIMIT-1:0][19:0] alternatives;  // read data [19:0], any one matches
+    logic [4:0] alternative_count;
     logic [63:0] accepted;
     logic [6:0] quantum_destination;
     logic quantum_write;
@@ -137,20 +152,31 @@ module voq_scheduler_tb;
   int length_low [VOQS];
   int length_high [VOQS];
   int turnaround_fixed [VOQS];
+  int chain_next [VOQS];          // notified with chain_depth packets by a command of this VOQ
+  int chain_depth = 1;
+  int chain_trigger = 0;          // packets left after that command
 
   // SCHEDULER STATE AS SEEN AT THE PORTS
   longint credit_until [VOQS];
   longint credited_at [VOQS];
   bit credit_granted [VOQS];
-  int deficit [VOQS];
-  bit fresh [VOQS];
+  option_t options [VOQS][$];
+  option_t folded [$];
   bit deficit_known [VOQS];
+  bit fresh [VOQS];
+  int withdraw_count [VOQS];      // withdrawals that may have removed a visit or entry since the last command
+  bit port_backlogged [VOQS];     // notified and no empty head return since
+  longint backlog_start [VOQS];
+  longint backlog_end [VOQS];
+  int longest_sent [VOQS];
   int quantum [DESTINATIONS];
   int quantum_pending [DESTINATIONS];
+  longint quantum_written_at [DESTINATIONS];
   longint bytes_sent [VOQS];
   int commands_sent [VOQS];
   bit tracked [VOQS];
   int tracked_list [$];
+  int class_members [8][$];
 
   // STREAMS
   notify_item_t notify_fifo [$];
@@ -165,6 +191,7 @@ module voq_scheduler_tb;
   longint cycle = 0;
   longint dequeue_count = 0;
   longint response_count = 0;
+  logic [31:0] last_response = '0;
   longint last_activity = 0;
   int awaiting_count = 0;
   int errors = 0;
@@ -178,6 +205,7 @@ module voq_scheduler_tb;
   int latency_worst = 0;
   int latency_measured = 0;
   int latency_exact = 0;      // idle latency that every measurement must equal, 0 for none
+  int latency_last = 0;
 
   // RATE WATCH
   int condition_run = 0;
@@ -201,6 +229,12 @@ module voq_scheduler_tb;
   int return_due [int];         // VOQ to its command delay after a head return
   int stall_voq = -1;           // its command starts a run of quantum reads
   int stall_reads = 0;
+  longint command_deadline [int];  // VOQ to the last edge for its command
+  longint command_since [int];     // VOQ to the edge its deadline counts from
+  int deadline_request [int];      // VOQ to its command bound, armed by its next notification
+  int deadline_worst = 0;
+  int early_commands = 0;          // commands ahead of the head return of the last one
+  longint condition_cycles = 0;    // edges at which the throughput clause was enforced
 
   // CASES FROM THE MODEL
   logic [79:0] voq_cases [64];
@@ -260,6 +294,7 @@ module voq_scheduler_tb;
     if (!tracked[voq]) begin
       tracked[voq] = 1'b1;
       tracked_list.push_back(voq);
+      class_members[voq / DESTINATIONS].push_back(voq);
     end
   endfunction
 
@@ -271,14 +306,159 @@ module voq_scheduler_tb;
     return credit_until[voq] == NEVER;
   endfunction
 
+  // ELIGIBILITY HISTORY
+  // Backlogged and credited at some edge since the given one, as far as the
+  // ports tell. A credit counts from its handshake to the end of its window.
+  function automatic bit eligible_since(int voq, longint since);
+    return (port_backlogged[voq] || backlog_end[voq] >= since) && credit_until[voq] >= since;
+  endfunction
+
+  // Backlogged and credited, settled inside the block, through every edge since the given one.
+  function automatic bit eligible_through(int voq, longint since);
+    return port_backlogged[voq] && backlog_start[voq] + NOTIFY_SETTLE <= since && credited_now(voq) &&
+           credited_at[voq] + CREDIT_SETTLE <= since;
+  endfunction
+
+  function automatic bit other_eligible_since(int voq, longint since);
+    foreach (tracked_list[i])
+      if (tracked_list[i] != voq && eligible_since(tracked_list[i], since)) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Base of a fresh visit in debt: 0 waived, 1 kept, 2 either.
+  function automatic int debt_rule(int voq);
+    longint since;
+    since = announced_at[voq] - WAIVER_IDLE;
+    if (!other_eligible_since(voq, since)) return 0;
+    for (int i = 0; i < class_members[voq / DESTINATIONS].size(); i++) begin
+      int other;
+      other = class_members[voq / DESTINATIONS][i];
+      if (other != voq && eligible_through(other, since)) return 1;
+    end
+    return 2;
+  endfunction
+
+  // No other VOQ of the class backlogged or outstanding since the notification,
+  // so no pass of the word can end while the turn goes on.
+  function automatic bit alone_in_class(int voq);
+    for (int i = 0; i < class_members[voq / DESTINATIONS].size(); i++) begin
+      int other;
+      other = class_members[voq / DESTINATIONS][i];
+      if (other != voq && (port_backlogged[other] || backlog_end[other] >= announced_at[voq])) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // DEFICIT STATES
+  function automatic void set_deficit(int voq, int value, bit prepaid = 1'b0);
+    option_t option;
+    option.value = 16'(value);
+    option.fresh = 1'b0;
+    option.prepaid = prepaid;
+    options[voq].delete();
+    options[voq].push_back(option);
+    deficit_known[voq] = 1'b1;
+  endfunction
+
+  function automatic void forget_deficit(int voq);
+    options[voq].delete();
+    deficit_known[voq] = 1'b0;
+  endfunction
+
+  // The deficit when the ports leave exactly one choice.
+  function automatic bit known_deficit(int voq, output int value);
+    value = 0;
+    if (!deficit_known[voq] || options[voq].size() != 1) return 1'b0;
+    value = int'(signed'(options[voq][0].value));
+    return 1'b1;
+  endfunction
+
+  function automatic void add_folded(int value);
+    option_t option;
+    option.value = 16'(saturate(value));
+    option.fresh = 1'b0;
+    option.prepaid = 1'b0;
+    foreach (folded[i]) if (folded[i] == option) return;
+    folded.push_back(option);
+  endfunction
+
+  // At least one quantum, then as many as the sum needs to be positive.
+  function automatic int add_quanta(int base, int quantum_bytes);
+    int sum;
+    sum = saturate(base + quantum_bytes);
+    while (sum <= 0) sum = saturate(sum + quantum_bytes);
+    return sum;
+  endfunction
+
+  // DRR FOLD OF A COMMAND
+  // Each state the VOQ may be in gives the deficits that the interface allows
+  // after the command. A removed entry had charged the packet already, and each
+  // grant after a removal may add one more quantum before the packet leaves.
+  function automatic void fold_command(int voq, int length);
+    int quantum_bytes;
+    int rule;
+    bit alone;
+    int first;
+    int last;
+    quantum_bytes = QUANTUM_UNIT * quantum[voq % DESTINATIONS];
+    rule = debt_rule(voq);
+    alone = alone_in_class(voq);
+    folded.delete();
+    if (!deficit_known[voq]) begin
+      if (fresh[voq] && rule == 0 && withdraw_count[voq] == 0 &&
+          announced_at[voq] > quantum_written_at[voq % DESTINATIONS])
+        add_folded(quantum_bytes - length);
+    end else begin
+      for (int i = 0; i < options[voq].size(); i++) begin
+        int value;
+        value = int'(signed'(options[voq][i].value));
+        first = folded.size();
+        if (options[voq][i].prepaid) begin
+          if (value > 0) add_folded(value);
+          add_folded(value + quantum_bytes);
+        end else if (options[voq][i].fresh) begin
+          if (value > 0 || rule != 1) add_folded(quantum_bytes - length);
+          if (value <= 0 && rule != 0) add_folded(add_quanta(value, quantum_bytes) - length);
+        end else if (value <= 0) begin
+          add_folded(add_quanta(value, quantum_bytes) - length);
+        end else begin
+          add_folded(value - length);
+          if (!alone) add_folded(saturate(value + quantum_bytes) - length);
+        end
+        last = folded.size();
+        for (int k = first; k < last; k++) begin
+          int charged;
+          charged = int'(signed'(folded[k].value));
+          for (int step = 0; step < withdraw_count[voq]; step++) begin
+            charged = saturate(charged + quantum_bytes);
+            add_folded(charged);
+          end
+        end
+      end
+    end
+    options[voq] = folded;
+    deficit_known[voq] = folded.size() != 0 && folded.size() <= OPTION_LIMIT;
+    if (!deficit_known[voq]) options[voq].delete();
+    withdraw_count[voq] = 0;
+  endfunction
+
+  // A command is a quantum's worth of bytes at most, sent or held.
+  function automatic bit quantum_covers(int voq);
+    int quantum_bytes;
+    if (quantum_pending[voq % DESTINATIONS] != 0) return 1'b0;
+    quantum_bytes = QUANTUM_UNIT * quantum[voq % DESTINATIONS];
+    if (longest_sent[voq] > quantum_bytes) return 1'b0;
+    for (int k = 0; k < packets[voq].size(); k++) if (int'(packets[voq][k]) > quantum_bytes) return 1'b0;
+    return 1'b1;
+  endfunction
+
   // QUEUE MANAGER ACTIONS
   function automatic void enqueue(int voq, int length);
     notify_item_t item;
     track(voq);
     if (packets[voq].size() == 0) begin
+      item = '0;
       item.data = {2'b00, 6'd0, 14'(length), 10'(voq)};
-      item.expected = '0;
-      item.mask = '0;
       notify_fifo.push_back(item);
     end
     packets[voq].push_back(length);
@@ -308,6 +488,7 @@ module voq_scheduler_tb;
 
   function automatic notify_item_t config_item(logic [31:0] packet, logic [31:0] expected, logic [31:0] mask);
     notify_item_t item;
+    item = '0;
     item.data = packet;
     item.expected = expected;
     item.mask = mask;
@@ -341,9 +522,14 @@ module voq_scheduler_tb;
   endfunction
 
   function automatic void config_read_deficit(int voq, int expected);
+    config_read_deficit_word(voq, {8'd0, 16'(expected)});
+  endfunction
+
+  // Every bit of table 1, flags included.
+  function automatic void config_read_deficit_word(int voq, logic [23:0] expected);
     logic [31:0] packet;
     packet = config_packet(2'b10, 2'd1, voq, 0);
-    send_config(packet, {2'b10, packet[29:24], 5'd0, 3'b000, 16'(expected)}, 32'hffff_ffff);
+    send_config(packet, {2'b10, packet[29:24], expected}, 32'hffff_ffff);
   endfunction
 
   function automatic bit word_holds_eligible(int voq);
@@ -367,14 +553,22 @@ module voq_scheduler_tb;
                        summary ? 32'hffff_ffff : 32'hffff_fffb);
   endfunction
 
-  // Deficit, head and eligibility of a VOQ at rest.
+  // Deficit, head and eligibility of a VOQ at rest. After a withdrawal the
+  // deficit, fresh and prepaid bits are free until the next command.
   function automatic void config_read_state(int voq);
     logic [31:0] packet;
-    logic [15:0] effective;
-    effective = fresh[voq] ? 16'd0 : 16'(deficit[voq]);
+    notify_item_t item;
     packet = config_packet(2'b10, 2'd1, voq, 0);
-    send_config(packet, {2'b10, packet[29:24], 5'd0, 2'b00, fresh[voq], effective},
-                deficit_known[voq] ? 32'hffff_ffff : 32'hfffe_0000);
+    item = config_item(packet, {2'b10, packet[29:24], 7'd0, fresh[voq], 16'd0}, 32'hffff_0000);
+    if (withdraw_count[voq] != 0) begin
+      item.mask = 32'hfff6_0000;
+    end else if (deficit_known[voq]) begin
+      for (int i = 0; i < options[voq].size(); i++)
+        item.alternatives[i] = {options[voq][i].prepaid, 2'b00, options[voq][i].fresh, options[voq][i].value};
+      item.alternative_count = 5'(options[voq].size());
+      item.mask = 32'hffff_ffff;
+    end
+    notify_fifo.push_back(item);
     packet = config_packet(2'b10, 2'd2, voq, 0);
     if (packets[voq].size() == 0)
       send_config(packet, {2'b10, packet[29:24], 9'd0, 1'b0, 14'd0}, 32'hffff_ffff);
@@ -387,16 +581,12 @@ module voq_scheduler_tb;
   task automatic check_dequeue(logic [31:0] word);
     int voq;
     int length;
-    int destination;
-    int value;
-    int steps;
     int turnaround;
     longint due;
     head_item_t item;
     arrival_t arrival;
     voq = int'(word[9:0]);
     length = int'(word[23:10]);
-    destination = voq % DESTINATIONS;
     track(voq);
 
     if (word[30:28] != 3'(voq >> 7)) fail($sformatf("command for VOQ %0d carries class %0d", voq, word[30:28]));
@@ -405,11 +595,18 @@ module voq_scheduler_tb;
       fail($sformatf("command for VOQ %0d, which is not backlogged", voq));
       return;
     end
-    if (awaiting[voq]) fail($sformatf("command for VOQ %0d before the head return of its last command", voq));
+    if (awaiting[voq]) begin
+      early_commands++;
+      fail($sformatf("command for VOQ %0d before the head return of its last command", voq));
+    end
     if (command_due.exists(voq)) begin
       if (cycle != command_due[voq])
         fail($sformatf("command for VOQ %0d at edge %0d, expected at %0d", voq, cycle, command_due[voq]));
       command_due.delete(voq);
+    end
+    if (command_deadline.exists(voq)) begin
+      if (int'(cycle - command_since[voq]) > deadline_worst) deadline_worst = int'(cycle - command_since[voq]);
+      command_deadline.delete(voq);
     end
     if (order_class == voq / DESTINATIONS && order_expected.size() != 0) begin
       if (voq != order_expected[0])
@@ -428,17 +625,9 @@ module voq_scheduler_tb;
       fail($sformatf("command for VOQ %0d carries length %0d, head is %0d", voq, length, packets[voq][0]));
 
     // DRR fold, visits that send nothing included
-    if (deficit_known[voq]) begin
-      value = fresh[voq] ? 0 : deficit[voq];
-      if (value + quantum[destination] > 0) begin
-        value = saturate(value + quantum[destination]);
-      end else begin
-        steps = (-value) / quantum[destination] + 1;
-        value = value + steps * quantum[destination];
-      end
-      deficit[voq] = saturate(value - length);
-    end
+    fold_command(voq, length);
     fresh[voq] = 1'b0;
+    if (length > longest_sent[voq]) longest_sent[voq] = length;
 
     // queue manager
     void'(packets[voq].pop_front());
@@ -451,6 +640,9 @@ module voq_scheduler_tb;
       share_count++;
       if (share_count == share_target) bytes_snapshot = bytes_sent;
     end
+    if (chain_next[voq] >= 0 && packets[voq].size() == chain_trigger)
+      repeat (chain_depth)
+        enqueue(chain_next[voq], random_range(length_low[chain_next[voq]], length_high[chain_next[voq]]));
     if (packets[voq].size() < keep_depth[voq] && refill_left[voq] > 0) begin
       packets[voq].push_back(random_range(length_low[voq], length_high[voq]));
       refill_left[voq]--;
@@ -484,6 +676,7 @@ module voq_scheduler_tb;
           fail($sformatf("idle latency %0d cycles for VOQ %0d, expected %0d", cycle - latency_start, voq,
                          latency_exact));
         if (int'(cycle - latency_start) > latency_worst) latency_worst = int'(cycle - latency_start);
+        latency_last = int'(cycle - latency_start);
         latency_measured++;
       end
       latency_voq = -1;
@@ -493,12 +686,25 @@ module voq_scheduler_tb;
   task automatic check_response(logic [31:0] word);
     response_t expected;
     response_count++;
+    last_response = word;
     if (responses.size() == 0) begin
       fail($sformatf("configuration response %h with no configuration packet open", word));
       return;
     end
     expected = responses.pop_front();
-    if ((word & expected.mask) != (expected.expected & expected.mask))
+    if (expected.alternative_count != 0) begin
+      bit matched;
+      logic [31:0] choice;
+      matched = 1'b0;
+      for (int i = 0; i < int'(expected.alternative_count); i++) begin
+        choice = {expected.expected[31:20], expected.alternatives[i]};
+        if ((word & expected.mask) == (choice & expected.mask)) matched = 1'b1;
+      end
+      if (!matched)
+        fail($sformatf("configuration response %h, expected %h under mask %h or one of %0d other deficit states",
+                       word, {expected.expected[31:20], expected.alternatives[0]}, expected.mask,
+                       expected.alternative_count - 1));
+    end else if ((word & expected.mask) != (expected.expected & expected.mask))
       fail($sformatf("configuration response %h, expected %h under mask %h", word, expected.expected, expected.mask));
     if (expected.quantum_write) quantum_pending[expected.quantum_destination]--;
   endtask
@@ -516,20 +722,33 @@ module voq_scheduler_tb;
       if (awaiting[voq]) early_notifications++;
       announced[voq] = 1'b1;
       announced_at[voq] = cycle;
+      if (!port_backlogged[voq]) begin
+        port_backlogged[voq] = 1'b1;
+        backlog_start[voq] = cycle;
+      end
       fresh[voq] = 1'b1;
-      deficit_known[voq] = quantum_pending[voq % DESTINATIONS] == 0;
+      for (int i = 0; i < options[voq].size(); i++) options[voq][i].fresh = 1'b1;
+      if (credit_until[voq] != NEVER && credit_until[voq] >= cycle) withdraw_count[voq]++;
       if (latency_due.exists(voq)) begin
         command_due[voq] = cycle + latency_due[voq];
         latency_due.delete(voq);
       end
+      if (deadline_request.exists(voq)) begin
+        command_deadline[voq] = cycle + deadline_request[voq];
+        command_since[voq] = cycle;
+        deadline_request.delete(voq);
+      end
       if (cycle - last_activity >= SETTLE_IDLE && awaiting_count == 0 && responses.size() == 0 &&
-          credited_now(voq) && cycle - credited_at[voq] >= CREDIT_SETTLE && !other_eligible(voq)) begin
+          credited_now(voq) && cycle - credited_at[voq] >= CREDIT_SETTLE && !other_eligible_since(voq, cycle) &&
+          first_visit_sends(voq)) begin
         latency_voq = voq;
         latency_start = cycle;
       end
     end else begin
       response.expected = item.expected;
       response.mask = item.mask;
+      response.alternatives = item.alternatives;
+      response.alternative_count = item.alternative_count;
       if (item.mask == '0) begin
         response.expected = {2'b10, data[29:24], 12'd0, 12'(quantum[data[20:14]])};
         response.mask = 32'hffff_ffff;
@@ -543,9 +762,10 @@ module voq_scheduler_tb;
         response.quantum_write = 1'b1;
         quantum[destination] = int'(data[11:0]);
         quantum_pending[destination]++;
+        quantum_written_at[destination] = cycle;
         for (int class_index = 0; class_index < 8; class_index++) begin
           voq = voq_of(class_index, destination);
-          if (packets[voq].size() != 0 || awaiting[voq]) deficit_known[voq] = 1'b0;
+          if (packets[voq].size() != 0 || awaiting[voq]) forget_deficit(voq);
         end
       end
       responses.push_back(response);
@@ -566,6 +786,10 @@ module voq_scheduler_tb;
     awaiting[voq] = 1'b0;
     awaiting_count--;
     returned_at[voq] = cycle;
+    if (data[24] && !announced[voq]) begin
+      port_backlogged[voq] = 1'b0;
+      backlog_end[voq] = cycle;
+    end
     if (return_due.exists(voq) && !data[24]) begin
       command_due[voq] = cycle + return_due[voq];
       return_due.delete(voq);
@@ -592,30 +816,29 @@ module voq_scheduler_tb;
     if (item.credited) begin
       if (credit_until[voq] != NEVER) credited_at[voq] = cycle > clear_end ? cycle : clear_end;
       credit_until[voq] = NEVER;
-    end else begin
-      if (credit_until[voq] == NEVER) credit_until[voq] = withdrawal_end();
-      if (packets[voq].size() != 0 || awaiting[voq]) deficit_known[voq] = 1'b0;
+    end else if (credit_until[voq] == NEVER) begin
+      credit_until[voq] = withdrawal_end();
+      if (packets[voq].size() != 0 || awaiting[voq]) withdraw_count[voq]++;
     end
     credit_accepts.push_back(cycle);
   endtask
 
   // CONDITIONS
-  function automatic bit other_eligible(int voq);
-    foreach (tracked_list[i]) begin
-      int other;
-      other = tracked_list[i];
-      if (other != voq && announced[other] && packets[other].size() != 0 && credit_until[other] >= cycle)
-        return 1'b1;
-    end
-    return 1'b0;
+  // The first visit of a notified VOQ sends when its debt is surely waived or
+  // when every state it may be in has a positive sum with one quantum.
+  function automatic bit first_visit_sends(int voq);
+    if (!other_eligible_since(voq, cycle - WAIVER_IDLE)) return 1'b1;
+    if (!deficit_known[voq] || withdraw_count[voq] != 0) return 1'b0;
+    for (int i = 0; i < options[voq].size(); i++)
+      if (int'(signed'(options[voq][i].value)) + QUANTUM_UNIT * quantum[voq % DESTINATIONS] <= 0 ||
+          options[voq][i].prepaid)
+        return 1'b0;
+    return 1'b1;
   endfunction
 
-  function automatic bit able_to_send(int voq);
-    if (!deficit_known[voq]) return 1'b0;
-    if (fresh[voq]) return 1'b1;
-    return deficit[voq] + quantum[voq % DESTINATIONS] > 0;
-  endfunction
-
+  // Throughput clause: the top backlogged class holds LOOKAHEAD_ENTRIES VOQs
+  // that are backlogged, credited and not awaiting their head return, and
+  // each of its quanta covers every length that its VOQs have sent or hold.
   function automatic bit rate_condition();
     int top;
     int count;
@@ -629,23 +852,20 @@ module voq_scheduler_tb;
     end
     if (top < 0) return 1'b0;
 
-    // Visits that send nothing are not counted by the clause, so it holds
-    // only while every credited VOQ of the top class is able to send.
-    foreach (tracked_list[i]) begin
+    for (int i = 0; i < class_members[top].size(); i++) begin
       int voq;
-      voq = tracked_list[i];
-      if (voq / DESTINATIONS == top && announced[voq] && packets[voq].size() != 0 && credit_until[voq] >= cycle &&
-          (!credited_now(voq) || !able_to_send(voq)))
+      voq = class_members[top][i];
+      if ((announced[voq] && packets[voq].size() != 0 || awaiting[voq]) && credit_until[voq] >= cycle &&
+          !quantum_covers(voq))
         return 1'b0;
     end
 
-    foreach (tracked_list[i]) begin
+    for (int i = 0; i < class_members[top].size(); i++) begin
       int voq;
-      voq = tracked_list[i];
-      if (voq / DESTINATIONS == top && announced[voq] && packets[voq].size() != 0 && !awaiting[voq] &&
+      voq = class_members[top][i];
+      if (announced[voq] && packets[voq].size() != 0 && !awaiting[voq] &&
           credited_now(voq) && cycle - credited_at[voq] >= CREDIT_SETTLE &&
-          cycle - announced_at[voq] >= NOTIFY_SETTLE && cycle - returned_at[voq] >= RETURN_SETTLE &&
-          able_to_send(voq))
+          cycle - announced_at[voq] >= NOTIFY_SETTLE && cycle - returned_at[voq] >= RETURN_SETTLE)
         count++;
     end
     return count >= lookahead_entries;
@@ -675,15 +895,19 @@ module voq_scheduler_tb;
       packets[voq].delete();
       announced[voq] = 1'b0;
       awaiting[voq] = 1'b0;
-      deficit[voq] = 0;
+      set_deficit(voq, 0);
       fresh[voq] = 1'b0;
-      deficit_known[voq] = 1'b1;
+      withdraw_count[voq] = 0;
+      if (port_backlogged[voq]) backlog_end[voq] = cycle;
+      port_backlogged[voq] = 1'b0;
+      longest_sent[voq] = 0;
+      chain_next[voq] = -1;
       keep_depth[voq] = 0;
       refill_left[voq] = 0;
       respawn_left[voq] = 0;
     end
     for (int d = 0; d < DESTINATIONS; d++) begin
-      quantum[d] = 1024;
+      quantum[d] = QUANTUM_RESET;
       quantum_pending[d] = 0;
     end
     notify_fifo.delete();
@@ -693,6 +917,7 @@ module voq_scheduler_tb;
     awaiting_count = 0;
     latency_voq = -1;
     condition_run = 0;
+    command_deadline.delete();
   endfunction
 
   // CORE MONITOR
@@ -724,8 +949,8 @@ module voq_scheduler_tb;
       if (cycle + FABRIC_CLEAR_EDGES > clear_end) clear_end = cycle + FABRIC_CLEAR_EDGES;
       if (!core_rst_n || cycle - core_release_cycle <= CORE_READY_EDGES) extend_clear();
       for (int voq = 0; voq < VOQS; voq++) begin
+        if (credit_until[voq] >= cycle && (packets[voq].size() != 0 || awaiting[voq])) withdraw_count[voq]++;
         if (credit_until[voq] >= cycle) credit_until[voq] = clear_end;
-        if (packets[voq].size() != 0 || awaiting[voq]) deficit_known[voq] = 1'b0;
       end
     end
     if (fabric_rst_n === 1'b1) fabric_low_seen = 1'b0;
@@ -744,9 +969,11 @@ module voq_scheduler_tb;
       end
 
       // one grant per cycle under the throughput clause
+      if (condition_run >= RATE_HOLD) condition_cycles++;
       if (condition_run >= RATE_HOLD && cmd_valid !== 1'b1) begin
         rate_misses++;
-        fail($sformatf("no command while the top class held %0d VOQs able to send", lookahead_entries));
+        fail($sformatf("no command while the top class held %0d VOQs ready under the throughput clause",
+                       lookahead_entries));
       end
       if (rate_condition()) condition_run++;
       else condition_run = 0;
@@ -756,6 +983,13 @@ module voq_scheduler_tb;
       foreach (late[i]) begin
         fail($sformatf("no command for VOQ %0d by edge %0d", late[i], command_due[late[i]]));
         command_due.delete(late[i]);
+      end
+      late.delete();
+      foreach (command_deadline[voq]) if (cycle > command_deadline[voq]) late.push_back(voq);
+      foreach (late[i]) begin
+        fail($sformatf("no command for VOQ %0d within %0d edges of its notification", late[i],
+                       command_deadline[late[i]] - command_since[late[i]]));
+        command_deadline.delete(late[i]);
       end
 
       // idle latency
@@ -1148,6 +1382,14 @@ module voq_scheduler_tb;
     return int'(signed'(voq_cases[i][15:0]));
   endfunction
 
+  function automatic void expect_fold(int voq, int expected);
+    int value;
+    if (!known_deficit(voq, value))
+      fail($sformatf("bench fold leaves the deficit of VOQ %0d open, model %0d", voq, expected));
+    else if (value != expected)
+      fail($sformatf("bench fold gives deficit %0d for VOQ %0d, model %0d", value, voq, expected));
+  endfunction
+
   function automatic void set_quantum(int destination, int value);
     if (quantum[destination] != value) config_write_quantum(destination, value);
   endfunction
@@ -1249,10 +1491,9 @@ module voq_scheduler_tb;
       voq = case_voq(i);
       enqueue(voq, case_length(i));
       wait_quiet(SETTLE_IDLE);
-      if (deficit[voq] != case_deficit(i))
-        fail($sformatf("bench fold gives deficit %0d for VOQ %0d, model %0d", deficit[voq], voq, case_deficit(i)));
+      expect_fold(voq, case_deficit(i));
       config_read_deficit(voq, case_deficit(i));
-      wait_quiet(SETTLE_IDLE);
+      wait_quiet(WAIVER_IDLE);
     end
     $display("FIGURE idle_latency_cycles %0d", latency_worst);
     if (latency_measured != case_count)
@@ -1270,7 +1511,7 @@ module voq_scheduler_tb;
         for (int word = 0; word < 4; word++) begin
           voq = voq_of(class_index, word * 32 + (class_index * 11 + word * 7 + k * 13) % 32);
           enqueue(voq, 64 + 97 * word + 13 * class_index);
-          wait_quiet(SETTLE_IDLE);
+          wait_quiet(WAIVER_IDLE);
         end
     if (latency_measured != 96) fail($sformatf("%0d of 96 idle notifications measured", latency_measured));
     latency_exact = 0;
@@ -1305,7 +1546,7 @@ module voq_scheduler_tb;
       chosen = '{first, second, held};
       foreach (chosen[i]) begin
         grant(chosen[i]);
-        set_quantum(chosen[i] % DESTINATIONS, 1024);
+        set_quantum(chosen[i] % DESTINATIONS, QUANTUM_RESET);
       end
       wait_credits();
       wait_quiet(SETTLE_IDLE);
@@ -1340,7 +1581,7 @@ module voq_scheduler_tb;
     voqs = '{base, base + 4, base + 8, base + 10, base + 12};
     foreach (voqs[i]) begin
       grant(voqs[i]);
-      set_quantum(voqs[i] % DESTINATIONS, 1024);
+      set_quantum(voqs[i] % DESTINATIONS, QUANTUM_RESET);
     end
     wait_credits();
     wait_quiet(SETTLE_IDLE);
@@ -1409,8 +1650,8 @@ module voq_scheduler_tb;
     grant(warm);
     grant(waiting);
     grant(wanted);
-    set_quantum(waiting % DESTINATIONS, 1024);
-    set_quantum(wanted % DESTINATIONS, 1024);
+    set_quantum(waiting % DESTINATIONS, QUANTUM_RESET);
+    set_quantum(wanted % DESTINATIONS, QUANTUM_RESET);
     withdraw(filler);
     withdraw(blocker);
     wait_credits();
@@ -1449,7 +1690,7 @@ module voq_scheduler_tb;
     blocker = voq_of((class_index + 2) % 8, 60 + index);
     grant(warm);
     grant(waiting);
-    set_quantum(waiting % DESTINATIONS, 1024);
+    set_quantum(waiting % DESTINATIONS, QUANTUM_RESET);
     foreach (fillers[i]) withdraw(fillers[i]);
     withdraw(blocker);
     wait_credits();
@@ -1645,8 +1886,7 @@ module voq_scheduler_tb;
     drain(60000);
     for (int i = 0; i < case_count; i++) begin
       voq = case_voq(i);
-      if (deficit[voq] != case_deficit(i))
-        fail($sformatf("bench fold gives deficit %0d for VOQ %0d, model %0d", deficit[voq], voq, case_deficit(i)));
+      expect_fold(voq, case_deficit(i));
       config_read_deficit(voq, case_deficit(i));
     end
     drain(2000);
@@ -1891,12 +2131,15 @@ module voq_scheduler_tb;
   endtask
 
   // RUN: R7, NOTIFICATION INTO A BANK UNDER VISITS
+  // The deep VOQs stay backlogged through every round, so a fresh VOQ of the
+  // class always keeps its debt.
   task automatic run_bank();
     int voq;
     int expected;
     int length;
-    for (int d = 0; d < 16; d++) set_quantum(d * 4, 16);
-    set_quantum(64, 700);
+    int last [2];
+    for (int d = 0; d < 16; d++) set_quantum(d * 4, 2);
+    set_quantum(64, 88);
     set_quantum(68, 1);
     for (int d = 0; d < 16; d++) grant(voq_of(6, d * 4));
     grant(voq_of(6, 64));
@@ -1904,22 +2147,26 @@ module voq_scheduler_tb;
     grant(voq_of(6, 13));
     wait_credits();
     wait_quiet(4);
-    for (int d = 0; d < 16; d++) deep_voq(voq_of(6, d * 4), 3, 3, 1500, 1500);
+    for (int d = 0; d < 16; d++) deep_voq(voq_of(6, d * 4), 3, 40, 1500, 1500);
     wait_cycles(30);
 
     // bank 0 is visited every cycle, while VOQs of the same bank are notified
+    last = '{0, 0};
     for (int round = 0; round < 12; round++) begin
       voq = round % 2 == 0 ? voq_of(6, 64) : voq_of(6, 68);
       length = 500 + round * 300;
       enqueue(voq, length);
       while (packets[voq].size() != 0 || awaiting[voq]) wait_cycles(1);
       wait_cycles(SETTLE_IDLE);
-      expected = quantum[voq % DESTINATIONS] - length;
-      if (deficit[voq] != expected) fail("bench fold disagrees with the fresh rule");
+      expected = add_quanta(last[round % 2] > 0 ? 0 : last[round % 2], QUANTUM_UNIT * quantum[voq % DESTINATIONS]) -
+                 length;
+      last[round % 2] = expected;
+      expect_fold(voq, expected);
       config_read_deficit(voq, expected);
       enqueue(voq_of(6, 13), 100);
       wait_cycles(20);
     end
+    stop_refills();
     drain(40000);
     check_rest();
   endtask
@@ -1998,6 +2245,361 @@ module voq_scheduler_tb;
     check_rest();
   endtask
 
+  // RUN: S1, NOTIFICATION THAT CANCELS EMPTY PENDING
+  // VOQ lone is alone in its leaf word while deep VOQs of the three other
+  // words keep the engine retiring and fetching words. Notifications of
+  // uncredited VOQs and credit toggles hold the eligibility write port from
+  // before the empty head return of lone, so its deferred clear waits and a
+  // fetch of the word can find nothing and clear the summary bit. The next
+  // notification of lone cancels empty pending, and no other write touches
+  // the word, so that notification must set the bit again.
+  int spare_voqs [$];           // uncredited, each notified once to write the eligibility macro
+  int used_voqs [$];
+  int toggle_voqs [$];          // never backlogged, granted and withdrawn in turn
+  bit write_hold = 1'b0;
+
+  task automatic hold_write_port();
+    int toggle;
+    toggle = 0;
+    while (write_hold) begin
+      if (notify_fifo.size() < 2 && spare_voqs.size() != 0) begin
+        used_voqs.push_back(spare_voqs[0]);
+        enqueue(spare_voqs.pop_front(), 64);
+      end
+      if (credit_fifo.size() < 2) begin
+        if (toggle % 2 == 0) grant(toggle_voqs[toggle / 2 % toggle_voqs.size()]);
+        else withdraw(toggle_voqs[toggle / 2 % toggle_voqs.size()]);
+        toggle++;
+      end
+      wait_cycles(1);
+    end
+  endtask
+
+  task automatic run_summary();
+    int lone;
+    int busy [$];
+    longint returned;
+    longint start;
+    lone = voq_of(7, 5);
+    busy = '{40, 45, 72, 77, 104, 109};
+    foreach (busy[i]) busy[i] = voq_of(7, busy[i]);
+
+    // spare VOQs sit in head banks 2 and 3, so their notifications never
+    // wait on a head return of lone or of the busy VOQs in banks 0 and 1
+    for (int class_index = 0; class_index < 7; class_index++)
+      if (class_index != 2)
+        for (int d = 2; d < DESTINATIONS; d += 4) begin
+          spare_voqs.push_back(voq_of(class_index, d));
+          spare_voqs.push_back(voq_of(class_index, d + 1));
+        end
+    for (int d = 100; d < 116; d++) toggle_voqs.push_back(voq_of(2, d));
+    grant(lone);
+    foreach (busy[i]) begin
+      grant(busy[i]);
+      set_quantum(busy[i] % DESTINATIONS, 64);
+    end
+    wait_credits();
+    wait_quiet(SETTLE_IDLE);
+
+    // one packet per turn, so the busy words finish their passes and the
+    // slots turn over
+    foreach (busy[i]) begin
+      turnaround_fixed[busy[i]] = 4;
+      deep_voq(busy[i], 2, 100000, 512, 512);
+    end
+    turnaround_fixed[lone] = 12;
+    wait_cycles(40);
+
+    for (int offset = -4; offset <= 12; offset++) begin
+      enqueue(lone, 200);
+      while (!awaiting[lone]) wait_cycles(1);
+      returned = cycle + 12;
+      while (cycle < returned - 6) wait_cycles(1);
+
+      // writes elsewhere on every cycle until lone is notified again
+      write_hold = 1'b1;
+      fork
+        hold_write_port();
+      join_none
+      while (cycle < returned + offset) wait_cycles(1);
+      deadline_request[lone] = 20;
+      enqueue(lone, 300);
+      while (deadline_request.exists(lone)) wait_cycles(1);
+      wait_cycles(4);
+      write_hold = 1'b0;
+
+      start = cycle;
+      while ((packets[lone].size() != 0 || awaiting[lone]) && cycle - start < 400) wait_cycles(1);
+      if (packets[lone].size() != 0) begin
+        fail($sformatf("VOQ %0d starved after its notification %0d edges from its empty head return", lone, offset));
+        break;
+      end
+      wait_cycles(2);
+    end
+    $display("FIGURE summary_worst_command_cycles %0d", deadline_worst);
+
+    stop_refills();
+    foreach (used_voqs[i]) grant(used_voqs[i]);
+    drain(40000);
+    check_rest();
+  endtask
+
+  // RUN: S2, OUTSTANDING THROUGH A WITHDRAWAL OR A FABRIC RESET
+  // The head return of the first command is far off while the credit is
+  // withdrawn and granted again, so only an outstanding bit that survives the
+  // withdrawal keeps a second command, with the stale length, from leaving.
+  task automatic run_outstanding();
+    int voq;
+    voq = voq_of(6, 10);
+    grant(voq);
+    wait_credits();
+    turnaround_fixed[voq] = 30;
+
+    // after the first command, two packets or one
+    for (int delay = 0; delay < 8; delay++)
+      for (int depth = 2; depth >= 1; depth--) begin
+        enqueue(voq, 64);
+        if (depth == 2) enqueue(voq, 1500);
+        while (!awaiting[voq]) wait_cycles(1);
+        wait_cycles(delay);
+        withdraw(voq);
+        wait_cycles(8);
+        grant(voq);
+        drain(2000);
+      end
+
+    // at every phase around the first command
+    for (int delay = 0; delay < 8; delay++) begin
+      enqueue(voq, 64);
+      enqueue(voq, 1500);
+      wait_cycles(delay);
+      withdraw(voq);
+      wait_cycles(8);
+      grant(voq);
+      drain(2000);
+    end
+
+    // fabric reset in place of the withdrawal, grant in its first cycle
+    turnaround_fixed[voq] = 150;
+    for (int depth = 2; depth >= 1; depth--) begin
+      enqueue(voq, 64);
+      if (depth == 2) enqueue(voq, 1500);
+      while (!awaiting[voq]) wait_cycles(1);
+      fabric_reset_assert();
+      repeat (8) @(posedge fabric_clk);
+      fabric_reset_release(voq);
+      wait_clear();
+      drain(4000);
+    end
+    turnaround_fixed[voq] = 0;
+    $display("FIGURE outstanding_early_commands %0d", early_commands);
+    check_rest();
+  endtask
+
+  // RUN: S3, DRR WEIGHTS
+  // Even destinations have twice the quantum of odd ones and both cover the
+  // packet, so the clause holds and heavy VOQs send two packets per turn.
+  task automatic run_weights();
+    int window;
+    int length;
+    real expected;
+    real tolerance;
+    real rate;
+    real ratio;
+    longint start_bytes [2];
+    longint bytes [2];
+    load_voq_cases("tests/cases/weights.hex");
+    window = case_number(0);
+    expected = real'(case_value(0) >> 12) / 1000.0;
+    tolerance = real'(case_value(0) & 12'hfff) / 1000.0;
+    length = case_length(1);
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      set_quantum(d, d % 2 == 0 ? case_quantum(1) : case_quantum(2));
+      grant(voq_of(7, d));
+    end
+    wait_credits();
+    wait_quiet(SETTLE_IDLE);
+    for (int d = 0; d < DESTINATIONS; d++) deep_voq(voq_of(7, d), 3, 1000, length, length);
+    wait_cycles(400);
+
+    start_bytes = '{0, 0};
+    for (int d = 0; d < DESTINATIONS; d++) start_bytes[d % 2] += bytes_sent[voq_of(7, d)];
+    measure_rate(window, "weights_grant_rate_pct", rate);
+    bytes = '{0, 0};
+    for (int d = 0; d < DESTINATIONS; d++) bytes[d % 2] += bytes_sent[voq_of(7, d)];
+    ratio = real'(bytes[0] - start_bytes[0]) / real'(bytes[1] - start_bytes[1]);
+    $display("FIGURE weights_byte_ratio %0.3f", ratio);
+    if (rate < 100.0) fail($sformatf("grant rate %0.1f%% below 100%% with quanta that cover the packets", rate));
+    if (ratio < expected - tolerance || ratio > expected + tolerance)
+      fail($sformatf("heavy to light byte ratio %0.3f, model %0.3f within %0.3f", ratio, expected, tolerance));
+    stop_refills();
+    drain(40000);
+
+    // reset quantum, 1,500-byte packets
+    for (int d = 0; d < DESTINATIONS; d++) set_quantum(d, QUANTUM_RESET);
+    wait_quiet(SETTLE_IDLE);
+    for (int d = 0; d < DESTINATIONS; d++) deep_voq(voq_of(7, d), 3, 40, 1500, 1500);
+    wait_cycles(200);
+    measure_rate(2000, "weights_reset_grant_rate_pct", rate);
+    if (rate < 100.0) fail($sformatf("grant rate %0.1f%% below 100%% at the reset quantum", rate));
+    stop_refills();
+    drain(40000);
+    check_rest();
+  endtask
+
+  // RUN: S4, FOUR VOQS IN FOUR LEAF WORDS
+  // Each word holds one chain of two-packet VOQs from destination 0, 32, 64
+  // or 96. The first command of a VOQ notifies its neighbour, so every word
+  // keeps a VOQ that is backlogged, credited and not awaiting its head return
+  // while the one before it waits for its return and sends its second packet.
+  task automatic run_words();
+    real rate;
+    longint held;
+    chain_depth = 2;
+    chain_trigger = 1;
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      grant(voq_of(7, d));
+      chain_next[voq_of(7, d)] = voq_of(7, d / 32 * 32 + (d + 1) % 32);
+      length_low[voq_of(7, d)] = 64;
+      length_high[voq_of(7, d)] = 1500;
+    end
+    wait_credits();
+    for (int word = 0; word < 4; word++)
+      repeat (chain_depth) enqueue(voq_of(7, word * 32), random_range(64, 1500));
+    wait_cycles(100);
+
+    held = condition_cycles;
+    measure_rate(3000, "words_grant_rate_pct", rate);
+    $display("FIGURE words_clause_held_pct %0.1f", 100.0 * real'(condition_cycles - held) / 3000.0);
+    if (rate < 100.0) fail($sformatf("grant rate %0.1f%% below 100%% with a ready VOQ in each leaf word", rate));
+    if (condition_cycles - held < 2900)
+      fail($sformatf("throughput clause held on %0d edges of the window only", condition_cycles - held));
+    for (int d = 0; d < DESTINATIONS; d++) chain_next[voq_of(7, d)] = -1;
+    drain(20000);
+    check_rest();
+  endtask
+
+  // RUN: S5, DEBT OF A VOQ THAT EMPTIES AFTER EVERY PACKET
+  // A is notified again right after each empty head return, so each of its
+  // visits is fresh. Its debt must be kept while B and the others stay
+  // backlogged, which gives A and B equal bytes. Then A, deep in debt at a
+  // small quantum, is notified into an idle block and the debt is waived.
+  task automatic run_debt();
+    int window;
+    int tolerance;
+    int first;
+    int second;
+    int warm;
+    int measured;
+    int last;
+    longint start_bytes [2];
+    longint bytes [2];
+    load_voq_cases("tests/cases/debt.hex");
+    window = case_number(0);
+    tolerance = case_value(0);
+    first = case_voq(1);
+    second = case_voq(2);
+    last = case_count - 1;
+    for (int i = 1; i < last; i++) begin
+      set_quantum(case_voq(i) % DESTINATIONS, case_quantum(i));
+      grant(case_voq(i));
+      turnaround_fixed[case_voq(i)] = 3;
+    end
+    wait_credits();
+    wait_quiet(SETTLE_IDLE);
+
+    for (int i = 2; i < last; i++) deep_voq(case_voq(i), 2, 60, case_length(i), case_length(i));
+    single_voq(first, 1000, 2, case_length(1), case_length(1));
+    share_class = first / DESTINATIONS;
+    share_count = 0;
+    share_target = -1;
+    warm = 2 * (last - 1);
+    while (share_count < warm) wait_cycles(1);
+    start_bytes = '{bytes_sent[first], bytes_sent[second]};
+    while (share_count < warm + window) wait_cycles(1);
+    bytes = '{bytes_sent[first] - start_bytes[0], bytes_sent[second] - start_bytes[1]};
+    share_class = -1;
+    $display("FIGURE debt_bytes_a %0d", bytes[0]);
+    $display("FIGURE debt_bytes_b %0d", bytes[1]);
+    if (bytes[0] - bytes[1] > tolerance || bytes[1] - bytes[0] > tolerance)
+      fail($sformatf("VOQ %0d sent %0d bytes and VOQ %0d %0d bytes in %0d commands, tolerance %0d", first, bytes[0],
+                     second, bytes[1], window, tolerance));
+    stop_refills();
+    drain(60000);
+    for (int i = 1; i < last; i++) expect_fold(case_voq(i), case_deficit(i));
+
+    // waiver in an idle block
+    set_quantum(first % DESTINATIONS, case_quantum(last));
+    wait_quiet(WAIVER_IDLE);
+    measured = latency_measured;
+    enqueue(first, case_length(last));
+    wait_quiet(SETTLE_IDLE);
+    if (latency_measured != measured + 1) fail($sformatf("notification of VOQ %0d not taken as idle", first));
+    else $display("FIGURE debt_waiver_latency_cycles %0d", latency_last);
+    expect_fold(first, case_deficit(last));
+    config_read_deficit(first, case_deficit(last));
+    wait_quiet(SETTLE_IDLE);
+    check_rest();
+  endtask
+
+  // RUN: S6, PREPAID ENTRY REMOVED BY A WITHDRAWAL
+  // Class 7 keeps one grant per cycle, so the entry of the class 3 VOQ waits
+  // until it is withdrawn. Quantum reads hold the grant stage, which fills the
+  // places of class 7 and lets class 3 win a visit. Table 1 is read after each
+  // visit and each withdrawal, and the model gives every word.
+  task automatic run_prepaid();
+    int voq;
+    int top [$];
+    int withdrawals;
+    load_voq_cases("tests/cases/prepaid.hex");
+    voq = case_voq(0);
+    withdrawals = (case_count - 1) / 2;
+    for (int k = 0; k < 16; k++) top.push_back(voq_of(7, k * 8 + 3));
+    foreach (top[i]) grant(top[i]);
+    set_quantum(voq % DESTINATIONS, case_quantum(0));
+    grant(voq);
+    wait_credits();
+    wait_quiet(SETTLE_IDLE);
+    foreach (top[i]) deep_voq(top[i], 4, 1000, 64, 1024);
+    wait_cycles(60);
+
+    for (int k = 0; k < withdrawals; k++) begin
+      if (k == 0) begin
+        enqueue(voq, case_length(0));
+      end else begin
+        grant(voq);
+        wait_credits();
+      end
+      repeat (8) config_read_quantum(k);
+      wait_cycles(30);
+      config_read_deficit_word(voq, 24'(case_value(2 * k)));
+      wait_cycles(10);
+      withdraw(voq);
+      wait_credits();
+      config_read_deficit_word(voq, 24'(case_value(2 * k + 1)));
+      wait_cycles(10);
+      if (commands_sent[voq] != 0) begin
+        fail($sformatf("VOQ %0d sent while class 7 should hold its entry back", voq));
+        break;
+      end
+
+      // the read above has shown the state
+      set_deficit(voq, case_deficit(2 * k + 1), 1'b1);
+      fresh[voq] = 1'b0;
+      withdraw_count[voq] = 0;
+    end
+
+    grant(voq);
+    wait_credits();
+    stop_refills();
+    drain(20000);
+    expect_fold(voq, case_deficit(case_count - 1));
+    config_read_deficit_word(voq, 24'(case_value(case_count - 1)));
+    wait_quiet(SETTLE_IDLE);
+    $display("FIGURE prepaid_deficit %0d", int'(signed'(last_response[15:0])));
+    check_rest();
+  endtask
+
   // MAIN
   initial begin
     int seed;
@@ -2018,17 +2620,23 @@ module voq_scheduler_tb;
       credit_until[voq] = -1;
       credited_at[voq] = 0;
       credit_granted[voq] = 1'b0;
-      deficit[voq] = 0;
+      set_deficit(voq, 0);
       fresh[voq] = 1'b0;
-      deficit_known[voq] = 1'b1;
+      withdraw_count[voq] = 0;
+      port_backlogged[voq] = 1'b0;
+      backlog_start[voq] = -1000;
+      backlog_end[voq] = -1000;
+      longest_sent[voq] = 0;
+      chain_next[voq] = -1;
       bytes_sent[voq] = 0;
       bytes_snapshot[voq] = 0;
       commands_sent[voq] = 0;
       tracked[voq] = 1'b0;
     end
     for (int d = 0; d < DESTINATIONS; d++) begin
-      quantum[d] = 1024;
+      quantum[d] = QUANTUM_RESET;
       quantum_pending[d] = 0;
+      quantum_written_at[d] = -1000;
     end
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("lookahead=%d", lookahead_entries));
@@ -2042,12 +2650,28 @@ module voq_scheduler_tb;
       "latency": run_latency();
       "core_reset": run_core_reset();
       "fabric_reset": run_fabric_reset();
-      "r1_order": run_order();
-      "r2_quantum": run_quantum();
+      "r1_s1_order": begin
+        run_order();
+        run_summary();
+      end
+      "r2_s3_quantum": begin
+        run_quantum();
+        run_weights();
+      end
       "r4_rates": run_rates();
-      "r5_loop": run_loop();
-      "r6_r9_withdraw": run_withdraw();
-      "r7_deficit": run_bank();
+      "r5_s4_loop": begin
+        run_words();
+        run_loop();
+      end
+      "r6_r9_s2_s6_withdraw": begin
+        run_prepaid();
+        run_outstanding();
+        run_withdraw();
+      end
+      "r7_s5_deficit": begin
+        run_bank();
+        run_debt();
+      end
       "config": run_config();
       "random": run_random();
       default: fail($sformatf("unknown test %s", test_name));
@@ -2055,6 +2679,7 @@ module voq_scheduler_tb;
 
     $display("commands %0d, responses %0d, cycles %0d, notifications ahead of their head return %0d",
              dequeue_count, response_count, cycle, early_notifications);
+    $display("throughput clause enforced on %0d edges", condition_cycles);
     if (rate_misses != 0) $display("missed %0d required grants", rate_misses);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);
