@@ -9,11 +9,11 @@ case "$simulator" in
 esac
 runs=("$@")
 if [ "${#runs[@]}" -eq 0 ]; then
-  runs=(workload latency core_reset fabric_reset r1_order r2_quantum r4_rates r5_loop r6_r9_withdraw r7_deficit
-        config random)
+  runs=(workload latency core_reset fabric_reset r1_s1_order r2_s3_quantum r4_rates r5_s4_loop r6_r9_s2_s6_withdraw
+        r7_s5_deficit config random)
 fi
 
-BUILD=build/bench
+BUILD="${BENCH_BUILD:-build/bench}"
 PERIOD_NS=1.176
 THREADS=4
 mkdir -p "$BUILD/logs"
