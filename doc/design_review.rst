@@ -9,9 +9,11 @@ faults below, most severe first, and the specification carries every fix. A
 later change to the architecture gets the same review.
 
 The last two columns name the testbench runs that cover each finding and
-their result as it stands. Every run passes in both simulators on the RTL of
-commit 8b5e4cf with ``LOOKAHEAD_ENTRIES`` = 4. The random run adds random
-traffic on all streams.
+their result as it stands. Every run passes in both simulators, and against
+the reference model's transcript replay, on the RTL of commit bf949bc with
+``LOOKAHEAD_ENTRIES`` = 4. The random run adds random traffic on all
+streams. The bench keeps twelve runs, so the cases of the second review ride
+in the runs of the first whose subject they share.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +34,7 @@ traffic on all streams.
      - Fresh bit per VOQ. An empty head return for a fresh VOQ leaves it
        backlogged with the notified length, so every order gives one
        outcome, which the interface states.
-     - r1_order
+     - r1_s1_order
      - passes
    * - R2
      - A 9,000-byte head with quantum 4,095 needs three visits, so the idle
@@ -40,10 +42,11 @@ traffic on all streams.
        stalls every class below. A quantum above the length wraps the 16-bit
        deficit.
      - critical
-     - Signed deficit saturating at both ends. A fresh VOQ reads its deficit
-       as zero, so its first visit always sends. Quantum 0 is refused, and
-       the reset value is 1,024.
-     - latency, r2_quantum, config
+     - Signed deficit saturating at both ends. A fresh VOQ in an idle class
+       has its debt waived, so its first visit always sends (this replaced
+       reading the deficit as zero, see S5). Quantum 0 is refused, and the
+       reset value is 2,048 units of 8 bytes.
+     - latency, r2_s3_quantum, config
      - passes, idle latency 6 cycles
    * - R3
      - With all 128 class-7 VOQs eligible, every move to the next leaf word
@@ -53,7 +56,7 @@ traffic on all streams.
      - Each engine holds four leaf words in word slots, each word in one
        slot only, and can visit from any slot with a candidate, so a word
        change costs no visit.
-     - workload, r6_r9_withdraw
+     - workload, r6_r9_s2_s6_withdraw
      - passes, one grant per cycle in its dense and sparse windows
    * - R4
      - With single-packet VOQs every grant brings an empty head return and a
@@ -66,8 +69,10 @@ traffic on all streams.
        cancels them. Eligibility writes are masked and never read, so the
        read port serves leaf fetches only.
      - r4_rates
-     - passes. The burst keeps one grant per cycle. The single-packet rate
-       is 80.8%, printed and not bound.
+     - passes. The burst keeps one grant per cycle. On single-packet VOQs
+       every cycle in which the clause's condition had held for six cycles
+       gets a command. The rate over the whole window is printed, 77.0%
+       (80.8% before the second review's changes).
    * - R5
      - Exactly four deep VOQs in class 7 and a one-cycle QM turnaround. Each
        VOQ can be revisited only every 7 cycles, so the rate is 4/7, while
@@ -75,10 +80,11 @@ traffic on all streams.
      - major
      - Head returns go straight to the outstanding map and the engine. The
        specification derives the loop (R = 5 cycles plus the QM turnaround q) and
-       states the clause for VOQs that are backlogged, credited, not
-       awaiting their head return and able to send. No design with one
-       dequeue outstanding per VOQ can do better.
-     - workload, r5_loop
+       states the clause for VOQs that are backlogged, credited and not
+       awaiting their head return. No design with one dequeue outstanding
+       per VOQ can do better. The clause first also asked that the VOQs be
+       able to send, which S3 removed.
+     - workload, r5_s4_loop
      - passes. Four deep VOQs give 66.7% at q = 1 and 49.9% at q = 3, as
        N / (R + q) predicts.
    * - R6
@@ -89,7 +95,7 @@ traffic on all streams.
      - major
      - Every eligibility write issued in or after a fetch's read cycle
        patches the fetched word before the engine adopts it.
-     - r6_r9_withdraw
+     - r6_r9_s2_s6_withdraw
      - passes
    * - R7
      - A notification's deficit clear waits on a deficit bank that visit
@@ -98,7 +104,7 @@ traffic on all streams.
      - major
      - The fresh map replaces the clear, so the deficit banks have one
        writer.
-     - r7_deficit
+     - r7_s5_deficit
      - passes
    * - R8
      - A core reset alone in mid-traffic. The sweep clears the credited bits
@@ -120,5 +126,101 @@ traffic on all streams.
        reset, drops matching entries and visits in V0 and V1 and clears
        their outstanding bits. The interface bounds the last cycle at which
        a withdrawn credit can release a command.
-     - r6_r9_withdraw, fabric_reset
+     - r6_r9_s2_s6_withdraw, fabric_reset
      - passes
+
+Second review
+-------------
+
+A second review of the plan worked six more cases through it. Three of them
+held against the plan and the RTL, and the fixes below are in the
+specification, the reference model and the RTL. The other three had already
+been handled by the RTL as built, and each now has a directed run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 26 14 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - result
+   * - S1
+     - VOQ A is alone in its leaf word. Its empty head return sets empty
+       pending while other events hold the eligibility write port, a fetch
+       masks A and clears the summary bit, and A's next notification only
+       cancels empty pending. If that notification wrote nothing, the summary
+       bit would stay clear and A would never be visited.
+     - critical
+     - Already handled. Every notification writes its backlogged bit, sets
+       the summary bit and wins over a fetch's clear in the same cycle. The
+       specification now says so.
+     - r1_s1_order
+     - passes. The worst command comes 17 cycles after the notification,
+       against a bound of 20. A copy of the RTL whose notification sets the
+       summary bit only when it cancels no empty-pending bit fails it.
+   * - S2
+     - A withdrawal after A's command has left clears A's outstanding bit. A
+       new grant lets A be visited again before its head return, with the
+       old head length, and the late head return clears the second
+       command's bit.
+     - critical
+     - Already handled. Only VOQs removed from an entry or from V0 and V1
+       lose their outstanding bit, and a command that has left keeps it
+       until its head return. The specification now says so.
+     - r6_r9_s2_s6_withdraw
+     - passes, no early command. A copy that clears the outstanding bit of
+       every withdrawn VOQ fails it.
+   * - S3
+     - With one visit per packet and one quantum per visit, no quantum gives
+       both a 2:1 weight and one grant per cycle on 512-byte packets, and the
+       reset quantum gives 68% on 1,500-byte packets. The clause had been
+       narrowed to VOQs able to send.
+     - critical
+     - One quantum per turn and one turn per pass of the word, with a VOQ
+       that keeps a positive deficit visited again after each head return.
+       Quanta are in units of 8 bytes, and the reset value of 16,384 bytes
+       covers every length. Words stay in their slots until their round
+       ends, every slot restarts when nothing is left to visit, and the
+       slot order moves on by one each round. The clause drops "able to
+       send" and asks for quanta that cover the lengths.
+     - r2_s3_quantum, workload
+     - passes. Byte ratio 2.000 at 100% of the cycles, and 100% at the reset
+       quantum with 1,500-byte packets. A copy that adds the quantum at
+       every visit fails it.
+   * - S4
+     - Four eligible VOQs, one in each leaf word and replaced by a
+       neighbour as each is served. With one current and one prefetched word
+       an engine visits every second cycle.
+     - major
+     - Already handled. The engine holds all four words of its class in word
+       slots and visits from any slot with a candidate, so a word change
+       costs no visit.
+     - r5_s4_loop
+     - passes. 100% of the cycles, with the clause held on every edge of the
+       window. A copy that offers candidates from two slots only fails it.
+   * - S5
+     - A VOQ whose next packet arrives just after it empties is fresh at
+       every visit, reads its deficit as zero and escapes its debt, so with
+       9,216-byte packets it gets nine times the share of an equal VOQ.
+     - major
+     - A fresh visit drops only a positive deficit. The debt is waived only
+       when no other VOQ of the class is backlogged and credited, which
+       keeps the idle latency bound.
+     - r7_s5_deficit, latency
+     - passes. A and B send 221,184 bytes each, and the waived debt still
+       gives an idle latency of 6 cycles. A copy whose fresh visits read the
+       deficit as zero fails it.
+   * - S6
+     - A withdrawal removes a lookahead entry whose visit had stored the
+       charge. The packet stays queued and is charged again when it is next
+       visited, once for every withdrawal while an entry waits.
+     - major
+     - Prepaid bit per VOQ, set when a charged entry is removed. The next
+       visit that sends does not subtract the length. Core reset clears it.
+     - r6_r9_s2_s6_withdraw
+     - passes. The deficit after four withdrawals is -4,096, one charge for
+       the packet, and the prepaid bit reads 1 while the VOQ waits. A copy
+       that never sets the prepaid bit fails it.
