@@ -1917,7 +1917,57 @@ module voq_scheduler_tb;
     share_class = -1;
     stop_refills();
     drain(60000);
+    pointer_across_slots(6);
     check_rest();
+  endtask
+
+  // ROUND-ROBIN POINTER ACROSS SLOTS
+  // VOQ late waits on its head return while early is sent, and VOQ other in
+  // the next word is sent while slot 0 has no candidate. Deep VOQs of the
+  // class above then take every visit until both VOQs of slot 0 are back.
+  // Slot 0 must go on from the bit after early, so late comes first.
+  task automatic pointer_across_slots(int class_index);
+    int early;
+    int late;
+    int other;
+    int hogs [$];
+    early = voq_of(class_index, 3);
+    late = voq_of(class_index, 20);
+    other = voq_of(class_index, 37);
+    for (int k = 0; k < 16; k++) hogs.push_back(voq_of(class_index + 1, k * 7 % DESTINATIONS));
+    foreach (hogs[i]) begin
+      grant(hogs[i]);
+      set_quantum(hogs[i] % DESTINATIONS, QUANTUM_RESET);
+      turnaround_fixed[hogs[i]] = 2;
+    end
+    grant(early);
+    grant(late);
+    grant(other);
+    set_quantum(early % DESTINATIONS, QUANTUM_RESET);
+    set_quantum(late % DESTINATIONS, QUANTUM_RESET);
+    set_quantum(other % DESTINATIONS, QUANTUM_RESET);
+    wait_credits();
+    wait_quiet(SETTLE_IDLE);
+
+    turnaround_fixed[late] = 60;
+    turnaround_fixed[early] = 12;
+    turnaround_fixed[other] = 3;
+    order_class = class_index;
+    order_expected = '{late, early, other, late};
+    deep_voq(late, 3, 3, 64, 64);
+    while (!awaiting[late]) wait_cycles(1);
+    deep_voq(early, 3, 3, 64, 64);
+    deep_voq(other, 3, 3, 64, 64);
+    wait_cycles(2);
+    foreach (hogs[i]) deep_voq(hogs[i], 4, 80, 64, 64);
+    drain(20000);
+    if (order_expected.size() != 0)
+      fail($sformatf("class %0d left %0d commands of its slot order", class_index, order_expected.size()));
+    order_class = -1;
+    foreach (hogs[i]) turnaround_fixed[hogs[i]] = 0;
+    turnaround_fixed[early] = 0;
+    turnaround_fixed[late] = 0;
+    turnaround_fixed[other] = 0;
   endtask
 
   // RUN: R4, SINGLE-PACKET VOQS AND A CREDIT BURST
@@ -2050,7 +2100,51 @@ module voq_scheduler_tb;
       grant(voq);
       drain(4000);
     end
+    mirror_writes(1);
     check_rest();
+  endtask
+
+  // WRITES OF THE MIRROR CLASS
+  // Deep VOQs hold all four words of class 1, and class 3 has the same word
+  // indices. Notifications and grants of class 3 at the destinations of idle
+  // and of uncredited VOQs of class 1 must leave the slots of class 1 alone.
+  task automatic mirror_writes(int class_index);
+    int holders [4];
+    int idle [4];
+    int withheld [4];
+    for (int word = 0; word < 4; word++) begin
+      holders[word] = voq_of(class_index, word * 32 + 20);
+      idle[word] = voq_of(class_index, word * 32 + 5 + word);
+      withheld[word] = voq_of(class_index, word * 32 + 11 + word);
+    end
+    foreach (holders[i]) begin
+      grant(holders[i]);
+      set_quantum(holders[i] % DESTINATIONS, QUANTUM_RESET);
+      grant(idle[i]);
+      withdraw(withheld[i]);
+      grant(idle[i] ^ 256);
+      withdraw(withheld[i] ^ 256);
+    end
+    wait_credits();
+    wait_quiet(SETTLE_IDLE);
+
+    foreach (withheld[i]) enqueue(withheld[i], 100 + i);
+    foreach (holders[i]) begin
+      turnaround_fixed[holders[i]] = 40;
+      deep_voq(holders[i], 2, 10, 64, 64);
+    end
+    wait_cycles(40);
+    foreach (idle[i]) begin
+      enqueue(idle[i] ^ 256, 80 + i);
+      grant(withheld[i] ^ 256);
+      wait_cycles(3);
+    end
+    wait_cycles(60);
+
+    foreach (holders[i]) refill_left[holders[i]] = 0;
+    foreach (withheld[i]) grant(withheld[i]);
+    drain(20000);
+    foreach (holders[i]) turnaround_fixed[holders[i]] = 0;
   endtask
 
   // CREDIT PATTERNS
@@ -2342,6 +2436,83 @@ module voq_scheduler_tb;
     foreach (used_voqs[i]) grant(used_voqs[i]);
     drain(40000);
     check_rest();
+  endtask
+
+  // EMPTY PENDING OF ANOTHER VOQ
+  // Deep VOQs hold all four words of the class while VOQ emptied of each word
+  // waits on its deferred backlogged clear, which writes elsewhere keep back.
+  // VOQ neighbour, four bits below in the same word, is notified meanwhile
+  // and must not wait for that clear.
+  task automatic pending_neighbour(int class_index);
+    int holders [4];
+    int emptied [4];
+    int neighbour [4];
+    int bound;
+    longint start;
+    bound = 24;
+    for (int word = 0; word < 4; word++) begin
+      holders[word] = voq_of(class_index, word * 32 + 20);
+      emptied[word] = voq_of(class_index, word * 32 + 13);
+      neighbour[word] = voq_of(class_index, word * 32 + 9);
+    end
+
+    // spare VOQs in head banks 2 and 3 again, and credit toggles outside the class
+    spare_voqs.delete();
+    used_voqs.delete();
+    toggle_voqs.delete();
+    for (int other = 0; other < 8; other++)
+      if (other != class_index)
+        for (int d = 2; d < DESTINATIONS; d += 4) begin
+          if (!tracked[voq_of(other, d)]) spare_voqs.push_back(voq_of(other, d));
+          if (!tracked[voq_of(other, d + 1)]) spare_voqs.push_back(voq_of(other, d + 1));
+        end
+    for (int d = 0; d < 16; d++) toggle_voqs.push_back(voq_of((class_index + 4) % 8, 64 + 4 * d));
+
+    foreach (holders[i]) begin
+      grant(holders[i]);
+      grant(emptied[i]);
+      grant(neighbour[i]);
+      set_quantum(holders[i] % DESTINATIONS, QUANTUM_RESET);
+      set_quantum(emptied[i] % DESTINATIONS, QUANTUM_RESET);
+      set_quantum(neighbour[i] % DESTINATIONS, QUANTUM_RESET);
+    end
+    wait_credits();
+    wait_quiet(SETTLE_IDLE);
+
+    foreach (holders[i]) begin
+      turnaround_fixed[holders[i]] = 40;
+      deep_voq(holders[i], 2, 10, 64, 64);
+    end
+    wait_cycles(30);
+    foreach (emptied[i]) begin
+      turnaround_fixed[emptied[i]] = 12;
+      enqueue(emptied[i], 200);
+    end
+    while (!awaiting[emptied[0]] && packets[emptied[0]].size() != 0) wait_cycles(1);
+
+    // writes elsewhere on every cycle from before the empty head returns
+    write_hold = 1'b1;
+    fork
+      hold_write_port();
+    join_none
+    foreach (emptied[i]) while (awaiting[emptied[i]]) wait_cycles(1);
+    wait_cycles(2);
+    foreach (neighbour[i]) begin
+      deadline_request[neighbour[i]] = bound;
+      enqueue(neighbour[i], 300);
+    end
+    start = cycle;
+    while (deadline_request.size() != 0 && cycle - start < 200) wait_cycles(1);
+    wait_cycles(bound + 8);
+    write_hold = 1'b0;
+
+    foreach (holders[i]) refill_left[holders[i]] = 0;
+    foreach (used_voqs[i]) grant(used_voqs[i]);
+    drain(40000);
+    foreach (holders[i]) begin
+      turnaround_fixed[holders[i]] = 0;
+      turnaround_fixed[emptied[i]] = 0;
+    end
   endtask
 
   // RUN: S2, OUTSTANDING THROUGH A WITHDRAWAL OR A FABRIC RESET
@@ -2653,6 +2824,7 @@ module voq_scheduler_tb;
       "r1_s1_order": begin
         run_order();
         run_summary();
+        pending_neighbour(2);
       end
       "r2_s3_quantum": begin
         run_quantum();
