@@ -1918,7 +1918,52 @@ module voq_scheduler_tb;
     stop_refills();
     drain(60000);
     pointer_across_slots(6);
+    parity_across_words(4);
     check_rest();
+  endtask
+
+  // PASS PARITY WHEN A WORD MOVES DOWN A SLOT
+  // VOQ 0 of the list sits in word 0 and has one packet a round, with a head
+  // return that is later every round. Its word leaves and rejoins the slots,
+  // so words 1 to 3 move down a slot between a visit and its outcome. The
+  // deep VOQs have a quantum equal to their length, so each turn is one
+  // packet. The first 24 commands are held to the order that the RTL gives,
+  // which a stale pass parity changes from the 22nd command on.
+  task automatic parity_across_words(int class_index);
+    int voqs [$];
+    int pattern [$];
+    voqs = '{voq_of(class_index, 5), voq_of(class_index, 41), voq_of(class_index, 73), voq_of(class_index, 110)};
+    foreach (voqs[i]) grant(voqs[i]);
+    set_quantum(voqs[0] % DESTINATIONS, QUANTUM_RESET);
+    for (int i = 1; i < 4; i++) set_quantum(voqs[i] % DESTINATIONS, 64);
+    wait_credits();
+    wait_quiet(SETTLE_IDLE);
+
+    turnaround_fixed[voqs[1]] = 3;
+    turnaround_fixed[voqs[2]] = 3;
+    turnaround_fixed[voqs[3]] = 5;
+    pattern = '{0, 1, 2, 3, 1, 2, 3, 1, 0, 2, 3, 1, 2, 3, 2, 1, 0, 3, 2, 1, 3, 1, 2, 3};
+    order_class = class_index;
+    foreach (pattern[i]) order_expected.push_back(voqs[pattern[i]]);
+    for (int round = 0; round < 6; round++) begin
+      turnaround_fixed[voqs[0]] = 12 + round;
+      enqueue(voqs[0], 100);
+      if (round == 0) begin
+        wait_cycles(1);
+        for (int i = 1; i < 4; i++) deep_voq(voqs[i], 3, 60, 512, 512);
+      end
+      while (packets[voqs[0]].size() != 0 || awaiting[voqs[0]]) wait_cycles(1);
+      wait_cycles(3);
+    end
+    stop_refills();
+    drain(20000);
+    if (order_expected.size() != 0)
+      fail($sformatf("class %0d left %0d commands of its word order", class_index, order_expected.size()));
+    order_class = -1;
+    foreach (voqs[i]) begin
+      set_quantum(voqs[i] % DESTINATIONS, QUANTUM_RESET);
+      turnaround_fixed[voqs[i]] = 0;
+    end
   endtask
 
   // ROUND-ROBIN POINTER ACROSS SLOTS
