@@ -2,7 +2,7 @@ Integration notes
 =================
 
 The chip holds two copies of ``voq_scheduler``, one for each ingress core. It
-is a hard block of 203.472 x 103.950 um (die of runs r07 and r08), long
+is a hard block of 224.424 x 114.480 um (die of runs r11 and r12), long
 west to east, with the queue manager and the fabric interface on its west side and
 the dequeue engine on its east side. Its behaviour at the pins is specified in the VOQ scheduler interface
 document.
@@ -86,9 +86,9 @@ The block's supply pins are its vertical M7 straps, 0.544 um wide, a VDD and
 a VSS strap side by side every 10.8 um. The chip's M8 straps run west to
 east across the block. We assume VDD and VSS straps alternating every
 10 um, so each net every 20 um, placed symmetric about the block's
-horizontal centre line with a VSS strap on it. For a block 103.95 um tall
-this puts VSS at y = 11.975, 31.975, 51.975, 71.975 and 91.975 um and VDD at
-y = 1.975, 21.975, 41.975, 61.975, 81.975 and 101.975 um, from the south edge. The chip must not widen this
+horizontal centre line with a VSS strap on it. For a block 114.48 um tall
+this puts VSS at y = 17.24, 37.24, 57.24, 77.24 and 97.24 um and VDD at
+y = 7.24, 27.24, 47.24, 67.24, 87.24 and 107.24 um, from the south edge. The chip must not widen this
 pitch.
 
 The feed points are the crossings of each net's M7 straps under the same
@@ -96,8 +96,8 @@ net's M8 straps, where the chip's V7 vias drop onto our straps. The block's
 sign-off takes these points, on M7, as its power sources.
 
 Static IR drop is limited to 2% per rail at the typical corner (0.70 V), and
-the drops of the two levels add. Run r08 (RTL of commit 8b5e4cf) fed the
-block at 76 VDD and 95 VSS points, where the assumed M8 straps cross the
+the drops of the two levels add. Run r12 (RTL of commit bf949bc) fed the
+block at 126 VDD and 105 VSS points, where the assumed M8 straps cross the
 block's M7 straps, and measured the drop below against the plan's split.
 
 .. list-table:: Static IR drop per rail, 0.70 V
@@ -106,23 +106,23 @@ block's M7 straps, and measured the drop below against the plan's split.
 
    * - level
      - plan
-     - run r08
+     - run r12
    * - block, from its M7 straps to cell and macro pins
      - 1.0%, 7.0 mV
-     - 1.46%, 10.25 mV (VSS; VDD 1.45%)
+     - 1.52%, 10.6 mV (VSS; VDD 1.50%)
    * - chip, from its bumps to the block's M7 straps
      - 1.0%, 7.0 mV
-     - 0.54%, 3.75 mV left
+     - 0.48%, 3.4 mV left
    * - total, the limit
      - 2.0%, 14.0 mV
      - 2.0%, 14.0 mV
 
 The block's drop is within the 2% limit but above its planned 1% share.
-With the assumed M8 pitch the chip therefore keeps only 0.54% for its own
+With the assumed M8 pitch the chip therefore keeps only 0.48% for its own
 grid, or it must feed the block's M7 straps more densely. The workload
-draws about 100 mA per rail in run r08 (VOQ scheduler specification,
-section Sign-off results). Most of it is macro power
-taken from the macro's typical-only model, so the current and the drop are
+draws about 106 mA per rail in run r12 (74.3 mW at 0.70 V, VOQ scheduler
+specification, section Sign-off results). Most of it is macro power taken
+from the macro's typical-only model, so the current and the drop are
 estimates.
 
 Views
@@ -157,8 +157,8 @@ Scan
 ----
 
 The block has nine chains. ``scan_in[7:0]`` and ``scan_out[7:0]`` are eight
-chains on ``core_clk`` of 1,114 or 1,115 flops each, and bit 8 is one chain
-on ``fabric_clk`` of 133 flops (run r04). ``scan_en`` selects shift and
+chains on ``core_clk`` of 1,408 or 1,409 flops each, and bit 8 is one chain
+on ``fabric_clk`` of 133 flops (run r11). ``scan_en`` selects shift and
 is also the test enable of the block's clock gates. It must be low in
 functional mode. The chains are ordered by placement, so their order comes
 with the routed netlist.

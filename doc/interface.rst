@@ -644,13 +644,13 @@ in the row.
    * - E
      - R, core cycles from a VOQ's visit to its next visit, less the QM
        turnaround q
-     - 5 (r5_loop, 66.7% at q = 1 and 49.9% at q = 3)
+     - 5 (r5_s4_loop, 66.4% at q = 1 and 49.9% at q = 3)
    * - F
      - last core edge at which a command for a withdrawn VOQ can be sampled,
        from the first core edge after the accepting fabric edge
      - 8. The withdrawal reaches the event lane 5.1 ns at best and 7.5 ns
        at worst after the fabric pins, and a command can follow one cycle
-       later at most. The r6_r9_withdraw run holds every withdrawal to this
+       later at most. The r6_r9_s2_s6_withdraw run holds every withdrawal to this
        bound, with the additions for load given above, and passes.
    * - G
      - last core edge at which a command for a VOQ credited before a fabric

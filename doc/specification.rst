@@ -301,12 +301,13 @@ The visit goes to the first slot with a candidate, counted from a first
 slot that moves on by one at each new round. With a fixed order the VOQs of
 the last word would be visited at the end of every round, and their turns
 would be cut short by the next round each time, so their share would fall
-towards one packet a round. The s3_weights run showed a heavy to light ratio
-of 1.91 instead of 2.00 with a fixed order, and 2.00 with the moving one.
+towards one packet a round. On the RTL that held words without the moving
+first slot, the 2:1 case of the r2_s3_quantum run gave a heavy to light byte
+ratio of 1.909 in Verilator, and the moving first slot gives 2.000.
 
 The four-slot rule dates from commit 8b5e4cf. Before it, slot 0 was evicted only when
 no slot had a candidate, and a word could be fetched again while a slot
-still held it. The r6_r9_withdraw run then found cycles without a command
+still held it. The withdrawal run (now r6_r9_s2_s6_withdraw) then found cycles without a command
 while the top class held four VOQs able to send, because the four slots held
 words 0, 2, 0 and 3 while word 1 had eligible VOQs. The assertion
 ``no_word_twice`` in the engine checks that no word sits in two slots, or in
@@ -461,12 +462,14 @@ Four deep VOQs alone in a class with q = 1 give 4/6 of the cycles, and a
 steady grant per cycle needs at least 5 + q such VOQs in the class. With one dequeue
 outstanding per VOQ no design can do better, because the next head length is
 known only after the head return. The workload run holds the top class at the
-clause's condition. The r5_loop run measures 66.7% at q = 1 and 49.9% at
+clause's condition. The r5_s4_loop run measures 66.4% at q = 1 and 49.9% at
 q = 3, as N / (R + q) predicts for N = 4.
 
-On single-packet VOQs the rate is printed and not bound. The r4_rates run
-measures 80.8% on the RTL of commit 8b5e4cf, against 82.7% before that
-commit.
+On single-packet VOQs every cycle in which the clause's condition has held
+for six cycles must carry a command, and the rate over the window is
+printed. The r4_rates run measures 77.0% on the RTL of commit bf949bc,
+against 80.8% on commit 8b5e4cf. The difference is in cycles where fewer
+than four such VOQs were settled at the ports.
 
 Clocks and modes
 ----------------
@@ -548,9 +551,9 @@ Scan and clock gating
 The block has full scan with nine chains, eight on ``core_clk`` and one on
 ``fabric_clk``, so no chain mixes clocks. ``scan_in[7:0]`` and
 ``scan_out[7:0]`` are the core chains, and bit 8 is the fabric chain. The
-chains are stitched in placement order after global placement. In run r04
-each core chain holds 1,114 or 1,115 flops and the fabric chain 133, so one
-load takes about 5.6 us at 200 MHz. Resets act through
+chains are stitched in placement order after global placement. In run r11
+each core chain holds 1,408 or 1,409 flops and the fabric chain 133, so one
+load takes about 7.0 us at 200 MHz. Resets act through
 the flops' data path, so shift is not disturbed by them. The macros are not
 on the chains.
 
@@ -605,6 +608,10 @@ Size
      - 9,046
      - not broken down
      - 65,022
+   * - run r11, commit bf949bc, DRR turns, prepaid map
+     - 11,404
+     - not broken down
+     - 84,054
 
 The first synthesis counts 52,475 instances, among them 8,465 flops, 35,717
 logic cells, 8,008 inverters, 146 buffers, 128 clock gates and the nine
@@ -660,28 +667,37 @@ and from 10,173 to 10,667 um2, with the same 9,046 registers. The added
 logic finds the words that no slot holds, with and without slot 0, and
 restarts a pass in place.
 
-The planned size of 48,000 instances is corrected to about 65,000. The
-rough count missed three things:
+Commit bf949bc, which carries the second review's DRR rule, grows the
+netlist to 84,054 cells with 11,404 registers (run r11). The charged bits of
+four slots per engine, the served bits of the fourth slot and the prepaid
+map add about 2,300 flops, and their outcome, restart and shift logic and
+the debt waiver's test add the rest.
+
+The planned size of 48,000 instances is corrected to about 84,000. The
+rough count missed four things:
 
 - The four word slots per engine add about 1,000 flops and their logic.
   They are needed for the full rate on sparse leaf words and for the rate
   on single-packet VOQs. Holding each word in one slot and restarting a
   pass in place adds about 5,500 cells more.
+- The DRR turns need pass state per slot and the prepaid map, about 2,300
+  flops and their logic.
 - Registers are kept by name and polarity for sign-off.
 - The scan-compatible flops of the kit have only a QN output, which puts
   about 8,000 inverters behind them.
 
 The specification's limits set 64,000 cells, and the locked ceiling is 1.5
-times that, 96,000. The count of 65,022 is above the setting and well within
-the ceiling.
+times that, 96,000. The count of 84,054 is above the setting and within the
+ceiling.
 
 Floorplan
 ---------
 
-The outline is drawn from the synthesized netlist. Run r04 places the RTL
-with four word slots and starts from its synthesis:
+The outline is drawn from the synthesized netlist by the floorplan script,
+so it follows the RTL. Run r11 places the RTL of commit bf949bc and starts
+from its synthesis:
 
-.. list-table:: Area at the start of placement (run r04)
+.. list-table:: Area at the start of placement (run r11)
    :header-rows: 1
    :widths: 60 40
 
@@ -689,20 +705,21 @@ with four word slots and starts from its synthesis:
      - um2
    * - nine macros at their abstract size, 8.36 x 28.00 um
      - 2,107
-   * - 59,526 cells at the kit's areas
-     - 8,109
+   * - 84,054 cells at the kit's areas
+     - 10,975
    * - total
-     - 10,216
+     - 13,081
 
 At 54% starting utilization, counting macros with cells, the core needs
-10,216 / 0.54 = 18,919 um2. A 2:1 core gives a height of the square root of
-18,919 / 2, or 97.3 um. Snapped to the 0.270 um rows and 0.054 um sites, the
-core is 360 rows by 3,602 sites, 194.508 x 97.200 um (18,906 um2, 54.0%). A
-margin of 2.16 um on each side makes the die 198.828 x 101.520 um.
+13,081 / 0.54 = 24,224 um2. A 2:1 core gives a height of the square root of
+24,224 / 2, or 110.1 um. Snapped to the 0.270 um rows and 0.054 um sites, the
+core is 408 rows by 4,076 sites, 220.104 x 110.160 um (24,247 um2, 54.0%). A
+margin of 2.16 um on each side makes the die 224.424 x 114.480 um. The RTL
+of commit 8b5e4cf gave a core of 199.152 x 99.630 um the same way.
 
 Each column stacks the head bank of one index over the deficit bank of the
 same index, with a gap of 4.32 um between them, 4.4 um once snapped to rows.
-The stack is 60.4 um of the 97.2 um height and is centred, so about 18.4 um
+The stack is 60.4 um of the 110.2 um height and is centred, so about 24.9 um
 of rows remain above and below it, and the update lanes cross the band in
 those rows. Each macro is mirrored about its vertical axis (``MY``), so
 that its pins, on the west side of the master, face east into the channel
@@ -718,7 +735,7 @@ about 400 M4 pins per pair. The column pitch is then 2.16 + 8.36 + 8.64 =
 19.16 um, 19.17 um once snapped to sites. The band starts 12% of the core
 width in from the west edge.
 
-.. list-table:: Regions, west to east, in core coordinates (run r04)
+.. list-table:: Regions, west to east, in core coordinates (run r11)
    :header-rows: 1
    :widths: 20 15 65
 
@@ -726,14 +743,14 @@ width in from the west edge.
      - x, um
      - content
    * - west strip
-     - 0 to 23.3
+     - 0 to 26.4
      - intake, configuration unit, credit synchronizer, event arbiter
    * - macro band
-     - 23.3 to 117
-     - four columns at a 19.17 um pitch, eligibility macro from 100.0 to
-       108.3 um with its channel east of it
+     - 26.4 to 120
+     - four columns at a 19.17 um pitch, eligibility macro from 103.0 to
+       111.4 um with its channel east of it
    * - east
-     - 117 to 194.5
+     - 120 to 220.1
      - quantum table and VOQ maps next to the band, eight engines in a
        column, grant stage at the east pins
 
@@ -963,6 +980,17 @@ macros' write pins, inside the same V1 and V2 budgets.
        54.0%
      - worst setup slack +47.4 ps in ``func`` and +140.7 ps in ``shift``,
        TNS 0
+   * - r10
+     - route of the first version of the DRR turns, 84,613 cells
+     - setup +52.5 ps at SS and hold +12.3 ps at FF (flow), 0 detailed-route
+       violations
+   * - r11
+     - route of commit bf949bc, 84,054 cells, core 220.104 x 110.160 um at
+       54.0%, 64% after routing
+     - setup +19.0 ps at SS and hold +13.5 ps at FF (flow), 0 detailed-route
+       violations, 2,921 hold buffers. Global routing left 1,821
+       gcell-edges over capacity below the band, which detailed routing
+       cleared
 
 Every path that starts or ends at a macro uses the typical model with the
 10% derate, so its slack at SS and FF is an estimate. Run r06 routes and
@@ -971,38 +999,40 @@ checks the RTL that followed r04, and its results are given below.
 Sign-off results
 ----------------
 
-Run r08 signs the block off. It judges the routed layout of run r07, which
-takes the frozen RTL of commit 8b5e4cf from synthesis to GDS, with the
-testbench and configuration of commit 20abe9b, and every check passes.
+Run r12 signs the block off. It judges the routed layout of run r11, which
+takes the RTL of commit bf949bc (the second review's DRR rule) from
+synthesis to GDS, with the testbench and configuration of commit 33a7d79,
+and every check passes.
 
-.. list-table:: Sign-off results (run r08)
+.. list-table:: Sign-off results (run r12)
    :header-rows: 1
    :widths: 40 60
 
    * - item
      - result
    * - setup slack, ``func``
-     - +58.0 ps at SS, +269.6 ps at TT, +314.2 ps at FF
+     - +30.4 ps at SS, +295.7 ps at TT, +387.4 ps at FF
    * - setup slack, ``shift``
-     - +128.0 ps at SS
+     - +88.8 ps at SS
    * - hold slack
-     - +9.4 ps at FF in both modes, +34.8 ps at SS
+     - +13.0 ps at FF in both modes, +37.7 ps at SS
    * - ``core_clk``
-     - latency 225 ps at SS, skew 26.6 ps, slew 29.7 ps
-   * - port skew
-     - 14.8 ps
+     - port skew 17.6 ps at SS, clock slew 32.7 ps
    * - DRC, LVS, router violations
      - 0, pass, 0
    * - cells at synthesis, placed cells, utilization
-     - 65,013, 78,292, 63.3%
+     - 84,054, 101,744, 64%
    * - core, die
-     - 199.15 x 99.63 um, 203.47 x 103.95 um
+     - 220.10 x 110.16 um, 224.42 x 114.48 um
    * - power, workload run
-     - 70.1 mW, of which about 56 mW in the macros (estimate)
+     - 74.3 mW, of which about 56 mW in the macros (estimate)
    * - static IR drop
-     - 1.45% on VDD, 1.46% on VSS (estimate)
+     - 1.50% on VDD, 1.52% on VSS (estimate)
    * - mutants caught
      - 26 of 30 overall, 16 of 20 in control logic
+
+The worst setup path runs from a word slot of class 6 to the visit lane's
+registered fresh bit, the lookup that V0 makes for its candidate.
 
 The macro power is the clock-pin energy of the macro's Liberty model plus
 the 1.5 mW per macro that the limits add. The macro has a typical model
@@ -1010,17 +1040,17 @@ only, so the macro power, the total and the IR drop are estimates. The
 activity comes from a simulation without cell delays, so glitch power is
 left out.
 
-Some checks are partial. The DRC deck ran on 47 of the die's 231 windows,
-and 29,221 markers in 13 rules that stock blocks break too were not judged.
+Some checks are partial. The DRC deck ran on 56 of the die's 276 windows,
+and 38,988 markers in 13 rules that stock blocks break too were not judged.
 The kit has no LVS deck, so the layout's metal and vias were traced to the
 cell pins and no device was extracted, and the macros were taken as their
 LEF pins. Equivalence was checked with ``scan_en`` at 0 only.
 
-The first full run (r06, RTL of commit 9cf3172) failed on the missed grant
-that commit 8b5e4cf removes (see Class engines and the grant loop), on 12
-unread reserved input bits and on the credit FIFO's crossings, which were
-not listed yet. Run r07 passed every check but the mutant draw, which the
-testbench of commit 20abe9b then met.
+The design of commit 8b5e4cf was signed off before the second review (run
+r08: setup +58.0 ps at SS, hold +9.4 ps at FF, 65,013 cells, IR drop 1.45%
+and 1.46%). Its first full run (r06, RTL of commit 9cf3172) had failed on a
+missed grant, on 12 unread reserved input bits and on the credit FIFO's
+crossings, which were not listed yet.
 
 Verification
 ------------
@@ -1059,23 +1089,34 @@ grant-rate figure comes from the workload alone.
    * - fabric_reset
      - fabric reset alone in mid-traffic, credit clears and their window,
        grant in the first cycle after the reset
-   * - r1_order
+   * - r1_s1_order
      - notification before, after and in the same cycle as the empty head
-       return of the same VOQ
-   * - r2_quantum
-     - long run at quantum 4,095 and length 64, deficit saturation
+       return of the same VOQ; then a notification that only cancels an
+       empty-pending bit after a fetch cleared the summary bit
+   * - r2_s3_quantum
+     - deficits after long runs with saturation and debt, DRR byte shares
+       against the model; then 128 VOQs at 2:1 quanta, whose byte ratio and
+       one grant per cycle are bound, and the reset quantum at 1,500 bytes
    * - r4_rates
-     - single-packet VOQs, whose rate is printed and not bound, and a credit
-       burst at the full fabric rate, which must keep one grant per cycle
-   * - r5_loop
-     - exactly ``LOOKAHEAD_ENTRIES`` deep VOQs in the only backlogged class
-       at a fixed q, rate against the loop's prediction
-   * - r6_r9_withdraw
-     - withdrawal on the word being fetched, withdrawals against entries of
-       every class and visits in flight, last command in the window
-   * - r7_deficit
+     - single-packet VOQs, bound wherever the clause's condition holds, and a
+       credit burst at the full fabric rate, which must keep one grant per
+       cycle
+   * - r5_s4_loop
+     - four VOQs in four leaf words, each replaced by a neighbour as it is
+       served, at one grant per cycle; then exactly ``LOOKAHEAD_ENTRIES``
+       deep VOQs in the only backlogged class at a fixed q, rate against the
+       loop's prediction
+   * - r6_r9_s2_s6_withdraw
+     - withdrawals that remove a charged entry, deficit and prepaid bit read
+       back; withdrawal and fabric reset after a command has left, no
+       second command before the head return; withdrawal on the word being
+       fetched, withdrawals against entries of every class and visits in
+       flight, last command in the window
+   * - r7_s5_deficit
      - notification into a bank under continuous visits to that bank,
-       deficit checked by configuration read
+       deficit checked by configuration read; then a VOQ that empties after
+       every 9,216-byte packet against an equal deep VOQ, equal bytes bound,
+       and the waived debt's idle latency
    * - config
      - every table and kind, quantum write of 0, reserved kind, response
        order, response against the command slot
@@ -1086,11 +1127,44 @@ grant-rate figure comes from the workload alone.
 Our own scripts add a scan shift simulation through every chain, a short
 four-state simulation in which no control output is unknown after reset, and
 a flat timing run. Every testbench run passes in both simulators on the RTL
-of commit 8b5e4cf with ``LOOKAHEAD_ENTRIES`` = 4. Figures in this document
+of commit bf949bc with ``LOOKAHEAD_ENTRIES`` = 4. Figures in this document
 that name no run, testbench run or commit are plan values or estimates.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+These were found by runs, probes or reasoning and are not fixed:
+
+- DRR byte shares follow the quanta while each VOQ's turn fits in a round,
+  that is while the packets of its turn times the loop (R + q) stay below
+  the packets of the whole round. Rounds restart as soon as no VOQ is ready,
+  so a VOQ whose turn spans several loops in a short round gets one quantum
+  at its next visit however many rounds started meanwhile. A probe with 16
+  deep VOQs of class 4, turns of up to three packets and q of 2 to 4 gave
+  the two VOQs with the longest turns about 59% and 64% of the model's bytes
+  over 300 commands. The DRR share case of r2_s3_quantum keeps every length
+  above its quantum, as it did before the quanta moved to 8-byte units, and
+  the 2:1 case holds 128 VOQs.
+- The debt waiver reads the summary, which can stay set for a few cycles
+  after a word drains, so right after the class empties a fresh VOQ may keep
+  its debt and need more than one visit.
+- Four of the 30 mutants drawn over all modules survive. Two of them (a FIFO
+  entry cleared at the wrong index in a fabric reset, and the reset value of
+  a cached credited bit in a slot that is not valid yet) change no output by
+  our reasoning, which the sign-off's proof did not settle. The other two
+  (the fetch order of class 1's unheld words, and the pass parity of class
+  2's slots) are reached by no test. Four of the 20 control mutants survive
+  too.
+- The class 4 order case of r2_s3_quantum compares 24 commands with the
+  order that the RTL of commit bf949bc gave, not with one derived from the
+  model, so it guards against change rather than proving the order.
+- In classes with several VOQs the bench checks the deficit only where the
+  interface fixes it, and masks it where the turn structure leaves it open.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 8b5e4cf. A later RTL change needs a reason from
-a report, a review finding or a failing test.
+The RTL was first frozen at commit 8b5e4cf. The second review's findings
+S3, S5 and S6 changed the DRR rule, so the RTL is frozen again at commit
+bf949bc. A later RTL change needs a reason from a report, a review finding
+or a failing test.
