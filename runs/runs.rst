@@ -108,3 +108,33 @@ figure was not taken.
      - 0
      - 65,013, 78,292 placed, 199.15 x 99.63 um
      - r09_clean_checkout_signoff.rst
+   * - r10
+     - before bf949bc
+     - routed, first version of the DRR turns
+     - +52.5 (flow)
+     - 0
+     - +12.3 (flow)
+     - 2,717 gcell-edges, cleared by detailed routing
+     - 0 (router)
+     - 84,613, 101,844 placed, 220.10 x 109.89 um
+     - r10_r11_second_review_rtl.rst
+   * - r11
+     - bf949bc
+     - routed, GDS, hand-off views, own checks
+     - +19.0 (flow)
+     - 0
+     - +13.5 (flow)
+     - 1,821 gcell-edges, cleared by detailed routing
+     - 0 (router)
+     - 84,054, 101,744 placed, 220.10 x 110.16 um
+     - r10_r11_second_review_rtl.rst
+   * - r12
+     - bf949bc
+     - sign-off of the r11 layout, SIGNOFF PASS
+     - +30.4
+     - 0
+     - +13.0
+     - as r11
+     - 0
+     - 84,054, 101,744 placed, 220.10 x 110.16 um
+     - r12_signoff_pass.rst
