@@ -77,3 +77,9 @@ min = 100.0
 [[goal]]
 figure = "bench_max_idle_latency_cycles"
 max = 8
+
+# OUTLINE
+# The die of the frozen RTL at the starting utilization of 54%, 224.424 x 114.480 um
+[[goal]]
+figure = "die_area_um2"
+max = 25700
