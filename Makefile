@@ -9,7 +9,7 @@ RTL ?= rtl/voq_pkg.sv $(filter-out rtl/voq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FUNC := constraints/voq_scheduler_func.sdc
 FLOW_SCRIPTS := flow/settings.tcl flow/open.tcl
 
-include tools/tools.mk
+include tools/tools.mk tools/backend.mk
 
 export PLATFORM_DIR FLOW_DIR
 
@@ -157,4 +157,4 @@ signoff: platform-test place gate check-floorplan equiv gds handoff checks-backe
 	python3 scripts/power_sources.py --def $(FLOW_DIR)/6_final.def --output signoff/power_sources.toml
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_DIR)/voq_scheduler
 
-include tools/backend.mk
+include flow/backend.mk

@@ -1,0 +1,154 @@
+# INPUTS
+export PLACED := 3_5_detail_place
+BACKEND_SCRIPTS := scripts/open_design.tcl flow/settings.tcl constraints/voq_scheduler_shift.sdc
+export SHIFT_SDC := constraints/voq_scheduler_shift.sdc
+HANDOFF_DIR ?= build/handoff
+CHECK_DIR ?= $(FLOW_DIR)/checks
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+KLAYOUT_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef fakeregfile_64x64.lef)
+
+# LIMITS
+# The clock tree is bounded by the same limit that the port registers are held to around their
+# clock's mean arrival.
+PORT_SKEW_LIMIT := 30
+SLVT_LIMIT_PCT := 28
+
+.PHONY: cts route eco finish gds picture handoff check-scan check-xprop check-vt check-port-skew check-utilization checks-backend backend-cases
+
+# LAYOUT STAGES AFTER PLACEMENT
+# $(1) stage, $(2) inputs by content, $(3) script. Each stage reads the database of the one before.
+define backend_stage
+$(FLOW_DIR)/$(1).stamp: $(2) $(3) $(BACKEND_SCRIPTS) $(SDC_FUNC) FORCE
+	$$(call stamp,$$(PNR_RUN) $(CTS_ARGS))
+
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).stamp
+	@mkdir -p $(FLOW_DIR)/logs
+	SDC=$(SDC_FUNC) $$(PNR_TIMED) $(3) > $(FLOW_DIR)/logs/$(1).log 2>&1 || { tail -30 $(FLOW_DIR)/logs/$(1).log; exit 1; }
+	@tail -1 $(FLOW_DIR)/logs/$(1).log
+endef
+
+$(eval $(call backend_stage,4_cts,$(FLOW_DIR)/$(PLACED).def,flow/cts.tcl))
+
+# The route stage draws its congestion picture whether or not global routing ends in overflow.
+$(FLOW_DIR)/5_2_route.stamp: $(FLOW_DIR)/4_cts.def flow/route.tcl $(BACKEND_SCRIPTS) $(SDC_FUNC) FORCE
+	$(call stamp,$(PNR_RUN))
+
+$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_2_route.stamp
+	@mkdir -p $(FLOW_DIR)/logs
+	rm -f $(FLOW_DIR)/reports/5_1_congestion.rpt
+	SDC=$(SDC_FUNC) $(PNR_TIMED) flow/route.tcl > $(FLOW_DIR)/logs/5_2_route.log 2>&1; status=$$?; \
+	    klayout -zz -r flow/picture_congestion.py -rd def_file=$(FLOW_DIR)/4_cts.def \
+	        -rd report=$(FLOW_DIR)/reports/5_1_congestion.rpt -rd image=$(FLOW_DIR)/reports/5_1_congestion.png \
+	        -rd lef_files=$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef > $(FLOW_DIR)/logs/5_1_congestion_picture.log 2>&1; \
+	    tail -1 $(FLOW_DIR)/logs/5_1_congestion_picture.log; \
+	    if [ $$status -ne 0 ]; then tail -30 $(FLOW_DIR)/logs/5_2_route.log; exit 1; fi
+	@tail -1 $(FLOW_DIR)/logs/5_2_route.log
+
+# The ECO reads sign-off's parasitics where ECO_SPEF_DIR names their folder, else the route stage's.
+export ECO_SPEF_DIR ?=
+$(eval $(call backend_stage,5_3_eco,$(FLOW_DIR)/5_2_route.def $(FLOW_DIR)/5_2_route.spef $(wildcard $(ECO_SPEF_DIR)/*.spef),flow/eco.tcl))
+$(eval $(call backend_stage,6_final,$(FLOW_DIR)/5_3_eco.def,flow/finish.tcl))
+
+$(FLOW_DIR)/4_cts.def: $(FLOW_DIR)/4_cts.odb ;
+$(FLOW_DIR)/5_2_route.def $(FLOW_DIR)/5_2_route.spef: $(FLOW_DIR)/5_2_route.odb ;
+$(FLOW_DIR)/5_3_eco.def: $(FLOW_DIR)/5_3_eco.odb ;
+$(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v: $(FLOW_DIR)/6_final.odb ;
+
+cts: $(FLOW_DIR)/4_cts.odb
+	@cat $(FLOW_DIR)/reports/4_cts_timing.rpt
+
+route: $(FLOW_DIR)/5_2_route.odb
+	@cat $(FLOW_DIR)/reports/5_2_route.rpt
+	@$(ROUTE_OVERFLOW) $(FLOW_DIR)/logs/5_2_route.log
+	@$(ROUTE_VIOLATIONS) $(FLOW_DIR)/logs/5_2_route.log | tail -1
+
+eco: $(FLOW_DIR)/5_3_eco.odb
+	@cat $(FLOW_DIR)/reports/5_3_eco.rpt
+
+finish: $(FLOW_DIR)/6_final.odb
+	@cat $(FLOW_DIR)/reports/6_final.txt
+
+# GDS
+$(FLOW_DIR)/6_final_gds.stamp: $(FLOW_DIR)/6_final.def flow/gds.py $(PLATFORM_DIR)/DROPPED.txt FORCE
+	$(call stamp,klayout)
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final_gds.stamp
+	klayout -zz -r flow/gds.py -rd def_file=$(FLOW_DIR)/6_final.def -rd out_file=$@ -rd top=voq_scheduler \
+	    -rd tech_file=$(KLAYOUT_TECH) -rd lef_files="$(KLAYOUT_LEFS)" \
+	    -rd cell_gds_files="$(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_R_220121a.gds)" \
+	    -rd allow_empty='fakeregfile_.*' > $(FLOW_DIR)/logs/6_final_gds.log 2>&1 || { cat $(FLOW_DIR)/logs/6_final_gds.log; exit 1; }
+	@tail -1 $(FLOW_DIR)/logs/6_final_gds.log
+
+gds: $(FLOW_DIR)/6_final.gds
+
+# PICTURES
+$(FLOW_DIR)/layout_picture.stamp: $(FLOW_DIR)/6_final.def flow/picture.tcl FORCE
+	$(call stamp,openroad)
+
+$(FLOW_DIR)/reports/layout.png: $(FLOW_DIR)/layout_picture.stamp
+	DEF=$(FLOW_DIR)/6_final.def IMAGE=$(abspath $@) $(PICTURE_RUN) flow/picture.tcl > $(FLOW_DIR)/logs/layout_picture.log 2>&1
+
+# The small picture for the README shows the cells and macros without wires.
+$(FLOW_DIR)/reports/layout_small.png: $(FLOW_DIR)/6_final.odb flow/picture.tcl
+	DEF=$(FLOW_DIR)/6_final.def IMAGE=$(abspath $@) HIDE_WIRES=1 WIDTH=900 $(PICTURE_RUN) flow/picture.tcl \
+	    > $(FLOW_DIR)/logs/layout_small_picture.log 2>&1
+
+picture: $(FLOW_DIR)/reports/layout.png $(FLOW_DIR)/reports/layout_small.png
+
+# HAND-OFF VIEWS
+# One session a corner, so that no view mixes corners.
+HANDOFF_CORNERS := SS TT FF
+$(HANDOFF_DIR)/handoff_%.stamp: $(FLOW_DIR)/6_final.def flow/handoff.tcl flow/settings.tcl $(SDC_FUNC) FORCE
+	$(call stamp,$(PNR_RUN))
+
+$(HANDOFF_DIR)/voq_scheduler_%.lib: $(HANDOFF_DIR)/handoff_%.stamp
+	@mkdir -p $(HANDOFF_DIR) $(FLOW_DIR)/logs
+	SDC=$(SDC_FUNC) HANDOFF_DIR=$(HANDOFF_DIR) CORNER=$* $(PNR_TIMED) flow/handoff.tcl > $(FLOW_DIR)/logs/handoff_$*.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/logs/handoff_$*.log; exit 1; }
+
+.PRECIOUS: $(HANDOFF_DIR)/handoff_%.stamp
+
+handoff: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/voq_scheduler_$(corner).lib) $(FLOW_DIR)/6_final.gds
+	cp $(FLOW_DIR)/6_final.v $(HANDOFF_DIR)/voq_scheduler.v
+	cp $(FLOW_DIR)/6_final.gds $(HANDOFF_DIR)/voq_scheduler.gds
+	cp constraints/voq_scheduler_*.sdc $(HANDOFF_DIR)/
+	ls -l $(HANDOFF_DIR)
+
+# OWN CHECKS
+CELL_MODELS := $(CHECK_DIR)/cells.v
+$(CELL_MODELS): scripts/cell_models.py
+	@mkdir -p $(CHECK_DIR)
+	python3 scripts/cell_models.py --platform $(PLATFORM_DIR) --output $@
+
+check-scan: $(FLOW_DIR)/6_final.v $(CELL_MODELS)
+	tools/scan_shift.sh $(FLOW_DIR)/6_final.v $(CELL_MODELS) $(CHECK_DIR)/scan
+
+check-xprop: $(FLOW_DIR)/6_final.v $(CELL_MODELS)
+	tools/xprop.sh $(FLOW_DIR)/6_final.v $(CELL_MODELS) $(CHECK_DIR)/xprop
+
+check-vt: $(FLOW_DIR)/6_final.v
+	python3 scripts/check_vt.py --netlist $(FLOW_DIR)/6_final.v --max-pct $(SLVT_LIMIT_PCT)
+
+check-port-skew: $(FLOW_DIR)/6_final.odb
+	@mkdir -p $(CHECK_DIR)
+	SDC=$(SDC_FUNC) DATABASE=$(FLOW_DIR)/6_final.odb SKEW_LIMIT=$(PORT_SKEW_LIMIT) $(PNR_RUN) scripts/port_skew.tcl \
+	    > $(CHECK_DIR)/port_skew.log 2>&1; status=$$?; grep -A40 '^PORT REGISTERS' $(CHECK_DIR)/port_skew.log; exit $$status
+
+check-utilization: $(FLOW_DIR)/6_final.def
+	python3 scripts/check_utilization.py --platform $(PLATFORM_DIR) \
+	    --floorplan $(FLOW_DIR)/2_1_floorplan.def --final $(FLOW_DIR)/6_final.def
+
+checks-backend: check-scan check-xprop check-vt check-port-skew check-utilization
+
+# OWN CHECKS ON BAD INPUTS
+# Each check must fail on its own bad case in tests/cases.
+backend-cases: $(CELL_MODELS)
+	@! tools/scan_shift.sh tests/cases/scan_shift_stopped_clock.v $(CELL_MODELS) $(CHECK_DIR)/cases/scan > $(CHECK_DIR)/cases_scan.log 2>&1
+	@! tools/xprop.sh tests/cases/xprop_unreset_output.v $(CELL_MODELS) $(CHECK_DIR)/cases/xprop > $(CHECK_DIR)/cases_xprop.log 2>&1
+	@! python3 scripts/check_vt.py --netlist tests/cases/check_vt_slvt_heavy.v --max-pct $(SLVT_LIMIT_PCT) > $(CHECK_DIR)/cases_vt.log 2>&1
+	@! DATABASE=tests/cases/port_skew_late_clock.v SDC=tests/cases/port_skew_late_clock.sdc SKEW_LIMIT=$(PORT_SKEW_LIMIT) \
+	    $(PNR_RUN) scripts/port_skew.tcl > $(CHECK_DIR)/cases_port_skew.log 2>&1
+	@! python3 scripts/check_utilization.py --platform $(PLATFORM_DIR) --floorplan tests/cases/check_utilization_floorplan.def \
+	    --final tests/cases/check_utilization_unfilled.def > $(CHECK_DIR)/cases_utilization.log 2>&1
+	@grep -h 'scan shift:\|xprop:\|check_vt:\|port_skew: a\|check_utilization:' $(CHECK_DIR)/cases_*.log
