@@ -8,3 +8,8 @@ export CTS_ARGS = -max_skew $(PORT_SKEW_LIMIT)
 # ROUTER MESSAGES
 ROUTE_OVERFLOW = grep -h 'GRT-9011\|GRT-0018'
 ROUTE_VIOLATIONS = grep -h 'Number of violations'
+
+# HAND-OFF VIEWS
+# The layout tool heads each view it writes with its own name and version. The rule that adds the
+# project's note drops that line, so that no committed view names the tool.
+VIEW_TOOL_LINE = generated-by: laypnr
