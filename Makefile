@@ -13,7 +13,7 @@ include tools/tools.mk tools/backend.mk
 
 export PLATFORM_DIR FLOW_DIR
 
-.PHONY: all platform platform-test synth floorplan place place-picture check-floorplan equiv clean bench test signoff gate gate-case function-ci early FORCE
+.PHONY: all platform platform-test synth floorplan place place-picture check-floorplan equiv clean bench test signoff release gate gate-case function-ci early FORCE
 all: place
 
 # CONTENT STAMPS
@@ -151,10 +151,12 @@ early: $(FLOW_DIR)/3_5_detail_place.odb
 # of the placed netlist with the RTL, and the sign-off command's early constraint check.
 test: platform-test function-ci place gate gate-case check-floorplan equiv early
 
-# Full rebuild to GDS, the sign-off command on the routed block, and the own checks.
-# The IR feed points follow the final layout's M7 straps, so they are written again first.
-signoff: platform-test place gate check-floorplan equiv gds handoff checks-backend
+# Full rebuild to GDS, the hand-off views and their check, the own checks and the sign-off command.
+# The IR feed points follow the final layout's M7 straps, so they are written again first. A release is
+# the same run with the sign-off command's release bars, which compares the committed views with the
+# ones built here.
+signoff release: platform-test place gate check-floorplan equiv gds handoff checks-backend check-views
 	python3 scripts/power_sources.py --def $(FLOW_DIR)/6_final.def --output signoff/power_sources.toml
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_DIR)/voq_scheduler
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(if $(filter release,$@),--release) --out $(SIGNOFF_DIR)/$@
 
 include flow/backend.mk

@@ -15,7 +15,7 @@ read_db $FLOW_DIR/6_final.odb
 # The model would count the clock port's driving cell into every arc, so the views are written from
 # a copy of the constraints without set_driving_cell.
 set source [open $::env(SDC)]
-set constraints $handoff/[file rootname [file tail $::env(SDC)]]_model.sdc
+set constraints $handoff/[file rootname [file tail $::env(SDC)]]_model_$corner.sdc
 set target [open $constraints w]
 foreach line [split [read $source] "\n"] {
   if {![regexp {^\s*set_driving_cell} $line]} { puts $target $line }
@@ -57,3 +57,5 @@ if {$corner eq "SS"} {
   }
   close $pins
 }
+
+source [file join [file dirname [info script]] handoff_sdc.tcl]

@@ -3,6 +3,7 @@ design = "design.json"
 
 [vars]
 flow = "build/flow"
+handoff = "build/handoff"
 
 [files]
 synth = "$flow/1_synth.v"
@@ -62,3 +63,24 @@ reason = "fabric reset request and its answer, the two halves of the reset hands
 scheme = "qualified"
 from = ["credit_sync.storage"]
 reason = "FIFO words, read only after the synchronized write pointer shows them written"
+
+# COMMITTED VIEWS
+[[rebuilt]]
+committed = "views/voq_scheduler.lef"
+built = "$handoff/voq_scheduler.lef"
+
+[[rebuilt]]
+committed = "views/voq_scheduler_SS.lib"
+built = "$handoff/voq_scheduler_SS.lib"
+
+[[rebuilt]]
+committed = "views/voq_scheduler_TT.lib"
+built = "$handoff/voq_scheduler_TT.lib"
+
+[[rebuilt]]
+committed = "views/voq_scheduler_FF.lib"
+built = "$handoff/voq_scheduler_FF.lib"
+
+[[rebuilt]]
+committed = "views/voq_scheduler_pins.txt"
+built = "$handoff/voq_scheduler_pins.txt"
