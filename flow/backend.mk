@@ -94,7 +94,15 @@ $(FLOW_DIR)/reports/layout_small.png: $(FLOW_DIR)/6_final.odb flow/picture.tcl
 	DEF=$(FLOW_DIR)/6_final.def IMAGE=$(abspath $@) HIDE_WIRES=1 WIDTH=900 $(PICTURE_RUN) flow/picture.tcl \
 	    > $(FLOW_DIR)/logs/layout_small_picture.log 2>&1
 
-picture: $(FLOW_DIR)/reports/layout.png $(FLOW_DIR)/reports/layout_small.png
+# The units picture colours registers by their names and gates by their neighbours, on the routed DEF.
+$(FLOW_DIR)/reports/layout_units.png: $(FLOW_DIR)/6_final.odb flow/picture_units.py
+	@mkdir -p $(@D) $(FLOW_DIR)/logs
+	klayout -zz -r flow/picture_units.py -rd def_file=$(FLOW_DIR)/6_final.def -rd image=$(abspath $@) \
+	    -rd lef_files="$(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef fakeregfile_64x64.lef)" \
+	    > $(FLOW_DIR)/logs/layout_units_picture.log 2>&1 || { tail -5 $(FLOW_DIR)/logs/layout_units_picture.log; exit 1; }
+	@tail -1 $(FLOW_DIR)/logs/layout_units_picture.log
+
+picture: $(FLOW_DIR)/reports/layout.png $(FLOW_DIR)/reports/layout_small.png $(FLOW_DIR)/reports/layout_units.png
 
 # HAND-OFF VIEWS
 # One session a corner, so that no view mixes corners. The SS session also writes the abstract and the
