@@ -14,7 +14,7 @@ KLAYOUT_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc
 PORT_SKEW_LIMIT := 30
 SLVT_LIMIT_PCT := 28
 
-.PHONY: cts route eco finish gds picture handoff views check-exceptions check-scan check-xprop check-vt check-port-skew check-utilization checks-backend backend-cases check-views check-views-case
+.PHONY: cts route eco finish gds picture handoff views report-hold-buffers check-exceptions check-scan check-xprop check-vt check-port-skew check-utilization checks-backend backend-cases check-views check-views-case
 
 # LAYOUT STAGES AFTER PLACEMENT
 # $(1) stage, $(2) inputs by content, $(3) script. Each stage reads the database of the one before.
@@ -179,6 +179,15 @@ check-exceptions: $(FLOW_DIR)/6_final.odb
 	        > $(CHECK_DIR)/exception_cover_$$mode.log 2>&1 || { tail -5 $(CHECK_DIR)/exception_cover_$$mode.log; exit 1; }; \
 	    tail -1 $(CHECK_DIR)/exception_cover_$$mode.log; \
 	done
+
+# Where the clock-tree stage put its hold buffers, and the hold slack of their ends with and without
+# them, for the run record.
+report-hold-buffers: $(FLOW_DIR)/4_cts.odb
+	@mkdir -p $(CHECK_DIR)
+	SDC=$(SDC_FUNC) DATABASE=$(FLOW_DIR)/4_cts.odb HOLD_BUFFER_PATTERN='hold*' REPORT=$(CHECK_DIR)/hold_buffers.txt \
+	    $(PNR_RUN) scripts/hold_buffers.tcl > $(CHECK_DIR)/hold_buffers.log 2>&1 || { tail -5 $(CHECK_DIR)/hold_buffers.log; exit 1; }
+	@tail -1 $(CHECK_DIR)/hold_buffers.log
+	python3 scripts/hold_buffers_summary.py $(CHECK_DIR)/hold_buffers.txt
 
 checks-backend: check-scan check-xprop check-vt check-port-skew check-utilization check-exceptions
 
