@@ -14,7 +14,7 @@ KLAYOUT_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc
 PORT_SKEW_LIMIT := 30
 SLVT_LIMIT_PCT := 28
 
-.PHONY: cts route eco finish gds picture handoff views report-hold-buffers check-exceptions check-scan check-xprop check-vt check-port-skew check-utilization checks-backend backend-cases check-views check-views-case
+.PHONY: cts route eco finish gds picture handoff views report-hold-buffers report-clock-tree check-exceptions check-scan check-xprop check-vt check-port-skew check-utilization checks-backend backend-cases check-views check-views-case
 
 # LAYOUT STAGES AFTER PLACEMENT
 # $(1) stage, $(2) inputs by content, $(3) script. Each stage reads the database of the one before.
@@ -189,7 +189,19 @@ report-hold-buffers: $(FLOW_DIR)/4_cts.odb
 	@tail -1 $(CHECK_DIR)/hold_buffers.log
 	python3 scripts/hold_buffers_summary.py $(CHECK_DIR)/hold_buffers.txt
 
-checks-backend: check-scan check-xprop check-vt check-port-skew check-utilization check-exceptions
+# Insertion delay and skew of each clock on the routed block, one session a corner. It fails on a clock
+# that reaches no register and on a register that no clock reaches.
+CLOCK_TREE_CORNERS := SS FF
+report-clock-tree: $(FLOW_DIR)/6_final.odb scripts/clock_tree_report.tcl $(SDC_FUNC)
+	@mkdir -p $(CHECK_DIR)
+	@for corner in $(CLOCK_TREE_CORNERS); do \
+	    SDC=$(SDC_FUNC) DATABASE=$(FLOW_DIR)/6_final.odb CORNER=$$corner $(PNR_RUN) scripts/clock_tree_report.tcl \
+	        > $(CHECK_DIR)/clock_tree_$$corner.log 2>&1; status=$$?; \
+	    sed -n '/^CLOCK TREE/,$$p' $(CHECK_DIR)/clock_tree_$$corner.log; \
+	    if [ $$status -ne 0 ]; then grep '^clock_tree_report:' $(CHECK_DIR)/clock_tree_$$corner.log || tail -20 $(CHECK_DIR)/clock_tree_$$corner.log; exit 1; fi; \
+	done
+
+checks-backend: check-scan check-xprop check-vt check-port-skew check-utilization check-exceptions report-clock-tree
 
 # HAND-OFF VIEW CHECK
 # The SS model in a wrapper under the chip's side of each port budget, against flat timing of the
@@ -224,7 +236,9 @@ backend-cases: $(CELL_MODELS) $(FLOW_DIR)/$(PLACED).odb
 	    --final tests/cases/check_utilization_unfilled.def > $(CHECK_DIR)/cases_utilization.log 2>&1
 	@! DATABASE=$(FLOW_DIR)/$(PLACED).odb SDC=tests/cases/exception_cover_unmatched.sdc MODE=func \
 	    $(PNR_RUN) scripts/exception_cover.tcl > $(CHECK_DIR)/cases_exception_cover.log 2>&1
-	@grep -h 'scan shift:\|xprop:\|check_vt:\|port_skew: a\|check_utilization:\|exception_cover:' $(CHECK_DIR)/cases_*.log
+	@! DATABASE=tests/cases/clock_tree_unclocked.v SDC=tests/cases/clock_tree_unclocked.sdc CORNER=SS \
+	    $(PNR_RUN) scripts/clock_tree_report.tcl > $(CHECK_DIR)/cases_clock_tree.log 2>&1
+	@grep -h 'scan shift:\|xprop:\|check_vt:\|port_skew: a\|check_utilization:\|exception_cover:\|clock_tree_report: [0-9]' $(CHECK_DIR)/cases_*.log
 
 # The view check must fail on the FF model read in place of the SS one. Its bad input is a view of the
 # routed block, so this case needs the hand-off views.
