@@ -13,7 +13,7 @@ include tools/tools.mk tools/backend.mk
 
 export PLATFORM_DIR FLOW_DIR
 
-.PHONY: all platform platform-test synth floorplan place place-picture check-floorplan equiv clean bench test signoff release gate gate-case function-ci early FORCE
+.PHONY: all platform platform-test synth floorplan place place-picture check-floorplan check-floorplan-case equiv clean bench test signoff release gate gate-case function-ci early FORCE
 all: place
 
 # CONTENT STAMPS
@@ -101,6 +101,13 @@ check-floorplan: $(FLOW_DIR)/3_5_detail_place.odb
 	python3 scripts/check_floorplan.py --settings flow/settings.tcl --platform $(PLATFORM_DIR) \
 	    --floorplan $(FLOW_DIR)/2_1_floorplan.def --placed $(FLOW_DIR)/3_5_detail_place.def
 
+# The check must fail on a placed design whose chains, pins and macros break the plan.
+check-floorplan-case: $(FLOW_DIR)/3_5_detail_place.odb
+	@if python3 scripts/check_floorplan.py --settings flow/settings.tcl --platform $(PLATFORM_DIR) \
+	    --floorplan $(FLOW_DIR)/2_1_floorplan.def --placed tests/cases/check_floorplan_bad.def > $(FLOW_DIR)/logs/check_floorplan_case.log 2>&1; then \
+	    echo "check_floorplan passed a bad placement"; exit 1; fi
+	@tail -1 $(FLOW_DIR)/logs/check_floorplan_case.log
+
 # EQUIVALENCE
 # The placed netlist against the RTL, guided by the stages that synthesis wrote.
 equiv: $(FLOW_DIR)/3_5_detail_place.odb
@@ -149,7 +156,7 @@ early: $(FLOW_DIR)/3_5_detail_place.odb
 
 # CI: function on the RTL, the flow through placement with its gate and floorplan check, equivalence
 # of the placed netlist with the RTL, and the sign-off command's early constraint check.
-test: platform-test function-ci place gate gate-case check-floorplan equiv early
+test: platform-test function-ci place gate gate-case check-floorplan check-floorplan-case equiv early
 
 # Full rebuild to GDS, the hand-off views and their check, the own checks and the sign-off command.
 # The IR feed points follow the final layout's M7 straps, so they are written again first. A release is

@@ -108,8 +108,9 @@ report_corners $REPORTS_DIR/4_cts_before_repair.rpt
 # TIMING REPAIR
 repair_design
 repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
-set hold_margin 15
-repair_timing -hold -hold_margin $hold_margin
+# Hold is repaired to the SDC's own uncertainty and no further. A flow margin on top of it buffered
+# some 2,500 scan hops between neighbouring flops that met hold with about 12 ps to spare.
+repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
 detailed_placement
 check_placement -verbose
 

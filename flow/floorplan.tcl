@@ -82,25 +82,33 @@ if {[dict size $deficit] != 4 || [dict size $head] != 4 || [llength $eligibility
 set master [[lindex $macros 0] getMaster]
 set macro_width [expr {double([$master getWidth]) / $dbu}]
 set macro_height [expr {double([$master getHeight]) / $dbu}]
-set column_pitch [expr {$MACRO_PLACE_HALO + $macro_width + $MACRO_CHANNEL}]
+set pair_pitch [expr {2 * $macro_width + $MACRO_CHANNEL + $MACRO_PAIR_GAP}]
 set band_x [expr {$core_lx + $MACRO_BAND_START * ($core_ux - $core_lx)}]
 set middle_y [expr {($core_ly + $core_uy) / 2.0}]
+set lower_y [snap [expr {$middle_y - $MACRO_STACK_GAP / 2.0 - $macro_height}] $row_height]
+set upper_y [snap [expr {$middle_y + $MACRO_STACK_GAP / 2.0}] $row_height]
 
-# Each column stacks head bank i on deficit bank i. Mirrored about the y axis, the pins face east.
+# Each column stacks head bank i on deficit bank i. Two columns face each other across a channel that
+# holds both pairs' write drivers and the first stage of the bank mux: the west column is mirrored
+# about the y axis, so its pins face east, and the east column keeps its pins on the west. The deficit
+# banks are also turned upside down, so that the read data pins of both banks of a column face the
+# gap between them.
 set column 0
 foreach index [lsort -integer [dict keys $deficit]] head_index [lsort -integer [dict keys $head]] {
-    set x [snap [expr {$band_x + $column * $column_pitch}] $site_width]
+    set east_member [expr {$column % 2}]
+    set x [expr {$band_x + ($column / 2) * $pair_pitch + $east_member * ($macro_width + $MACRO_CHANNEL)}]
+    set x [snap $x $site_width]
     incr column
-    set lower_y [snap [expr {$middle_y - $MACRO_STACK_GAP / 2.0 - $macro_height}] $row_height]
-    set upper_y [snap [expr {$middle_y + $MACRO_STACK_GAP / 2.0}] $row_height]
-    place_macro -macro_name [[dict get $deficit $index] getName] -location [list $x $lower_y] -orientation $MACRO_ORIENTATION
-    place_macro -macro_name [[dict get $head $head_index] getName] -location [list $x $upper_y] -orientation $MACRO_ORIENTATION
+    set head_orientation [expr {$east_member ? $HEAD_EAST_ORIENTATION : $HEAD_WEST_ORIENTATION}]
+    set deficit_orientation [expr {$east_member ? $DEFICIT_EAST_ORIENTATION : $DEFICIT_WEST_ORIENTATION}]
+    place_macro -macro_name [[dict get $deficit $index] getName] -location [list $x $lower_y] -orientation $deficit_orientation
+    place_macro -macro_name [[dict get $head $head_index] getName] -location [list $x $upper_y] -orientation $head_orientation
 }
 
-# The eligibility macro closes the band on the east, next to the class engines.
-set x [snap [expr {$band_x + 4 * $column_pitch}] $site_width]
+# The eligibility macro closes the band on the east, pins east, next to the class engines.
+set x [snap [expr {$band_x + 2 * $pair_pitch}] $site_width]
 set y [snap [expr {$middle_y - $macro_height / 2.0}] $row_height]
-place_macro -macro_name [[lindex $eligibility 0] getName] -location [list $x $y] -orientation $MACRO_ORIENTATION
+place_macro -macro_name [[lindex $eligibility 0] getName] -location [list $x $y] -orientation $ELIGIBILITY_ORIENTATION
 
 foreach inst $macros { $inst setPlacementStatus FIRM }
 

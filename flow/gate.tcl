@@ -59,8 +59,9 @@ foreach inst [$block getInsts] {
         puts "macro $name is off the manufacturing grid"
         incr findings
     }
-    if {[$inst getOrient] ne $MACRO_ORIENTATION} {
-        puts "macro $name has orientation [$inst getOrient], not $MACRO_ORIENTATION"
+    # Rotated by 90 degrees, a macro would turn its M4 supply rails across the M5 straps' direction.
+    if {[$inst getOrient] ni {R0 MY MX R180}} {
+        puts "macro $name has orientation [$inst getOrient], which turns it by 90 degrees"
         incr findings
     }
 }

@@ -3,11 +3,31 @@ open_design $FLOW_DIR/4_cts.odb
 read_constraints_after_tree
 
 # GLOBAL ROUTE
-# The router runs without -allow_congestion, so that overflow stops the stage here with its report.
-set_global_routing_layer_adjustment $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER 0.25
+# The router keeps a reserve of each layer for detailed routing and stops removing overflow once every
+# edge over that reserve still has free tracks. The stage reads the router's final figures itself: it
+# stops where an edge is short of tracks or an area is fuller than detailed routing can fill, and it
+# prints what is left over the reserve.
+set_global_routing_layer_adjustment $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER $ROUTING_LAYER_ADJUSTMENT
 set congestion $REPORTS_DIR/5_1_congestion.rpt
 file delete -force $congestion
-if {[catch {global_route -congestion_report_file $congestion -verbose} message]} {
+if {[catch {tee -variable global_route_log [list global_route -congestion_report_file $congestion -verbose]} message]} {
+  puts "route: global route failed: $message"
+  write_def $FLOW_DIR/5_1_grt_failed.def
+  exit 1
+}
+set final_overflow [lindex [regexp -all -inline {Overflow[ a-z]*: \d+ tracks on \d+ gcell edges, \d+ edges short of tracks} $global_route_log] end]
+if {![regexp {\nTotal\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $global_route_log -> overflow]
+    || ![regexp {(\d+) edges short of tracks} $final_overflow -> short]} {
+  puts "route: the global route's output lacks its final congestion figures"
+  exit 1
+}
+set tightest 0
+if {![regexp {Tightest area .* um: (\d+)% of what detailed routing can fill} $global_route_log -> tightest] && $overflow > 0} {
+  puts "route: the global route's output names no tightest area"
+  exit 1
+}
+puts "route: global route leaves $overflow tracks over the reserve, $short edges short of tracks, tightest area at $tightest% of what detailed routing can fill"
+if {$short > 0 || $tightest > 100} {
   puts "route: global route ends with overflow, see $congestion"
   write_def $FLOW_DIR/5_1_grt_failed.def
   exit 1
@@ -20,8 +40,7 @@ report_corners $REPORTS_DIR/5_1_grt_before_repair.rpt
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
-set hold_margin 10
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
 detailed_placement
 global_route -end_incremental
 

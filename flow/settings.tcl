@@ -24,16 +24,29 @@ set CORE_ASPECT_RATIO 0.5
 set CORE_MARGIN 2.16
 set PLACE_SITE asap7sc7p5t
 set MACRO_PLACE_HALO 2.16
-# The band starts this share of the core width in from the west edge, after the intake strip.
-set MACRO_BAND_START 0.12
-# Each macro column leaves this much room east of its pins for the pair's write drivers and read mux.
-set MACRO_CHANNEL 8.64
+# The band starts this share of the core width in from the west edge, after a strip for the quantum
+# table. Intake and update pipeline sit in its channels, next to the banks that they write.
+set MACRO_BAND_START 0.05
+# Two facing macro columns share a channel this wide, and pairs stand this far apart.
+set MACRO_CHANNEL 12.96
+set MACRO_PAIR_GAP 8.64
 # Head bank above deficit bank, with this gap between them.
-set MACRO_STACK_GAP 4.32
+set MACRO_STACK_GAP 8.64
 set DEFICIT_BANK_PATTERN {*deficit*}
 set HEAD_BANK_PATTERN {*head*}
 set ELIGIBILITY_PATTERN {*elig*}
-set MACRO_ORIENTATION MY
+# The west column of each pair has its pins on the east and the east column on the west, so both face
+# the shared channel. Deficit banks are also turned upside down, which puts the read data pins of both
+# banks of a column next to the gap between them. The eligibility macro has its pins east.
+set HEAD_WEST_ORIENTATION MY
+set DEFICIT_WEST_ORIENTATION R180
+set HEAD_EAST_ORIENTATION R0
+set DEFICIT_EAST_ORIENTATION MX
+set ELIGIBILITY_ORIENTATION MY
+# Highest density in percent across the band, counted with the macros, during global placement
+set BAND_MAX_DENSITY 70
+# Width of the strip kept free beyond the eligibility macro's pin edge during global placement
+set MACRO_PIN_STRIP 4.32
 
 # PINS
 set IO_PLACER_H M4
@@ -50,11 +63,13 @@ set TAPCELL_DISTANCE 25
 set PDN_FOLLOWPIN_WIDTH 0.018
 set PDN_M5_WIDTH 0.12
 set PDN_M5_PITCH 5.4
-set PDN_M6_WIDTH 0.288
+# M6 is the layer that horizontal signals run short of, so its straps are narrow. M7 straps every
+# 5.4 um and M5 straps every 1.08 um over the macros keep the drop low.
+set PDN_M6_WIDTH 0.160
 set PDN_M6_PITCH 5.4
 set PDN_M7_WIDTH 0.544
-set PDN_M7_PITCH 10.8
-set PDN_MACRO_M5_PITCH 2.16
+set PDN_M7_PITCH 5.4
+set PDN_MACRO_M5_PITCH 1.08
 set PDN_MACRO_HALO 0.54
 # V6 cuts at the default pitch stand 34 nm apart where the rules ask 45, so the M6 to M7 vias are spread.
 set PDN_M6_M7_CUT_PITCH 0.078
@@ -70,7 +85,13 @@ set SCAN_ENABLE_LEAF_LOADS 32
 
 # PLACEMENT
 set PLACE_DENSITY 0.62
+# Free sites kept right of each cell, and the share of routing capacity that the placer aims at
+set PLACE_PADDING 2
+set PLACE_ROUTING_TARGET 0.9
 set MIN_ROUTING_LAYER M2
 set MAX_ROUTING_LAYER M7
+# Share of each layer kept free in global routing for detailed routing
+set ROUTING_LAYER_ADJUSTMENT 0.25
 set HOLD_BUF_CELL BUFx2_ASAP7_75t_L
 set SETUP_SLACK_MARGIN 0
+set HOLD_SLACK_MARGIN 0

@@ -180,14 +180,15 @@ def check_outline(check, settings, floorplan, cells):
 
 def check_macros(check, settings, design, cells, core):
     halo = float(settings["MACRO_PLACE_HALO"])
-    orientation = ORIENTATIONS.get(settings["MACRO_ORIENTATION"], settings["MACRO_ORIENTATION"])
+
+    def orientation(name):
+        return ORIENTATIONS.get(settings[name], settings[name])
     macros = {name: entry for name, entry in design["components"].items() if cells[entry["master"]]["class"].startswith("BLOCK")}
     check.expect(len(macros) == 9, f"{len(macros)} macros, not 9")
     boxes = {}
     for name, entry in macros.items():
         if not check.expect(entry["status"] in ("FIXED", "FIRM", "PLACED"), f"macro {name} is not placed"):
             continue
-        check.expect(entry["orient"] == orientation, f"macro {name} is {entry['orient']}, not {orientation} (pins east)")
         box = box_of(entry, cells)
         boxes[name] = box
         check.expect(box[0] >= core[0] and box[1] >= core[1] and box[2] <= core[2] and box[3] <= core[3],
@@ -209,6 +210,16 @@ def check_macros(check, settings, design, cells, core):
     for lower, upper in zip(deficit, head):
         check.expect(abs(boxes[lower][0] - boxes[upper][0]) < 0.01 and boxes[upper][1] >= boxes[lower][3],
                      f"{upper} is not stacked on {lower}")
+
+    # Pins of the two columns of a pair face their shared channel
+    for column, (lower, upper) in enumerate(zip(deficit, head)):
+        side = "EAST" if column % 2 else "WEST"
+        for name, wanted in ((lower, orientation(f"DEFICIT_{side}_ORIENTATION")), (upper, orientation(f"HEAD_{side}_ORIENTATION"))):
+            got = design["components"][name]["orient"]
+            check.expect(got == wanted, f"macro {name} is {got}, not {wanted} ({side.lower()} column of its pair)")
+    for name in eligibility:
+        got = design["components"][name]["orient"]
+        check.expect(got == orientation("ELIGIBILITY_ORIENTATION"), f"macro {name} is {got}, not {orientation('ELIGIBILITY_ORIENTATION')}")
     if eligibility and deficit:
         check.expect(boxes[eligibility[0]][0] > max(boxes[name][2] for name in deficit + head),
                      "the eligibility macro is not east of the bank columns")
