@@ -1,13 +1,13 @@
 # HAND-OFF CONSTRAINTS
 # The block's SDC places the port budgets at the mean clock arrival of the port registers through a
-# helper of the sign-off installation, which the integrator does not have. Each mode's SDC is read here
+# procedure of the sign-off installation, which the integrator does not have. Each mode's SDC is read here
 # on the extracted layout, after the parasitics as sign-off reads it, and written again with the
-# helper's answer spelled out. This runs after the views, because the first set_mode drops the
+# procedure's answer spelled out. This runs after the views, because the first set_mode drops the
 # constraints that the timing model was written with.
 set sdc_corner_libs [lmap lib $LIB_FILES { string map [list _SS_ _${corner}_] $lib }]
 set sdc_spef $handoff/${DESIGN_NAME}_$corner.spef
 
-# The helper looks at every scene in the session, so each mode is read while it owns the only one. A
+# The procedure looks at every scene in the session, so each mode is read while it owns the only one. A
 # new scene gets the parasitics by the same unnamed read as the first, so that every scene reduces the
 # wires alike and the slacks compare to the last digit.
 proc add_scene {mode} {
@@ -45,8 +45,8 @@ proc port_slacks {mode} {
 }
 
 # RESOLVED TEXT
-# The SDC keeps the helper's answer in a global variable, which is read right after the mode's SDC.
-# Every reference to the helper is either removed or replaced. A line that still names it, or a
+# The SDC keeps the procedure's answer in a global variable, which is read right after the mode's SDC.
+# Every reference to the procedure is either removed or replaced. A line that still names it, or a
 # source of any other file, stops the stage, because the integrator could not read it.
 proc resolve_sdc {file corner} {
   set handle [open $file]

@@ -15,8 +15,8 @@ testbench and configuration of commit 33a7d79, the IR feed points written again 
 
 Two runs came before it. A sign-off of the function checks on the bench of commit e08f719 caught 22
 of 30 drawn mutants, because the RTL change had moved the draw into the new pass logic, and the bench
-of commits 7af4e04 and 33a7d79 added four directed cases for the survivors (a helper run of the
-function checks gave 25, then 26). A whole run on the bench of 7af4e04 was stopped after its bench
+of commits 7af4e04 and 33a7d79 added four directed cases for the survivors (a run of the function
+checks alone gave 25, then 26). A whole run on the bench of 7af4e04 was stopped after its bench
 and coverage checks had passed, once the bench changed again.
 
 .. list-table::
