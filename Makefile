@@ -13,7 +13,7 @@ include tools/tools.mk tools/backend.mk
 
 export PLATFORM_DIR FLOW_DIR
 
-.PHONY: all platform platform-test synth floorplan place place-picture check-floorplan check-floorplan-case equiv clean bench test signoff release gate gate-case function-ci early FORCE
+.PHONY: all platform platform-test synth floorplan place place-picture check-floorplan check-floorplan-case equiv clean bench test signoff release gate gate-case function-ci early mutant-proofs FORCE
 all: place
 
 # CONTENT STAMPS
@@ -144,6 +144,17 @@ gate-case: $(FLOW_DIR)/3_5_detail_place.odb flow/gate.tcl
 bench:
 	tools/run_bench.sh all
 
+# MUTANT PROOFS
+# A mutant that no bench run can reach is proved equal to the RTL over its own module, whose outputs
+# are all that the block sees of it. The same proof must come out not equivalent (exit 1) on a mutant
+# that the bench catches.
+MUTANT_ENGINE_SCOPE = --top voq_class_engine --clock clk --reset reset=1 --reset reset_n_pin=0
+
+mutant-proofs: $(PLATFORM_DIR)/DROPPED.txt
+	tools/mutant_proof.sh --patch tests/cases/mutant_25.patch --param CLASS=5 $(MUTANT_ENGINE_SCOPE)
+	@tools/mutant_proof.sh --patch tests/cases/mutant_0.patch --param CLASS=2 $(MUTANT_ENGINE_SCOPE); status=$$?; \
+	    if [ $$status -ne 1 ]; then echo "mutant proof gave exit $$status on a caught mutant, not 1"; exit 1; fi
+
 # SIGN-OFF
 SIGNOFF_CONFIG := signoff/voq_scheduler.toml
 SIGNOFF_DIR := build/signoff
@@ -162,7 +173,7 @@ test: platform-test function-ci place gate gate-case check-floorplan check-floor
 # The IR feed points follow the final layout's M7 straps, so they are written again first. A release is
 # the same run with the sign-off command's release bars, which compares the committed views with the
 # ones built here.
-signoff release: platform-test place gate check-floorplan equiv gds handoff checks-backend check-views
+signoff release: platform-test place gate check-floorplan equiv gds handoff checks-backend check-views mutant-proofs
 	python3 scripts/power_sources.py --def $(FLOW_DIR)/6_final.def --output signoff/power_sources.toml
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(if $(filter release,$@),--release) --out $(SIGNOFF_DIR)/$@
 

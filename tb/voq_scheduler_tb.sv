@@ -1193,6 +1193,18 @@ module voq_scheduler_tb;
     end
   endtask
 
+  task automatic wait_sent(int voq, int limit);
+    longint start;
+    start = cycle;
+    while (packets[voq].size() != 0 || awaiting[voq]) begin
+      @(core_tick);
+      if (cycle - start > limit) begin
+        fail($sformatf("VOQ %0d still holds %0d packets", voq, packets[voq].size()));
+        return;
+      end
+    end
+  endtask
+
   function automatic bit served_out();
     if (notify_fifo.size() != 0 || head_list.size() != 0 || arrivals.size() != 0 || credit_fifo.size() != 0 ||
         responses.size() != 0 || awaiting_count != 0)
@@ -1524,6 +1536,11 @@ module voq_scheduler_tb;
     for (int class_index = 0; class_index < 8; class_index++)
       for (int first_word = 0; first_word < 4; first_word++)
         for (int step = 1; step <= 3; step++) word_return(class_index, first_word, step, first_word * 3 + step - 1);
+    for (int class_index = 0; class_index < 8; class_index++) begin
+      words_after_retire(class_index, 1'b0);
+      words_after_retire(class_index, 1'b1);
+      word_alone_after_retire(class_index);
+    end
     check_rest();
   endtask
 
@@ -1711,6 +1728,121 @@ module voq_scheduler_tb;
     foreach (fillers[i]) grant(fillers[i]);
     grant(blocker);
     wait_credits();
+    wait_quiet(SETTLE_IDLE);
+  endtask
+
+  // UNUSED VOQ OF A WORD
+  // Never notified or granted in this run, so its deficit is zero and its
+  // credited bit clear.
+  function automatic int unused_voq(int class_index, int word, int skip = 0);
+    for (int k = 0; k < 32; k++) begin
+      int voq;
+      voq = voq_of(class_index, word * 32 + (k * 7 + class_index * 3) % 32);
+      if (!tracked[voq]) begin
+        if (skip == 0) return voq;
+        skip--;
+      end
+    end
+    fail($sformatf("no unused VOQ left in word %0d of class %0d", word, class_index));
+    return voq_of(class_index, word * 32);
+  endfunction
+
+  // WORD ORDER AFTER A RETIREMENT
+  // VOQ early wakes the idle engine in word 1, and VOQ late follows in word 0,
+  // which the engine fetches on its own request, so word 0 is the last word
+  // fetched. Both send one packet per turn, so word 1 retires three cycles
+  // after the visit of early, while table 3 reads take the leaf read port.
+  // Unchanged: word 0 retires two cycles later, both words are free and
+  // unchanged at once, and word 1 goes first because it follows word 0. Early
+  // is then commanded five cycles after its head return, as the loop allows.
+  // Changed: an uncredited VOQ marks word 3 as changed first, and the port is
+  // free again while word 0 is still held. Word 3 goes first and becomes the
+  // last word fetched, so word 0 follows it when it retires, and early is
+  // commanded two cycles later.
+  task automatic words_after_retire(int class_index, bit changed);
+    int early;
+    int late;
+    int marker;
+    int reader;
+    int length;
+    length = 512;
+    early = unused_voq(class_index, 1);
+    late = unused_voq(class_index, 0);
+    marker = unused_voq(class_index, 3);
+    reader = voq_of((class_index + 4) % 8, 77);
+    grant(early);
+    grant(late);
+    set_quantum(early % DESTINATIONS, length / QUANTUM_UNIT);
+    set_quantum(late % DESTINATIONS, length / QUANTUM_UNIT);
+    wait_credits();
+    wait_quiet(WAIVER_IDLE);
+
+    turnaround_fixed[early] = changed ? 1 : 2;
+    turnaround_fixed[late] = 20;
+    return_due[early] = changed ? 7 : 5;
+    repeat (2) enqueue(early, length);
+    repeat (2) enqueue(late, length);
+    if (changed) begin
+      wait_cycles(4);
+      enqueue(marker, 64);
+      notify_fifo.push_back(eligibility_read_item(reader, 1'b0));
+    end else begin
+      wait_cycles(5);
+      repeat (2) notify_fifo.push_back(eligibility_read_item(reader, 1'b0));
+    end
+    wait_quiet(SETTLE_IDLE);
+    if (return_due.size() != 0 || command_due.size() != 0)
+      fail($sformatf("class %0d: word order after a retirement not measured", class_index));
+
+    if (changed) begin
+      grant(marker);
+      wait_credits();
+    end
+    drain(4000);
+    turnaround_fixed[early] = 0;
+    turnaround_fixed[late] = 0;
+    set_quantum(early % DESTINATIONS, QUANTUM_RESET);
+    set_quantum(late % DESTINATIONS, QUANTUM_RESET);
+    wait_quiet(SETTLE_IDLE);
+  endtask
+
+  // RETIRED WORD FETCHED AGAIN AT ONCE
+  // An uncredited VOQ wakes the idle engine in word 0, which lands empty and
+  // retires, and VOQ single follows in word 2 on the engine's own request, so
+  // word 2 is the last word fetched. Single sends one packet per turn, so its
+  // word retires three cycles after its visit as the only free word. It must
+  // be fetched again in that cycle, because a table 3 read takes the leaf read
+  // port in the next one, and single is commanded five cycles after its head
+  // return.
+  task automatic word_alone_after_retire(int class_index);
+    int waker;
+    int single;
+    int reader;
+    int length;
+    length = 512;
+    waker = unused_voq(class_index, 0);
+    single = unused_voq(class_index, 2);
+    reader = voq_of((class_index + 4) % 8, 77);
+    grant(single);
+    set_quantum(single % DESTINATIONS, length / QUANTUM_UNIT);
+    wait_credits();
+    wait_quiet(WAIVER_IDLE);
+
+    turnaround_fixed[single] = 1;
+    return_due[single] = 5;
+    enqueue(waker, 64);
+    repeat (2) enqueue(single, length);
+    wait_cycles(8);
+    notify_fifo.push_back(eligibility_read_item(reader, 1'b0));
+    wait_quiet(SETTLE_IDLE);
+    if (return_due.size() != 0 || command_due.size() != 0)
+      fail($sformatf("class %0d: word fetched again after a retirement not measured", class_index));
+
+    grant(waker);
+    wait_credits();
+    drain(4000);
+    turnaround_fixed[single] = 0;
+    set_quantum(single % DESTINATIONS, QUANTUM_RESET);
     wait_quiet(SETTLE_IDLE);
   endtask
 
@@ -1919,6 +2051,8 @@ module voq_scheduler_tb;
     drain(60000);
     pointer_across_slots(6);
     parity_across_words(4);
+    for (int class_index = 1; class_index < 7; class_index += 2) overtaken_outcome(class_index + 1);
+    for (int class_index = 1; class_index < 7; class_index += 2) first_slot_across_retire(class_index);
     check_rest();
   endtask
 
@@ -2013,6 +2147,176 @@ module voq_scheduler_tb;
     turnaround_fixed[early] = 0;
     turnaround_fixed[late] = 0;
     turnaround_fixed[other] = 0;
+  endtask
+
+  // HOGS OF THE CLASS ABOVE
+  // Deep VOQs at the throughput clause's condition take every visit from the
+  // classes below until they drain.
+  function automatic int hog(int class_index, int k);
+    return voq_of(class_index, k * 7 % DESTINATIONS);
+  endfunction
+
+  function automatic void grant_hogs(int class_index);
+    for (int k = 0; k < 16; k++) begin
+      grant(hog(class_index, k));
+      set_quantum(hog(class_index, k) % DESTINATIONS, QUANTUM_RESET);
+    end
+  endfunction
+
+  function automatic void start_hogs(int class_index, int packets);
+    for (int k = 0; k < 16; k++) begin
+      turnaround_fixed[hog(class_index, k)] = 2;
+      deep_voq(hog(class_index, k), 4, packets, 64, 64);
+    end
+  endfunction
+
+  function automatic void stop_hogs(int class_index);
+    for (int k = 0; k < 16; k++) turnaround_fixed[hog(class_index, k)] = 0;
+  endfunction
+
+  // OUTCOME OF A VISIT THAT A NEW ROUND OVERTAKES
+  // VOQ holder keeps word 0 in slot 0 while it waits on its head return, and
+  // words 1 and 2 follow in slots 1 and 2. VOQs done and late send one packet
+  // per turn. Done is sent, and the class above takes every visit while late
+  // is notified and done returns, held back by its served bit. When the class
+  // above drains, late is the only candidate, so its visit starts the next
+  // round and its outcome belongs to the round before. Late then starts its
+  // turn in the new round and is commanded five cycles after its head return,
+  // where a turn taken as over would wait for another round.
+  task automatic overtaken_outcome(int class_index);
+    int holder;
+    int done;
+    int late;
+    int length;
+    length = 512;
+    holder = unused_voq(class_index, 0);
+    done = unused_voq(class_index, 1);
+    late = unused_voq(class_index, 2);
+    grant(holder);
+    grant(done);
+    grant(late);
+    grant_hogs(class_index + 1);
+    set_quantum(holder % DESTINATIONS, QUANTUM_RESET);
+    set_quantum(done % DESTINATIONS, length / QUANTUM_UNIT);
+    set_quantum(late % DESTINATIONS, length / QUANTUM_UNIT);
+    wait_credits();
+    wait_quiet(WAIVER_IDLE);
+
+    // words 0, 1 and 2 into slots 0, 1 and 2
+    turnaround_fixed[holder] = 900;
+    enqueue(holder, 64);
+    wait_cycles(2);
+    enqueue(done, length);
+    wait_cycles(2);
+    enqueue(late, length);
+    wait_sent(done, 400);
+    wait_sent(late, 400);
+    wait_cycles(8);
+
+    // done starts a round once it is held back by its served bit, and is sent
+    turnaround_fixed[done] = 60;
+    repeat (2) enqueue(done, length);
+    while (!awaiting[done]) wait_cycles(1);
+    turnaround_fixed[done] = 80;
+    start_hogs(class_index + 1, 8);
+    turnaround_fixed[late] = 30;
+    return_due[late] = 5;
+    repeat (2) enqueue(late, length);
+    wait_sent(done, 2000);
+    wait_sent(late, 2000);
+    if (return_due.size() != 0 || command_due.size() != 0)
+      fail($sformatf("class %0d: turn after an overtaken outcome not measured", class_index));
+
+    drain(4000);
+    stop_hogs(class_index + 1);
+    turnaround_fixed[holder] = 0;
+    turnaround_fixed[done] = 0;
+    turnaround_fixed[late] = 0;
+    set_quantum(done % DESTINATIONS, QUANTUM_RESET);
+    set_quantum(late % DESTINATIONS, QUANTUM_RESET);
+    wait_quiet(SETTLE_IDLE);
+  endtask
+
+  // FIRST SLOT ACROSS A RETIREMENT
+  // Words 0 to 3 sit in slots 0 to 3. VOQ holder keeps word 0 in slot 0 and
+  // VOQ keeper word 1 while they wait on their head returns, and only VOQ
+  // turner sends one packet per turn, so each of its head returns but the
+  // last starts a new round. The class above takes every visit while one
+  // single-packet VOQ of word 1 and one of word 2 are notified, and the order
+  // of their commands shows which of the two words the visit order starts
+  // from. Holder then empties, word 0 retires and the other words move down a
+  // slot. No new round has started, so the next such pair must leave in the
+  // same word order. Four repetitions take one more new round each, which
+  // moves the first slot through every slot.
+  task automatic first_slot_across_retire(int class_index);
+    int holder;
+    int keeper;
+    int filler;
+    int turner;
+    int pairs [2][2];
+    bit word1_first [2];
+    int length;
+    length = 512;
+    grant_hogs(class_index + 1);
+    for (int rounds = 0; rounds < 4; rounds++) begin
+      holder = unused_voq(class_index, 0);
+      keeper = unused_voq(class_index, 1);
+      filler = unused_voq(class_index, 2);
+      turner = unused_voq(class_index, 3);
+      for (int k = 0; k < 2; k++) begin
+        pairs[k][0] = unused_voq(class_index, 1, k + 1);
+        pairs[k][1] = unused_voq(class_index, 2, k + 1);
+      end
+      grant(holder);
+      grant(keeper);
+      grant(filler);
+      grant(turner);
+      foreach (pairs[k, i]) grant(pairs[k][i]);
+      set_quantum(holder % DESTINATIONS, QUANTUM_RESET);
+      set_quantum(keeper % DESTINATIONS, QUANTUM_RESET);
+      set_quantum(turner % DESTINATIONS, length / QUANTUM_UNIT);
+      foreach (pairs[k, i]) set_quantum(pairs[k][i] % DESTINATIONS, QUANTUM_RESET);
+      wait_credits();
+      wait_quiet(WAIVER_IDLE);
+
+      // words into their slots, then the new rounds
+      turnaround_fixed[holder] = 300;
+      turnaround_fixed[keeper] = 700;
+      turnaround_fixed[turner] = 3;
+      enqueue(holder, 64);
+      wait_cycles(2);
+      enqueue(keeper, 64);
+      wait_cycles(2);
+      enqueue(filler, 64);
+      wait_cycles(2);
+      repeat (rounds + 1) enqueue(turner, length);
+      wait_sent(turner, 400);
+      wait_sent(filler, 400);
+      wait_cycles(4);
+
+      // one pair before word 0 retires and one after
+      for (int k = 0; k < 2; k++) begin
+        if (k == 1) begin
+          wait_sent(holder, 1000);
+          wait_cycles(4);
+        end
+        start_hogs(class_index + 1, 4);
+        for (int i = 0; i < 2; i++) enqueue(pairs[k][i], 64);
+        for (int i = 0; i < 2; i++) wait_sent(pairs[k][i], 1000);
+        word1_first[k] = commanded_at[pairs[k][0]] < commanded_at[pairs[k][1]];
+      end
+      if (word1_first[0] != word1_first[1])
+        fail($sformatf("class %0d: word %0d went first before word 0 retired and word %0d after it, in one round",
+                       class_index, word1_first[0] ? 1 : 2, word1_first[1] ? 1 : 2));
+
+      drain(4000);
+      turnaround_fixed[holder] = 0;
+      turnaround_fixed[keeper] = 0;
+      turnaround_fixed[turner] = 0;
+      set_quantum(turner % DESTINATIONS, QUANTUM_RESET);
+      wait_quiet(WAIVER_IDLE);
+    end
+    stop_hogs(class_index + 1);
   endtask
 
   // RUN: R4, SINGLE-PACKET VOQS AND A CREDIT BURST
