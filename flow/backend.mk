@@ -207,7 +207,8 @@ checks-backend: check-scan check-xprop check-vt check-port-skew check-utilizatio
 # The SS model in a wrapper under the chip's side of each port budget, against flat timing of the
 # routed block. The model gives one early and one late insertion delay a clock where flat timing counts
 # each budget from the mean arrival, and its tree carries no derate. The tolerance covers the spread
-# of core_clk's tree (43 ps at SS), 5% of its insertion delay and a few ps for the driving cell.
+# of core_clk's tree (22 ps at SS in run r15, 31 ps in r13), 5% of its insertion delay and a few ps
+# for the driving cell. Run r15 differs by 41.6 ps at most.
 VIEW_TOLERANCE := 60
 
 $(CHECK_DIR)/views_flat.txt: $(FLOW_DIR)/6_final.odb $(HANDOFF_DIR)/voq_scheduler_SS.spef scripts/check_views.tcl $(SDC_FUNC)
