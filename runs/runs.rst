@@ -138,3 +138,33 @@ figure was not taken.
      - 0
      - 84,054, 101,744 placed, 220.10 x 110.16 um
      - r12_signoff_pass.rst
+   * - r13
+     - bf949bc
+     - routed, GDS, hand-off views, own checks; r11 again from an empty build folder
+     - +19.0 (flow)
+     - 0
+     - +13.5 (flow)
+     - 1,821 tracks over the reserve, tightest area 109%
+     - 0 (router)
+     - 84,054, 101,744 placed, 220.10 x 110.16 um
+     - r13_r15_floorplan_for_routing.rst
+   * - r14
+     - bf949bc
+     - global route, trial layouts t1 to t44
+     - \-
+     - \-
+     - \-
+     - 20 to 2,337 tracks over the reserve
+     - \-
+     - 84,054, 220.10 x 110.16 um
+     - r13_r15_floorplan_for_routing.rst
+   * - r15
+     - bf949bc
+     - routed, GDS, hand-off views, own checks
+     - +25.3 (flow)
+     - 0
+     - +5.4 (flow)
+     - 20 tracks over the reserve, none short of tracks, tightest area 99%
+     - 0 (router)
+     - 84,054, 98,975 placed, 220.10 x 110.16 um
+     - r13_r15_floorplan_for_routing.rst
