@@ -551,8 +551,8 @@ Scan and clock gating
 The block has full scan with nine chains, eight on ``core_clk`` and one on
 ``fabric_clk``, so no chain mixes clocks. ``scan_in[7:0]`` and
 ``scan_out[7:0]`` are the core chains, and bit 8 is the fabric chain. The
-chains are stitched in placement order after global placement. In run r11
-each core chain holds 1,408 or 1,409 flops and the fabric chain 133, so one
+chains are stitched in placement order after global placement. In runs r11
+and r15 each core chain holds 1,408 or 1,409 flops and the fabric chain 133, so one
 load takes about 7.0 us at 200 MHz. Resets act through
 the flops' data path, so shift is not disturbed by them. The macros are not
 on the chains.
@@ -694,10 +694,10 @@ Floorplan
 ---------
 
 The outline is drawn from the synthesized netlist by the floorplan script,
-so it follows the RTL. Run r11 places the RTL of commit bf949bc and starts
-from its synthesis:
+so it follows the RTL. Runs r11 and r15 place the RTL of commit bf949bc and
+start from the same synthesis:
 
-.. list-table:: Area at the start of placement (run r11)
+.. list-table:: Area at the start of placement (runs r11 and r15)
    :header-rows: 1
    :widths: 60 40
 
@@ -718,24 +718,28 @@ margin of 2.16 um on each side makes the die 224.424 x 114.480 um. The RTL
 of commit 8b5e4cf gave a core of 199.152 x 99.630 um the same way.
 
 Each column stacks the head bank of one index over the deficit bank of the
-same index, with a gap of 4.32 um between them, 4.4 um once snapped to rows.
-The stack is 60.4 um of the 110.2 um height and is centred, so about 24.9 um
-of rows remain above and below it, and the update lanes cross the band in
-those rows. Each macro is mirrored about its vertical axis (``MY``), so
-that its pins, on the west side of the master, face east into the channel
-that holds that pair's read mux, write registers and drivers. A pair is read
-at one index by one visit, so its two read buses leave east together toward
-the engines. The eligibility macro is centred at the east end of the band
-beside the engines, with its pins east. Each macro has a 2.16 um halo.
+same index, with a gap of 8.64 um between them (8.71 um once snapped to rows).
+The columns stand in two pairs that face each other across a shared channel:
+the west column of a pair is mirrored about its vertical axis (``MY``), so
+its pins face east, and the east column keeps the master's pins on the west
+(``R0``). Both deficit banks of a pair are also turned upside down (``R180``
+and ``MX``), which puts their read data pins at the top, next to the gap, where
+the head banks' read data pins are too. A channel therefore holds the pins,
+write registers, drivers and first bank mux of two columns, and the read data
+of a pair leaves it as one bus. The eligibility macro stands east of the
+pairs with its pins east, facing the class engines. Each macro has a 2.16 um
+halo.
 
-The channel holds about 100 flops and 150 other cells per pair (estimate),
-about 110 um2 at 54% density, which is 2 um of width over the stack. We size
-it at 8.64 um including the east halo, which leaves room for the escape of
-about 400 M4 pins per pair. The column pitch is then 2.16 + 8.36 + 8.64 =
-19.16 um, 19.17 um once snapped to sites. The band starts 12% of the core
-width in from the west edge.
+A channel is 12.96 um wide between the two columns, 8.64 um of cells between
+the halos, and the pairs stand 8.64 um apart. The pair pitch is then
+2 x 8.36 + 12.96 + 8.64 = 38.32 um. The band starts 5% of the core width in
+from the west edge, which leaves an 11 um strip for the quantum table. Intake,
+update pipeline and visit lane sit in the band's channels and in the rows
+above and below the stacks, next to the banks that they read and write, so
+the class engines and the VOQ maps, three quarters of the cell area, have the
+whole east of the block.
 
-.. list-table:: Regions, west to east, in core coordinates (run r11)
+.. list-table:: Regions, west to east, in die coordinates (run r15)
    :header-rows: 1
    :widths: 20 15 65
 
@@ -743,16 +747,25 @@ width in from the west edge.
      - x, um
      - content
    * - west strip
-     - 0 to 26.4
-     - intake, configuration unit, credit synchronizer, event arbiter
+     - 2.2 to 13.2
+     - quantum table
    * - macro band
-     - 26.4 to 120
-     - four columns at a 19.17 um pitch, eligibility macro from 103.0 to
-       111.4 um with its channel east of it
+     - 13.2 to 98.2
+     - columns 0 and 1 at 13.2 and 34.5 um, columns 2 and 3 at 51.5 and
+       72.8 um, eligibility macro at 89.8 um; intake and credit
+       synchronizer above column 1, update pipeline and visit lane in the
+       channels and the gap
    * - east
-     - 120 to 220.1
-     - quantum table and VOQ maps next to the band, eight engines in a
-       column, grant stage at the east pins
+     - 98.2 to 222.3
+     - VOQ maps, bitmap logic, eight class engines, grant stage
+
+During global placement the band is held to 70% density, counted with the
+macros, up to one channel past the eligibility macro, and a 4.32 um strip
+beyond that macro's pin edge is kept free, so that its 210 pins can fan
+out. The placer also gets the router's 25% layer reserve and aims at 90% of
+the remaining capacity. Run r15 ends global routing with 20 tracks over the
+reserve and no area above what detailed routing can fill (runs, record of
+runs r13 to r15).
 
 .. list-table:: Pins by edge
    :header-rows: 1
@@ -791,7 +804,7 @@ horizontal M6 straps, and vertical M7 straps that are the block's supply
 pins. Over each macro, M5 straps cross the macro's M4 rails, which run west
 to east at 1.536 um per net, and connect to them.
 
-.. list-table:: Grid (plan)
+.. list-table:: Grid (run r15)
    :header-rows: 1
    :widths: 15 20 65
 
@@ -803,13 +816,19 @@ to east at 1.536 um per net, and connect to them.
      - followpins on each rail
    * - M5
      - 0.120
-     - 5.4 um over rows, 2.16 um over macros
+     - 5.4 um over rows, 1.08 um over macros
    * - M6
-     - 0.288
+     - 0.160
      - 5.4 um
    * - M7
      - 0.544
-     - 10.8 um, VDD and VSS side by side
+     - 5.4 um, VDD and VSS side by side
+
+The first layout had M5 every 2.16 um over the macros, M6 straps 0.288 um
+wide and M7 every 10.8 um. Its drop sat on the macros, so the M5 straps over
+them and the M7 straps were doubled, which take vertical tracks that the
+route can spare. M6 carries the horizontal signals that run short first, so
+its straps were narrowed (runs, record of runs r13 to r15).
 
 IR drop is analysed at the typical corner, 0.70 V, where the specification's
 2% per rail is 14.0 mV. The chip's grid and our grid are in series, so their
@@ -861,10 +880,12 @@ kit's layer resistances, the worst path runs over a macro column:
      - 4.2
 
 Over plain rows the same estimate gives about 2 mV. These figures are the
-plan and rest on the 1.5 mW assumption and a logic estimate. Run r06
-measured the power (see Sign-off results) and a block drop above the
-block's planned share and within the 2% limit. The measured drop and what
-it leaves for the chip are given in the Integration notes, section Power.
+plan and rest on the 1.5 mW assumption and a logic estimate. The sign-off
+takes each macro at its model's power plus 1.5 mW, 7.7 mW in the workload
+rather than the 1.5 mW planned, so the measured drop is higher than this
+estimate: run r16 gives 1.06% on VDD and 1.05% on VSS, 0.06% above the
+block's share (see Sign-off results). What it leaves for the chip is given
+in the Integration notes, section Power.
 
 Timing budgets
 --------------
@@ -991,6 +1012,12 @@ macros' write pins, inside the same V1 and V2 budgets.
        violations, 2,921 hold buffers. Global routing left 1,821
        gcell-edges over capacity below the band, which detailed routing
        cleared
+   * - r15
+     - the same RTL on the floorplan of commit f1f1690 (facing column pairs
+       at the west edge), 98,975 instances
+     - setup +25.3 ps at SS and hold +5.4 ps at FF (flow), 0 detailed-route
+       violations, 214 hold buffers. Global routing leaves 20 tracks over
+       the router's reserve and no area above what detailed routing can fill
 
 Every path that starts or ends at a macro uses the typical model with the
 10% derate, so its slack at SS and FF is an estimate. Run r06 routes and
@@ -999,53 +1026,61 @@ checks the RTL that followed r04, and its results are given below.
 Sign-off results
 ----------------
 
-Run r12 signs the block off. It judges the routed layout of run r11, which
-takes the RTL of commit bf949bc (the second review's DRR rule) from
-synthesis to GDS, with the testbench and configuration of commit 33a7d79,
-and every check passes.
+Run r16 signs off the routed layout of run r15, which takes the RTL of
+commit bf949bc (the second review's DRR rule) from synthesis to GDS with the
+floorplan, grid and placement scripts of commit f1f1690, and every check
+passes. Run r17 repeats it from a clean checkout with the release bars
+(runs, record of runs r16 and r17).
 
-.. list-table:: Sign-off results (run r12)
+.. list-table:: Sign-off results (run r16)
    :header-rows: 1
    :widths: 40 60
 
    * - item
      - result
    * - setup slack, ``func``
-     - +30.4 ps at SS, +295.7 ps at TT, +387.4 ps at FF
+     - +34.9 ps at SS, +251.0 ps at TT, +291.9 ps at FF
    * - setup slack, ``shift``
-     - +88.8 ps at SS
+     - +116.9 ps at SS
    * - hold slack
-     - +13.0 ps at FF in both modes, +37.7 ps at SS
+     - +4.9 ps at FF, +10.4 ps at TT, +23.3 ps at SS, in both modes
    * - ``core_clk``
-     - port skew 17.6 ps at SS, clock slew 32.7 ps
+     - insertion delay 244.6 ps at SS, port skew 8.0 ps, clock slew 22.8 ps
    * - DRC, LVS, router violations
      - 0, pass, 0
    * - cells at synthesis, placed cells, utilization
-     - 84,054, 101,744, 64%
+     - 84,054 (84,045 counted by the sign-off), 98,966, 62%
    * - core, die
-     - 220.10 x 110.16 um, 224.42 x 114.48 um
+     - 220.10 x 110.16 um, 224.42 x 114.48 um (25,692 um2)
    * - power, workload run
-     - 74.3 mW, of which about 56 mW in the macros (estimate)
+     - 74.3 mW, of which 55.9 mW in the macros (estimate)
    * - static IR drop
-     - 1.50% on VDD, 1.52% on VSS (estimate)
+     - 1.06% (7.41 mV) on VDD, 1.05% (7.33 mV) on VSS (estimate)
    * - mutants caught
-     - 26 of 30 overall, 16 of 20 in control logic
+     - 26 of 30 overall, 16 of 20 in control logic on the bench of commit
+       10d0baa; 28 of 30 and 19 of 20 on the bench of commit e1a50e6
 
-The worst setup path runs from a word slot of class 6 to the visit lane's
-registered fresh bit, the lookup that V0 makes for its candidate.
+The worst drop sits on the head bank of column 3 (VDD) and the deficit bank
+of column 1 (VSS). It was 1.50% and 1.52% on the first floorplan (run r12);
+the denser M7 straps and M5 straps over the macros bring it down, and it is
+now 0.06% above the block's planned share of 1.0%. The chip keeps 0.94%
+(Integration notes, section Power).
 
 The macro power is the clock-pin energy of the macro's Liberty model plus
 the 1.5 mW per macro that the limits add. The macro has a typical model
-only, so the macro power, the total and the IR drop are estimates. The
+only, so the macro power, the total and the IR drop are estimates, and the
+drop is pessimistic against the requirement's 1.5 mW per active macro. The
 activity comes from a simulation without cell delays, so glitch power is
 left out.
 
 Some checks are partial. The DRC deck ran on 56 of the die's 276 windows,
-and 38,988 markers in 13 rules that stock blocks break too were not judged.
+and 39,821 markers in 12 rules that stock blocks break too were not judged.
 The kit has no LVS deck, so the layout's metal and vias were traced to the
 cell pins and no device was extracted, and the macros were taken as their
 LEF pins. Equivalence was checked with ``scan_en`` at 0 only.
 
+The first floorplan of this RTL was signed off in run r12 (setup +30.4 ps
+at SS, hold +13.0 ps at FF, 101,744 placed cells, IR drop 1.50% and 1.52%).
 The design of commit 8b5e4cf was signed off before the second review (run
 r08: setup +58.0 ps at SS, hold +9.4 ps at FF, 65,013 cells, IR drop 1.45%
 and 1.46%). Its first full run (r06, RTL of commit 9cf3172) had failed on a
@@ -1148,13 +1183,23 @@ These were found by runs, probes or reasoning and are not fixed:
 - The debt waiver reads the summary, which can stay set for a few cycles
   after a word drains, so right after the class empties a fresh VOQ may keep
   its debt and need more than one visit.
-- Four of the 30 mutants drawn over all modules survive. Two of them (a FIFO
-  entry cleared at the wrong index in a fabric reset, and the reset value of
-  a cached credited bit in a slot that is not valid yet) change no output by
-  our reasoning, which the sign-off's proof did not settle. The other two
-  (the fetch order of class 1's unheld words, and the pass parity of class
-  2's slots) are reached by no test. Four of the 20 control mutants survive
-  too.
+- Two of the 30 mutants drawn over all modules survive, and one of the 20
+  control mutants. Mutant 25 (the reset value of a cached credited bit in a
+  slot that is not valid yet) is proved equal to the RTL over its module by
+  ``make mutant-proofs``, which the sign-off's own proof did not settle, so
+  the sign-off still counts it. Mutant 16 (a FIFO entry cleared at the wrong
+  index in a fabric reset) changes no output by our reasoning, because the
+  entry is read only after a write that follows the flush. The equivalence
+  checker gave no answer on it within 900 s, since the proof needs an
+  invariant over the two FIFO pointers. Control mutant 101 (a head return
+  taken as empty) is reached by no legal input: the queue manager notifies
+  only a VOQ that it holds empty, so such a VOQ's outstanding return is
+  always empty.
+- Global routing ends with 20 tracks over the router's 25% reserve, spread
+  one by one over the east half, and no area fuller than detailed routing
+  can fill (run r15). Detailed routing clears them, but the global route is
+  not clean in the router's strict count. Trial layouts with the same
+  settings gave 20 to 134 such tracks.
 - The class 4 order case of r2_s3_quantum compares 24 commands with the
   order that the RTL of commit bf949bc gave, not with one derived from the
   model, so it guards against change rather than proving the order.
