@@ -8,7 +8,8 @@ dequeue engine on its east side. Its behaviour at the pins is specified in the
 VOQ scheduler interface document.
 
 Every figure below names the run it was taken from. Run r15 is the routed
-layout that runs r16 and r17 signed off (runs, record of runs r16 and r17).
+layout that runs r16 and r18 signed off, and run r18 rebuilt it from a clean
+checkout for release 1.0 (runs, record of runs r16 to r18).
 
 Pins by edge
 ------------

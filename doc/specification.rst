@@ -1029,8 +1029,8 @@ Sign-off results
 Run r16 signs off the routed layout of run r15, which takes the RTL of
 commit bf949bc (the second review's DRR rule) from synthesis to GDS with the
 floorplan, grid and placement scripts of commit f1f1690, and every check
-passes. Run r17 repeats it from a clean checkout with the release bars
-(runs, record of runs r16 and r17).
+passes. Run r18 repeats it from a clean checkout with the release bars
+(runs, record of runs r16 to r18).
 
 .. list-table:: Sign-off results (run r16)
    :header-rows: 1
@@ -1059,6 +1059,7 @@ passes. Run r17 repeats it from a clean checkout with the release bars
    * - mutants caught
      - 26 of 30 overall, 16 of 20 in control logic on the bench of commit
        10d0baa; 28 of 30 and 19 of 20 on the bench of commit e1a50e6
+       (runs r17 and r18)
 
 The worst drop sits on the head bank of column 3 (VDD) and the deficit bank
 of column 1 (VSS). It was 1.50% and 1.52% on the first floorplan (run r12);
@@ -1117,7 +1118,11 @@ grant-rate figure comes from the workload alone.
        all four leaf words and over sparse words, no configuration in the
        window
    * - latency
-     - idle latency over lengths up to 16,383 and quanta down to 1
+     - idle latency over lengths up to 16,383 and quanta down to 1; then, in
+       every class, the word fetched after a retirement: a changed word goes
+       ahead of an unchanged one, an unchanged word follows the last word
+       fetched, and a retiring word is fetched again when it is alone, each
+       bound to the exact edge of the next command
    * - core_reset
      - core reset alone in mid-traffic, credited state kept, transfer in the
        first cycle after the reset
@@ -1131,7 +1136,10 @@ grant-rate figure comes from the workload alone.
    * - r2_s3_quantum
      - deficits after long runs with saturation and debt, DRR byte shares
        against the model; then 128 VOQs at 2:1 quanta, whose byte ratio and
-       one grant per cycle are bound, and the reset quantum at 1,500 bytes
+       one grant per cycle are bound, and the reset quantum at 1,500 bytes;
+       then a visit that starts a new round while an outcome of the old one
+       is in flight, and two candidates whose order must survive a
+       retirement of word 0 within one round
    * - r4_rates
      - single-packet VOQs, bound wherever the clause's condition holds, and a
        credit burst at the full fabric rate, which must keep one grant per
