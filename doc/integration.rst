@@ -428,6 +428,10 @@ Views
      - one per mode and corner, with the reference pins spelled out
      - ``make handoff``
 
+The hand-off folder also holds ``voq_scheduler_func_model_*.sdc``, the copy of
+the block's SDC without driving cells from which the Liberty models were
+written. It still sources the sign-off's procedure and is not for the chip.
+
 Every sign-off run builds the views again and proves the committed LEF,
 Liberty and pin order equal to the built ones. Each Liberty arc starts or
 ends at a port register, and none passes a macro. The macro has a typical

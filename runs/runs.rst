@@ -168,3 +168,33 @@ figure was not taken.
      - 0 (router)
      - 84,054, 98,975 placed, 220.10 x 110.16 um
      - r13_r15_floorplan_for_routing.rst
+   * - r16
+     - bf949bc
+     - sign-off of the r15 layout with ``--record``, SIGNOFF PASS
+     - +34.9
+     - 0
+     - +4.9
+     - as r15
+     - 0
+     - 84,054, 98,966 placed, 220.10 x 110.16 um
+     - r16_r18_signoff_release.rst
+   * - r17
+     - bf949bc
+     - ``make release`` from a clean checkout of fafe9ea, SIGNOFF PASS (lock not compared)
+     - +34.9
+     - 0
+     - +4.9
+     - as r15
+     - 0
+     - as r16
+     - r16_r18_signoff_release.rst
+   * - r18
+     - bf949bc
+     - ``make release`` from a clean checkout of 23cc330, SIGNOFF PASS with the release bars, release 1.0
+     - +34.9
+     - 0
+     - +4.9
+     - as r15
+     - 0
+     - as r16
+     - r16_r18_signoff_release.rst

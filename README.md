@@ -7,49 +7,66 @@ command per cycle at 850 MHz. It is one flat block of about 84,000 cells on ASAP
 64x64 two-port SRAMs (four deficit banks, four head-length banks and one eligibility macro), which
 replace the two 128x64 macros per store that the memory release withdrew.
 
-![Routed layout](runs/layout.png)
+![Routed layout, units coloured](runs/layout.png)
 
-The routed block of run r11, drawn without its wires (`make picture`): the macro band west of the middle
-(four columns of head bank over deficit bank, pins facing east, then the eligibility macro), the intake
-strip at the west edge and the class engines east of the band. Die 224.4 x 114.5 um.
+The routed block of run r15 (`make picture`), with registers coloured by unit and gates by their
+neighbours. The macro band stands at the west edge: two pairs of head-over-deficit columns whose pins
+face a shared channel, then the eligibility macro with its pins east. Intake, update pipeline and
+visit lane sit in the band next to the banks they read and write, the quantum table in the strip
+west of it, and the VOQ maps and the eight class engines fill the east up to the command pins. Die
+224.4 x 114.5 um.
 
-## Status
-
-The block is signed off: the sign-off command gave SIGNOFF PASS on the routed layout of run r11 in run
-r12 (RTL commit bf949bc, testbench and configuration of commit 33a7d79), and the own checks passed on
-the same layout. A second design review changed the DRR rule after the first sign-off (run r08 on
-commit 8b5e4cf); `make signoff` from a clean checkout was repeated for that first design (run r09) and
-not yet for this one. Figures that rest on the macro's typical-only model (paths through a macro, macro
-power, static drop) are estimates. `runs/runs.rst` lists every run and its record, and the
-specification lists the known weaknesses (section Verification).
-
-| target | limit | measured | run (RTL commit) |
+| target | limit | measured | run (commit) |
 |---|---|---|---|
-| setup WNS, func, SS 0.63 V 100 C | >= 0 at 1.176 ns | +30.4 ps | r11, r12 (bf949bc) |
-| setup WNS, shift, SS | >= 0 at 5.0 ns | +88.8 ps | r11, r12 (bf949bc) |
-| hold WNS, both modes, SS, TT and FF | >= 0 | +13.0 ps (FF) | r11, r12 (bf949bc) |
-| setup and hold uncertainty | 35 ps, 10 ps | in the SDC, checked by sign-off | r12 |
-| port budgets (qm 470/590 ps, fab 800 ps, cmd 590 ps) | as stated | in the SDC, checked by sign-off | r12 |
-| idle latency, notification to command | <= 8 cycles | 6 cycles with the nine banks, RTL and routed netlist, for every quantum and length (the plan gave 6 before the rebank too; that design was not built) | r11, r12 (bf949bc) |
-| grant rate, top class at the throughput condition | 100% | 100.0%, RTL and routed netlist, also with four VOQs in four leaf words and at 2:1 quanta | r11, r12 (bf949bc) |
-| DRR weights at one grant per cycle | quanta set the shares | byte ratio 2.000 at 2:1 quanta, 128 VOQs, 512-byte packets | r12 (bf949bc) |
-| grant-to-grant loop | one cycle | closed: pop, visit arbiter, find-next-set and slot choice in one cycle | r11, r12 (bf949bc) |
-| SLVT share of instances | <= 28% | 0% of 101,735 cells | r11 (bf949bc) |
-| static IR drop per rail | <= 2% | VDD 1.50%, VSS 1.52% (estimate: macro power from a typical-only model) | r12 (bf949bc) |
-| DRC, LVS, router violations | none beyond a stock block | 0, pass, 0 | r11, r12 (bf949bc) |
-| cells at synthesis | <= 96,000 (1.5 x 64,000) | 84,054 | r11 (bf949bc) |
-| mutants caught (overall, control) | 85%, 70% | 86.7%, 80% | r12 |
-| line and branch coverage | 90% | passed | r12 |
+| setup WNS, func, SS 0.63 V 100 C | >= 0 at 1.176 ns | +34.9 ps (TT +251.0, FF +291.9) | r16, r18 (RTL bf949bc, commit 23cc330) |
+| setup WNS, shift, SS | >= 0 at 5.0 ns | +116.9 ps | r16, r18 |
+| hold WNS, both modes, SS and FF | >= 0 | +4.9 ps (FF), +10.4 ps (TT), +23.3 ps (SS) | r16, r18 |
+| setup and hold uncertainty | 35 ps, 10 ps | in the SDC, checked by sign-off | r16, r18 |
+| port budgets (qm 470/590 ps, fab 800 ps, cmd 590 ps) | as stated | in the SDC, checked by sign-off | r16, r18 |
+| idle latency, notification to command | <= 8 cycles | 6 cycles for every quantum and length, RTL and routed netlist | r16, r18 |
+| grant rate, top class at the throughput condition | 100% | 100.0%, RTL and routed netlist, also with four VOQs in four leaf words and at 2:1 quanta | r16, r18 |
+| grant-to-grant loop | one cycle | closed: pop, visit arbiter, find-next-set and slot choice in one cycle | r16, r18 |
+| SLVT share of instances | <= 28% | 0% of 98,966 cells | r18 (own check) |
+| static IR drop per rail | <= 2% | VDD 1.06%, VSS 1.05% (estimate: macro power from a typical-only model plus 1.5 mW per macro) | r16, r18 |
+| die area (outline goal) | <= 25,700 um2 | 25,692 um2, 224.42 x 114.48 um | r16, r18 |
+| DRC, LVS, router violations | none beyond a stock block | 0, pass, 0 | r16, r18 |
+| cells at synthesis | <= 96,000 (1.5 x 64,000) | 84,054 | r18 |
+| mutants caught (overall, control) | 85%, 70% | 93.3% (28 of 30), 95% (19 of 20) | r18 |
+| line and branch coverage | 90% | 99.2%, 99.0% | r18 |
 
-Timing is flat: the block has one level, so sign-off times the whole layout at once. The RTL is frozen
-at commit bf949bc (see the specification, section RTL freeze), after a second design review changed the
-DRR rule. The size is about 84,000 instances against the 48,000 first planned; the specification gives
-the reasons and the LOOKAHEAD_ENTRIES sweep (run r01).
+## Release 1.0
+
+Release 1.0 is commit 23cc330 (RTL frozen at commit bf949bc). Run r18 rebuilt it from a clean
+checkout with an empty build folder (`make release`): synthesis to GDS, the hand-off views from the
+same database, the own checks, the mutant proof and `signoff run signoff/voq_scheduler.toml
+--release`, which ended in SIGNOFF PASS with nothing open and the record check within 2% of run r16
+([runs/r16_r18_signoff_release.rst](runs/r16_r18_signoff_release.rst)). The hand-off views that
+integration reads are committed in `views/`, and every sign-off run proves them equal to the ones
+it builds. The integration notes are in `doc/integration.rst`.
+
+Closed: sign-off at every target on the nine-macro floorplan, the 8-cycle bound and one grant per
+cycle on the routed netlist, the hand-off views and their check, hold buffers down from 2,921 to 214,
+the static drop down from 1.52% to 1.06%.
+
+Open, and listed in the specification (section Known weaknesses):
+
+- Global routing ends with 20 tracks over the router's 25% reserve, one by one in the east half,
+  with no area above what detailed routing can fill (run r15; 1,821 before). Detailed routing clears
+  them, but the global route is not clean in the router's strict count.
+- The static drop of 1.06% is within the 2% limit and 0.06% above the block's planned share, which
+  leaves the chip 0.94% (estimate).
+- Mutants 16 and 25 (all) and 101 (control) survive; 25 is proved equal by `make mutant-proofs`, 16
+  and 101 by reasoning only.
+- DRR shares when a turn spans several loops in a short round, the debt waiver right after a class
+  empties, and the partial DRC, LVS and equivalence coverage given in the specification.
 
 ## Use
 
-    make test       # CI: sign-off function checks, flow through placement, gate, equivalence, early checks
-    make signoff    # rebuild to GDS from a clean checkout, run the sign-off command and the own checks
+    make test       # CI: sign-off function checks, flow through placement, gate, floorplan check, equivalence, early checks
+    make signoff    # rebuild to GDS from a clean checkout, hand-off views, own checks, mutant proof, sign-off command
+    make release    # the same, with the sign-off command's release bars
+    make handoff    # GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode and corner, pin order
+    make views      # copy the just-built LEF, Liberty and pin order into views/
     make bench      # the testbench in both simulators
 
 The project needs the installed sign-off command `signoff` (sign-off of every check; its configuration
@@ -62,10 +79,11 @@ and the synthesis, layout, simulation and equivalence tools listed with their ve
 | folder | content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtl/macros/` holds simulation models of the SRAM and the clock gate |
-| `tb/`, `model/`, `tests/cases/` | testbench, Python reference model, and the cases that the model generates |
+| `tb/`, `model/`, `tests/cases/` | testbench, Python reference model, the cases that the model generates, and bad inputs of the own checks |
 | `constraints/` | SDC of the func and shift modes |
-| `flow/`, `scripts/` | floorplan to GDS and hand-off views in OpenROAD's commands, own checks |
-| `tools/` | everything that names the tools: make includes, synthesis script, runners |
+| `flow/`, `scripts/` | floorplan to GDS and hand-off views in OpenROAD's commands, own checks and reports |
+| `views/` | the hand-off abstract, Liberty models and pin order, written by `make handoff` and `make views` |
+| `tools/` | everything that names the tools: make includes, synthesis script, runners, mutant proof |
 | `doc/` | specification, interface, design review, integration notes |
-| `signoff/` | sign-off configuration, limits and the pending list |
+| `signoff/` | sign-off configuration, limits and IR feed points |
 | `runs/` | run table and a record of each run that decided something |
