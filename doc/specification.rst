@@ -1207,7 +1207,11 @@ These were found by runs, probes or reasoning and are not fixed:
   one by one over the east half, and no area fuller than detailed routing
   can fill (run r15). Detailed routing clears them, but the global route is
   not clean in the router's strict count. Trial layouts with the same
-  settings gave 20 to 134 such tracks.
+  settings gave 20 to 134 such tracks. The router stops once every edge
+  over the reserve has free tracks, and it left a few such tracks at every
+  reserve from 15% to 25%, with more rounds allowed and with more capacity
+  on one horizontal layer (run r19), so no layout change that we found
+  brings the count to zero at this outline.
 - The class 4 order case of r2_s3_quantum compares 24 commands with the
   order that the RTL of commit bf949bc gave, not with one derived from the
   model, so it guards against change rather than proving the order.

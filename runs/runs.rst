@@ -198,3 +198,14 @@ figure was not taken.
      - 0
      - as r16
      - r16_r18_signoff_release.rst
+   * - r19
+     - bf949bc
+     - global route only, on the clock-tree database of r15, one router setting or reserve changed
+       per probe
+     - \-
+     - \-
+     - \-
+     - 1 to 275 tracks over the reserve (20 as r15)
+     - \-
+     - as r15
+     - r19_global_route_residue.rst
