@@ -64,9 +64,20 @@ gatesyn ref --top "$top" "${params[@]}" "${lib_flags[@]}" -o "$work/claim/inputs
   > "$work/golden_ref.log" 2>&1 || { tail -5 "$work/golden_ref.log"; exit 2; }
 gatesyn ref --top "$top" "${params[@]}" "${lib_flags[@]}" -o "$work/synthesis/inputs/mutant_rtl.v" "${mutant_rtl[@]}" \
   > "$work/mutant_ref.log" 2>&1 || { tail -5 "$work/mutant_ref.log"; exit 2; }
-gatesyn --top "$top" "${params[@]}" "${lib_flags[@]}" --period 1176 --same-polarity --provable --threads 4 \
-  --stages "$work/synthesis/inputs/stages" -o "$work/synthesis/inputs/mutant.v" "${mutant_rtl[@]}" \
-  > "$work/synthesis.log" 2>&1 || { tail -5 "$work/synthesis.log"; exit 2; }
+# Registers keep their names, as in the flow's synthesis, so that the checker can pair each one. Left
+# free, synthesis joins registers that always hold the same value, and the checker finds no partner.
+{
+  for lib in "${libs[@]}"; do echo "read_liberty $lib"; done
+  echo "set_thread_count 4"
+  echo "set_design_rules -same_polarity"
+  echo "set_register_policy keep"
+  echo "set_keep_registers"
+  for param in "${params[@]}"; do [ "$param" != "-G" ] && echo "read_rtl -parameter $param"; done
+  echo "read_rtl -top $top ${mutant_rtl[*]}"
+  echo "synthesize -period 1176 -provable -stages $work/synthesis/inputs/stages"
+  echo "write_netlist $work/synthesis/inputs/mutant.v"
+} > "$work/mutant_synthesis.tcl"
+gatesyn "$work/mutant_synthesis.tcl" > "$work/synthesis.log" 2>&1 || { tail -5 "$work/synthesis.log"; exit 2; }
 cp "$work/synthesis/inputs/mutant.v" "$work/claim/inputs/mutant.v"
 cp -r "$work/synthesis/inputs/stages" "$work/claim/inputs/stages"
 touch "$work/claim/inputs/golden.v.boxes" "$work/synthesis/inputs/mutant_rtl.v.boxes"
