@@ -13,7 +13,7 @@ include tools/tools.mk tools/backend.mk
 
 export PLATFORM_DIR FLOW_DIR
 
-.PHONY: all platform platform-test synth floorplan place place-picture check-floorplan check-floorplan-case equiv clean bench test signoff release gate gate-case function-ci early mutant-proofs FORCE
+.PHONY: all platform platform-test synth floorplan place place-picture check-floorplan check-floorplan-case equiv clean bench test signoff release gate gate-case function-ci early mutant-proofs mutant-miter FORCE
 all: place
 
 # CONTENT STAMPS
@@ -154,6 +154,23 @@ mutant-proofs: $(PLATFORM_DIR)/DROPPED.txt
 	tools/mutant_proof.sh --patch tests/cases/mutant_25.patch --param CLASS=5 $(MUTANT_ENGINE_SCOPE)
 	@tools/mutant_proof.sh --patch tests/cases/mutant_0.patch --param CLASS=2 $(MUTANT_ENGINE_SCOPE); status=$$?; \
 	    if [ $$status -ne 1 ]; then echo "mutant proof gave exit $$status on a caught mutant, not 1"; exit 1; fi
+
+# MUTANT MITER
+# Mutant 16 leaves one credit FIFO entry uncleared in a fabric reset. The equivalence checker pairs
+# registers and cannot follow that, so the credit paths of the RTL and of the mutant are compared in a
+# miter by model checking. The miter must find a difference on mutant 1, which the bench catches, and
+# on mutant 16 once the interface's rule on clocks and resets is dropped. Under the rule the proof had
+# not ended after 80 minutes (run r20), so this target is not among the sign-off's prerequisites.
+MUTANT_CREDIT_SCOPE = --miter tests/cases/credit_path_miter.sv --environment tests/cases/reset_environment.v \
+    --harness tests/cases/credit_path_proof.sv --top credit_path_miter \
+    --rtl rtl/voq_skid_buffer.sv --rtl rtl/voq_sync.sv --rtl rtl/voq_credit_sync.sv --rtl rtl/voq_intake.sv
+
+mutant-miter:
+	@scripts/mutant_miter.sh --patch tests/cases/mutant_1.patch $(MUTANT_CREDIT_SCOPE); status=$$?; \
+	    if [ $$status -ne 1 ]; then echo "mutant miter gave exit $$status on a caught mutant, not 1"; exit 1; fi
+	@scripts/mutant_miter.sh --patch tests/cases/mutant_16.patch $(MUTANT_CREDIT_SCOPE) --define FREE_RESETS; status=$$?; \
+	    if [ $$status -ne 1 ]; then echo "mutant miter gave exit $$status without the reset rule, not 1"; exit 1; fi
+	scripts/mutant_miter.sh --patch tests/cases/mutant_16.patch $(MUTANT_CREDIT_SCOPE) --timeout 4800
 
 # SIGN-OFF
 SIGNOFF_CONFIG := signoff/voq_scheduler.toml
