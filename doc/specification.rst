@@ -1195,11 +1195,14 @@ These were found by runs, probes or reasoning and are not fixed:
   control mutants. Mutant 25 (the reset value of a cached credited bit in a
   slot that is not valid yet) is proved equal to the RTL over its module by
   ``make mutant-proofs``, which the sign-off's own proof did not settle, so
-  the sign-off still counts it. Mutant 16 (a FIFO entry cleared at the wrong
-  index in a fabric reset) changes no output by our reasoning, because the
-  entry is read only after a write that follows the flush. The equivalence
-  checker gave no answer on it within 900 s, since the proof needs an
-  invariant over the two FIFO pointers. Control mutant 101 (a head return
+  the sign-off still counts it. Mutant 16 (a FIFO entry left uncleared in a
+  fabric reset) changes no output by our reasoning, because the entry is
+  read only after a write that follows the flush. The equivalence checker
+  cannot prove this, since no pairing of the registers holds after the
+  flush. A model checker found a difference only after a power-up whose
+  fabric reset is shorter than the interface allows, and under the
+  interface's rule on clocks and resets its proof had no answer after 80
+  minutes (run r20). Control mutant 101 (a head return
   taken as empty) is reached by no legal input: the queue manager notifies
   only a VOQ that it holds empty, so such a VOQ's outstanding return is
   always empty.
@@ -1212,6 +1215,11 @@ These were found by runs, probes or reasoning and are not fixed:
   reserve from 15% to 25%, with more rounds allowed and with more capacity
   on one horizontal layer (run r19), so no layout change that we found
   brings the count to zero at this outline.
+- A power-up whose fabric reset passes with fewer fabric edges than the
+  interface asks can flush the credit FIFO before the core side sees the
+  reset. The read pointer then keeps its power-up value, and the
+  block can pass a credit event that the fabric never sent (run r20, trace
+  of the model checker). The interface's reset rule excludes this case.
 - The class 4 order case of r2_s3_quantum compares 24 commands with the
   order that the RTL of commit bf949bc gave, not with one derived from the
   model, so it guards against change rather than proving the order.

@@ -209,3 +209,14 @@ figure was not taken.
      - \-
      - as r15
      - r19_global_route_residue.rst
+   * - r20
+     - bf949bc
+     - mutant 16: equivalence checker on the block and on the credit path, model checking of the
+       credit path miter
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r20_mutant_16.rst

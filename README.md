@@ -58,8 +58,11 @@ Open, and listed in the specification (section Known weaknesses):
   ([runs/r19_global_route_residue.rst](runs/r19_global_route_residue.rst)).
 - The static drop of 1.06% is within the 2% limit and 0.06% above the block's planned share, which
   leaves the chip 0.94% (estimate).
-- Mutants 16 and 25 (all) and 101 (control) survive; 25 is proved equal by `make mutant-proofs`, 16
-  and 101 by reasoning only.
+- Mutants 16 and 25 (all) and 101 (control) survive. 25 is proved equal by `make mutant-proofs`. 16
+  changes an output only after a power-up reset that the interface forbids, and its proof under the
+  interface's reset rule had no answer after 80 minutes (`make mutant-miter`,
+  [runs/r20_mutant_16.rst](runs/r20_mutant_16.rst)). 101 is reached by no legal input, by reasoning
+  only.
 - DRR shares when a turn spans several loops in a short round, the debt waiver right after a class
   empties, and the partial DRC, LVS and equivalence coverage given in the specification.
 
@@ -71,11 +74,13 @@ Open, and listed in the specification (section Known weaknesses):
     make handoff    # GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode and corner, pin order
     make views      # copy the just-built LEF, Liberty and pin order into views/
     make bench      # the testbench in both simulators
+    make mutant-miter  # model checking of mutant 16 against the RTL, outside the sign-off
 
 The project needs the installed sign-off command `signoff` (sign-off of every check; its configuration
 is `signoff/voq_scheduler.toml`, with the specification's limits in `signoff/voq_scheduler.limits.toml`),
 and the synthesis, layout, simulation and equivalence tools listed with their versions in
-[tools/README.rst](tools/README.rst). OpenROAD and KLayout draw the pictures and merge the GDS.
+[tools/README.rst](tools/README.rst). OpenROAD and KLayout draw the pictures and merge the GDS, and SymbiYosys with Yosys runs the
+model checking of `make mutant-miter`.
 
 ## Contents
 
