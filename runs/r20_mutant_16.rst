@@ -56,7 +56,7 @@ most fall between fabric edges and one fabric edge at most between core edges.
    * - mutant 1 (the core side never leaves a fabric reset), which the bench catches
      - difference found, as it must be
    * - mutant 16, without the rule on clocks and resets (``FREE_RESETS``)
-     - difference found, at step 130 of the trace, after 22 minutes
+     - difference found in two runs, after 22 and 27 minutes, at step 130 and 132 of the trace
    * - mutant 16, under the rule
      - no answer at the time-out of 80 minutes: 4 of the 8 outputs proved (``qm_head_ready``,
        ``hr_valid``, ``hr``, ``sweep_busy``), the 4 that the credit path reaches still open
