@@ -13,7 +13,7 @@ include tools/tools.mk tools/backend.mk
 
 export PLATFORM_DIR FLOW_DIR
 
-.PHONY: all platform platform-test synth floorplan place place-picture check-floorplan check-floorplan-case equiv clean bench test signoff release gate gate-case function-ci early mutant-proofs mutant-miter FORCE
+.PHONY: all platform platform-test synth floorplan place place-picture check-floorplan check-floorplan-case equiv clean bench test signoff release gate gate-case function-ci early mutant-proofs mutant-miter mutant-miter-path FORCE
 all: place
 
 # CONTENT STAMPS
@@ -157,20 +157,53 @@ mutant-proofs: $(PLATFORM_DIR)/DROPPED.txt
 
 # MUTANT MITER
 # Mutant 16 leaves one credit FIFO entry uncleared in a fabric reset. The equivalence checker pairs
-# registers and cannot follow that, so the credit paths of the RTL and of the mutant are compared in a
-# miter by model checking. The miter must find a difference on mutant 1, which the bench catches, and
-# on mutant 16 once the interface's rule on clocks and resets is dropped. Under the rule the proof had
-# not ended after 80 minutes (run r20), so this target is not among the sign-off's prerequisites.
+# registers and cannot follow that, so the mutant is proved by model checking in three parts, under
+# the interface's rule on clocks and resets (run r21):
+# 1. the RTL's credit synchronizer hands a core that can take a credit entry 7 only once it has been
+#    written since the last flush, for any pops;
+# 2. given part 1, the synchronizers of the RTL and of the mutant agree on every output for the same
+#    pops, and on the credit's data wherever a core can take it (k-induction, with the lemmas that
+#    make it inductive);
+# 3. the intake's outputs do not depend on the credit's data anywhere else.
+# A cover run shows that a core does take entry 7 after the rule's power-up, so that part 1 does not
+# hold only because its condition never arises. Each part must also fail once on a bad input: the
+# cover with a search too short, part 1 without the reset rule, part 2 on mutant 1 (which the bench
+# catches), and part 3 with the data left untied. Part 1 asked of every entry fails under the rule (a
+# weakness of the RTL, listed in the specification), and that is checked too.
+MUTANT_SYNC_RTL = --rtl rtl/voq_skid_buffer.sv --rtl rtl/voq_sync.sv --rtl rtl/voq_credit_sync.sv
+MUTANT_ENTRY_SCOPE = --patch none --name credit_fifo_entry --miter tests/cases/credit_fifo_entry_check.sv \
+    --environment tests/cases/reset_environment.v --harness tests/cases/credit_sync_proof.sv \
+    --top credit_fifo_entry_check $(MUTANT_SYNC_RTL)
+MUTANT_SYNC_SCOPE = --miter tests/cases/credit_sync_miter.sv --environment tests/cases/reset_environment.v \
+    --harness tests/cases/credit_sync_proof.sv --top credit_sync_miter --engine induction $(MUTANT_SYNC_RTL)
+MUTANT_INTAKE_SCOPE = --patch none --name intake_credit_data --miter tests/cases/intake_credit_data_miter.sv \
+    --harness tests/cases/intake_proof.sv --top intake_credit_data_miter \
+    --rtl rtl/voq_skid_buffer.sv --rtl rtl/voq_intake.sv
+must_fail = status=$$?; if [ $$status -ne 1 ]; then echo "mutant miter gave exit $$status on $(1), not 1"; exit 1; fi
+
+mutant-miter:
+	scripts/mutant_miter.sh $(MUTANT_ENTRY_SCOPE)
+	scripts/mutant_miter.sh $(MUTANT_ENTRY_SCOPE) --define COVER_TAKE --engine cover --depth 60
+	@scripts/mutant_miter.sh $(MUTANT_ENTRY_SCOPE) --define COVER_TAKE --engine cover --depth 12; \
+	    $(call must_fail,a search too short to reach a take)
+	@scripts/mutant_miter.sh $(MUTANT_ENTRY_SCOPE) --define FREE_RESETS; $(call must_fail,free resets)
+	@scripts/mutant_miter.sh $(MUTANT_ENTRY_SCOPE) --define EVERY_ENTRY; $(call must_fail,every entry)
+	scripts/mutant_miter.sh --patch tests/cases/mutant_16.patch $(MUTANT_SYNC_SCOPE)
+	@scripts/mutant_miter.sh --patch tests/cases/mutant_1.patch $(MUTANT_SYNC_SCOPE); $(call must_fail,a caught mutant)
+	scripts/mutant_miter.sh $(MUTANT_INTAKE_SCOPE)
+	@scripts/mutant_miter.sh $(MUTANT_INTAKE_SCOPE) --define DATA_UNTIED; $(call must_fail,untied data)
+
+# The whole credit path of the RTL against that of mutant 16 in one miter (run r20): a difference once
+# the reset rule is dropped (about 25 minutes), and on mutant 1. Under the rule this form had no
+# answer after 80 minutes, which the three parts above replace.
 MUTANT_CREDIT_SCOPE = --miter tests/cases/credit_path_miter.sv --environment tests/cases/reset_environment.v \
     --harness tests/cases/credit_path_proof.sv --top credit_path_miter \
     --rtl rtl/voq_skid_buffer.sv --rtl rtl/voq_sync.sv --rtl rtl/voq_credit_sync.sv --rtl rtl/voq_intake.sv
 
-mutant-miter:
-	@scripts/mutant_miter.sh --patch tests/cases/mutant_1.patch $(MUTANT_CREDIT_SCOPE); status=$$?; \
-	    if [ $$status -ne 1 ]; then echo "mutant miter gave exit $$status on a caught mutant, not 1"; exit 1; fi
-	@scripts/mutant_miter.sh --patch tests/cases/mutant_16.patch $(MUTANT_CREDIT_SCOPE) --define FREE_RESETS; status=$$?; \
-	    if [ $$status -ne 1 ]; then echo "mutant miter gave exit $$status without the reset rule, not 1"; exit 1; fi
-	scripts/mutant_miter.sh --patch tests/cases/mutant_16.patch $(MUTANT_CREDIT_SCOPE) --timeout 4800
+mutant-miter-path:
+	@scripts/mutant_miter.sh --patch tests/cases/mutant_1.patch $(MUTANT_CREDIT_SCOPE); $(call must_fail,a caught mutant)
+	@scripts/mutant_miter.sh --patch tests/cases/mutant_16.patch $(MUTANT_CREDIT_SCOPE) --define FREE_RESETS; \
+	    $(call must_fail,free resets)
 
 # SIGN-OFF
 SIGNOFF_CONFIG := signoff/voq_scheduler.toml
@@ -190,7 +223,7 @@ test: platform-test function-ci place gate gate-case check-floorplan check-floor
 # The IR feed points follow the final layout's M7 straps, so they are written again first. A release is
 # the same run with the sign-off command's release bars, which compares the committed views with the
 # ones built here.
-signoff release: platform-test place gate check-floorplan equiv gds handoff checks-backend check-views mutant-proofs
+signoff release: platform-test place gate check-floorplan equiv gds handoff checks-backend check-views mutant-proofs mutant-miter
 	python3 scripts/power_sources.py --def $(FLOW_DIR)/6_final.def --output signoff/power_sources.toml
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(if $(filter release,$@),--release) --out $(SIGNOFF_DIR)/$@
 
