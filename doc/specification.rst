@@ -1196,16 +1196,20 @@ These were found by runs, probes or reasoning and are not fixed:
   slot that is not valid yet) is proved equal to the RTL over its module by
   ``make mutant-proofs``, which the sign-off's own proof did not settle, so
   the sign-off still counts it. Mutant 16 (a FIFO entry left uncleared in a
-  fabric reset) changes no output by our reasoning, because the entry is
-  read only after a write that follows the flush. The equivalence checker
-  cannot prove this, since no pairing of the registers holds after the
-  flush. A model checker found a difference only after a power-up whose
-  fabric reset is shorter than the interface allows, and under the
-  interface's rule on clocks and resets its proof had no answer after 80
-  minutes (run r20). Control mutant 101 (a head return
-  taken as empty) is reached by no legal input: the queue manager notifies
-  only a VOQ that it holds empty, so such a VOQ's outstanding return is
-  always empty.
+  fabric reset) is proved to change no output under the interface's rule
+  on clocks and resets by ``make mutant-miter``, by model checking in three
+  parts joined by an argument over the block's wiring (run r21); the proof
+  takes the synchronized resets as asserted from the first edge and so
+  leaves out the two edges in which the reset synchronizers are unknown.
+  The equivalence checker cannot prove it, since no pairing of the
+  registers holds after the flush (run r20), and the sign-off still counts
+  it. Control mutant 101 (a head return taken as empty) is reached by no
+  legal input: the queue manager notifies only a VOQ that it holds empty,
+  so such a VOQ's outstanding return is always empty. That rests on the
+  interface's rule and on two properties of the block that the bench checks
+  at every command it samples (no command for a VOQ that is not backlogged,
+  none before the head return of the VOQ's last command); no proof covers
+  them, so mutant 101 is closed by reasoning only.
 - Global routing ends with 20 tracks over the router's 25% reserve, spread
   one by one over the east half, and no area fuller than detailed routing
   can fill (run r15). Detailed routing clears them, but the global route is
@@ -1220,6 +1224,16 @@ These were found by runs, probes or reasoning and are not fixed:
   reset. The read pointer then keeps its power-up value, and the
   block can pass a credit event that the fabric never sent (run r20, trace
   of the model checker). The interface's reset rule excludes this case.
+- Within the reset rule, a fabric reset whose request meets the answer of
+  the previous handshake while that answer is still high flushes the credit
+  FIFO before the core side sees the new request. Where the input took a
+  credit between the two handshakes, the core can then take the cleared
+  entry: a withdrawal of VOQ 0 that the fabric never sent, in place of the
+  flushed credit. The model checker found this after a power-up fabric
+  reset followed at once by a second one and shortly by a third (run r21).
+  The clear events of that reset follow and withdraw every credit, so the
+  credit state ends as the reset asks, but VOQ 0 can lose its credit a few
+  cycles early.
 - The class 4 order case of r2_s3_quantum compares 24 commands with the
   order that the RTL of commit bf949bc gave, not with one derived from the
   model, so it guards against change rather than proving the order.

@@ -79,3 +79,7 @@ forbids, and its equality under the interface's rule is argued, not proved. The 
 weakness of the RTL itself: after such a reset the block can pass a credit event that the fabric
 never sent. Both are listed in the specification's known weaknesses. ``make mutant-miter`` is not
 among the sign-off's prerequisites, since its last step ends without an answer.
+
+Run r21 proves mutant 16 under the rule in three smaller parts (its record in this folder),
+and ``make mutant-miter`` now runs those; the whole-path miter of this run is kept as
+``make mutant-miter-path``.

@@ -220,3 +220,14 @@ figure was not taken.
      - \-
      - \-
      - r20_mutant_16.rst
+   * - r21
+     - bf949bc
+     - mutant 16: model checking in three parts under the reset rule (``make mutant-miter``),
+       proved
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r21_mutant_16_proof.rst

@@ -58,23 +58,28 @@ Open, and listed in the specification (section Known weaknesses):
   ([runs/r19_global_route_residue.rst](runs/r19_global_route_residue.rst)).
 - The static drop of 1.06% is within the 2% limit and 0.06% above the block's planned share, which
   leaves the chip 0.94% (estimate).
-- Mutants 16 and 25 (all) and 101 (control) survive. 25 is proved equal by `make mutant-proofs`. 16
-  changes an output only after a power-up reset that the interface forbids, and its proof under the
-  interface's reset rule had no answer after 80 minutes (`make mutant-miter`,
-  [runs/r20_mutant_16.rst](runs/r20_mutant_16.rst)). 101 is reached by no legal input, by reasoning
-  only.
+- Mutants 16 and 25 (all) and 101 (control) survive the sign-off's bench. 25 is proved equal by
+  `make mutant-proofs`. 16 is proved to change no output under the interface's reset rule by
+  `make mutant-miter`, in three model-checking parts joined by an argument over the block's wiring
+  ([runs/r21_mutant_16_proof.rst](runs/r21_mutant_16_proof.rst)); the proof leaves out the two
+  edges after power-up in which the reset synchronizers are unknown. 101 is reached by no legal
+  input, by reasoning only: it rests on the interface's notification rule and on two properties
+  that the bench checks at every command, and no proof covers them.
+- The credit FIFO can hand the core a cleared entry, a withdrawal of VOQ 0, when a fabric reset
+  meets the answer of the previous handshake while it is still high, just before that reset's
+  clear events withdraw every credit (found by the model checker, run r21).
 - DRR shares when a turn spans several loops in a short round, the debt waiver right after a class
   empties, and the partial DRC, LVS and equivalence coverage given in the specification.
 
 ## Use
 
     make test       # CI: sign-off function checks, flow through placement, gate, floorplan check, equivalence, early checks
-    make signoff    # rebuild to GDS from a clean checkout, hand-off views, own checks, mutant proof, sign-off command
+    make signoff    # rebuild to GDS from a clean checkout, hand-off views, own checks, mutant proofs, sign-off command
     make release    # the same, with the sign-off command's release bars
     make handoff    # GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode and corner, pin order
     make views      # copy the just-built LEF, Liberty and pin order into views/
     make bench      # the testbench in both simulators
-    make mutant-miter  # model checking of mutant 16 against the RTL, outside the sign-off
+    make mutant-miter  # model checking of mutant 16 against the RTL (also run by make signoff)
 
 The project needs the installed sign-off command `signoff` (sign-off of every check; its configuration
 is `signoff/voq_scheduler.toml`, with the specification's limits in `signoff/voq_scheduler.limits.toml`),
