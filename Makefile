@@ -168,8 +168,10 @@ mutant-proofs: $(PLATFORM_DIR)/DROPPED.txt
 # A cover run shows that a core does take entry 7 after the rule's power-up, so that part 1 does not
 # hold only because its condition never arises. Each part must also fail once on a bad input: the
 # cover with a search too short, part 1 without the reset rule, part 2 on mutant 1 (which the bench
-# catches), and part 3 with the data left untied. Part 1 asked of every entry fails under the rule (a
-# weakness of the RTL, listed in the specification), and that is checked too.
+# catches), and part 3 with the data left untied. Part 1 asked of every entry fails under the rule: the
+# synchronizer alone can hand the core an entry that a flush has just cleared. That is checked too,
+# beside the intake's hold of the FIFO for 32 core edges after the core last saw a fabric reset, which
+# keeps the block from taking such an entry in the trace (specification, section Known weaknesses).
 MUTANT_SYNC_RTL = --rtl rtl/voq_skid_buffer.sv --rtl rtl/voq_sync.sv --rtl rtl/voq_credit_sync.sv
 MUTANT_ENTRY_SCOPE = --patch none --name credit_fifo_entry --miter tests/cases/credit_fifo_entry_check.sv \
     --environment tests/cases/reset_environment.v --harness tests/cases/credit_sync_proof.sv \
@@ -179,6 +181,8 @@ MUTANT_SYNC_SCOPE = --miter tests/cases/credit_sync_miter.sv --environment tests
 MUTANT_INTAKE_SCOPE = --patch none --name intake_credit_data --miter tests/cases/intake_credit_data_miter.sv \
     --harness tests/cases/intake_proof.sv --top intake_credit_data_miter \
     --rtl rtl/voq_skid_buffer.sv --rtl rtl/voq_intake.sv
+MUTANT_HOLD_SCOPE = --patch none --name intake_hold --miter tests/cases/intake_hold_check.sv \
+    --harness tests/cases/intake_proof.sv --top intake_hold_check --rtl rtl/voq_skid_buffer.sv --rtl rtl/voq_intake.sv
 must_fail = status=$$?; if [ $$status -ne 1 ]; then echo "mutant miter gave exit $$status on $(1), not 1"; exit 1; fi
 
 mutant-miter:
@@ -192,6 +196,8 @@ mutant-miter:
 	@scripts/mutant_miter.sh --patch tests/cases/mutant_1.patch $(MUTANT_SYNC_SCOPE); $(call must_fail,a caught mutant)
 	scripts/mutant_miter.sh $(MUTANT_INTAKE_SCOPE)
 	@scripts/mutant_miter.sh $(MUTANT_INTAKE_SCOPE) --define DATA_UNTIED; $(call must_fail,untied data)
+	scripts/mutant_miter.sh $(MUTANT_HOLD_SCOPE)
+	@scripts/mutant_miter.sh $(MUTANT_HOLD_SCOPE) --define HOLD_33; $(call must_fail,a hold of 33 edges)
 
 # The whole credit path of the RTL against that of mutant 16 in one miter (run r20): a difference once
 # the reset rule is dropped (about 25 minutes), and on mutant 1. Under the rule this form had no
