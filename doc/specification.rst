@@ -1227,13 +1227,16 @@ These were found by runs, probes or reasoning and are not fixed:
 - Within the reset rule, a fabric reset whose request meets the answer of
   the previous handshake while that answer is still high flushes the credit
   FIFO before the core side sees the new request. Where the input took a
-  credit between the two handshakes, the core can then take the cleared
-  entry: a withdrawal of VOQ 0 that the fabric never sent, in place of the
-  flushed credit. The model checker found this after a power-up fabric
-  reset followed at once by a second one and shortly by a third (run r21).
-  The clear events of that reset follow and withdraw every credit, so the
-  credit state ends as the reset asks, but VOQ 0 can lose its credit a few
-  cycles early.
+  credit between the two handshakes, the synchronizer can then hand the core
+  the cleared entry, a withdrawal of VOQ 0 that the fabric never sent, until
+  the new request reaches the core a few core edges later. The model
+  checker found this after a power-up fabric reset followed at once by a
+  second one and shortly by a third (run r21). The intake does not take it
+  in that trace: the previous handshake set its pending credit clear, which
+  holds the FIFO for at least 32 core edges after the core last saw a fabric
+  reset (proved over the intake, run r21). That the block never takes such
+  an entry rests on this reasoning; the proof over the whole credit path had
+  no answer (run r21).
 - The class 4 order case of r2_s3_quantum compares 24 commands with the
   order that the RTL of commit bf949bc gave, not with one derived from the
   model, so it guards against change rather than proving the order.

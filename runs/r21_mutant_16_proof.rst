@@ -114,17 +114,44 @@ With these bounds, mutant 16 changes no output of the block under the interface'
 command still counts it as surviving in its own draw (28 of 30), since its verdict comes from the
 bench.
 
-A weakness of the RTL found here
---------------------------------
+A weakness of the synchronizer found here
+-----------------------------------------
 
 Asked of every entry instead of entry 7 only, part 1 fails under the rule (``EVERY_ENTRY``, 133 s in
 this run, 25 s in an earlier one). In the trace the power-up fabric reset is followed at once by a
 second one and, after a short release, by a third. The dip of the reset request between the first two
-lowers the core's answer for one fabric cycle, in which the input takes one credit, and the third
+lowers the handshake's answer for one fabric cycle, in which the input takes one credit, and the third
 reset's request meets the answer of the second handshake while it is still high. Its flush clears
-the FIFO while the core, which has not yet seen the third request, reads it as not empty, and the
-core can take the cleared entry: a withdrawal of VOQ 0 that the fabric never sent, in place of the
-credit that the flush removed. The clear events of the third reset follow and withdraw every credit,
-VOQ 0 included, so the credit state ends as the reset asks; but VOQ 0 can lose its credit a few cycles
-before the clear events would take it. The specification lists this under Known weaknesses. It is not
-reached by entry 7, which is what mutant 16 changes.
+the FIFO while the core, which has not yet seen the third request, reads it as not empty, so the
+synchronizer offers the cleared entry, a withdrawal of VOQ 0 that the fabric never sent, until the
+third request reaches the core a few core edges later. Entry 7, which mutant 16 changes, is not
+reached this way.
+
+Whether the block takes that entry depends on the intake. Every core cycle in which the core sees a
+fabric reset sets the intake's pending credit clear, which holds the FIFO until the 32 clear events
+have passed the event lane. ``tests/cases/intake_hold_check.sv`` proves over the intake alone that it
+pops the FIFO only once the core has been clear of a fabric reset for 32 core edges (pdr, 8 s), and
+the same check asking for 33 edges fails (10 s), so 32 is the bound. In the trace the cleared entry
+is offered within a few core edges of the second handshake's end, so the intake does not take it. In
+general, a flush needs the answer high, and the answer follows the core's ``fabric_reset_seen`` by two
+fabric edges; the flush leaves the request high, and the request reaches the core in two core edges,
+which ends the offer. So such an offer ends within a few core edges of the core's last sight of a
+fabric reset, well inside the intake's hold of 32.
+
+Two runs that would have made this a proof for the block had no answer, and were stopped:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - claim
+     - result
+   * - the synchronizer and intake together pop only entries written since the last flush
+       (``credit_path_entry``, pdr)
+     - no answer after about 60 minutes
+   * - the synchronizer offers an entry not written since the last flush only within 16 core edges
+       of the core's last sight of a fabric reset (pdr)
+     - no answer after about 45 minutes
+
+So the block's freedom from this case rests on the reasoning above and on the trace. The
+specification lists it under Known weaknesses.

@@ -65,9 +65,10 @@ Open, and listed in the specification (section Known weaknesses):
   edges after power-up in which the reset synchronizers are unknown. 101 is reached by no legal
   input, by reasoning only: it rests on the interface's notification rule and on two properties
   that the bench checks at every command, and no proof covers them.
-- The credit FIFO can hand the core a cleared entry, a withdrawal of VOQ 0, when a fabric reset
-  meets the answer of the previous handshake while it is still high, just before that reset's
-  clear events withdraw every credit (found by the model checker, run r21).
+- The credit synchronizer alone can hand the core a FIFO entry that a flush has just cleared, when a
+  fabric reset meets the answer of the previous handshake while it is still high (found by the model
+  checker, run r21). The intake holds the FIFO for 32 core edges after each handshake (proved), so by
+  reasoning the block never takes such an entry; the proof over the whole credit path had no answer.
 - DRR shares when a turn spans several loops in a short round, the debt waiver right after a class
   empties, and the partial DRC, LVS and equivalence coverage given in the specification.
 
