@@ -231,3 +231,13 @@ figure was not taken.
      - \-
      - \-
      - r21_mutant_16_proof.rst
+   * - r22
+     - bf949bc
+     - ``make signoff`` from a clean checkout of 7c2c7ee, mutant 16 proof included, SIGNOFF PASS
+     - +34.9
+     - 0
+     - +4.9
+     - 20 tracks over the reserve, as r15
+     - 0
+     - 84,045, 25,692 um2 die
+     - r22_clean_checkout_signoff.rst
