@@ -42,7 +42,9 @@ same database, the own checks, the mutant proof and `signoff run signoff/voq_sch
 --release`, which ended in SIGNOFF PASS with nothing open and the record check within 2% of run r16
 ([runs/r16_r18_signoff_release.rst](runs/r16_r18_signoff_release.rst)). The hand-off views that
 integration reads are committed in `views/`, and every sign-off run proves them equal to the ones
-it builds. The integration notes are in `doc/integration.rst`.
+it builds. The integration notes are in `doc/integration.rst`. Run r22 repeated `make signoff` from a
+clean checkout after the model checking of mutant 16 joined it, with the same figures and SIGNOFF
+PASS ([runs/r22_clean_checkout_signoff.rst](runs/r22_clean_checkout_signoff.rst)).
 
 Closed: sign-off at every target on the nine-macro floorplan, the 8-cycle bound and one grant per
 cycle on the routed netlist, the hand-off views and their check, hold buffers down from 2,921 to 214,
