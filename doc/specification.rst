@@ -1030,7 +1030,9 @@ Run r16 signs off the routed layout of run r15, which takes the RTL of
 commit bf949bc (the second review's DRR rule) from synthesis to GDS with the
 floorplan, grid and placement scripts of commit f1f1690, and every check
 passes. Run r18 repeats it from a clean checkout with the release bars
-(runs, record of runs r16 to r18).
+(runs, record of runs r16 to r18), and run r22 repeats ``make signoff`` from
+a clean checkout of commit 7c2c7ee, with the model checking of mutant 16
+among its steps, at the same figures (runs, record of run r22).
 
 .. list-table:: Sign-off results (run r16)
    :header-rows: 1
