@@ -9,6 +9,10 @@
 // property is asked of every entry: it fails after a power-up whose reset handshake opens the input
 // for a cycle, when a second fabric reset follows within two fabric edges of the first handshake's
 // end. Both are listed in the specification, section Known weaknesses.
+//
+// Under OFFER_WINDOW the property of every entry is asked only from 16 core edges after the core last
+// saw a fabric reset. Run r21 stopped that run without an answer after about 45 minutes, so it is in no
+// make target and proves nothing.
 module credit_fifo_entry_check
   import voq_pkg::*;
 (
@@ -75,6 +79,17 @@ module credit_fifo_entry_check
     end
   end
 
+  // CORE EDGES SINCE THE FABRIC RESET WAS LAST SEEN
+  logic [5:0] since_seen = 6'd0;
+
+  always_ff @(posedge core_clk) begin
+    if (fabric_reset_seen) begin
+      since_seen <= 6'd0;
+    end else if (since_seen != 6'd40) begin
+      since_seen <= since_seen + 6'd1;
+    end
+  end
+
   // PROPERTY
   logic [2:0] read_address;
 
@@ -84,6 +99,8 @@ module credit_fifo_entry_check
     if (core_started && credit_valid && !core_reset && core_run == 4'(RUN_EDGES)) begin
 `ifdef EVERY_ENTRY
       assert (written[read_address]);
+`elsif OFFER_WINDOW
+      assert (written[read_address] || since_seen < 6'd16);
 `else
       if (read_address == 3'd7) begin
         assert (written[7]);
