@@ -147,10 +147,10 @@ Two runs that would have made this a proof for the block had no answer, and were
    * - claim
      - result
    * - the synchronizer and intake together pop only entries written since the last flush
-       (``credit_path_entry``, pdr)
+       (``tests/cases/credit_path_entry_check.sv``, pdr)
      - no answer after about 60 minutes
    * - the synchronizer offers an entry not written since the last flush only within 16 core edges
-       of the core's last sight of a fabric reset (pdr)
+       of the core's last sight of a fabric reset (part 1 under ``OFFER_WINDOW``, pdr)
      - no answer after about 45 minutes
 
 So the block's freedom from this case rests on the reasoning above and on the trace. The
