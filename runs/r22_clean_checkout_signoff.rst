@@ -7,7 +7,7 @@ home, and ran ``make signoff``. The RTL (commit bf949bc), constraints and layout
 release 1.0, so the layout is rebuilt as in run r16.
 
 - Wall time 53 minutes: synthesis to GDS, the hand-off views and their check, the own checks, the
-  proof of mutant 25, the model checking of mutant 16 (about five minutes, every part with the result
+  proof of mutant 25, the model checking of mutant 16 (about six minutes, every part with the result
   of run r21), and the sign-off command with eight jobs.
 - The route stage printed, as in run r15::
 
