@@ -1219,8 +1219,9 @@ These were found by runs, probes or reasoning and are not fixed:
   settings gave 20 to 134 such tracks. The router stops once every edge
   over the reserve has free tracks, and it left a few such tracks at every
   reserve from 15% to 25%, with more rounds allowed and with more capacity
-  on one horizontal layer (run r19), so no layout change that we found
-  brings the count to zero at this outline.
+  on one horizontal layer (run r19), and at the router's higher efforts
+  (run r23), so no layout change that we found brings the count to zero at
+  this outline.
 - A power-up whose fabric reset passes with fewer fabric edges than the
   interface asks can flush the credit FIFO before the core side sees the
   reset. The read pointer then keeps its power-up value, and the

@@ -241,3 +241,13 @@ figure was not taken.
      - 0
      - 84,045, 25,692 um2 die
      - r22_clean_checkout_signoff.rst
+   * - r23
+     - bf949bc
+     - global route of the r15 placement at the router's effort high and top
+     - \-
+     - \-
+     - \-
+     - 20 tracks over the reserve at both, as r15
+     - \-
+     - as r15
+     - r23_router_effort.rst
