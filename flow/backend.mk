@@ -180,14 +180,21 @@ check-exceptions: $(FLOW_DIR)/6_final.odb
 	    tail -1 $(CHECK_DIR)/exception_cover_$$mode.log; \
 	done
 
-# Where the clock-tree stage put its hold buffers, and the hold slack of their ends with and without
-# them, for the run record.
-report-hold-buffers: $(FLOW_DIR)/4_cts.odb
+# Where the clock-tree stage and the repair on global routes put their hold buffers, and the hold
+# slack of their ends with and without them, for the run record. The second report leaves the tree
+# stage's buffers in place.
+report-hold-buffers: $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/5_1_grt.odb
 	@mkdir -p $(CHECK_DIR)
 	SDC=$(SDC_FUNC) DATABASE=$(FLOW_DIR)/4_cts.odb HOLD_BUFFER_PATTERN='hold*' REPORT=$(CHECK_DIR)/hold_buffers.txt \
 	    $(PNR_RUN) scripts/hold_buffers.tcl > $(CHECK_DIR)/hold_buffers.log 2>&1 || { tail -5 $(CHECK_DIR)/hold_buffers.log; exit 1; }
 	@tail -1 $(CHECK_DIR)/hold_buffers.log
 	python3 scripts/hold_buffers_summary.py $(CHECK_DIR)/hold_buffers.txt
+	sed -n 's/^ *- \(hold[0-9]*\) .*/\1/p' $(FLOW_DIR)/4_cts.def > $(CHECK_DIR)/hold_buffers_tree.names
+	SDC=$(SDC_FUNC) DATABASE=$(FLOW_DIR)/5_1_grt.odb HOLD_BUFFER_PATTERN='hold*' HOLD_BUFFER_EARLIER=$(CHECK_DIR)/hold_buffers_tree.names \
+	    REPORT=$(CHECK_DIR)/hold_buffers_route.txt $(PNR_RUN) scripts/hold_buffers.tcl > $(CHECK_DIR)/hold_buffers_route.log 2>&1 \
+	    || { tail -5 $(CHECK_DIR)/hold_buffers_route.log; exit 1; }
+	@tail -1 $(CHECK_DIR)/hold_buffers_route.log
+	python3 scripts/hold_buffers_summary.py $(CHECK_DIR)/hold_buffers_route.txt
 
 # Insertion delay and skew of each clock on the routed block, one session a corner. It fails on a clock
 # that reaches no register and on a register that no clock reaches.

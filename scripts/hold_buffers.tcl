@@ -15,7 +15,20 @@ proc signal_pin {inst output} {
   return ""
 }
 
-proc is_hold {inst} { string match $::pattern [$inst getName] }
+# Buffers of an earlier stage, one name a line in this file, stay in place and out of the report.
+set earlier {}
+if {[info exists ::env(HOLD_BUFFER_EARLIER)]} {
+  set names [open $::env(HOLD_BUFFER_EARLIER)]
+  foreach name [split [read $names] "\n"] {
+    if {$name ne ""} { dict set earlier $name 1 }
+  }
+  close $names
+}
+
+proc is_hold {inst} {
+  set name [$inst getName]
+  expr {[string match $::pattern $name] && ![dict exists $::earlier $name]}
+}
 
 # CHAINS
 # A chain starts at a hold buffer whose input is driven by anything else, and takes in every hold
