@@ -31,7 +31,7 @@ endef
 $(eval $(call backend_stage,4_cts,$(FLOW_DIR)/$(PLACED).def,flow/cts.tcl))
 
 # The route stage draws its congestion picture whether or not global routing ends in overflow.
-$(FLOW_DIR)/5_2_route.stamp: $(FLOW_DIR)/4_cts.def flow/route.tcl $(BACKEND_SCRIPTS) $(SDC_FUNC) FORCE
+$(FLOW_DIR)/5_2_route.stamp: $(FLOW_DIR)/4_cts.def flow/route.tcl tools/route_figures.tcl $(BACKEND_SCRIPTS) $(SDC_FUNC) FORCE
 	$(call stamp,$(PNR_RUN))
 
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_2_route.stamp

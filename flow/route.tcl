@@ -15,17 +15,13 @@ if {[catch {tee -variable global_route_log [list global_route -congestion_report
   write_def $FLOW_DIR/5_1_grt_failed.def
   exit 1
 }
-set final_overflow [lindex [regexp -all -inline {Overflow[ a-z]*: \d+ tracks on \d+ gcell edges, \d+ edges short of tracks} $global_route_log] end]
-if {![regexp {\nTotal\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $global_route_log -> overflow]
-    || ![regexp {(\d+) edges short of tracks} $final_overflow -> short]} {
+source [file join [file dirname [info script]] .. tools route_figures.tcl]
+set figures [global_route_figures $global_route_log]
+if {[llength $figures] != 3} {
   puts "route: the global route's output lacks its final congestion figures"
   exit 1
 }
-set tightest 0
-if {![regexp {Tightest area .* um: (\d+)% of what detailed routing can fill} $global_route_log -> tightest] && $overflow > 0} {
-  puts "route: the global route's output names no tightest area"
-  exit 1
-}
+lassign $figures overflow short tightest
 puts "route: global route leaves $overflow tracks over the reserve, $short edges short of tracks, tightest area at $tightest% of what detailed routing can fill"
 if {$short > 0 || $tightest > 100} {
   puts "route: global route ends with overflow, see $congestion"
