@@ -42,7 +42,7 @@ if {$setup_miss || $hold_miss || $limit_miss} {
   global_route -start_incremental
   if {$limit_miss} { repair_design }
   if {$setup_miss} { repair_timing -setup -setup_margin 0 }
-  if {$hold_miss} { repair_timing -hold -hold_margin 0 }
+  if {$hold_miss} { repair_timing -hold -hold_margin $ROUTE_HOLD_SLACK_MARGIN }
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $REPORTS_DIR/5_3_eco_drc.rpt \

@@ -36,7 +36,7 @@ report_corners $REPORTS_DIR/5_1_grt_before_repair.rpt
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
-repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
+repair_timing -hold -hold_margin $ROUTE_HOLD_SLACK_MARGIN
 detailed_placement
 global_route -end_incremental
 

@@ -95,3 +95,8 @@ set ROUTING_LAYER_ADJUSTMENT 0.25
 set HOLD_BUF_CELL BUFx2_ASAP7_75t_L
 set SETUP_SLACK_MARGIN 0
 set HOLD_SLACK_MARGIN 0
+# On global routes the repair also pads ends that meet hold narrowly, for coupling and variation that
+# sign-off does not model. It padded 1,369 such ends of the r15 layout with 1,180 buffers, 855 of the
+# ends scan hops. The margin just under zero leaves that out, so that the SDC's 10 ps uncertainty
+# stays the only hold margin, as at the clock-tree stage.
+set ROUTE_HOLD_SLACK_MARGIN -0.001
