@@ -2,14 +2,17 @@ Integration notes
 =================
 
 The chip holds two copies of ``voq_scheduler``, one for each ingress core. It
-is a hard block of 224.424 x 114.480 um (die of run r15), long west to east,
-with the queue manager and the fabric interface on its west side and the
-dequeue engine on its east side. Its behaviour at the pins is specified in the
-VOQ scheduler interface document.
+is a hard block of 224.424 x 114.480 um (die of runs r15 and r25), long west
+to east, with the queue manager and the fabric interface on its west side and
+the dequeue engine on its east side. Its behaviour at the pins is specified in
+the VOQ scheduler interface document.
 
-Every figure below names the run it was taken from. Run r15 is the routed
-layout that runs r16 and r18 signed off, and run r18 rebuilt it from a clean
-checkout for release 1.0 (runs, record of runs r16 to r18).
+Every figure below names the run it was taken from. Run r25 is the routed
+layout of release 1.1, and run r26 rebuilt it from a clean checkout with the
+release bars (runs, records of runs r25 and r26). It equals the layout of
+release 1.0 (run r15, signed off by runs r16 and r18) up to the clock tree,
+so the pins, regions, grid and scan chains of r15 hold for it. The route
+stage of r25 adds no hold padding, which r15's did.
 
 Pins by edge
 ------------
@@ -84,7 +87,7 @@ input register and the write side of the credit FIFO.
 
 The insertion delay below runs from the clock pin, driven by the SDC's
 ``BUFx4_ASAP7_75t_L``, to each register clock pin. It is taken on the
-extracted layout of run r15, midway between the early and the late arrival,
+extracted layout of run r25, midway between the early and the late arrival,
 which is also where the block's SDC counts the port budgets from. Skew is the
 maximum less the minimum. The path skew is the capture pin's arrival less the
 launch pin's, over the worst setup and the worst hold path of every register
@@ -93,7 +96,7 @@ costs hold. The figures come
 from ``scripts/clock_tree_report.tcl``, one session a corner, and a new run's
 output replaces the tables as they stand.
 
-.. list-table:: Insertion delay and skew at SS, 0.63 V 100 C (run r15)
+.. list-table:: Insertion delay and skew at SS, 0.63 V 100 C (run r25)
    :header-rows: 1
    :widths: 16 30 10 11 11 11 11
 
@@ -107,26 +110,26 @@ output replaces the tables as they stand.
    * - ``core_clk``
      - registers
      - 11,271
-     - 232.2
-     - 244.0
-     - 254.4
-     - 22.2
+     - 232.0
+     - 244.1
+     - 255.6
+     - 23.6
    * - ``core_clk``
      - macro ``rclk`` and ``wclk`` (estimate)
      - 18
-     - 243.9
-     - 247.6
-     - 253.3
-     - 9.4
+     - 243.6
+     - 247.3
+     - 252.4
+     - 8.7
    * - ``fabric_clk``
      - registers
      - 133
-     - 72.3
-     - 74.6
-     - 75.7
+     - 72.2
+     - 74.5
+     - 75.6
      - 3.4
 
-.. list-table:: Insertion delay and skew at FF, 0.77 V 0 C (run r15)
+.. list-table:: Insertion delay and skew at FF, 0.77 V 0 C (run r25)
    :header-rows: 1
    :widths: 16 30 10 11 11 11 11
 
@@ -140,17 +143,17 @@ output replaces the tables as they stand.
    * - ``core_clk``
      - registers
      - 11,271
-     - 133.4
-     - 143.1
-     - 150.5
-     - 17.1
+     - 133.6
+     - 143.3
+     - 151.3
+     - 17.7
    * - ``core_clk``
      - macro ``rclk`` and ``wclk`` (estimate)
      - 18
-     - 140.1
+     - 140.3
      - 143.0
-     - 148.1
-     - 8.0
+     - 147.5
+     - 7.3
    * - ``fabric_clk``
      - registers
      - 133
@@ -159,7 +162,7 @@ output replaces the tables as they stand.
      - 44.6
      - 2.6
 
-.. list-table:: Largest path skew (run r15)
+.. list-table:: Largest path skew (run r25)
    :header-rows: 1
    :widths: 16 14 14 14 42
 
@@ -170,14 +173,14 @@ output replaces the tables as they stand.
      - pins
    * - ``core_clk``
      - SS
-     - -17.7
-     - +18.9
+     - -19.4
+     - +20.1
      - setup from an outstanding bit to a class engine's served bit, hold from
        the head-return skid buffer to an empty-pending bit
    * - ``core_clk``
      - FF
-     - -14.5
-     - +16.5
+     - -15.1
+     - +17.2
      - setup from a class engine's word slot to an outstanding bit, hold as
        at SS
    * - ``fabric_clk``
@@ -255,7 +258,7 @@ reference pins differ per corner, so each corner's SDC must be used with the
 same corner's Liberty and SPEF. The hand-off stage reads each file back and
 checks that it gives every port the block's own slack.
 
-.. list-table:: Reference pins of the hand-off SDC, both modes (run r15)
+.. list-table:: Reference pins of the hand-off SDC, both modes (run r25)
    :header-rows: 1
    :widths: 10 45 45
 
@@ -263,13 +266,13 @@ checks that it gives every port the block's own slack.
      - ``core_clk``
      - ``fabric_clk``
    * - SS
-     - ``maps.outstanding[960]$_SDFF_PP0_/CLK``
-     - ``credit_sync.storage[3][8]$_DFFE_PP_/CLK``
+     - ``quantum_table.g_row[109].value[11]$_SDFF_PP1_/CLK``
+     - ``credit_sync.storage[6][5]$_DFFE_PP_/CLK``
    * - TT
-     - ``g_engine[7].class_engine.slot_backlogged[1][16]$_SDFFE_PP0P_/CLK``
-     - ``credit_sync.read_pointer_sync.second_stage[2]$_SDFF_PP0_/CLK``
+     - ``g_engine[3].class_engine.slot_backlogged[1][16]$_SDFFE_PP0P_/CLK``
+     - ``credit_sync.input_register.out_data[4]$_SDFFE_PP0P_/CLK``
    * - FF
-     - ``g_engine[3].class_engine.slot_credited[2][16]$_SDFFE_PP0P_/CLK``
+     - ``g_engine[3].class_engine.slot_valid[2]$_SDFF_PP0_/CLK``
      - ``fabric_reset_sync.second_stage$_DFF_P_/CLK``
 
 The dequeue engine must take a command in any cycle, because
@@ -332,18 +335,18 @@ sign-off takes these points, on M7, as its power sources.
 
 Static IR drop is limited to 2.0% per rail at the typical corner (0.70 V),
 and the drops of the chip and the block add. The plan gives each level 1.0%.
-Run r16 fed the block at 246 VDD and 205 VSS points. Its macro power is the
-macro's typical-only model plus the 1.5 mW per macro that the sign-off adds,
-so the drop is an estimate and pessimistic against the requirement's 1.5 mW
-per active macro.
+Run r25 fed the block at 246 VDD and 205 VSS points, as run r16 did. Its
+macro power is the macro's typical-only model plus the 1.5 mW per macro that
+the sign-off adds, so the drop is an estimate and pessimistic against the
+requirement's 1.5 mW per active macro.
 
-.. list-table:: Static IR drop per rail, 0.70 V (estimate, run r16)
+.. list-table:: Static IR drop per rail, 0.70 V (estimate, run r25)
    :header-rows: 1
    :widths: 50 25 25
 
    * - level
      - plan
-     - run r16
+     - run r25
    * - block, from its M7 straps to cell and macro pins
      - 1.0%, 7.0 mV
      - 1.06%, 7.41 mV (VDD), 1.05%, 7.33 mV (VSS)
@@ -366,7 +369,7 @@ on the activity of the testbench's workload run (18.9 us at 1.176 ns and
 1.6 ns), and on the TT corner (0.70 V, 25 C). The activity comes from a
 simulation without cell delays, so glitch power is left out.
 
-.. list-table:: Power of the workload, TT (estimate, run r16)
+.. list-table:: Power of the workload, TT (estimate, run r25)
    :header-rows: 1
    :widths: 60 40
 
@@ -447,7 +450,7 @@ derates the tree by 5% each way. The tolerance covers the spread of the
 ``core_clk`` tree, 5% of its insertion delay and a few ps for the driving
 cell.
 
-.. list-table:: Model less flat slack at SS, worst port of each group (run r15)
+.. list-table:: Model less flat slack at SS, worst port of each group (run r25)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -457,30 +460,30 @@ cell.
      - flat setup, ps
      - flat hold, ps
    * - ``qm_`` inputs
-     - +29.1
-     - +41.6
-     - 210.8
-     - 34.0
+     - +29.5
+     - +42.2
+     - 224.4
+     - 7.4
    * - ``qm_`` readies
-     - +28.3
-     - +16.9
-     - 132.7
-     - 133.0
-   * - ``cmd_`` outputs
      - +29.1
-     - +17.1
-     - 126.9
-     - 204.2
+     - +17.5
+     - 132.8
+     - 132.6
+   * - ``cmd_`` outputs
+     - +29.7
+     - +17.5
+     - 128.8
+     - 208.3
    * - ``fab_`` inputs
      - +11.1
-     - +9.8
-     - 499.3
-     - 23.5
+     - +9.9
+     - 501.8
+     - 23.8
    * - ``fab_credit_ready``
-     - +3.3
+     - +3.2
      - +6.0
-     - 530.7
-     - 126.3
+     - 529.9
+     - 126.7
 
 The check runs at SS. The same comparison with the FF model and flat timing
 at FF on the layout of run r13 gave the ``qm_`` and ``cmd_`` hold 20 to 25 ps
@@ -497,7 +500,7 @@ with the routed netlist. ``scan_en`` selects shift and is also the test
 enable of the block's clock gates. It must be low in functional mode. The
 macros are not on the chains.
 
-.. list-table:: Scan chains (run r15)
+.. list-table:: Scan chains (runs r15 and r25)
    :header-rows: 1
    :widths: 30 30 40
 
@@ -530,6 +533,12 @@ the chip level:
 - The debt waiver reads the summary, which can stay set for a few cycles
   after a word drains. Right after a class empties, a fresh VOQ may keep its
   debt and need more than one visit.
+- Hold inside the block is closed to the SDC's 10 ps uncertainty and no
+  further. The worst hold slack is +2.0 ps at FF (run r25), on a scan hop
+  inside class engine 5. Flat timing across a hierarchy can read hold inside
+  a block a few ps worse than the block's own sign-off, so the chip should
+  take the block's internal paths from its sign-off and time the boundary
+  with the Liberty models.
 
 Every figure that rests on the macro's typical-only model is an estimate,
 namely paths through a macro, the macro clock pins' arrival, the power and

@@ -883,9 +883,9 @@ Over plain rows the same estimate gives about 2 mV. These figures are the
 plan and rest on the 1.5 mW assumption and a logic estimate. The sign-off
 takes each macro at its model's power plus 1.5 mW, 7.7 mW in the workload
 rather than the 1.5 mW planned, so the measured drop is higher than this
-estimate: run r16 gives 1.06% on VDD and 1.05% on VSS, 0.06% above the
-block's share (see Sign-off results). What it leaves for the chip is given
-in the Integration notes, section Power.
+estimate: runs r16 and r25 give 1.06% on VDD and 1.05% on VSS, 0.06% above
+the block's share (see Sign-off results). What it leaves for the chip is
+given in the Integration notes, section Power.
 
 Timing budgets
 --------------
@@ -1016,8 +1016,14 @@ macros' write pins, inside the same V1 and V2 budgets.
      - the same RTL on the floorplan of commit f1f1690 (facing column pairs
        at the west edge), 98,975 instances
      - setup +25.3 ps at SS and hold +5.4 ps at FF (flow), 0 detailed-route
-       violations, 214 hold buffers. Global routing leaves 20 tracks over
-       the router's reserve and no area above what detailed routing can fill
+       violations, 214 hold buffers from the clock tree and 1,180 from the
+       route stage. Global routing leaves 20 tracks over the router's
+       reserve and no area above what detailed routing can fill
+   * - r25
+     - the same, with hold repaired to just under zero on the global routes
+     - setup +24.3 ps at SS and hold +1.9 ps at FF (flow), 0 detailed-route
+       violations, 250 hold buffers in the layout. Global routing leaves 20
+       tracks over the reserve, and 15 after the repair
 
 Every path that starts or ends at a macro uses the typical model with the
 10% derate, so its slack at SS and FF is an estimate. Run r06 routes and
@@ -1026,32 +1032,35 @@ checks the RTL that followed r04, and its results are given below.
 Sign-off results
 ----------------
 
-Run r16 signs off the routed layout of run r15, which takes the RTL of
-commit bf949bc (the second review's DRR rule) from synthesis to GDS with the
-floorplan, grid and placement scripts of commit f1f1690, and every check
-passes. Run r18 repeats it from a clean checkout with the release bars
-(runs, record of runs r16 to r18), and run r22 repeats ``make signoff`` from
-a clean checkout of commit 7c2c7ee, with the model checking of mutant 16
-among its steps, at the same figures (runs, record of run r22).
+Run r25 signs off the routed layout of the RTL of commit bf949bc (the second
+review's DRR rule), taken from synthesis to GDS with the floorplan, grid and
+placement scripts of commit f1f1690 and the route stage of commit 37e7de0,
+which repairs hold on the global routes to just under zero. Every check
+passes. Run r26 repeats it from a clean checkout with the release bars (runs,
+records of runs r25 and r26). Release 1.0 (runs r16 and r18) had the same
+layout up to the clock tree, with 1,159 more hold buffers from the route
+stage, and setup +34.9 ps at SS and hold +4.9 ps at FF.
 
-.. list-table:: Sign-off results (run r16)
+.. list-table:: Sign-off results (run r25)
    :header-rows: 1
    :widths: 40 60
 
    * - item
      - result
    * - setup slack, ``func``
-     - +34.9 ps at SS, +251.0 ps at TT, +291.9 ps at FF
+     - +33.0 ps at SS, +254.9 ps at TT, +296.1 ps at FF
    * - setup slack, ``shift``
-     - +116.9 ps at SS
+     - +117.5 ps at SS, +427.3 ps at TT, +597.0 ps at FF
    * - hold slack
-     - +4.9 ps at FF, +10.4 ps at TT, +23.3 ps at SS, in both modes
+     - +2.0 ps at FF, +4.9 ps at TT, +12.5 ps at SS, in both modes
    * - ``core_clk``
-     - insertion delay 244.6 ps at SS, port skew 8.0 ps, clock slew 22.8 ps
+     - insertion delay 244.1 ps at SS, port skew 8.3 ps, clock slew 22.8 ps
    * - DRC, LVS, router violations
      - 0, pass, 0
    * - cells at synthesis, placed cells, utilization
-     - 84,054 (84,045 counted by the sign-off), 98,966, 62%
+     - 84,054 (84,045 counted by the sign-off), 97,807, 62.6%
+   * - hold buffers in the layout
+     - 250: 227 from the clock tree, 2 from the route stage, 21 from the ECO
    * - core, die
      - 220.10 x 110.16 um, 224.42 x 114.48 um (25,692 um2)
    * - power, workload run
@@ -1059,9 +1068,7 @@ among its steps, at the same figures (runs, record of run r22).
    * - static IR drop
      - 1.06% (7.41 mV) on VDD, 1.05% (7.33 mV) on VSS (estimate)
    * - mutants caught
-     - 26 of 30 overall, 16 of 20 in control logic on the bench of commit
-       10d0baa; 28 of 30 and 19 of 20 on the bench of commit e1a50e6
-       (runs r17 and r18)
+     - 28 of 30 overall, 19 of 20 in control logic
 
 The worst drop sits on the head bank of column 3 (VDD) and the deficit bank
 of column 1 (VSS). It was 1.50% and 1.52% on the first floorplan (run r12);
@@ -1214,7 +1221,8 @@ These were found by runs, probes or reasoning and are not fixed:
   them, so mutant 101 is closed by reasoning only.
 - Global routing ends with 20 tracks over the router's 25% reserve, spread
   one by one over the east half, and no area fuller than detailed routing
-  can fill (run r15). Detailed routing clears them, but the global route is
+  can fill, and with 15 after the repair on the global routes (runs r15 and
+  r25). Detailed routing clears them, but the global route is
   not clean in the router's strict count. Trial layouts with the same
   settings gave 20 to 134 such tracks. The router stops once every edge
   over the reserve has free tracks, and it left a few such tracks at every

@@ -94,7 +94,7 @@ routing (t36: 61, 72, 85, then 51 tracks). Pinning the grant stage to the east p
 visit lane and the quantum table east with it and gave 2,337.
 
 The router keeps 25% of each layer in reserve for detailed routing, and it stops removing overflow
-once every edge over that reserve still has free tracks (its message GRT-9010). The route stage now
+once every edge over that reserve still has free tracks. The route stage now
 reads the router's final figures and stops when an edge is short of real tracks or an area is fuller
 than detailed routing can fill; it prints the tracks left over the reserve. Run r15 ends global
 routing with::
@@ -171,6 +171,11 @@ at FF in the flow's timing (+4.9 ps in the sign-off, run r16). The same report o
 
 The report takes every buffer out at once and times the ends on placement parasitics, so its
 before column is not what the repair saw end by end, and 91 scan ends read as meeting hold there.
+
+These counts are the clock-tree stage's only. The route stage's repair, at the margin of zero, still
+padded ends that met hold: 1,180 buffers in r15, and 803 hold buffers came after the tree in r13, so
+the final layouts held 1,409 (r15) and 3,733 (r13). Run r24 found this, and run r25 takes the route
+stage's padding out.
 
 IR drop
 -------

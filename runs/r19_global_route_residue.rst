@@ -9,7 +9,7 @@ reroute. Every probe routed the clock-tree database of run r15 (``4_cts.odb``, R
 bf949bc, scripts of commit 0e9ab9a) again with one change, at the route stage's constraints and
 four threads, and was judged at global route.
 
-The router reduces overflow round by round and stops with its message GRT-9010 once every edge
+The router reduces overflow round by round and stops once every edge
 that is over the reserve still has free tracks. Run r15 stops after eight rounds::
 
     Overflow: 3344 tracks on 2954 gcell edges, 0 edges short of tracks.

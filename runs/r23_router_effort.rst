@@ -29,10 +29,7 @@ run r19.
      - 20 on 20 edges
      - the same, 99%
 
-The three routes end alike, round by round, with the router's message::
-
-    [INFO GRT-9010] 20 gcell edges exceed the adjusted capacity by 20 tracks; all have free tracks.
-
-The effort setting does not reach the global router, so it is no way to the last tracks either.
+The three routes end alike, round by round, with the router's note that the 20 edges over the
+reserve all have free tracks. The effort setting does not reach the global router, so it is no way to the last tracks either.
 The finding of r19 stands, and the route stage keeps the normal effort. Only global routing was
 run here; no placement, detailed routing or sign-off.

@@ -251,3 +251,25 @@ figure was not taken.
      - \-
      - as r15
      - r23_router_effort.rst
+   * - r24
+     - bf949bc
+     - ``make release`` from a clean checkout of 6362606 beside the project, SIGNOFF PASS with the
+       lock compared; 1,409 hold buffers in the layout, 1,182 of them from the route stage
+     - +34.9
+     - 0
+     - +4.9
+     - 20 tracks over the reserve, 21 after the repair
+     - 0
+     - 84,045, 25,692 um2 die
+     - r24_release_beside_project.rst
+   * - r25
+     - bf949bc
+     - GDS and sign-off with ``--record``, hold repaired to just under zero on the global routes,
+       250 hold buffers
+     - +33.0
+     - 0
+     - +2.0
+     - 20 tracks over the reserve, 15 after the repair
+     - 0
+     - 84,045, 25,692 um2 die
+     - r25_route_hold_margin.rst
