@@ -273,3 +273,14 @@ figure was not taken.
      - 0
      - 84,045, 25,692 um2 die
      - r25_route_hold_margin.rst
+   * - r26
+     - bf949bc
+     - ``make release`` from a clean checkout of efbe9da beside the project, release 1.1, SIGNOFF
+       PASS with the lock and the record of r25 compared
+     - +33.0
+     - 0
+     - +2.0
+     - 20 tracks over the reserve, 15 after the repair
+     - 0
+     - 84,045, 25,692 um2 die
+     - r26_release_1_1.rst

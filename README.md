@@ -9,7 +9,7 @@ replace the two 128x64 macros per store that the memory release withdrew.
 
 ![Routed layout, units coloured](runs/layout.png)
 
-The routed block of run r15 (`make picture`), with registers coloured by unit and gates by their
+The routed block of run r25 (`make picture`), with registers coloured by unit and gates by their
 neighbours. The macro band stands at the west edge: two pairs of head-over-deficit columns whose pins
 face a shared channel, then the eligibility macro with its pins east. Intake, update pipeline and
 visit lane sit in the band next to the banks they read and write, the quantum table in the strip
@@ -18,42 +18,45 @@ west of it, and the VOQ maps and the eight class engines fill the east up to the
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| setup WNS, func, SS 0.63 V 100 C | >= 0 at 1.176 ns | +34.9 ps (TT +251.0, FF +291.9) | r16, r18 (RTL bf949bc, commit 23cc330) |
-| setup WNS, shift, SS | >= 0 at 5.0 ns | +116.9 ps | r16, r18 |
-| hold WNS, both modes, SS and FF | >= 0 | +4.9 ps (FF), +10.4 ps (TT), +23.3 ps (SS) | r16, r18 |
-| setup and hold uncertainty | 35 ps, 10 ps | in the SDC, checked by sign-off | r16, r18 |
-| port budgets (qm 470/590 ps, fab 800 ps, cmd 590 ps) | as stated | in the SDC, checked by sign-off | r16, r18 |
-| idle latency, notification to command | <= 8 cycles | 6 cycles for every quantum and length, RTL and routed netlist | r16, r18 |
-| grant rate, top class at the throughput condition | 100% | 100.0%, RTL and routed netlist, also with four VOQs in four leaf words and at 2:1 quanta | r16, r18 |
-| grant-to-grant loop | one cycle | closed: pop, visit arbiter, find-next-set and slot choice in one cycle | r16, r18 |
-| SLVT share of instances | <= 28% | 0% of 98,966 cells | r18 (own check) |
-| static IR drop per rail | <= 2% | VDD 1.06%, VSS 1.05% (estimate: macro power from a typical-only model plus 1.5 mW per macro) | r16, r18 |
-| die area (outline goal) | <= 25,700 um2 | 25,692 um2, 224.42 x 114.48 um | r16, r18 |
-| DRC, LVS, router violations | none beyond a stock block | 0, pass, 0 | r16, r18 |
-| cells at synthesis | <= 96,000 (1.5 x 64,000) | 84,054 | r18 |
-| mutants caught (overall, control) | 85%, 70% | 93.3% (28 of 30), 95% (19 of 20) | r18 |
-| line and branch coverage | 90% | 99.2%, 99.0% | r18 |
+| setup WNS, func, SS 0.63 V 100 C | >= 0 at 1.176 ns | +33.0 ps (TT +254.9, FF +296.1) | r25, r26 (RTL bf949bc, commit efbe9da) |
+| setup WNS, shift, SS | >= 0 at 5.0 ns | +117.5 ps | r25, r26 |
+| hold WNS, both modes, SS and FF | >= 0 | +2.0 ps (FF), +4.9 ps (TT), +12.5 ps (SS) | r25, r26 |
+| setup and hold uncertainty | 35 ps, 10 ps | in the SDC, checked by sign-off | r25, r26 |
+| port budgets (qm 470/590 ps, fab 800 ps, cmd 590 ps) | as stated | in the SDC, checked by sign-off | r25, r26 |
+| idle latency, notification to command | <= 8 cycles | 6 cycles for every quantum and length, RTL and routed netlist | r25, r26 |
+| grant rate, top class at the throughput condition | 100% | 100.0%, RTL and routed netlist, also with four VOQs in four leaf words and at 2:1 quanta | r25, r26 |
+| grant-to-grant loop | one cycle | closed: pop, visit arbiter, find-next-set and slot choice in one cycle | r25, r26 |
+| SLVT share of instances | <= 28% | 0% of 97,807 cells | r25 (own check) |
+| static IR drop per rail | <= 2% | VDD 1.06%, VSS 1.05% (estimate: macro power from a typical-only model plus 1.5 mW per macro) | r25, r26 |
+| die area (outline goal) | <= 25,700 um2 | 25,692 um2, 224.42 x 114.48 um | r25, r26 |
+| DRC, LVS, router violations | none beyond a stock block | 0, pass, 0 | r25, r26 |
+| cells at synthesis | <= 96,000 (1.5 x 64,000) | 84,054 | r26 |
+| mutants caught (overall, control) | 85%, 70% | 93.3% (28 of 30), 95% (19 of 20) | r25, r26 |
+| line and branch coverage | 90% | 99.2%, 99.0% | r25, r26 |
 
-## Release 1.0
+## Release
 
-Release 1.0 is commit 23cc330 (RTL frozen at commit bf949bc). Run r18 rebuilt it from a clean
-checkout with an empty build folder (`make release`): synthesis to GDS, the hand-off views from the
-same database, the own checks, the mutant proof and `signoff run signoff/voq_scheduler.toml
---release`, which ended in SIGNOFF PASS with nothing open and the record check within 2% of run r16
-([runs/r16_r18_signoff_release.rst](runs/r16_r18_signoff_release.rst)). The hand-off views that
-integration reads are committed in `views/`, and every sign-off run proves them equal to the ones
-it builds. The integration notes are in `doc/integration.rst`. Run r22 repeated `make signoff` from a
-clean checkout after the model checking of mutant 16 joined it, with the same figures and SIGNOFF
-PASS ([runs/r22_clean_checkout_signoff.rst](runs/r22_clean_checkout_signoff.rst)).
+Release 1.1 is commit efbe9da (RTL frozen at commit bf949bc). Its layout differs from that of
+release 1.0 (commit 23cc330, runs r16 and r18) through the route stage only, which now repairs hold to just under zero and no
+longer pads ends that meet hold: the layout holds 250 hold buffers in place of 1,409
+([runs/r25_route_hold_margin.rst](runs/r25_route_hold_margin.rst)). Run r26 rebuilt it from a clean
+checkout beside the project with an empty build folder (`make release`): synthesis to GDS, the
+hand-off views from the same database, the own checks, the mutant proof and model checking, and
+`signoff run signoff/voq_scheduler.toml --release`, which ended in SIGNOFF PASS with nothing open,
+the lock compared and the record check within 2% of run r25
+([runs/r26_release_1_1.rst](runs/r26_release_1_1.rst)). The hand-off views that integration reads
+are committed in `views/`, and every sign-off run proves them equal to the ones it builds. The
+integration notes are in `doc/integration.rst`.
 
 Closed: sign-off at every target on the nine-macro floorplan, the 8-cycle bound and one grant per
-cycle on the routed netlist, the hand-off views and their check, hold buffers down from 2,921 to 214,
-the static drop down from 1.52% to 1.06%.
+cycle on the routed netlist, the hand-off views and their check, hold buffers in the layout down from
+3,733 to 250, the static drop down from 1.52% to 1.06%.
 
 Open, and listed in the specification (section Known weaknesses):
 
 - Global routing ends with 20 tracks over the router's 25% reserve, one by one in the east half,
-  with no area above what detailed routing can fill (run r15; 1,821 before). Detailed routing clears
+  with no area above what detailed routing can fill, and 15 after the repair on the global routes
+  (run r25; 1,821 before). Detailed routing clears
   them, but the global route is not clean in the router's strict count. The router stops with a few
   such tracks at any reserve from 15% to 25%, with more capacity on any horizontal layer and at its
   higher efforts, so they mark where its search ends rather than a shortage of tracks
