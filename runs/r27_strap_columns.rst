@@ -1,0 +1,74 @@
+r27: the last tracks over the reserve sit at the core M5 straps
+================================================================
+
+Run r27 asked where in the rows the 20 tracks that global routing leaves over the router's 25%
+reserve sit, and whether the grid there is their cause. It routed the clock-tree database of run
+r26 (``4_cts.odb``, RTL of commit bf949bc, scripts of commit b2db93d, the same database as r15 and
+r25) at the route stage's constraints and four threads, and read the router's congestion report
+edge by edge against the grid's straps.
+
+Where the tracks sit
+--------------------
+
+Of the 20 edges over the reserve, 7 lie over macros (the eligibility macro and the head bank of
+the fourth column), where M6 is the only horizontal layer and an edge holds 6 tracks. The other 13
+lie in the rows of the east half, and 12 of them are in the gcell that holds a pair of the core's
+M5 straps (VSS at 3.24 + 5.4k um, VDD 0.192 um to its right). Each strap takes a via stack down
+to every M2 rail of its net, and each stack puts a 104 x 24 nm M4 landing pad on the rail. With two
+rails in a 0.57 um gcell, the column loses two or more of its twelve M4 tracks, so these are the
+edges with the least horizontal capacity in the rows (14 to 22 tracks against the reserve), and
+the router leaves its last tracks there::
+
+    Horizontal congestion  capacity:19 usage:20  (153.90, 74.67) - (154.47, 75.24)
+    Horizontal congestion  capacity:18 usage:19  (153.90, 75.81) - (154.47, 76.38)
+    Horizontal congestion  capacity:17 usage:18  (153.90, 76.38) - (154.47, 76.95)
+
+    core M5 straps: VSS at 154.44 um, VDD at 154.632 um
+
+Probes
+------
+
+Each probe changed the grid at this column and was judged at global route. The first two edited
+the grid in the r26 database and kept the placement, so that only the grid differs. The third
+built the grid with the changed pitch and went through placement and the clock tree again.
+
+.. list-table:: Global route with the core M5 straps changed (run r27)
+   :header-rows: 1
+   :widths: 46 14 12 14 14
+
+   * - grid
+     - tracks over the reserve
+     - over macros
+     - in the rows, at an M5 pair
+     - tightest area
+   * - as r26 (M5 pairs every 5.4 um)
+     - 20
+     - 7
+     - 12 of 13
+     - 99%
+   * - every other M5 pair east of x = 105 um taken out, same placement
+     - 77
+     - 33
+     - 42 of 43
+     - 101%
+   * - VDD straps moved to 2.7 um from the VSS straps, same placement
+     - 45 on 44 edges
+     - 26
+     - 18 of 18, at a VSS or a VDD strap
+     - 101%
+   * - M5 pairs every 10.8 um, placed and clock tree built again
+     - 64
+     - 29
+     - 29 of 35
+     - 104%
+
+Fewer straps gave M4 and M5 more capacity (M4 614,237 to 622,752 tracks), yet the route ended
+with more tracks over the reserve, again at the M5 pairs that were left. Moving the VDD straps
+away from the VSS straps put the two nets' stacks in separate columns, which cost M4 capacity
+(604,299) rather than saving it. The strap columns therefore mark where the router ends its
+search, the weakest edges in the rows, and not a shortage that a thinner grid removes. This agrees
+with run r19. The wider pitch would also have raised the drop in the rows, so it was not taken
+further. The grid stays as it is.
+
+What was not run: the probes stopped at global routing. No detailed routing, IR analysis or
+sign-off was run on them, and the grid edits of the first two exist only in the probes' databases.

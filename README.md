@@ -59,9 +59,11 @@ Open, and listed in the specification (section Known weaknesses):
   (run r25; 1,821 before). Detailed routing clears
   them, but the global route is not clean in the router's strict count. The router stops with a few
   such tracks at any reserve from 15% to 25%, with more capacity on any horizontal layer and at its
-  higher efforts, so they mark where its search ends rather than a shortage of tracks
+  higher efforts, so they mark where its search ends rather than a shortage of tracks. In the rows
+  they sit at the core M5 straps, and thinning or spreading those left more
   ([runs/r19_global_route_residue.rst](runs/r19_global_route_residue.rst),
-  [runs/r23_router_effort.rst](runs/r23_router_effort.rst)).
+  [runs/r23_router_effort.rst](runs/r23_router_effort.rst),
+  [runs/r27_strap_columns.rst](runs/r27_strap_columns.rst)).
 - The static drop of 1.06% is within the 2% limit and 0.06% above the block's planned share, which
   leaves the chip 0.94% (estimate).
 - Mutants 16 and 25 (all) and 101 (control) survive the sign-off's bench. 25 is proved equal by
