@@ -15,9 +15,11 @@ the fourth column), where M6 is the only horizontal layer and an edge holds 6 tr
 lie in the rows of the east half, and 12 of them are in the gcell that holds a pair of the core's
 M5 straps (VSS at 3.24 + 5.4k um, VDD 0.192 um to its right). Each strap takes a via stack down
 to every M2 rail of its net, and each stack puts a 104 x 24 nm M4 landing pad on the rail. With two
-rails in a 0.57 um gcell, the column loses two or more of its twelve M4 tracks, so these are the
-edges with the least horizontal capacity in the rows (14 to 22 tracks against the reserve), and
-the router leaves its last tracks there::
+rails in a 0.57 um gcell and the spacing around each pad, the column loses about four of the
+nine M4 tracks that the reserve leaves a gcell: taking 11 pairs out (second probe below) gave back
+8,515 M4 gcell tracks over their 11 columns of about 193 gcells. These edges therefore hold less
+horizontal capacity than their neighbours (14 to 22 tracks on all horizontal layers against the
+reserve), and the router leaves its last tracks there::
 
     Horizontal congestion  capacity:19 usage:20  (153.90, 74.67) - (154.47, 75.24)
     Horizontal congestion  capacity:18 usage:19  (153.90, 75.81) - (154.47, 76.38)
