@@ -72,5 +72,11 @@ search, the weakest edges in the rows, and not a shortage that a thinner grid re
 with run r19. The wider pitch would also have raised the drop in the rows, so it was not taken
 further. The grid stays as it is.
 
+Thinning the straps left the loss at every column that remained, and every east-west route still
+crosses one column each 5.4 um. A grid that takes the rails up on M3 straps and climbs to M5 only
+where an M6 strap crosses would keep the M4 tracks at every column, at the cost of M3 tracks and a
+new drop analysis. It was not tried, and it would leave the 7 tracks over the macros, where M6 is
+the only horizontal layer.
+
 What was not run: the probes stopped at global routing. No detailed routing, IR analysis or
 sign-off was run on them, and the grid edits of the first two exist only in the probes' databases.
