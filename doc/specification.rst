@@ -1230,8 +1230,9 @@ These were found by runs, probes or reasoning and are not fixed:
   on one horizontal layer (run r19), and at the router's higher efforts
   (run r23), so no layout change that we found brings the count to zero at
   this outline. In the rows the last tracks sit at the core M5 strap pairs,
-  whose via stacks take M4 tracks at every rail, but thinning or spreading
-  those straps left 45 to 77 tracks (run r27).
+  whose via stacks take M4 tracks at every rail, but thinning, spreading or
+  replacing those straps left 45 to 97 tracks, most of them over the
+  macros (run r27).
 - A power-up whose fabric reset passes with fewer fabric edges than the
   interface asks can flush the credit FIFO before the core side sees the
   reset. The read pointer then keeps its power-up value, and the

@@ -31,8 +31,8 @@ Probes
 ------
 
 Each probe changed the grid at this column and was judged at global route. The first two edited
-the grid in the r26 database and kept the placement, so that only the grid differs. The third
-built the grid with the changed pitch and went through placement and the clock tree again.
+the grid in the r26 database and kept the placement, so that only the grid differs. The other
+three built the changed grid and went through placement and the clock tree again.
 
 .. list-table:: Global route with the core M5 straps changed (run r27)
    :header-rows: 1
@@ -63,20 +63,36 @@ built the grid with the changed pitch and went through placement and the clock t
      - 29
      - 29 of 35
      - 104%
+   * - no M5 straps in the rows; M3 straps 0.090 um wide every 5.4 um on the rails, climbing to M6
+       only where an M6 strap crosses; placed and clock tree built again
+     - 97
+     - 89
+     - 8 in the rows
+     - 103%
+   * - the same with M3 straps 0.162 um wide
+     - 60
+     - 27
+     - 32 in the rows
+     - 101%
 
 Fewer straps gave M4 and M5 more capacity (M4 614,237 to 622,752 tracks), yet the route ended
 with more tracks over the reserve, again at the M5 pairs that were left. Moving the VDD straps
 away from the VSS straps put the two nets' stacks in separate columns, which cost M4 capacity
 (604,299) rather than saving it. The strap columns therefore mark where the router ends its
 search, the weakest edges in the rows, and not a shortage that a thinner grid removes. This agrees
-with run r19. The wider pitch would also have raised the drop in the rows, so it was not taken
-further. The grid stays as it is.
+with run r19.
 
 Thinning the straps left the loss at every column that remained, and every east-west route still
-crosses one column each 5.4 um. A grid that takes the rails up on M3 straps and climbs to M5 only
-where an M6 strap crosses would keep the M4 tracks at every column, at the cost of M3 tracks and a
-new drop analysis. It was not tried, and it would leave the 7 tracks over the macros, where M6 is
-the only horizontal layer.
+crosses one column each 5.4 um. The last two probes therefore took the rails up on M3 straps, which
+climb to M6 only where an M6 strap crosses, so that no column loses M4 tracks at every rail. M4 got
+18,404 gcell tracks more than in r26 (632,641), and with the narrower straps only 8 edges in the
+rows stayed over the reserve, but the tracks over the macros of the fourth column and the
+eligibility macro rose to 89, where M6 is the only horizontal layer. The east-west cut at the
+macro columns, not the strap columns, bounds what a grid change can give. The grid stays as it
+is.
 
 What was not run: the probes stopped at global routing. No detailed routing, IR analysis or
-sign-off was run on them, and the grid edits of the first two exist only in the probes' databases.
+sign-off was run on them, the grid edits of the first two exist only in the probes' databases, and
+the grids of the other three only in the probes' copies of the grid script. Each rebuilt layout
+has a placement of its own, and the trial layouts of r14 ranged from 20 to 134 tracks on small
+changes, so a single rebuilt layout tells the trend only where the change is large.

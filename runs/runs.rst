@@ -286,12 +286,12 @@ figure was not taken.
      - r26_release_1_1.rst
    * - r27
      - bf949bc
-     - global route of the r26 placement with the core M5 straps thinned or spread, and of a
-       layout built again with M5 every 10.8 um
+     - global route of the r26 placement with the core M5 straps thinned or spread, and of
+       layouts built again with M5 every 10.8 um or with M3 straps in place of M5
      - \-
      - \-
      - \-
-     - 20 as r26 (12 of the 13 in the rows at an M5 strap pair), 77, 45 and 64 with the changes
+     - 20 as r26 (12 of the 13 in the rows at an M5 strap pair), 45 to 97 with the changes
      - \-
      - as r26
      - r27_strap_columns.rst

@@ -60,7 +60,7 @@ Open, and listed in the specification (section Known weaknesses):
   them, but the global route is not clean in the router's strict count. The router stops with a few
   such tracks at any reserve from 15% to 25%, with more capacity on any horizontal layer and at its
   higher efforts, so they mark where its search ends rather than a shortage of tracks. In the rows
-  they sit at the core M5 straps, and thinning or spreading those left more
+  they sit at the core M5 straps, and thinning, spreading or replacing those left more
   ([runs/r19_global_route_residue.rst](runs/r19_global_route_residue.rst),
   [runs/r23_router_effort.rst](runs/r23_router_effort.rst),
   [runs/r27_strap_columns.rst](runs/r27_strap_columns.rst)).
