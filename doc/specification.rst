@@ -1219,8 +1219,8 @@ These were found by runs, probes or reasoning and are not fixed:
   at every command it samples (no command for a VOQ that is not backlogged,
   none before the head return of the VOQ's last command); no proof covers
   them, so mutant 101 is closed by reasoning only.
-- Global routing ends with 20 tracks over the router's 25% reserve, spread
-  one by one over the east half, and no area fuller than detailed routing
+- Global routing ends with 20 tracks over the router's 25% reserve, one
+  per edge, 7 over macros and 13 in the east rows, and no area fuller than detailed routing
   can fill, and with 15 after the repair on the global routes (runs r15 and
   r25). Detailed routing clears them, but the global route is
   not clean in the router's strict count. Trial layouts with the same

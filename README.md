@@ -54,8 +54,8 @@ cycle on the routed netlist, the hand-off views and their check, hold buffers in
 
 Open, and listed in the specification (section Known weaknesses):
 
-- Global routing ends with 20 tracks over the router's 25% reserve, one by one in the east half,
-  with no area above what detailed routing can fill, and 15 after the repair on the global routes
+- Global routing ends with 20 tracks over the router's 25% reserve, one per edge, 7 over macros and
+  13 in the east rows, with no area above what detailed routing can fill, and 15 after the repair on the global routes
   (run r25; 1,821 before). Detailed routing clears
   them, but the global route is not clean in the router's strict count. The router stops with a few
   such tracks at any reserve from 15% to 25%, with more capacity on any horizontal layer and at its
