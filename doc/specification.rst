@@ -1220,19 +1220,19 @@ These were found by runs, probes or reasoning and are not fixed:
   none before the head return of the VOQ's last command); no proof covers
   them, so mutant 101 is closed by reasoning only.
 - Global routing ends with 20 tracks over the router's 25% reserve, one
-  per edge, 7 over macros and 13 in the east rows, and no area fuller than detailed routing
-  can fill, and with 15 after the repair on the global routes (runs r15 and
-  r25). Detailed routing clears them, but the global route is
-  not clean in the router's strict count. Trial layouts with the same
-  settings gave 20 to 134 such tracks. The router stops once every edge
-  over the reserve has free tracks, and it left a few such tracks at every
-  reserve from 15% to 25%, with more rounds allowed and with more capacity
-  on one horizontal layer (run r19), and at the router's higher efforts
-  (run r23), so no layout change that we found brings the count to zero at
-  this outline. In the rows the last tracks sit at the core M5 strap pairs,
-  whose via stacks take M4 tracks at every rail, but thinning, spreading or
-  replacing those straps left 45 to 97 tracks, most of them over the
-  macros (run r27).
+  per edge, 7 over macros and 13 in the east rows, and no area fuller than
+  detailed routing can fill, and with 15 after the repair on the global
+  routes (runs r15 and r25). Detailed routing clears them, but the global
+  route is not clean in the router's strict count. Trial layouts with the
+  same settings gave 20 to 134 such tracks. The router stops once every
+  edge over the reserve has free tracks, and it left a few such tracks at
+  every reserve from 15% to 25%, with more rounds allowed and with more
+  capacity on one horizontal layer (run r19), and at the router's higher
+  efforts (run r23), so no layout change that we found brings the count to
+  zero at this outline. In the rows the last tracks sit at the core M5
+  strap pairs, whose via stacks take M4 tracks at every rail, but
+  thinning, spreading or replacing those straps left 45 to 97 tracks,
+  two fifths to nine tenths of them over the macros (run r27).
 - A power-up whose fabric reset passes with fewer fabric edges than the
   interface asks can flush the credit FIFO before the core side sees the
   reset. The read pointer then keeps its power-up value, and the
