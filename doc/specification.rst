@@ -1215,10 +1215,16 @@ These were found by runs, probes or reasoning and are not fixed:
   it. Control mutant 101 (a head return taken as empty) is reached by no
   legal input: the queue manager notifies only a VOQ that it holds empty,
   so such a VOQ's outstanding return is always empty. That rests on the
-  interface's rule and on two properties of the block that the bench checks
-  at every command it samples (no command for a VOQ that is not backlogged,
-  none before the head return of the VOQ's last command); no proof covers
-  them, so mutant 101 is closed by reasoning only.
+  interface's rule, on two properties of the block that the bench checks
+  at every command it samples (no command for a VOQ that is not
+  backlogged, none before the head return of the VOQ's last command), and
+  on the block's own gating of visits, which no check sees directly. A VOQ
+  is visited only while it is backlogged, not outstanding and not
+  empty-pending, and a visit sends only on a valid head, so no legal
+  notification can fall between the visit that clears the fresh bit and
+  its command. The two checked properties alone would not exclude that
+  case. No proof covers any of the three, so mutant 101 is closed by
+  reasoning only.
 - Global routing ends with 20 tracks over the router's 25% reserve, one
   per edge, 7 over macros and 13 in the east rows, and no area fuller than
   detailed routing can fill, and with 15 after the repair on the global

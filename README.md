@@ -71,8 +71,9 @@ Open, and listed in the specification (section Known weaknesses):
   `make mutant-miter`, in three model-checking parts joined by an argument over the block's wiring
   ([runs/r21_mutant_16_proof.rst](runs/r21_mutant_16_proof.rst)); the proof leaves out the two
   edges after power-up in which the reset synchronizers are unknown. 101 is reached by no legal
-  input, by reasoning only: it rests on the interface's notification rule and on two properties
-  that the bench checks at every command, and no proof covers them.
+  input, by reasoning only: it rests on the interface's notification rule, on two properties
+  that the bench checks at every command, and on the block's gating of visits, which no check sees
+  directly, and no proof covers them.
 - The credit synchronizer alone can hand the core a FIFO entry that a flush has just cleared, when a
   fabric reset meets the answer of the previous handshake while it is still high (found by the model
   checker, run r21). The intake holds the FIFO for 32 core edges after each handshake (proved), so by
