@@ -3,7 +3,7 @@ r27: the last tracks over the reserve sit at the core M5 straps
 
 Run r27 asked where in the rows the 20 tracks that global routing leaves over the router's 25%
 reserve sit, and whether the grid there is their cause. It routed the clock-tree database of run
-r26 (``4_cts.odb``, RTL of commit bf949bc, scripts of commit b2db93d, the same database as r15 and
+r26 (``4_cts.odb``, RTL of commit bf949bc, scripts of commit efbe9da, the same database as r15 and
 r25) at the route stage's constraints and four threads, and read the router's congestion report
 edge by edge against the grid's straps.
 
