@@ -13,7 +13,7 @@ include tools/tools.mk tools/backend.mk
 
 export PLATFORM_DIR FLOW_DIR
 
-.PHONY: all platform platform-test synth floorplan place place-picture check-floorplan check-floorplan-case equiv clean bench test signoff release gate gate-case function-ci early mutant-proofs mutant-miter mutant-miter-path FORCE
+.PHONY: all platform platform-test synth floorplan place place-picture check-floorplan check-floorplan-case equiv clean bench unit-bench test signoff release gate gate-case function-ci early mutant-proofs mutant-unit mutant-miter mutant-miter-path FORCE
 all: place
 
 # CONTENT STAMPS
@@ -144,6 +144,19 @@ gate-case: $(FLOW_DIR)/3_5_detail_place.odb flow/gate.tcl
 bench:
 	tools/run_bench.sh all
 
+# UNIT BENCH
+# Control mutant 101 stops a head return for a fresh VOQ from writing the head. No legal QM input
+# reaches that at the block's pins, because the QM notifies only a VOQ that it holds empty, so the
+# head-return rule is checked at the update pipeline's own ports. The unit bench must fail on the
+# mutant (exit 1); a run that cannot be made (exit 2) fails the target.
+unit-bench:
+	tools/run_unit_bench.sh all
+
+mutant-unit:
+	@tools/run_unit_bench.sh --patch tests/cases/mutant_101.patch all; status=$$?; \
+	    if [ $$status -ne 1 ]; then echo "unit bench gave exit $$status on mutant 101, not 1"; exit 1; fi
+	@echo "mutant-unit: the unit bench fails on mutant 101, as required"
+
 # MUTANT PROOFS
 # A mutant that no bench run can reach is proved equal to the RTL over its own module, whose outputs
 # are all that the block sees of it. The same proof must come out not equivalent (exit 1) on a mutant
@@ -223,13 +236,13 @@ early: $(FLOW_DIR)/3_5_detail_place.odb
 
 # CI: function on the RTL, the flow through placement with its gate and floorplan check, equivalence
 # of the placed netlist with the RTL, and the sign-off command's early constraint check.
-test: platform-test function-ci place gate gate-case check-floorplan check-floorplan-case equiv early
+test: platform-test function-ci unit-bench place gate gate-case check-floorplan check-floorplan-case equiv early
 
 # Full rebuild to GDS, the hand-off views and their check, the own checks and the sign-off command.
 # The IR feed points follow the final layout's M7 straps, so they are written again first. A release is
 # the same run with the sign-off command's release bars, which compares the committed views with the
 # ones built here.
-signoff release: platform-test place gate check-floorplan equiv gds handoff checks-backend check-views mutant-proofs mutant-miter
+signoff release: platform-test place gate check-floorplan equiv gds handoff checks-backend check-views mutant-proofs mutant-unit mutant-miter
 	python3 scripts/power_sources.py --def $(FLOW_DIR)/6_final.def --output signoff/power_sources.toml
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(if $(filter release,$@),--release) --out $(SIGNOFF_DIR)/$@
 
