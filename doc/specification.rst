@@ -1176,6 +1176,14 @@ grant-rate figure comes from the workload alone.
      - random notifications, head returns, grants, withdrawals, quantum
        writes and reads on 48 VOQs, QM turnaround 1 to 8
 
+A unit bench drives the update pipeline alone at its own ports
+(``make unit-bench``, both simulators, part of CI). It checks the head-return
+lane's rule against fresh and not fresh VOQs, for empty and non-empty
+returns, and the turn-taking of a head return and a notification on one head
+bank, with the head field read back through the bank read port. It exists for
+control mutant 101, which no legal input at the block's pins reaches (Known
+weaknesses).
+
 Our own scripts add a scan shift simulation through every chain, a short
 four-state simulation in which no control output is unknown after reset, and
 a flat timing run. Every testbench run passes in both simulators on the RTL
@@ -1212,19 +1220,24 @@ These were found by runs, probes or reasoning and are not fixed:
   leaves out the two edges in which the reset synchronizers are unknown.
   The equivalence checker cannot prove it, since no pairing of the
   registers holds after the flush (run r20), and the sign-off still counts
-  it. Control mutant 101 (a head return taken as empty) is reached by no
-  legal input: the queue manager notifies only a VOQ that it holds empty,
-  so such a VOQ's outstanding return is always empty. That rests on the
-  interface's rule, on two properties of the block that the bench checks
-  at every command it samples (no command for a VOQ that is not
-  backlogged, none before the head return of the VOQ's last command), and
-  on the block's own gating of visits, which no check sees directly. A VOQ
-  is visited only while it is backlogged, not outstanding and not
-  empty-pending, and a visit sends only on a valid head, so no legal
-  notification can fall between the visit that clears the fresh bit and
-  its command. The two checked properties alone would not exclude that
-  case. No proof covers any of the three, so mutant 101 is closed by
-  reasoning only.
+  it. Control mutant 101 (a head return taken as empty when it meets a fresh
+  VOQ) is reached by no legal input at the block's pins: the queue manager
+  notifies only a VOQ that it holds empty, so such a VOQ's outstanding
+  return is always empty. That rests on the interface's rule, on two
+  properties of the block that the bench checks at every command it samples
+  (no command for a VOQ that is not backlogged, none before the head return
+  of the VOQ's last command), and on the block's own gating of visits, which
+  no check sees directly. A VOQ is visited only while it is backlogged, not
+  outstanding and not empty-pending, and a visit sends only on a valid head,
+  so no legal notification can fall between the visit that clears the fresh
+  bit and its command. The two checked properties alone would not exclude
+  that case. No proof covers any of the three. The mutant does change the
+  update pipeline's own behaviour, which this document specifies, and the
+  unit bench fails on it in both simulators (``make mutant-unit``, run r29:
+  a non-empty return for a fresh VOQ leaves the notified length in the head
+  field). So the mutant has a directed case at the unit's ports, while its
+  invisibility at the block's pins stays reasoning, and the sign-off's own
+  bench, which drives the block only, still counts it.
 - Global routing ends with 20 tracks over the router's 25% reserve, one
   per edge, 7 over macros and 13 in the east rows, and no area fuller than
   detailed routing can fill, and with 15 after the repair on the global

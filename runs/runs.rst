@@ -295,3 +295,13 @@ figure was not taken.
      - \-
      - as r26
      - r27_strap_columns.rst
+   * - r29
+     - bf949bc
+     - unit bench of the update pipeline on the RTL and on control mutant 101
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r29_mutant_101_unit_case.rst

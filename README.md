@@ -71,9 +71,12 @@ Open, and listed in the specification (section Known weaknesses):
   `make mutant-miter`, in three model-checking parts joined by an argument over the block's wiring
   ([runs/r21_mutant_16_proof.rst](runs/r21_mutant_16_proof.rst)); the proof leaves out the two
   edges after power-up in which the reset synchronizers are unknown. 101 is reached by no legal
-  input, by reasoning only: it rests on the interface's notification rule, on two properties
-  that the bench checks at every command, and on the block's gating of visits, which no check sees
-  directly, and no proof covers them.
+  input at the block's pins, by reasoning only: it rests on the interface's notification rule, on
+  two properties that the bench checks at every command, and on the block's gating of visits, which
+  no check sees directly, and no proof covers them. It does change the update pipeline's specified
+  behaviour, and the unit bench of that pipeline fails on it (`make mutant-unit`,
+  [runs/r29_mutant_101_unit_case.rst](runs/r29_mutant_101_unit_case.rst)). The sign-off's benches
+  drive the block only and still count it.
 - The credit synchronizer alone can hand the core a FIFO entry that a flush has just cleared, when a
   fabric reset meets the answer of the previous handshake while it is still high (found by the model
   checker, run r21). The intake holds the FIFO for 32 core edges after each handshake (proved), so by
@@ -83,12 +86,14 @@ Open, and listed in the specification (section Known weaknesses):
 
 ## Use
 
-    make test       # CI: sign-off function checks, flow through placement, gate, floorplan check, equivalence, early checks
+    make test       # CI: sign-off function checks, unit bench, flow through placement, gate, floorplan check, equivalence, early checks
     make signoff    # rebuild to GDS from a clean checkout, hand-off views, own checks, mutant proofs, sign-off command
     make release    # the same, with the sign-off command's release bars
     make handoff    # GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode and corner, pin order
     make views      # copy the just-built LEF, Liberty and pin order into views/
     make bench      # the testbench in both simulators
+    make unit-bench # the update pipeline's unit bench in both simulators (also in make test)
+    make mutant-unit   # the unit bench must fail on control mutant 101 (also run by make signoff)
     make mutant-miter  # model checking of mutant 16 against the RTL (also run by make signoff)
 
 The project needs the installed sign-off command `signoff` (sign-off of every check; its configuration
