@@ -1242,16 +1242,26 @@ These were found by runs, probes or reasoning and are not fixed:
   per edge, 7 over macros and 13 in the east rows, and no area fuller than
   detailed routing can fill, and with 15 after the repair on the global
   routes (runs r15 and r25). Detailed routing clears them, but the global
-  route is not clean in the router's strict count. Trial layouts with the
-  same settings gave 20 to 134 such tracks. The router stops once every
-  edge over the reserve has free tracks, and it left a few such tracks at
-  every reserve from 15% to 25%, with more rounds allowed and with more
-  capacity on one horizontal layer (run r19), and at the router's higher
-  efforts (run r23), so no layout change that we found brings the count to
-  zero at this outline. In the rows the last tracks sit at the core M5
-  strap pairs, whose via stacks take M4 tracks at every rail, but
-  thinning, spreading or replacing those straps left 45 to 97 tracks,
-  two fifths to nine tenths of them over the macros (run r27).
+  route is not clean in the router's strict count. That layout is the best
+  of seven placement draws of the same scripts: the other six leave 83 to
+  168 tracks, and five of them have an area over 100%, where the route
+  stage stops (run r28). So at this outline the route closes within the
+  stage's limit only on a favourable draw, and a change that moves the
+  placement, such as an ECO, can be expected to stop there. The router
+  stops once every edge over the reserve has free tracks, and it left a few
+  such tracks at every reserve from 15% to 25%, with more rounds allowed
+  and with more capacity on one horizontal layer (run r19), and at the
+  router's higher efforts (run r23). In the rows nine in ten of the last
+  tracks sit at the core M5 strap pairs, whose via stacks take M4 tracks at
+  every rail, and the rest lie over the fourth column and the eligibility
+  macro, where M6 is the only horizontal layer. Thinning, spreading or
+  replacing the straps left 45 to 97 tracks on one draw each (run r27),
+  within the spread of the committed grid. Moving the eligibility macro off
+  the corridor between the head and deficit banks gave 45 to 79 tracks on
+  three draws each way, fewer than every draw of the committed floorplan
+  but the favourable one, yet none clean and each with an area just over
+  100% (run r28). No layout change that we found brings the count to zero
+  at this outline.
 - A power-up whose fabric reset passes with fewer fabric edges than the
   interface asks can flush the credit FIFO before the core side sees the
   reset. The read pointer then keeps its power-up value, and the

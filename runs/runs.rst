@@ -295,6 +295,17 @@ figure was not taken.
      - \-
      - as r26
      - r27_strap_columns.rst
+   * - r28
+     - bf949bc
+     - global route after the clock tree, placement seeds 2 to 7 with the scripts of efbe9da, and
+       seeds 1 to 3 with the eligibility macro moved off the band's corridor
+     - +3.6 to +27.2 (after the clock tree)
+     - 0
+     - \-
+     - 83 to 168 on seeds 2 to 7 (20 on seed 1, r26); 45 to 79 with the macro moved
+     - \-
+     - as r26
+     - r28_placement_draws.rst
    * - r29
      - bf949bc
      - unit bench of the update pipeline on the RTL and on control mutant 101

@@ -55,15 +55,18 @@ cycle on the routed netlist, the hand-off views and their check, hold buffers in
 Open, and listed in the specification (section Known weaknesses):
 
 - Global routing ends with 20 tracks over the router's 25% reserve, one per edge, 7 over macros and
-  13 in the east rows, with no area above what detailed routing can fill, and 15 after the repair on the global routes
-  (run r25; 1,821 before). Detailed routing clears
-  them, but the global route is not clean in the router's strict count. The router stops with a few
-  such tracks at any reserve from 15% to 25%, with more capacity on any horizontal layer and at its
-  higher efforts, so they mark where its search ends rather than a shortage of tracks. In the rows
-  they sit at the core M5 straps, and thinning, spreading or replacing those left more
+  13 in the east rows, with no area above what detailed routing can fill, and 15 after the repair on
+  the global routes (run r25; 1,821 before). Detailed routing clears them, but the global route is
+  not clean in the router's strict count. This layout is also the best of seven placement draws of
+  the same scripts: the other six leave 83 to 168 tracks, and five of them an area over 100%, where
+  the route stage stops, so a change that moves the placement can be expected to stop there. The
+  tracks sit at the core M5 strap pairs in the rows and over the fourth column and the eligibility
+  macro. Router settings, grid changes and moving the eligibility macro off the band's corridor
+  lowered the count on some draws but cleared it on none
   ([runs/r19_global_route_residue.rst](runs/r19_global_route_residue.rst),
   [runs/r23_router_effort.rst](runs/r23_router_effort.rst),
-  [runs/r27_strap_columns.rst](runs/r27_strap_columns.rst)).
+  [runs/r27_strap_columns.rst](runs/r27_strap_columns.rst),
+  [runs/r28_placement_draws.rst](runs/r28_placement_draws.rst)).
 - The static drop of 1.06% is within the 2% limit and 0.06% above the block's planned share, which
   leaves the chip 0.94% (estimate).
 - Mutants 16 and 25 (all) and 101 (control) survive the sign-off's bench. 25 is proved equal by
