@@ -117,8 +117,12 @@ real share of the residue. None of them is clean, and each has an area just over
 1, which the flow uses, either move would make the route stage stop where the committed floorplan
 passes. The floorplan stays as it is.
 
-Setup slack after the clock tree stayed between +3.6 and +27.2 ps at SS in every draw (+20.7 ps in
-r26), so timing does not separate them. What was not run: only global routing after the clock tree. No detailed
-routing, repair on the global routes, IR analysis or sign-off was run on any draw, the seeds and
-the moved macro exist only in the probes' copies of the scripts, and three draws per floorplan
-give the trend, not its spread.
+The macro moved up together with core M5 straps every 10.8 um (the grid of r27's third probe) gave
+70 tracks at 100% on seed 1 and 102 at 102% on seed 2, no better than the move alone, so the
+thinner grid does not add to the move.
+
+Setup slack after the clock tree stayed between +0.8 and +27.2 ps at SS in every draw (+20.7 ps in
+r26), so timing does not separate them. What was not run: only global routing after the clock tree.
+No detailed routing, repair on the global routes, IR analysis or sign-off was run on any draw, the
+seeds, the moved macro and the thinner grid exist only in the probes' copies of the scripts, and
+three draws per floorplan give the trend, not its spread.
