@@ -121,6 +121,17 @@ The macro moved up together with core M5 straps every 10.8 um (the grid of r27's
 70 tracks at 100% on seed 1 and 102 at 102% on seed 2, no better than the move alone, so the
 thinner grid does not add to the move.
 
+The placement logs point the same way. Global placement of r26 ends at a minimum feasible density
+of 0.85 (cell area over free area, after the timing-driven repair added 8%), and its own routing
+estimate ends with the top 1% of gcells at 1.11 times its aim of 90% of the capacity::
+
+    [INFO GPL-0047] Routing estimate: top 1% at 1.107 of the target, top 5% 0.960 horizontal, 0.915 vertical, wire 904911 um.
+    [INFO GPL-1004] Minimum Feasible Density        0.8534 (cell_area / free_area)
+
+So the cells have no room left to spread where the routes are crowded. We read the residue as a
+density limit of the locked outline with this netlist, which the grid and the macro's place shift
+between the rows and the macros but do not remove.
+
 Setup slack after the clock tree stayed between +0.8 and +27.2 ps at SS in every draw (+20.7 ps in
 r26), so timing does not separate them. What was not run: only global routing after the clock tree.
 No detailed routing, repair on the global routes, IR analysis or sign-off was run on any draw, the
