@@ -87,8 +87,8 @@ horizontal layer is free. The eligibility macro, centred on the core's height, s
 corridor east of the fourth column (y 43.2 to 71.2 um against the gap at 52.9 to 61.6 um). A
 horizontal route from the band to the class engines anywhere between the deficit banks' lower edge
 and the head banks' upper edge (65 um of the core's 110 um) therefore crosses at least one macro,
-on M6. We moved the eligibility macro up to the head
-banks' row, or down to the deficit banks' row, so that the corridor runs through to the engines:
+on M6. We moved the eligibility macro up to the head banks' row, or down to the deficit banks' row,
+so that the corridor runs through to the engines:
 
 .. list-table:: Eligibility macro moved off the corridor, seeds 1 to 3 (run r28)
    :header-rows: 1
@@ -122,11 +122,9 @@ The macro moved up together with core M5 straps every 10.8 um (the grid of r27's
 thinner grid does not add to the move.
 
 The placement logs point the same way. Global placement of r26 ends at a minimum feasible density
-of 0.85 (cell area over free area, after the timing-driven repair added 8%), and its own routing
-estimate ends with the top 1% of gcells at 1.11 times its aim of 90% of the capacity::
-
-    [INFO GPL-0047] Routing estimate: top 1% at 1.107 of the target, top 5% 0.960 horizontal, 0.915 vertical, wire 904911 um.
-    [INFO GPL-1004] Minimum Feasible Density        0.8534 (cell_area / free_area)
+of 0.853 (cell area over free area, after the timing-driven repair added 8%), and its own routing
+estimate ends with the top 1% of gcells at 1.107 times its aim of 90% of the capacity (top 5%: 0.960
+horizontal, 0.915 vertical).
 
 So the cells have no room left to spread where the routes are crowded. We read the residue as a
 density limit of the locked outline with this netlist, which the grid and the macro's place shift

@@ -36,16 +36,12 @@ eight cases, each on its own VOQ and spread over all four head banks (the last r
 
 Every accepted head return must also pulse the outstanding clear for its VOQ, and no empty-pending
 set may come without one. ``make unit-bench`` runs the bench on the RTL in Verilator and in the
-simulator, and ``make mutant-unit`` runs it on a copy of ``rtl/`` with the mutant's patch
-(``tests/cases/mutant_101.patch``) and requires it to fail::
+simulator, and both runs pass. ``make mutant-unit`` runs it on a copy of ``rtl/`` with the mutant's
+patch (``tests/cases/mutant_101.patch``) and requires it to fail. Both runs fail on the first case,
+with the same message::
 
-    PASS verilator
-    PASS poppy
-    0 failed, 0 could not run
-
-    FAIL verilator (exit 0, ERROR cycle 12: full return, fresh VOQ: VOQ 005 head reads {valid 1, length 100}, expected {valid 1, length 200})
-    FAIL poppy (exit 0, ERROR cycle 12: full return, fresh VOQ: VOQ 005 head reads {valid 1, length 100}, expected {valid 1, length 200})
-    2 failed, 0 could not run
+    ERROR cycle 12: full return, fresh VOQ: VOQ 005 head reads {valid 1, length 100}, expected {valid 1, length 200}
+    BENCH FAIL (1 errors, first: full return, fresh VOQ: VOQ 005 head reads {valid 1, length 100}, expected {valid 1, length 200})
     mutant-unit: the unit bench fails on mutant 101, as required
 
 A run takes 62 cycles. The Verilator build takes about 11 s, and the simulator compiles and runs in
