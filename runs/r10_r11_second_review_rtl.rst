@@ -65,14 +65,11 @@ capacity in total, 1,278 of them on M6 and 366 on M4, with the worst at 5 tracks
 the deficit banks of the second and third columns (x 68 to 73 um, y 10 to 23 um), where the update
 lanes cross the band. Detailed routing nevertheless ended with 0 violations, so we went on to
 sign-off rather than change the floorplan. r10 had 2,717 such edges. The next floorplan change should
-give the rows under the band more room.
+give the rows under the band more room. The global router's final congestion figures of r11, by
+layer::
 
-::
-
-    [INFO GRT-0096] Final congestion report:
     M4              615136        365962           59.49%             2 /  0 / 366
     M6              402368        261189           64.91%             2 /  0 / 1278
     Total          3434892       1620979           47.19%             5 /  4 / 1821
-    [INFO DRT-0199]   Number of violations = 0.
 
 The sign-off of the r11 layout is run r12.
