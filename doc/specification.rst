@@ -1246,8 +1246,9 @@ These were found by runs, probes or reasoning and are not fixed:
   of seven placement draws of the same scripts: the other six leave 83 to
   168 tracks, and five of them have an area over 100%, where the route
   stage stops (run r28). So at this outline the route closes within the
-  stage's limit only on a favourable draw, and a change that moves the
-  placement, such as an ECO, can be expected to stop there. The router
+  stage's limit only on a favourable draw, and a new netlist, which the
+  flow places again, can be expected to stop there. The ECO stage works on
+  the routed database and is not exposed to the draw. The router
   stops once every edge over the reserve has free tracks, and it left a few
   such tracks at every reserve from 15% to 25%, with more rounds allowed
   and with more capacity on one horizontal layer (run r19), and at the

@@ -70,7 +70,8 @@ The release layout sits on the best of seven draws. The other six leave 83 to 16
 of them have an area over 100% of what detailed routing can fill, where the route stage stops. The
 residue is therefore not a few stray tracks that any placement of this netlist leaves: at this
 outline the global route closes within the route stage's limit only on a favourable draw, and a
-change that moves the placement (an ECO, a new netlist) can be expected to stop at the route stage.
+new netlist, which the flow places again, can be expected to stop at the route stage. The ECO stage
+works on the routed database and does not place again, so it is not exposed to the draw.
 The spread also weakens the comparisons of the earlier probes. The rebuilt grids of run r27 (64 to
 97 tracks, each on seed 1) lie inside the spread of the committed scripts' own draws, so r27 showed
 no grid that is worse, only none that is better on seed 1.

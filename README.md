@@ -59,10 +59,11 @@ Open, and listed in the specification (section Known weaknesses):
   the global routes (run r25; 1,821 before). Detailed routing clears them, but the global route is
   not clean in the router's strict count. This layout is also the best of seven placement draws of
   the same scripts: the other six leave 83 to 168 tracks, and five of them an area over 100%, where
-  the route stage stops, so a change that moves the placement can be expected to stop there. The
-  tracks sit at the core M5 strap pairs in the rows and over the fourth column and the eligibility
-  macro. Router settings, grid changes and moving the eligibility macro off the band's corridor
-  lowered the count on some draws but cleared it on none
+  the route stage stops, so a new netlist, which the flow places again, can be expected to stop
+  there (the ECO stage works on the routed database and does not place again). The tracks sit at the
+  core M5 strap pairs in the rows and over the fourth column and the eligibility macro. Router
+  settings, grid changes and moving the eligibility macro off the band's corridor lowered the count
+  on some draws but cleared it on none
   ([runs/r19_global_route_residue.rst](runs/r19_global_route_residue.rst),
   [runs/r23_router_effort.rst](runs/r23_router_effort.rst),
   [runs/r27_strap_columns.rst](runs/r27_strap_columns.rst),
