@@ -1261,10 +1261,9 @@ These were found by runs, probes or reasoning and are not fixed:
   the corridor between the head and deficit banks gave 45 to 79 tracks on
   three draws each way, fewer than every draw of the committed floorplan
   but the favourable one, yet none clean and each with an area just over
-  100% (run r28). Global placement ends at a minimum feasible density of
-  0.85, with its own routing estimate above its aim, so the cells have no
-  room to spread where the routes are crowded. No layout change that we
-  found brings the count to zero at this outline.
+  100% (run r28). One or three free sites beside each cell in global
+  placement, in place of two, routed worse on every draw. No layout change
+  that we found brings the count to zero at this outline.
 - A power-up whose fabric reset passes with fewer fabric edges than the
   interface asks can flush the credit FIFO before the core side sees the
   reset. The read pointer then keeps its power-up value, and the

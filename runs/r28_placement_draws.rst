@@ -8,7 +8,8 @@ layout was one placement. The placer draws its random choices from a seed, 1 unl
 draw alone. It took the scan-stitched database of run r26 (``3_2_scan_stitch.odb``, RTL of commit
 bf949bc, scripts of commit efbe9da), placed it again with seeds 2 to 7, built the clock tree with
 the committed scripts at four threads, and ran the route stage's global route on each. Then it
-tried the one floorplan cause that the maps of these draws pointed to, with three draws each.
+tried the one floorplan cause that the maps of these draws pointed to, and the placement padding,
+with three draws each.
 
 Placement draws of the committed scripts
 ----------------------------------------
@@ -122,17 +123,44 @@ The macro moved up together with core M5 straps every 10.8 um (the grid of r27's
 70 tracks at 100% on seed 1 and 102 at 102% on seed 2, no better than the move alone, so the
 thinner grid does not add to the move.
 
-The placement logs point the same way. Global placement of r26 ends at a minimum feasible density
-of 0.853 (cell area over free area, after the timing-driven repair added 8%), and its own routing
-estimate ends with the top 1% of gcells at 1.107 times its aim of 90% of the capacity (top 5%: 0.960
-horizontal, 0.915 vertical).
+Global placement of r26 ends at a minimum feasible density of 0.853 (cell area over free area), and
+its own routing estimate ends with the top 1% of gcells at 1.107 times its aim of 90% of the
+capacity. That density counts the two free sites that the flow keeps right of each cell during
+global placement (``PLACE_PADDING``), about 2,400 um2, so we also placed with one and with three
+free sites, three draws each:
 
-So the cells have no room left to spread where the routes are crowded. We read the residue as a
-density limit of the locked outline with this netlist, which the grid and the macro's place shift
-between the rows and the macros but do not remove.
+.. list-table:: Free sites right of each cell in global placement, seeds 1 to 3 (run r28)
+   :header-rows: 1
+   :widths: 22 18 20 20 20
 
-Setup slack after the clock tree stayed between +0.8 and +27.2 ps at SS in every draw (+20.7 ps in
+   * - free sites
+     - density
+     - seed 1
+     - seed 2
+     - seed 3
+   * - 1
+     - 0.774
+     - 157, 105%
+     - 156, 105%
+     - 69, 103%
+   * - 2 (committed)
+     - 0.853
+     - 20, 99%
+     - 92, 105%
+     - 115, 102%
+   * - 3
+     - 0.930
+     - 94, 104%
+     - 181, 103%
+     - 161, 105%
+
+Fewer free sites give the placer more room to spread but leave less beside the pins, and more do the
+reverse. Both route worse than two, so the committed padding is the best of the three, and what is
+left is the crowding of the east rows and of the band's crossings at this outline, which neither
+the grid, the macro's place nor the padding removes.
+
+Setup slack after the clock tree stayed between +0.8 and +35.7 ps at SS in every draw (+20.7 ps in
 r26), so timing does not separate them. What was not run: only global routing after the clock tree.
 No detailed routing, repair on the global routes, IR analysis or sign-off was run on any draw, the
-seeds, the moved macro and the thinner grid exist only in the probes' copies of the scripts, and
-three draws per floorplan give the trend, not its spread.
+seeds, the moved macro, the thinner grid and the padding exist only in the probes' copies of the
+scripts, and three draws per setting give the trend, not its spread.
