@@ -1262,7 +1262,9 @@ These were found by runs, probes or reasoning and are not fixed:
   three draws each way, fewer than every draw of the committed floorplan
   but the favourable one, yet none clean and each with an area just over
   100% (run r28). One or three free sites beside each cell in global
-  placement, in place of two, routed worse on every draw. No layout change
+  placement, in place of two, routed worse on every draw, and an annealing
+  pass after detailed placement helped on two draws of three but not on the
+  one that the flow uses. No layout change
   that we found brings the count to zero at this outline.
 - A power-up whose fabric reset passes with fewer fabric edges than the
   interface asks can flush the credit FIFO before the core side sees the

@@ -159,8 +159,14 @@ reverse. Both route worse than two, so the committed padding is the best of the 
 left is the crowding of the east rows and of the band's crossings at this outline, which neither
 the grid, the macro's place nor the padding removes.
 
+The layout tool's guide lists an annealing pass after detailed placement, ``improve_placement``,
+that also aims at room for routes, and our detailed placement stage has none. With it added after
+``detailed_placement``, seeds 1 to 3 gave 36 tracks at 101%, 58 at 105% and 106 at 102%, against 20
+at 99%, 92 at 105% and 115 at 102% without it. It helps on two draws and hurts on the one that the
+flow uses, and none is clean, so the stage stays as it is.
+
 Setup slack after the clock tree stayed between +0.8 and +35.7 ps at SS in every draw (+20.7 ps in
 r26), so timing does not separate them. What was not run: only global routing after the clock tree.
 No detailed routing, repair on the global routes, IR analysis or sign-off was run on any draw, the
-seeds, the moved macro, the thinner grid and the padding exist only in the probes' copies of the
-scripts, and three draws per setting give the trend, not its spread.
+seeds, the moved macro, the thinner grid, the padding and the annealing pass exist only in the
+probes' copies of the scripts, and three draws per setting give the trend, not its spread.

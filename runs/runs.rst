@@ -299,11 +299,12 @@ figure was not taken.
      - bf949bc
      - global route after the clock tree, placement seeds 2 to 7 with the scripts of efbe9da, and
        seeds 1 to 3 with the eligibility macro moved off the band's corridor (seeds 1 and 2 also with
-       M5 every 10.8 um) and with one or three free sites beside each cell
+       M5 every 10.8 um), with one or three free sites beside each cell, and with an annealing pass
+       after detailed placement
      - +0.8 to +35.7 (after the clock tree)
      - 0
      - \-
-     - 83 to 168 on seeds 2 to 7 (20 on seed 1, r26); 45 to 79 with the macro moved, 70 and 102 with the thinner grid too, 69 to 181 with other padding
+     - 83 to 168 on seeds 2 to 7 (20 on seed 1, r26); 45 to 79 with the macro moved, 70 and 102 with the thinner grid too, 69 to 181 with other padding, 36 to 106 with the annealing pass
      - \-
      - as r26
      - r28_placement_draws.rst
