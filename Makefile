@@ -13,7 +13,7 @@ include tools/tools.mk tools/backend.mk
 
 export PLATFORM_DIR FLOW_DIR
 
-.PHONY: all platform platform-test synth floorplan place place-picture check-floorplan check-floorplan-case equiv clean bench unit-bench test signoff release gate gate-case function-ci early mutant-proofs mutant-unit mutant-miter mutant-miter-path FORCE
+.PHONY: all platform platform-test synth floorplan place place-picture check-floorplan check-floorplan-case equiv clean bench unit-bench test signoff release gate gate-case function-ci early mutant-proofs mutant-unit mutant-miter mutant-miter-path visit-checks FORCE
 all: place
 
 # CONTENT STAMPS
@@ -157,6 +157,15 @@ mutant-unit:
 	    if [ $$status -ne 1 ]; then echo "unit bench gave exit $$status on mutant 101, not 1"; exit 1; fi
 	@echo "mutant-unit: the unit bench fails on mutant 101, as required"
 
+# VISIT GATING
+# A checker bound into the block compares every visit with the VOQ maps, the eligibility macro and the
+# last head written. It must pass on the RTL and fail (exit 1) on a patch that breaks the gating.
+visit-checks:
+	tools/run_visit_checks.sh
+	@tools/run_visit_checks.sh --patch tests/cases/visit_gate_empty_pending.patch; status=$$?; \
+	    if [ $$status -ne 1 ]; then echo "visit checks gave exit $$status on the broken gating, not 1"; exit 1; fi
+	@echo "visit-checks: the checks fail on the broken gating, as required"
+
 # MUTANT PROOFS
 # A mutant that no bench run can reach is proved equal to the RTL over its own module, whose outputs
 # are all that the block sees of it. The same proof must come out not equivalent (exit 1) on a mutant
@@ -242,7 +251,7 @@ test: platform-test function-ci unit-bench place gate gate-case check-floorplan 
 # The IR feed points follow the final layout's M7 straps, so they are written again first. A release is
 # the same run with the sign-off command's release bars, which compares the committed views with the
 # ones built here.
-signoff release: platform-test place gate check-floorplan equiv gds handoff checks-backend check-views mutant-proofs mutant-unit mutant-miter
+signoff release: platform-test place gate check-floorplan equiv gds handoff checks-backend check-views mutant-proofs mutant-unit visit-checks mutant-miter
 	python3 scripts/power_sources.py --def $(FLOW_DIR)/6_final.def --output signoff/power_sources.toml
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(if $(filter release,$@),--release) --out $(SIGNOFF_DIR)/$@
 
