@@ -1184,6 +1184,12 @@ bank, with the head field read back through the bank read port. It exists for
 control mutant 101, which no legal input at the block's pins reaches (Known
 weaknesses).
 
+A checker bound into the block (``make visit-checks``) runs with the twelve
+testbench runs and checks at every visit that the VOQ is backlogged and
+credited in the eligibility macro, is neither outstanding nor empty-pending,
+owes no head return, and reads a valid head equal to its last notified or
+returned length.
+
 Our own scripts add a scan shift simulation through every chain, a short
 four-state simulation in which no control output is unknown after reset, and
 a flat timing run. Every testbench run passes in both simulators on the RTL
@@ -1226,12 +1232,15 @@ These were found by runs, probes or reasoning and are not fixed:
   return is always empty. That rests on the interface's rule, on two
   properties of the block that the bench checks at every command it samples
   (no command for a VOQ that is not backlogged, none before the head return
-  of the VOQ's last command), and on the block's own gating of visits, which
-  no check sees directly. A VOQ is visited only while it is backlogged, not
-  outstanding and not empty-pending, and a visit sends only on a valid head,
-  so no legal notification can fall between the visit that clears the fresh
-  bit and its command. The two checked properties alone would not exclude
-  that case. No proof covers any of the three. The mutant does change the
+  of the VOQ's last command), and on the block's own gating of visits. A VOQ
+  is visited only while it is backlogged, not outstanding and not
+  empty-pending, and a visit sends only on a valid head, so no legal
+  notification can fall between the visit that clears the fresh bit and its
+  command. The two checked properties alone would not exclude that case. A
+  checker bound into the block checks the gating at every visit of all
+  twelve testbench runs against the VOQ maps and the eligibility macro
+  (``make visit-checks``, run r30), and found no exception in 74,045 visits.
+  No proof covers any of the three premises. The mutant does change the
   update pipeline's own behaviour, which this document specifies, and the
   unit bench fails on it in both simulators (``make mutant-unit``, run r29:
   a non-empty return for a fresh VOQ leaves the notified length in the head

@@ -318,3 +318,14 @@ figure was not taken.
      - \-
      - \-
      - r29_mutant_101_unit_case.rst
+   * - r30
+     - bf949bc
+     - visit checker bound into the block, twelve testbench runs, and on a patch that breaks the
+       gating
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r30_visit_checks.rst

@@ -77,7 +77,8 @@ Open, and listed in the specification (section Known weaknesses):
   edges after power-up in which the reset synchronizers are unknown. 101 is reached by no legal
   input at the block's pins, by reasoning only: it rests on the interface's notification rule, on
   two properties that the bench checks at every command, and on the block's gating of visits, which
-  no check sees directly, and no proof covers them. It does change the update pipeline's specified
+  a checker bound into the block checks at every visit of the twelve runs (`make visit-checks`,
+  [runs/r30_visit_checks.rst](runs/r30_visit_checks.rst)), and no proof covers them. It does change the update pipeline's specified
   behaviour, and the unit bench of that pipeline fails on it (`make mutant-unit`,
   [runs/r29_mutant_101_unit_case.rst](runs/r29_mutant_101_unit_case.rst)). The sign-off's benches
   drive the block only and still count it.
@@ -98,6 +99,7 @@ Open, and listed in the specification (section Known weaknesses):
     make bench      # the testbench in both simulators
     make unit-bench # the update pipeline's unit bench in both simulators (also in make test)
     make mutant-unit   # the unit bench must fail on control mutant 101 (also run by make signoff)
+    make visit-checks  # the visit gating checked at every visit of the twelve runs (also run by make signoff)
     make mutant-miter  # model checking of mutant 16 against the RTL (also run by make signoff)
 
 The project needs the installed sign-off command `signoff` (sign-off of every check; its configuration
