@@ -37,16 +37,17 @@ west of it, and the VOQ maps and the eight class engines fill the east up to the
 ## Release
 
 Release 1.1 is commit efbe9da (RTL frozen at commit bf949bc). Its layout differs from that of
-release 1.0 (commit 23cc330, runs r16 and r18) through the route stage only, which now repairs hold to just under zero and no
-longer pads ends that meet hold: the layout holds 250 hold buffers in place of 1,409
-([runs/r25_route_hold_margin.rst](runs/r25_route_hold_margin.rst)). Run r26 rebuilt it from a clean
-checkout beside the project with an empty build folder (`make release`): synthesis to GDS, the
-hand-off views from the same database, the own checks, the mutant proof and model checking, and
-`signoff run signoff/voq_scheduler.toml --release`, which ended in SIGNOFF PASS with nothing open,
-the lock compared and the record check within 2% of run r25
-([runs/r26_release_1_1.rst](runs/r26_release_1_1.rst)). The hand-off views that integration reads
-are committed in `views/`, and every sign-off run proves them equal to the ones it builds. The
-integration notes are in `doc/integration.rst`.
+release 1.0 (commit 23cc330, runs r16 and r18) through the route stage only, which now repairs hold
+to just under zero and no longer pads ends that meet hold: the layout holds 250 hold buffers in
+place of 1,409 ([runs/r25_route_hold_margin.rst](runs/r25_route_hold_margin.rst)). Run r26 rebuilt
+it from a clean checkout beside the project with an empty build folder (`make release`): synthesis
+to GDS, the hand-off views from the same database, the own checks, the mutant proof and model
+checking, and `signoff run signoff/voq_scheduler.toml --release`, which ended in SIGNOFF PASS with
+nothing open, the lock compared and the record check within 2% of run r25
+([runs/r26_release_1_1.rst](runs/r26_release_1_1.rst)). `make mutant-unit` and `make visit-checks`
+joined `make release` after r26 and have been run on their own (runs r29 and r30), on the same RTL.
+The hand-off views that integration reads are committed in `views/`, and every sign-off run proves
+them equal to the ones it builds. The integration notes are in `doc/integration.rst`.
 
 Closed: sign-off at every target on the nine-macro floorplan, the 8-cycle bound and one grant per
 cycle on the routed netlist, the hand-off views and their check, hold buffers in the layout down from
