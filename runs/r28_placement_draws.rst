@@ -163,7 +163,9 @@ The layout tool's guide lists an annealing pass after detailed placement, ``impr
 that also aims at room for routes, and our detailed placement stage has none. With it added after
 ``detailed_placement``, seeds 1 to 3 gave 36 tracks at 101%, 58 at 105% and 106 at 102%, against 20
 at 99%, 92 at 105% and 115 at 102% without it. It helps on two draws and hurts on the one that the
-flow uses, and none is clean, so the stage stays as it is.
+flow uses, and none is clean, so the stage stays as it is. Together with the eligibility macro
+moved up, it gave 58 tracks at 104% on seed 1 and 19 at 102% on seed 2, and with the macro moved
+down 70 at 102% on seed 1.
 
 Setup slack after the clock tree stayed between +0.8 and +35.7 ps at SS in every draw (+20.7 ps in
 r26), so timing does not separate them. What was not run: only global routing after the clock tree.

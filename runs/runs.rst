@@ -304,7 +304,7 @@ figure was not taken.
      - +0.8 to +35.7 (after the clock tree)
      - 0
      - \-
-     - 83 to 168 on seeds 2 to 7 (20 on seed 1, r26); 45 to 79 with the macro moved, 70 and 102 with the thinner grid too, 69 to 181 with other padding, 36 to 106 with the annealing pass
+     - 83 to 168 on seeds 2 to 7 (20 on seed 1, r26); 45 to 79 with the macro moved, 70 and 102 with the thinner grid too, 69 to 181 with other padding, 36 to 106 with the annealing pass, 19 to 70 with the pass and the macro moved
      - \-
      - as r26
      - r28_placement_draws.rst
