@@ -1247,34 +1247,43 @@ These were found by runs, probes or reasoning and are not fixed:
   field). So the mutant has a directed case at the unit's ports, while its
   invisibility at the block's pins stays reasoning, and the sign-off's own
   bench, which drives the block only, still counts it.
-- Global routing ends with 20 tracks over the router's 25% reserve, one
-  per edge, 7 over macros and 13 in the east rows, and no area fuller than
+- Global routing ends with 20 tracks over the router's 25% reserve, one per
+  edge, 7 over macros and 13 in the east rows, and no area fuller than
   detailed routing can fill, and with 15 after the repair on the global
   routes (runs r15 and r25). Detailed routing clears them, but the global
   route is not clean in the router's strict count. That layout is the best
   of seven placement draws of the same scripts: the other six leave 83 to
-  168 tracks, and five of them have an area over 100%, where the route
-  stage stops (run r28). So at this outline the route closes within the
-  stage's limit only on a favourable draw, and a new netlist, which the
-  flow places again, can be expected to stop there. The ECO stage works on
-  the routed database and is not exposed to the draw. The router
-  stops once every edge over the reserve has free tracks, and it left a few
-  such tracks at every reserve from 15% to 25%, with more rounds allowed
-  and with more capacity on one horizontal layer (run r19), and at the
-  router's higher efforts (run r23). In the rows nine in ten of the last
-  tracks sit at the core M5 strap pairs, whose via stacks take M4 tracks at
-  every rail, and the rest lie over the fourth column and the eligibility
-  macro, where M6 is the only horizontal layer. Thinning, spreading or
-  replacing the straps left 45 to 97 tracks on one draw each (run r27),
-  within the spread of the committed grid. Moving the eligibility macro off
-  the corridor between the head and deficit banks gave 45 to 79 tracks on
-  three draws each way, fewer than every draw of the committed floorplan
-  but the favourable one, yet none clean and each with an area just over
-  100% (run r28). One or three free sites beside each cell in global
-  placement, in place of two, routed worse on every draw, and an annealing
-  pass after detailed placement helped on two draws of three but not on the
-  one that the flow uses. No layout change
-  that we found brings the count to zero at this outline.
+  168 tracks, and five of them have an area over 100%, where the route stage
+  stops (run r28). So at this outline the route closes within the stage's
+  limit only on a favourable draw, and a new netlist, which the flow places
+  again, can be expected to stop there. The router draws too, and on the
+  same placement its seeds 1 to 8 leave 37 to 95 tracks, so the release
+  layout sits on a favourable draw of both (run r31). The ECO stage works on
+  the routed database and is not exposed to the draw. The router stops once
+  every edge over the reserve has free tracks, and it left a few such tracks
+  at every reserve from 15% to 25%, with more rounds allowed and with more
+  capacity on one horizontal layer (run r19), and at the router's higher
+  efforts (run r23). In the rows nine in ten of the last tracks sit at the
+  core M5 strap pairs, whose via stacks take M4 tracks at every rail, and
+  the rest lie over the fourth column and the eligibility macro, where M6 is
+  the only horizontal layer. Thinning, spreading or replacing the straps
+  left 45 to 97 tracks on one draw each (run r27), within the spread of the
+  committed grid. On a fixed placement, straps on M3 in place of the core M5
+  straps nearly clear the rows, but the tracks over the macros stay and an
+  area goes over 100% on 16 of 18 router draws (run r31). Over a macro an
+  edge holds 9 M6 tracks, of which the 25% reserve leaves 6 after rounding.
+  A 22% reserve on M6 leaves 7 of them, and the nine draws then end with 2
+  to 10 tracks over the reserve, but each with an area at 106% to 109% over
+  the macros (run r31). Moving the eligibility macro off the corridor
+  between the head and deficit banks gave 45 to 79 tracks on three draws
+  each way, fewer than every draw of the committed floorplan but the
+  favourable one, yet none clean and each with an area just over 100% (run
+  r28). One or three free sites beside each cell in global placement, in
+  place of two, routed worse on every draw, and an annealing pass after
+  detailed placement helped on two draws of three but not on the one that
+  the flow uses. No layout or reserve change that we found brings the count
+  to zero at this outline without an area that detailed routing can't fill
+  with ease.
 - A power-up whose fabric reset passes with fewer fabric edges than the
   interface asks can flush the credit FIFO before the core side sees the
   reset. The read pointer then keeps its power-up value, and the

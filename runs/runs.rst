@@ -329,3 +329,14 @@ figure was not taken.
      - \-
      - \-
      - r30_visit_checks.rst
+   * - r31
+     - bf949bc
+     - global route of the r26 clock-tree database with the router's default draw and seeds 1 to 8,
+       with core straps on M3 (also placed again, seeds 1 to 3) and with a 22% reserve on M6
+     - \-
+     - \-
+     - \-
+     - 20 on the default draw, 37 to 95 on seeds 1 to 8; 17 to 67 with M3 straps (33 to 98 placed again); 2 to 10 with the M6 reserve, every area at 106% or more
+     - \-
+     - as r26
+     - r31_router_draws.rst

@@ -61,14 +61,16 @@ Open, and listed in the specification (section Known weaknesses):
   not clean in the router's strict count. This layout is also the best of seven placement draws of
   the same scripts: the other six leave 83 to 168 tracks, and five of them an area over 100%, where
   the route stage stops, so a new netlist, which the flow places again, can be expected to stop
-  there (the ECO stage works on the routed database and does not place again). The tracks sit at the
+  there (the ECO stage works on the routed database and does not place again). The router's own draw
+  moves it too, and on the same placement its seeds 1 to 8 leave 37 to 95 tracks. The tracks sit at the
   core M5 strap pairs in the rows and over the fourth column and the eligibility macro. Router
-  settings, grid changes and moving the eligibility macro off the band's corridor lowered the count
-  on some draws but cleared it on none
+  settings, grid changes, a lower M6 reserve and moving the eligibility macro off the band's
+  corridor lowered the count on some draws but cleared it on none without an area over 100%
   ([runs/r19_global_route_residue.rst](runs/r19_global_route_residue.rst),
   [runs/r23_router_effort.rst](runs/r23_router_effort.rst),
   [runs/r27_strap_columns.rst](runs/r27_strap_columns.rst),
-  [runs/r28_placement_draws.rst](runs/r28_placement_draws.rst)).
+  [runs/r28_placement_draws.rst](runs/r28_placement_draws.rst),
+  [runs/r31_router_draws.rst](runs/r31_router_draws.rst)).
 - The static drop of 1.06% is within the 2% limit and 0.06% above the block's planned share, which
   leaves the chip 0.94% (estimate).
 - Mutants 16 and 25 (all) and 101 (control) survive the sign-off's bench. 25 is proved equal by
