@@ -17,12 +17,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width $PDN_FOLLOWPIN_WIDTH -followpins
 add_pdn_stripe -grid core -layer M2 -width $PDN_FOLLOWPIN_WIDTH -followpins
-add_pdn_stripe -grid core -layer M5 -width $PDN_M5_WIDTH -spacing 0.072 -pitch $PDN_M5_PITCH -offset 1.08
+add_pdn_stripe -grid core -layer M3 -width $PDN_M3_WIDTH -spacing 0.072 -pitch $PDN_M3_PITCH -offset 1.08
 add_pdn_stripe -grid core -layer M6 -width $PDN_M6_WIDTH -spacing 0.096 -pitch $PDN_M6_PITCH -offset 1.08
 add_pdn_stripe -grid core -layer M7 -width $PDN_M7_WIDTH -spacing 0.128 -pitch $PDN_M7_PITCH -offset 2.16
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M2 M3}
+add_pdn_connect -grid core -layers {M3 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch [list $PDN_M6_M7_CUT_PITCH $PDN_M6_M7_CUT_PITCH]
 
 # MACRO GRID

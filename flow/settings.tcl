@@ -27,9 +27,12 @@ set MACRO_PLACE_HALO 2.16
 # The band starts this share of the core width in from the west edge, after a strip for the quantum
 # table. Intake and update pipeline sit in its channels, next to the banks that they write.
 set MACRO_BAND_START 0.05
-# Two facing macro columns share a channel this wide, and pairs stand this far apart.
-set MACRO_CHANNEL 12.96
-set MACRO_PAIR_GAP 8.64
+# Two facing macro columns share a channel this wide, and pairs stand this far apart. The channel
+# leaves 4.32 um of cells between the halos for the write registers and the first bank mux, and the
+# pairs stand halo to halo. Wider channels drew map and engine logic into the band, whose wires then
+# crossed the macros on M6, the only horizontal layer over them.
+set MACRO_CHANNEL 8.64
+set MACRO_PAIR_GAP 4.32
 # Head bank above deficit bank, with this gap between them.
 set MACRO_STACK_GAP 8.64
 set DEFICIT_BANK_PATTERN {*deficit*}
@@ -61,8 +64,12 @@ set TAPCELL_DISTANCE 25
 
 # POWER GRID
 set PDN_FOLLOWPIN_WIDTH 0.018
+# Core straps run on M3 and climb to M6 only where they cross an M6 strap. Straps on M5 needed a via
+# stack at every rail, whose M4 pads took about four of the nine M4 tracks that the router's reserve
+# leaves a gcell along each strap pair.
+set PDN_M3_WIDTH 0.090
+set PDN_M3_PITCH 5.4
 set PDN_M5_WIDTH 0.12
-set PDN_M5_PITCH 5.4
 # M6 is the layer that horizontal signals run short of, so its straps are narrow. M7 straps every
 # 5.4 um and M5 straps every 1.08 um over the macros keep the drop low.
 set PDN_M6_WIDTH 0.160
@@ -85,9 +92,11 @@ set SCAN_ENABLE_LEAF_LOADS 32
 
 # PLACEMENT
 set PLACE_DENSITY 0.62
-# Free sites kept right of each cell, and the share of routing capacity that the placer aims at
+# Free sites kept right of each cell, and the share of routing capacity that the placer aims at. The
+# wide AND-OR cells of the VOQ maps' word reads pack the tightest areas, which reached detailed
+# routing's limit at 0.9.
 set PLACE_PADDING 2
-set PLACE_ROUTING_TARGET 0.9
+set PLACE_ROUTING_TARGET 0.8
 set MIN_ROUTING_LAYER M2
 set MAX_ROUTING_LAYER M7
 # Share of each layer kept free in global routing for detailed routing
