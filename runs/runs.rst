@@ -340,3 +340,15 @@ figure was not taken.
      - \-
      - as r26
      - r31_router_draws.rst
+   * - r32
+     - bf949bc
+     - channels of 8.64 um, core straps on M3 and the placer at 80%: placement seeds 1 to 7 to global
+       route, then a clean clone of a926d3e through GDS, own checks and sign-off with ``--record``
+       (every check of the layout passed, the committed views were the old ones)
+     - +33.6
+     - 0
+     - +3.0
+     - 5 tracks over the reserve at 100% (3 to 21 on seven draws); no marker after the repair
+     - 0
+     - 84,045, 25,692 um2 die
+     - r32_narrow_band_m3_straps.rst
