@@ -224,3 +224,106 @@ been handled by the RTL as built, and each now has a directed run.
      - passes. The deficit after four withdrawals is -4,096, one charge for
        the packet, and the prepaid bit reads 1 while the VOQ waits. A copy
        that never sets the prepaid bit fails it.
+
+Review of the narrower band and the M3 straps
+---------------------------------------------
+
+Run r32 narrowed the band's channels and moved the core straps from M5 to
+M3, which changes the plan's floorplan and grid. A review that had only the
+requirements and the new floorplan and grid sections worked cases through
+them and recomputed their sizes and the drop. It found no fault in the
+outline, the pair pitch, the band's density, the macro orientations, pin
+access across the channels, the straps' track cost or the cells' pin access
+under a strap. It reported the eight faults below. Three were errors in the
+text, and the runs answered the others.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 26 14 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - result
+   * - G1
+     - A channel leaves 4.32 um of cells between the halos, less than the
+       5.4 um strap pitch of one net, so some strap offsets give a channel's
+       rows no VDD or no VSS strap, and a core width that follows the RTL
+       can move the channels onto such an offset.
+     - critical
+     - None needed. The grid generator adds a strap of the missing net in a
+       channel that the pitch misses, and the grid stage checks that every
+       supply shape of both nets is connected.
+     - run r32; the grid stage run again with an offset of 4.5 um
+     - passes. Both channels hold both nets in r32. With the 4.5 um offset,
+       which leaves the first channel without a VDD strap, an extra VDD
+       strap is drawn at x 25.74 um over the channel, and every shape stays
+       connected.
+   * - G2
+     - The narrower channel can't hold write registers at every macro pin
+       (270 scan flops beside a pair fill 94% of its sites).
+     - major
+     - The plan's text was wrong: the banks share the write data and masks
+       of the update pipeline's lane registers, 96 flops in all. The
+       specification now says that a channel holds the pins, drivers and
+       first bank mux.
+     - run r32
+     - passes. The channels hold 48 of the 96 flops and about 2,800 gates,
+       and the layout meets timing.
+   * - G3
+     - Rows in a channel sit under the same M7 and M6 straps as the macros
+       and add the M3 path, so they would have the worst drop (4.4 to 5.5
+       mV against 4.2 mV over a macro).
+     - major
+     - None. The sign-off's analysis finds the worst drop on macros.
+     - run r32
+     - passes. The worst points are on the head bank of the fourth column
+       (VDD, 7.55 mV) and the deficit bank of the second (VSS, 7.64 mV).
+   * - G4
+     - The drop quoted was measured on the M5 grid, and it is already over
+       the block's planned share of 1.0%.
+     - major
+     - Measured again on the new grid. The specification and the
+       integration notes give the figure and the share that the chip keeps.
+     - run r32
+     - 1.08% and 1.09%, 0.09% above the block's share. The chip keeps
+       0.91%, listed as a known weakness.
+   * - G5
+     - The requirements list the drop among the targets at SS 0.63 V, while
+       the plan analyses it at TT 0.70 V.
+     - major
+     - The plan's budget table sets TT for power and IR, and the sign-off
+       analyses at the typical corner. The drop was also taken at SS.
+     - run r32, power and drop at SS
+     - within the limit, over the share. At SS the workload draws 71.5 mW
+       and the drop is 1.33% (8.37 mV) on VDD and 1.35% (8.47 mV) on VSS, at
+       the same macros, against 1.08% and 1.09% at TT. Listed as a known
+       weakness.
+   * - G6
+     - The flipped deficit banks' pins lie 2 to 6 nm off the M4 tracks, and
+       M4 allows only on-grid wires.
+     - minor
+     - None. Detailed routing reaches every macro pin.
+     - runs r32 and r33
+     - passes. 0 routing violations, 0 opens, DRC and LVS pass.
+   * - G7
+     - The strip for the quantum table is 8.8 um of rows, not 11 um,
+       because the first column's halo takes the rest.
+     - minor
+     - The specification gives 8.8 um and where the rest of the table sits.
+     - run r32
+     - 1,041 of the table's 1,536 flops are in the strip, 403 in the rows
+       above and below the first column and 92 in the first channel.
+   * - G8
+     - The region table truncates the macro positions to one decimal, which
+       reads as a gap between the pairs smaller than two halos, and the area
+       table's parts do not add to its total.
+     - minor
+     - Positions to two decimals from the floorplan, and the areas to one.
+     - run r32
+     - the floorplan gives 13.18, 30.19, 42.82, 59.83 and 72.52 um, and
+       10,974.6 plus 2,106.7 um2 of cells and macros. The pairs stand
+       4.28 um apart after snapping, so their halos overlap by 0.04 um,
+       where no cell would fit anyway.

@@ -704,11 +704,11 @@ start from the same synthesis:
    * - item
      - um2
    * - nine macros at their abstract size, 8.36 x 28.00 um
-     - 2,107
+     - 2,106.7
    * - 84,054 cells at the kit's areas
-     - 10,975
+     - 10,974.6
    * - total
-     - 13,081
+     - 13,081.3
 
 At 54% starting utilization, counting macros with cells, the core needs
 13,081 / 0.54 = 24,224 um2. A 2:1 core gives a height of the square root of
@@ -718,28 +718,39 @@ margin of 2.16 um on each side makes the die 224.424 x 114.480 um. The RTL
 of commit 8b5e4cf gave a core of 199.152 x 99.630 um the same way.
 
 Each column stacks the head bank of one index over the deficit bank of the
-same index, with a gap of 8.64 um between them (8.71 um once snapped to rows).
+same index, with a gap of 8.64 um between them (8.72 um once snapped to rows).
 The columns stand in two pairs that face each other across a shared channel:
 the west column of a pair is mirrored about its vertical axis (``MY``), so
 its pins face east, and the east column keeps the master's pins on the west
 (``R0``). Both deficit banks of a pair are also turned upside down (``R180``
 and ``MX``), which puts their read data pins at the top, next to the gap, where
 the head banks' read data pins are too. A channel therefore holds the pins,
-write registers, drivers and first bank mux of two columns, and the read data
-of a pair leaves it as one bus. The eligibility macro stands east of the
+drivers and first bank mux of two columns, and the read data of a pair
+leaves it as one bus. The write data and masks come from the lane registers
+of the update pipeline, 96 flops in all, which the banks share. The eligibility macro stands east of the
 pairs with its pins east, facing the class engines. Each macro has a 2.16 um
 halo.
 
-A channel is 12.96 um wide between the two columns, 8.64 um of cells between
-the halos, and the pairs stand 8.64 um apart. The pair pitch is then
-2 x 8.36 + 12.96 + 8.64 = 38.32 um. The band starts 5% of the core width in
-from the west edge, which leaves an 11 um strip for the quantum table. Intake,
-update pipeline and visit lane sit in the band's channels and in the rows
-above and below the stacks, next to the banks that they read and write, so
-the class engines and the VOQ maps, three quarters of the cell area, have the
-whole east of the block.
+A channel is 8.64 um wide between the two columns, which leaves 4.32 um of
+cells between the halos, and the pairs stand halo to halo, 4.32 um apart.
+The pair pitch is then 2 x 8.36 + 8.64 + 4.32 = 29.68 um, and snapping to
+sites moves a macro by up to 0.04 um. The band starts 5% of the core width
+in from the west edge, which leaves 8.8 um of rows west of the first
+column's halo. The quantum table fills them and takes rows above and below
+the first column and in the first channel as well (1,041, 403 and 92 of its
+1,536 flops in run r32). Intake, update pipeline and visit lane sit in the band's channels
+and in the rows above and below the stacks, next to the banks that they
+read and write, so the class engines and the VOQ maps, three quarters of
+the cell area, have the whole east of the block.
 
-.. list-table:: Regions, west to east, in die coordinates (run r15)
+Up to run r31 the channels were 12.96 um wide and the pairs 8.64 um apart,
+a band 17 um longer. The placer then filled the wider channels with map and
+engine logic as well, whose wires crossed the macros on M6, the only
+horizontal layer over them, and most of the global route's last tracks
+over the macros were theirs (run r31). The narrower band gives that logic
+the room east of the eligibility macro (run r32).
+
+.. list-table:: Regions, west to east, in die coordinates (run r32)
    :header-rows: 1
    :widths: 20 15 65
 
@@ -747,25 +758,27 @@ whole east of the block.
      - x, um
      - content
    * - west strip
-     - 2.2 to 13.2
-     - quantum table
+     - 2.16 to 13.18
+     - quantum table, in 8.8 um of rows and the first column's halo
    * - macro band
-     - 13.2 to 98.2
-     - columns 0 and 1 at 13.2 and 34.5 um, columns 2 and 3 at 51.5 and
-       72.8 um, eligibility macro at 89.8 um; intake and credit
-       synchronizer above column 1, update pipeline and visit lane in the
-       channels and the gap
+     - 13.18 to 80.88
+     - columns 0 and 1 at 13.18 and 30.19 um, columns 2 and 3 at 42.82 and
+       59.83 um, eligibility macro at 72.52 um; intake above the first
+       pair, update pipeline and visit lane in the channels and in the rows
+       between and around the stacks
    * - east
-     - 98.2 to 222.3
+     - 80.88 to 222.26
      - VOQ maps, bitmap logic, eight class engines, grant stage
 
 During global placement the band is held to 70% density, counted with the
 macros, up to one channel past the eligibility macro, and a 4.32 um strip
 beyond that macro's pin edge is kept free, so that its 210 pins can fan
-out. The placer also gets the router's 25% layer reserve and aims at 90% of
-the remaining capacity. Run r15 ends global routing with 20 tracks over the
-reserve and no area above what detailed routing can fill (runs, record of
-runs r13 to r15).
+out. The placer also gets the router's 25% layer reserve and aims at 80%
+of the remaining capacity. At 90%, the setting up to run r31, the wide
+AND-OR cells of the VOQ maps' word reads packed the tightest areas to just
+over what detailed routing can fill on some draws. Run r32 ends global
+routing with 5 tracks over the reserve and the tightest area at 100% of what
+detailed routing can fill (runs, record of run r32).
 
 .. list-table:: Pins by edge
    :header-rows: 1
@@ -799,12 +812,12 @@ chip signal crosses the block.
 Power grid and IR drop
 ----------------------
 
-Our grid has M1 and M2 followpins on the row rails, vertical M5 straps,
-horizontal M6 straps, and vertical M7 straps that are the block's supply
-pins. Over each macro, M5 straps cross the macro's M4 rails, which run west
-to east at 1.536 um per net, and connect to them.
+Our grid has M1 and M2 followpins on the row rails, vertical M3 straps over
+the rows, horizontal M6 straps, and vertical M7 straps that are the block's
+supply pins. Over each macro, M5 straps cross the macro's M4 rails, which
+run west to east at 1.536 um per net, and connect to them.
 
-.. list-table:: Grid (run r15)
+.. list-table:: Grid (run r32)
    :header-rows: 1
    :widths: 15 20 65
 
@@ -814,9 +827,12 @@ to east at 1.536 um per net, and connect to them.
    * - M1, M2
      - 0.018
      - followpins on each rail
+   * - M3
+     - 0.090
+     - 5.4 um over rows
    * - M5
      - 0.120
-     - 5.4 um over rows, 1.08 um over macros
+     - 1.08 um over macros
    * - M6
      - 0.160
      - 5.4 um
@@ -829,6 +845,16 @@ wide and M7 every 10.8 um. Its drop sat on the macros, so the M5 straps over
 them and the M7 straps were doubled, which take vertical tracks that the
 route can spare. M6 carries the horizontal signals that run short first, so
 its straps were narrowed (runs, record of runs r13 to r15).
+
+Up to run r31 the core straps over the rows were on M5, 0.120 um wide. Each
+one reached the M2 rails through a via stack at every rail, and the stacks'
+M4 pads took about four of the nine M4 tracks that the router's reserve
+leaves a gcell along each strap pair, so nine in ten of the global route's
+last tracks in the rows lay at those pairs (run r27). On M3 a strap meets
+the rails directly and climbs to M6 only where it crosses an M6 strap, so
+M4 keeps its tracks. An M3 strap is thinner and narrower, but the drop over
+the rows is well below the drop over the macros, which sets the block's
+figure (see Sign-off results).
 
 IR drop is analysed at the typical corner, 0.70 V, where the specification's
 2% per rail is 14.0 mV. The chip's grid and our grid are in series, so their
@@ -883,8 +909,8 @@ Over plain rows the same estimate gives about 2 mV. These figures are the
 plan and rest on the 1.5 mW assumption and a logic estimate. The sign-off
 takes each macro at its model's power plus 1.5 mW, 7.7 mW in the workload
 rather than the 1.5 mW planned, so the measured drop is higher than this
-estimate: runs r16 and r25 give 1.06% on VDD and 1.05% on VSS, 0.06% above
-the block's share (see Sign-off results). What it leaves for the chip is
+estimate: run r32 gives 1.08% on VDD and 1.09% on VSS, 0.09% above the
+block's share (see Sign-off results). What it leaves for the chip is
 given in the Integration notes, section Power.
 
 Timing budgets
@@ -1024,6 +1050,13 @@ macros' write pins, inside the same V1 and V2 budgets.
      - setup +24.3 ps at SS and hold +1.9 ps at FF (flow), 0 detailed-route
        violations, 250 hold buffers in the layout. Global routing leaves 20
        tracks over the reserve, and 15 after the repair
+   * - r32
+     - the same RTL with channels of 8.64 um, core straps on M3 and the
+       placer aimed at 80% of the routing capacity
+     - setup +24.8 ps at SS and hold +3.1 ps at FF (flow), 0 detailed-route
+       violations, 377 hold buffers in the layout. Global routing leaves 5
+       tracks over the reserve with the tightest area at 100%, and 3 to 21
+       on seven placement draws
 
 Every path that starts or ends at a macro uses the typical model with the
 10% derate, so its slack at SS and FF is an estimate. Run r06 routes and
@@ -1032,49 +1065,57 @@ checks the RTL that followed r04, and its results are given below.
 Sign-off results
 ----------------
 
-Run r25 signs off the routed layout of the RTL of commit bf949bc (the second
-review's DRR rule), taken from synthesis to GDS with the floorplan, grid and
-placement scripts of commit f1f1690 and the route stage of commit 37e7de0,
-which repairs hold on the global routes to just under zero. Every check
-passes. Run r26 repeats it from a clean checkout with the release bars (runs,
-records of runs r25 and r26). Release 1.0 (runs r16 and r18) had the same
-layout up to the clock tree, with 1,159 more hold buffers from the route
-stage, and setup +34.9 ps at SS and hold +4.9 ps at FF.
+Run r32 signs off the routed layout of the RTL of commit bf949bc (the second
+review's DRR rule), taken from synthesis to GDS with the scripts of commit
+a926d3e: channels of 8.64 um, core straps on M3 and the placer aimed at 80%
+of the routing capacity. Every check of the layout passes. Run r33 repeats
+it from a clean checkout with the release bars (runs, records of runs r32
+and r33). Release 1.1 (runs r25 and r26) had the wider band and core straps
+on M5, with setup +33.0 ps at SS, hold +2.0 ps at FF and 20 tracks over the
+router's reserve.
 
-.. list-table:: Sign-off results (run r25)
+.. list-table:: Sign-off results (run r32)
    :header-rows: 1
    :widths: 40 60
 
    * - item
      - result
    * - setup slack, ``func``
-     - +33.0 ps at SS, +254.9 ps at TT, +296.1 ps at FF
+     - +33.6 ps at SS, +331.8 ps at TT, +436.0 ps at FF
    * - setup slack, ``shift``
-     - +117.5 ps at SS, +427.3 ps at TT, +597.0 ps at FF
+     - +135.7 ps at SS, +442.4 ps at TT, +607.7 ps at FF
    * - hold slack
-     - +2.0 ps at FF, +4.9 ps at TT, +12.5 ps at SS, in both modes
+     - +3.0 ps at FF, +6.4 ps at TT, +13.8 ps at SS, in both modes
    * - ``core_clk``
-     - insertion delay 244.1 ps at SS, port skew 8.3 ps, clock slew 22.8 ps
+     - insertion delay 228.9 ps at SS, port skew 9.4 ps, clock slew 29.9 ps
    * - DRC, LVS, router violations
      - 0, pass, 0
    * - cells at synthesis, placed cells, utilization
-     - 84,054 (84,045 counted by the sign-off), 97,807, 62.6%
+     - 84,054 (84,045 counted by the sign-off), 96,951, 62.3%
    * - hold buffers in the layout
-     - 250: 227 from the clock tree, 2 from the route stage, 21 from the ECO
+     - 377: 294 from the clock tree, 83 from the route stage, none from the
+       ECO
+   * - global route
+     - 5 tracks over the reserve, tightest area at 100%
    * - core, die
      - 220.10 x 110.16 um, 224.42 x 114.48 um (25,692 um2)
    * - power, workload run
-     - 74.3 mW, of which 55.9 mW in the macros (estimate)
+     - 73.6 mW, of which 55.9 mW in the macros (estimate)
    * - static IR drop
-     - 1.06% (7.41 mV) on VDD, 1.05% (7.33 mV) on VSS (estimate)
+     - 1.08% (7.55 mV) on VDD, 1.09% (7.64 mV) on VSS (estimate)
    * - mutants caught
      - 28 of 30 overall, 19 of 20 in control logic
 
 The worst drop sits on the head bank of column 3 (VDD) and the deficit bank
-of column 1 (VSS). It was 1.50% and 1.52% on the first floorplan (run r12);
-the denser M7 straps and M5 straps over the macros bring it down, and it is
-now 0.06% above the block's planned share of 1.0%. The chip keeps 0.94%
-(Integration notes, section Power).
+of column 1 (VSS). It was 1.50% and 1.52% on the first floorplan (run r12),
+and the denser M7 straps and M5 straps over the macros brought it to 1.06%
+and 1.05% (run r25). The core straps on M3 and the narrower band raise it by
+0.02% and 0.04%, and it is now 0.09% above the block's planned share of
+1.0%. The chip keeps 0.91% (Integration notes, section Power). The plan
+analyses the drop at TT, as the budget table states. Taken at SS, 0.63 V
+and 100 C, the workload draws 71.5 mW and the drop is 1.33% on VDD and
+1.35% on VSS at the same macros (run r32), within the limit but 0.35% over
+the block's share at that corner.
 
 The macro power is the clock-pin energy of the macro's Liberty model plus
 the 1.5 mW per macro that the limits add. The macro has a typical model
@@ -1084,7 +1125,7 @@ activity comes from a simulation without cell delays, so glitch power is
 left out.
 
 Some checks are partial. The DRC deck ran on 56 of the die's 276 windows,
-and 39,821 markers in 12 rules that stock blocks break too were not judged.
+and 33,595 markers in 13 rules that stock blocks break too were not judged.
 The kit has no LVS deck, so the layout's metal and vias were traced to the
 cell pins and no device was extracted, and the macros were taken as their
 LEF pins. Equivalence was checked with ``scan_en`` at 0 only.
@@ -1247,43 +1288,31 @@ These were found by runs, probes or reasoning and are not fixed:
   field). So the mutant has a directed case at the unit's ports, while its
   invisibility at the block's pins stays reasoning, and the sign-off's own
   bench, which drives the block only, still counts it.
-- Global routing ends with 20 tracks over the router's 25% reserve, one per
-  edge, 7 over macros and 13 in the east rows, and no area fuller than
-  detailed routing can fill, and with 15 after the repair on the global
-  routes (runs r15 and r25). Detailed routing clears them, but the global
-  route is not clean in the router's strict count. That layout is the best
-  of seven placement draws of the same scripts: the other six leave 83 to
-  168 tracks, and five of them have an area over 100%, where the route stage
-  stops (run r28). So at this outline the route closes within the stage's
-  limit only on a favourable draw, and a new netlist, which the flow places
-  again, can be expected to stop there. The router draws too, and on the
-  same placement its seeds 1 to 8 leave 37 to 95 tracks, so the release
-  layout sits on a favourable draw of both (run r31). The ECO stage works on
-  the routed database and is not exposed to the draw. The router stops once
-  every edge over the reserve has free tracks, and it left a few such tracks
-  at every reserve from 15% to 25%, with more rounds allowed and with more
-  capacity on one horizontal layer (run r19), and at the router's higher
-  efforts (run r23). In the rows nine in ten of the last tracks sit at the
-  core M5 strap pairs, whose via stacks take M4 tracks at every rail, and
-  the rest lie over the fourth column and the eligibility macro, where M6 is
-  the only horizontal layer. Thinning, spreading or replacing the straps
-  left 45 to 97 tracks on one draw each (run r27), within the spread of the
-  committed grid. On a fixed placement, straps on M3 in place of the core M5
-  straps nearly clear the rows, but the tracks over the macros stay and an
-  area goes over 100% on 16 of 18 router draws (run r31). Over a macro an
-  edge holds 9 M6 tracks, of which the 25% reserve leaves 6 after rounding.
-  A 22% reserve on M6 leaves 7 of them, and the nine draws then end with 2
-  to 10 tracks over the reserve, but each with an area at 106% to 109% over
-  the macros (run r31). Moving the eligibility macro off the corridor
-  between the head and deficit banks gave 45 to 79 tracks on three draws
-  each way, fewer than every draw of the committed floorplan but the
-  favourable one, yet none clean and each with an area just over 100% (run
-  r28). One or three free sites beside each cell in global placement, in
-  place of two, routed worse on every draw, and an annealing pass after
-  detailed placement helped on two draws of three but not on the one that
-  the flow uses. No layout or reserve change that we found brings the count
-  to zero at this outline without an area that detailed routing can't fill
-  with ease.
+- Global routing ends with 5 tracks over the router's 25% reserve, one per
+  edge in one cluster of the east rows, with the tightest area at 100% of
+  what detailed routing can fill, the route stage's limit (run r32). After
+  the repair on the global routes the incremental route stores no
+  congestion marker, and detailed routing ends with no violation, but the
+  first global route is not clean in the router's strict count. Over seven
+  placement draws of the committed scripts the count runs from 3 to 21 and
+  the tightest area from 98% to 101%, so one draw in seven (seed 3) stops at
+  the route stage, and a new netlist, which the flow places again, can stop
+  there too. The ECO stage works on the routed database and is not exposed
+  to the draw. Up to run r31 the band's channels were 12.96 um wide and the
+  core straps on M5. That layout left 20 tracks on a favourable draw and 83
+  to 168 on the six others (run r28). Nine in ten of its tracks in the rows
+  lay at the M5 strap pairs (run r27), and most nets over the macros came
+  from map and engine logic that the placer had put in the wide channels
+  (run r31). The remaining tracks sit among the VOQ maps' word-read logic,
+  whose wide AND-OR cells pack the tightest areas. Padding those cells,
+  a lower placement density and an annealing pass after detailed placement
+  did not route better on the flow's own draw (run r32). Earlier probes of
+  the router's reserve, effort and draw, of the grid and of the
+  eligibility macro's place are in runs r19, r23, r27, r28 and r31.
+- The static drop, 1.08% on VDD and 1.09% on VSS at TT, is within the 2%
+  limit but above the block's planned share of 1.0%, and at SS it is 1.33%
+  and 1.35% (run r32). The worst points are on macros, whose power rests on
+  a typical-only model plus the 1.5 mW per macro that the limits add.
 - A power-up whose fabric reset passes with fewer fabric edges than the
   interface asks can flush the credit FIFO before the core side sees the
   reset. The read pointer then keeps its power-up value, and the

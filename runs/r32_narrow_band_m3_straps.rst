@@ -176,7 +176,10 @@ committed, and run r33 repeats the build with the release bars.
 The worst drop still sits on macros: 7.55 mV on VDD at the head bank of the fourth column and
 7.64 mV on VSS at the deficit bank of the second column. The M3 straps over the rows did not move
 it there. The drop rose by 0.02% and 0.04%, which leaves the block 0.08% and 0.09% above its
-planned share of 1.0%.
+planned share of 1.0%. The plan analyses the drop at TT. The power and drop checks were also run
+alone with the power corner set to SS (0.63 V, 100 C): the workload then draws 71.46 mW, and the
+drop is 1.33% (8.37 mV) on VDD and 1.35% (8.47 mV) on VSS at the same two macros, because the
+macros' fixed 1.5 mW draws more current at the lower supply.
 
 The route stage's hold repair found three ends below zero (worst -0.1 ps) and put in 82 buffers
 before every end of the fix met, where run r25's put in 2. The clock tree put in 67 more than in r25.
