@@ -2,17 +2,17 @@ Integration notes
 =================
 
 The chip holds two copies of ``voq_scheduler``, one for each ingress core. It
-is a hard block of 224.424 x 114.480 um (die of runs r15 and r25), long west
+is a hard block of 224.424 x 114.480 um (die of runs r15 to r32), long west
 to east, with the queue manager and the fabric interface on its west side and
 the dequeue engine on its east side. Its behaviour at the pins is specified in
 the VOQ scheduler interface document.
 
-Every figure below names the run it was taken from. Run r25 is the routed
-layout of release 1.1, and run r26 rebuilt it from a clean checkout with the
-release bars (runs, records of runs r25 and r26). It equals the layout of
-release 1.0 (run r15, signed off by runs r16 and r18) up to the clock tree,
-so the pins, regions, grid and scan chains of r15 hold for it. The route
-stage of r25 adds no hold padding, which r15's did.
+Every figure below names the run it was taken from. Run r32 is the routed
+layout of the narrower macro band with core straps on M3, and run r33
+rebuilt it from a clean checkout with the release bars (runs, records of
+runs r32 and r33). The outline and the supply pins are those of release 1.1
+(runs r25 and r26), and the pin positions, clock trees and scan order are
+new.
 
 Pins by edge
 ------------
@@ -21,7 +21,7 @@ The block has 142 signal pins. They sit on the die edge, on M4 at the west
 and east edges and on M5 at the north edge. Positions are pin centres in um
 from the block's south-west corner, along the edge.
 
-.. list-table:: Pins by edge (run r15)
+.. list-table:: Pins by edge (run r32)
    :header-rows: 1
    :widths: 10 10 50 30
 
@@ -33,12 +33,12 @@ from the block's south-west corner, along the edge.
      - M4
      - ``qm_head_data[24:0]``, ``qm_head_ready``, ``qm_head_valid``,
        ``qm_notify_data``, ``qm_notify_ready``, ``qm_notify_valid``
-     - y 76.8 to 94.5
+     - y 76.7 to 89.1
    * - west
      - M4
      - ``fab_credit_ready``, ``fab_credit_valid``, ``fab_credit_data[10:0]``,
        ``fabric_clk``, ``fabric_rst_n``
-     - y 92.9 to 95.9
+     - y 93.3 to 96.4
    * - west
      - M4
      - ignored input bits ``qm_head_data[31:25]``, ``fab_credit_data[15:11]``
@@ -46,7 +46,7 @@ from the block's south-west corner, along the edge.
    * - east
      - M4
      - ``cmd_valid``, ``cmd_data``
-     - y 32.3 to 86.5
+     - y 44.2 to 91.8
    * - north
      - M5
      - ``scan_in[8:6]``
@@ -54,11 +54,11 @@ from the block's south-west corner, along the edge.
    * - north
      - M5
      - ``scan_en``, ``core_rst_n``
-     - x 13.7, x 50.7
+     - x 13.4, x 54.2
    * - north
      - M5
      - ``scan_out``
-     - x 38.4 to 39.7
+     - x 35.9 to 37.4
    * - north
      - M5
      - ``core_clk``
@@ -87,7 +87,7 @@ input register and the write side of the credit FIFO.
 
 The insertion delay below runs from the clock pin, driven by the SDC's
 ``BUFx4_ASAP7_75t_L``, to each register clock pin. It is taken on the
-extracted layout of run r25, midway between the early and the late arrival,
+extracted layout of run r32, midway between the early and the late arrival,
 which is also where the block's SDC counts the port budgets from. Skew is the
 maximum less the minimum. The path skew is the capture pin's arrival less the
 launch pin's, over the worst setup and the worst hold path of every register
@@ -96,7 +96,7 @@ costs hold. The figures come
 from ``scripts/clock_tree_report.tcl``, one session a corner, and a new run's
 output replaces the tables as they stand.
 
-.. list-table:: Insertion delay and skew at SS, 0.63 V 100 C (run r25)
+.. list-table:: Insertion delay and skew at SS, 0.63 V 100 C (run r32)
    :header-rows: 1
    :widths: 16 30 10 11 11 11 11
 
@@ -110,26 +110,26 @@ output replaces the tables as they stand.
    * - ``core_clk``
      - registers
      - 11,271
-     - 232.0
-     - 244.1
-     - 255.6
-     - 23.6
+     - 215.7
+     - 226.9
+     - 241.9
+     - 26.2
    * - ``core_clk``
      - macro ``rclk`` and ``wclk`` (estimate)
      - 18
-     - 243.6
-     - 247.3
-     - 252.4
-     - 8.7
+     - 218.4
+     - 228.0
+     - 235.9
+     - 17.5
    * - ``fabric_clk``
      - registers
      - 133
-     - 72.2
-     - 74.5
-     - 75.6
-     - 3.4
+     - 75.8
+     - 76.5
+     - 77.3
+     - 1.5
 
-.. list-table:: Insertion delay and skew at FF, 0.77 V 0 C (run r25)
+.. list-table:: Insertion delay and skew at FF, 0.77 V 0 C (run r32)
    :header-rows: 1
    :widths: 16 30 10 11 11 11 11
 
@@ -143,26 +143,26 @@ output replaces the tables as they stand.
    * - ``core_clk``
      - registers
      - 11,271
-     - 133.6
-     - 143.3
-     - 151.3
-     - 17.7
+     - 125.5
+     - 133.1
+     - 139.4
+     - 13.9
    * - ``core_clk``
      - macro ``rclk`` and ``wclk`` (estimate)
      - 18
-     - 140.3
-     - 143.0
-     - 147.5
-     - 7.3
+     - 126.0
+     - 133.4
+     - 139.1
+     - 13.1
    * - ``fabric_clk``
      - registers
      - 133
-     - 42.0
-     - 43.5
-     - 44.6
-     - 2.6
+     - 44.0
+     - 44.8
+     - 45.8
+     - 1.8
 
-.. list-table:: Largest path skew (run r25)
+.. list-table:: Largest path skew (run r32)
    :header-rows: 1
    :widths: 16 14 14 14 42
 
@@ -173,28 +173,28 @@ output replaces the tables as they stand.
      - pins
    * - ``core_clk``
      - SS
-     - -19.4
-     - +20.1
-     - setup from an outstanding bit to a class engine's served bit, hold from
-       the head-return skid buffer to an empty-pending bit
+     - -20.1
+     - +22.6
+     - setup from a quantum table row to a class engine's lookahead entry,
+       hold from the notification skid buffer to a quantum table row
    * - ``core_clk``
      - FF
-     - -15.1
-     - +17.2
-     - setup from a class engine's word slot to an outstanding bit, hold as
-       at SS
+     - -11.0
+     - +11.1
+     - setup from a class engine's word slot to the clock pin of a head
+       bank, hold between two quantum table rows
    * - ``fabric_clk``
      - SS
-     - -2.9
-     - +2.9
-     - inside the credit input register and the FIFO's pointers
+     - -0.7
+     - +0.9
+     - inside the credit FIFO's storage
    * - ``fabric_clk``
      - FF
-     - -1.9
-     - +1.9
+     - -0.8
+     - +1.0
      - as at SS
 
-The macro clock pins sit within 4 ps (SS) and 1 ps (FF) of the mean of the
+The macro clock pins sit within 2 ps (SS) and 1 ps (FF) of the mean of the
 registers. Their arrival rests on the macro's typical-only model, so it is an
 estimate at SS and FF. A chip tree balanced to the block brings the edge to
 the block's clock pin one mean insertion delay ahead of the chip's own
@@ -258,7 +258,7 @@ reference pins differ per corner, so each corner's SDC must be used with the
 same corner's Liberty and SPEF. The hand-off stage reads each file back and
 checks that it gives every port the block's own slack.
 
-.. list-table:: Reference pins of the hand-off SDC, both modes (run r25)
+.. list-table:: Reference pins of the hand-off SDC, both modes (run r32)
    :header-rows: 1
    :widths: 10 45 45
 
@@ -266,14 +266,14 @@ checks that it gives every port the block's own slack.
      - ``core_clk``
      - ``fabric_clk``
    * - SS
-     - ``quantum_table.g_row[109].value[11]$_SDFF_PP1_/CLK``
-     - ``credit_sync.storage[6][5]$_DFFE_PP_/CLK``
+     - ``g_engine[7].class_engine.served[1][30]$_SDFFE_PP0P_/CLK``
+     - ``credit_sync.storage[7][2]$_DFFE_PP_/CLK``
    * - TT
-     - ``g_engine[3].class_engine.slot_backlogged[1][16]$_SDFFE_PP0P_/CLK``
-     - ``credit_sync.input_register.out_data[4]$_SDFFE_PP0P_/CLK``
+     - ``maps.empty_pending[951]$_SDFF_PP0_/CLK``
+     - ``credit_sync.input_register.out_data[2]$_SDFFE_PP0P_/CLK``
    * - FF
-     - ``g_engine[3].class_engine.slot_valid[2]$_SDFF_PP0_/CLK``
-     - ``fabric_reset_sync.second_stage$_DFF_P_/CLK``
+     - ``quantum_table.g_row[45].value[9]$_SDFF_PP0_/CLK``
+     - ``credit_sync.storage[2][6]$_DFFE_PP_/CLK``
 
 The dequeue engine must take a command in any cycle, because
 ``cmd_valid`` has no backpressure. The queue manager must return each head at
@@ -320,7 +320,8 @@ Power
 
 The block's supply pins are its vertical M7 straps, 41 for VDD and 41 for
 VSS, each 0.544 um wide and running from y = 2.15 to 112.33 um. A VSS and a
-VDD strap stand side by side, 0.128 um apart, every 5.4 um (run r15).
+VDD strap stand side by side, 0.128 um apart, every 5.4 um (runs r15 to
+r32).
 
 The chip's M8 straps run west to east across the block. We assume VDD and
 VSS straps alternating every 10 um, so each net every 20 um, placed symmetric
@@ -335,41 +336,45 @@ sign-off takes these points, on M7, as its power sources.
 
 Static IR drop is limited to 2.0% per rail at the typical corner (0.70 V),
 and the drops of the chip and the block add. The plan gives each level 1.0%.
-Run r25 fed the block at 246 VDD and 205 VSS points, as run r16 did. Its
+Run r32 fed the block at 246 VDD and 205 VSS points, as runs r16 and r25
+did. Its
 macro power is the macro's typical-only model plus the 1.5 mW per macro that
 the sign-off adds, so the drop is an estimate and pessimistic against the
 requirement's 1.5 mW per active macro.
 
-.. list-table:: Static IR drop per rail, 0.70 V (estimate, run r25)
+.. list-table:: Static IR drop per rail, 0.70 V (estimate, run r32)
    :header-rows: 1
    :widths: 50 25 25
 
    * - level
      - plan
-     - run r25
+     - run r32
    * - block, from its M7 straps to cell and macro pins
      - 1.0%, 7.0 mV
-     - 1.06%, 7.41 mV (VDD), 1.05%, 7.33 mV (VSS)
+     - 1.08%, 7.55 mV (VDD), 1.09%, 7.64 mV (VSS)
    * - chip, from its bumps to the block's M7 straps
      - 1.0%, 7.0 mV
-     - 0.94%, 6.6 mV left
+     - 0.91%, 6.4 mV left
    * - total, the limit
      - 2.0%, 14.0 mV
      - 2.0%, 14.0 mV
 
 The largest drops are at the macros: the head bank of column 3 on VDD and
 the deficit bank of column 1 on VSS. The block's drop is within the limit
-and 0.06% above its planned share, so with the assumed M8 pitch the chip
-keeps 0.94% for its own grid. The first floorplan (run r12) drew 1.52% and
+and 0.09% above its planned share, so with the assumed M8 pitch the chip
+keeps 0.91% for its own grid. Taken at SS (0.63 V, 100 C), where the
+macros' fixed 1.5 mW draws more current, the workload draws 71.5 mW and the
+drop is 1.33% on VDD and 1.35% on VSS (8.37 and 8.47 mV, run r32), which
+leaves a chip that budgets at SS 0.65%. The first floorplan (run r12) drew 1.52% and
 left the chip 0.48%.
 
-The workload draws about 106 mA per rail. The figure below is an estimate.
+The workload draws about 105 mA per rail. The figure below is an estimate.
 It rests on the macro's typical-only model with the added 1.5 mW per macro,
 on the activity of the testbench's workload run (18.9 us at 1.176 ns and
 1.6 ns), and on the TT corner (0.70 V, 25 C). The activity comes from a
 simulation without cell delays, so glitch power is left out.
 
-.. list-table:: Power of the workload, TT (estimate, run r25)
+.. list-table:: Power of the workload, TT (estimate, run r32)
    :header-rows: 1
    :widths: 60 40
 
@@ -380,11 +385,11 @@ simulation without cell delays, so glitch power is left out.
    * - registers
      - 10.7
    * - clock tree
-     - 5.8
+     - 5.0
    * - logic
      - 1.9
    * - total, of which 1.3 leakage
-     - 74.3
+     - 73.6
 
 Halo and blockages
 ------------------
@@ -450,7 +455,7 @@ derates the tree by 5% each way. The tolerance covers the spread of the
 ``core_clk`` tree, 5% of its insertion delay and a few ps for the driving
 cell.
 
-.. list-table:: Model less flat slack at SS, worst port of each group (run r25)
+.. list-table:: Model less flat slack at SS, worst port of each group (run r32)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -460,30 +465,30 @@ cell.
      - flat setup, ps
      - flat hold, ps
    * - ``qm_`` inputs
-     - +29.5
-     - +42.2
-     - 224.4
-     - 7.4
+     - +28.4
+     - +45.7
+     - 227.9
+     - 21.0
    * - ``qm_`` readies
-     - +29.1
-     - +17.5
-     - 132.8
-     - 132.6
+     - +21.8
+     - +5.7
+     - 204.5
+     - 143.7
    * - ``cmd_`` outputs
-     - +29.7
-     - +17.5
-     - 128.8
-     - 208.3
+     - +39.4
+     - +22.7
+     - 119.6
+     - 200.3
    * - ``fab_`` inputs
-     - +11.1
-     - +9.9
-     - 501.8
-     - 23.8
+     - +8.9
+     - +10.9
+     - 496.0
+     - 26.7
    * - ``fab_credit_ready``
-     - +3.2
-     - +6.0
-     - 529.9
-     - 126.7
+     - +3.7
+     - +3.4
+     - 524.9
+     - 131.8
 
 The check runs at SS. The same comparison with the FF model and flat timing
 at FF on the layout of run r13 gave the ``qm_`` and ``cmd_`` hold 20 to 25 ps
@@ -500,7 +505,7 @@ with the routed netlist. ``scan_en`` selects shift and is also the test
 enable of the block's clock gates. It must be low in functional mode. The
 macros are not on the chains.
 
-.. list-table:: Scan chains (runs r15 and r25)
+.. list-table:: Scan chains (runs r15 to r32)
    :header-rows: 1
    :widths: 30 30 40
 
@@ -534,8 +539,8 @@ the chip level:
   after a word drains. Right after a class empties, a fresh VOQ may keep its
   debt and need more than one visit.
 - Hold inside the block is closed to the SDC's 10 ps uncertainty and no
-  further. The worst hold slack is +2.0 ps at FF (run r25), on a scan hop
-  inside class engine 5. Flat timing across a hierarchy can read hold inside
+  further. The worst hold slack is +3.0 ps at FF (run r32), on a scan hop
+  between two rows of the quantum table. Flat timing across a hierarchy can read hold inside
   a block a few ps worse than the block's own sign-off, so the chip should
   take the block's internal paths from its sign-off and time the boundary
   with the Liberty models.
