@@ -352,3 +352,14 @@ figure was not taken.
      - 0
      - 84,045, 25,692 um2 die
      - r32_narrow_band_m3_straps.rst
+   * - r33
+     - bf949bc
+     - ``make release`` from a clean checkout of b2ae35b beside the project, release 1.2, SIGNOFF
+       PASS with the lock and the record of r32 compared
+     - +33.6
+     - 0
+     - +3.0
+     - 5 tracks over the reserve, no marker after the repair
+     - 0
+     - 84,045, 25,692 um2 die
+     - r33_release_1_2.rst
