@@ -9,7 +9,7 @@ replace the two 128x64 macros per store that the memory release withdrew.
 
 ![Routed layout, units coloured](runs/layout.png)
 
-The routed block of run r25 (`make picture`), with registers coloured by unit and gates by their
+The routed block of run r32 (`make picture`), with registers coloured by unit and gates by their
 neighbours. The macro band stands at the west edge: two pairs of head-over-deficit columns whose pins
 face a shared channel, then the eligibility macro with its pins east. Intake, update pipeline and
 visit lane sit in the band next to the banks they read and write, the quantum table in the strip
@@ -18,61 +18,60 @@ west of it, and the VOQ maps and the eight class engines fill the east up to the
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| setup WNS, func, SS 0.63 V 100 C | >= 0 at 1.176 ns | +33.0 ps (TT +254.9, FF +296.1) | r25, r26 (RTL bf949bc, commit efbe9da) |
-| setup WNS, shift, SS | >= 0 at 5.0 ns | +117.5 ps | r25, r26 |
-| hold WNS, both modes, SS and FF | >= 0 | +2.0 ps (FF), +4.9 ps (TT), +12.5 ps (SS) | r25, r26 |
-| setup and hold uncertainty | 35 ps, 10 ps | in the SDC, checked by sign-off | r25, r26 |
-| port budgets (qm 470/590 ps, fab 800 ps, cmd 590 ps) | as stated | in the SDC, checked by sign-off | r25, r26 |
-| idle latency, notification to command | <= 8 cycles | 6 cycles for every quantum and length, RTL and routed netlist | r25, r26 |
-| grant rate, top class at the throughput condition | 100% | 100.0%, RTL and routed netlist, also with four VOQs in four leaf words and at 2:1 quanta | r25, r26 |
-| grant-to-grant loop | one cycle | closed: pop, visit arbiter, find-next-set and slot choice in one cycle | r25, r26 |
-| SLVT share of instances | <= 28% | 0% of 97,807 cells | r25 (own check) |
-| static IR drop per rail | <= 2% | VDD 1.06%, VSS 1.05% (estimate: macro power from a typical-only model plus 1.5 mW per macro) | r25, r26 |
-| die area (outline goal) | <= 25,700 um2 | 25,692 um2, 224.42 x 114.48 um | r25, r26 |
-| DRC, LVS, router violations | none beyond a stock block | 0, pass, 0 | r25, r26 |
-| cells at synthesis | <= 96,000 (1.5 x 64,000) | 84,054 | r26 |
-| mutants caught (overall, control) | 85%, 70% | 93.3% (28 of 30), 95% (19 of 20) | r25, r26 |
-| line and branch coverage | 90% | 99.2%, 99.0% | r25, r26 |
+| setup WNS, func, SS 0.63 V 100 C | >= 0 at 1.176 ns | +33.6 ps (TT +331.8, FF +436.0) | r32, r33 (RTL bf949bc, commit a926d3e) |
+| setup WNS, shift, SS | >= 0 at 5.0 ns | +135.7 ps | r32, r33 |
+| hold WNS, both modes, SS and FF | >= 0 | +3.0 ps (FF), +6.4 ps (TT), +13.8 ps (SS) | r32, r33 |
+| setup and hold uncertainty | 35 ps, 10 ps | in the SDC, checked by sign-off | r32, r33 |
+| port budgets (qm 470/590 ps, fab 800 ps, cmd 590 ps) | as stated | in the SDC, checked by sign-off | r32, r33 |
+| idle latency, notification to command | <= 8 cycles | 6 cycles for every quantum and length, RTL and routed netlist | r32, r33 |
+| grant rate, top class at the throughput condition | 100% | 100.0%, RTL and routed netlist, also with four VOQs in four leaf words and at 2:1 quanta | r32, r33 |
+| grant-to-grant loop | one cycle | closed: pop, visit arbiter, find-next-set and slot choice in one cycle | r32, r33 |
+| SLVT share of instances | <= 28% | 0% of 96,951 cells | r32 (own check) |
+| static IR drop per rail | <= 2% | VDD 1.08%, VSS 1.09% (estimate: macro power from a typical-only model plus 1.5 mW per macro) | r32, r33 |
+| die area (outline goal) | <= 25,700 um2 | 25,692 um2, 224.42 x 114.48 um | r32, r33 |
+| DRC, LVS, router violations | none beyond a stock block | 0, pass, 0 | r32, r33 |
+| cells at synthesis | <= 96,000 (1.5 x 64,000) | 84,054 | r32 |
+| mutants caught (overall, control) | 85%, 70% | 93.3% (28 of 30), 95% (19 of 20) | r32, r33 |
+| line and branch coverage | 90% | 99.2%, 99.0% | r32, r33 |
 
 ## Release
 
-Release 1.1 is commit efbe9da (RTL frozen at commit bf949bc). Its layout differs from that of
-release 1.0 (commit 23cc330, runs r16 and r18) through the route stage only, which now repairs hold
-to just under zero and no longer pads ends that meet hold: the layout holds 250 hold buffers in
-place of 1,409 ([runs/r25_route_hold_margin.rst](runs/r25_route_hold_margin.rst)). Run r26 rebuilt
-it from a clean checkout beside the project with an empty build folder (`make release`): synthesis
-to GDS, the hand-off views from the same database, the own checks, the mutant proof and model
-checking, and `signoff run signoff/voq_scheduler.toml --release`, which ended in SIGNOFF PASS with
-nothing open, the lock compared and the record check within 2% of run r25
-([runs/r26_release_1_1.rst](runs/r26_release_1_1.rst)). `make mutant-unit` and `make visit-checks`
-joined `make release` after r26 and have been run on their own (runs r29 and r30), on the same RTL.
-The hand-off views that integration reads are committed in `views/`, and every sign-off run proves
-them equal to the ones it builds. The integration notes are in `doc/integration.rst`.
+Release 1.2 is commit b2ae35b (RTL frozen at commit bf949bc). Its layout differs from that of release
+1.1 (commit efbe9da, runs r25 and r26) in the floorplan, grid and placement scripts of commit
+a926d3e: the band's channels are 8.64 um wide with the pairs halo to halo, the core straps over the
+rows run on M3 in place of M5, and the placer aims at 80% of the routing capacity. Global routing
+of the flow's own draw now leaves 5 tracks over the router's reserve in place of 20, and seven
+placement draws leave 3 to 21 in place of 20 to 168
+([runs/r32_narrow_band_m3_straps.rst](runs/r32_narrow_band_m3_straps.rst)). Run r33 rebuilt it from
+a clean checkout beside the project with an empty build folder (`make release`): synthesis to GDS,
+the hand-off views from the same database, the own checks, the mutant proofs, the unit bench on
+mutant 101, the visit checks and model checking, and `signoff run signoff/voq_scheduler.toml
+--release`, which ended in SIGNOFF PASS with nothing open, the lock compared and the record check
+within 2% of run r32 ([runs/r33_release_1_2.rst](runs/r33_release_1_2.rst)). The hand-off views that
+integration reads are committed in `views/`, and every sign-off run proves them equal to the ones it
+builds. The integration notes are in `doc/integration.rst`.
 
 Closed: sign-off at every target on the nine-macro floorplan, the 8-cycle bound and one grant per
 cycle on the routed netlist, the hand-off views and their check, hold buffers in the layout down from
-3,733 to 250, the static drop down from 1.52% to 1.06%.
+3,733 to 377, the static drop down from 1.52% to 1.09%.
 
 Open, and listed in the specification (section Known weaknesses):
 
-- Global routing ends with 20 tracks over the router's 25% reserve, one per edge, 7 over macros and
-  13 in the east rows, with no area above what detailed routing can fill, and 15 after the repair on
-  the global routes (run r25; 1,821 before). Detailed routing clears them, but the global route is
-  not clean in the router's strict count. This layout is also the best of seven placement draws of
-  the same scripts: the other six leave 83 to 168 tracks, and five of them an area over 100%, where
-  the route stage stops, so a new netlist, which the flow places again, can be expected to stop
-  there (the ECO stage works on the routed database and does not place again). The router's own draw
-  moves it too, and on the same placement its seeds 1 to 8 leave 37 to 95 tracks. The tracks sit at the
-  core M5 strap pairs in the rows and over the fourth column and the eligibility macro. Router
-  settings, grid changes, a lower M6 reserve and moving the eligibility macro off the band's
-  corridor lowered the count on some draws but cleared it on none without an area over 100%
-  ([runs/r19_global_route_residue.rst](runs/r19_global_route_residue.rst),
+- Global routing ends with 5 tracks over the router's 25% reserve, one per edge in one cluster of
+  the east rows among the VOQ maps' word-read logic, with the tightest area at 100% of what detailed
+  routing can fill, the route stage's limit (run r32; 1,821 in run r13, 20 in release 1.1). After the
+  repair on the global routes the incremental route stores no congestion marker, and detailed
+  routing ends with no violation, but the first global route is not clean in the router's strict
+  count. One of seven placement draws (seed 3) ends at 101% and would stop the route stage, so a new
+  netlist, which the flow places again, can stop there (the ECO stage works on the routed database
+  and does not place again). Earlier probes of the router, the grid, the reserve and the eligibility
+  macro's place are in [runs/r19_global_route_residue.rst](runs/r19_global_route_residue.rst),
   [runs/r23_router_effort.rst](runs/r23_router_effort.rst),
   [runs/r27_strap_columns.rst](runs/r27_strap_columns.rst),
-  [runs/r28_placement_draws.rst](runs/r28_placement_draws.rst),
-  [runs/r31_router_draws.rst](runs/r31_router_draws.rst)).
-- The static drop of 1.06% is within the 2% limit and 0.06% above the block's planned share, which
-  leaves the chip 0.94% (estimate).
+  [runs/r28_placement_draws.rst](runs/r28_placement_draws.rst) and
+  [runs/r31_router_draws.rst](runs/r31_router_draws.rst).
+- The static drop of 1.09% is within the 2% limit and 0.09% above the block's planned share, which
+  leaves the chip 0.91% (estimate, TT). At SS, 0.63 V, it is 1.35%.
 - Mutants 16 and 25 (all) and 101 (control) survive the sign-off's bench. 25 is proved equal by
   `make mutant-proofs`. 16 is proved to change no output under the interface's reset rule by
   `make mutant-miter`, in three model-checking parts joined by an argument over the block's wiring
