@@ -71,10 +71,10 @@ endef
 $(eval $(call layout_stage,2_1_floorplan,$(FLOW_DIR)/1_synth.v,floorplan))
 $(eval $(call layout_stage,2_2_grid,$(FLOW_DIR)/2_1_floorplan.def,grid))
 $(eval $(call layout_stage,2_3_scan_swap,$(FLOW_DIR)/2_2_grid.def,scan_swap))
-$(eval $(call layout_stage,3_1_place_seed,$(FLOW_DIR)/2_3_scan_swap.def,place_seed))
-$(eval $(call layout_stage,3_2_scan_stitch,$(FLOW_DIR)/3_1_place_seed.def,scan_stitch))
-$(eval $(call layout_stage,3_3_place,$(FLOW_DIR)/3_2_scan_stitch.def,place))
-$(eval $(call layout_stage,3_4_repair,$(FLOW_DIR)/3_3_place.def,repair))
+$(eval $(call layout_stage,3_1_place,$(FLOW_DIR)/2_3_scan_swap.def,place))
+$(eval $(call layout_stage,3_2_scan_stitch,$(FLOW_DIR)/3_1_place.def,scan_stitch))
+$(eval $(call layout_stage,3_3_port_buffers,$(FLOW_DIR)/3_2_scan_stitch.def,port_buffers))
+$(eval $(call layout_stage,3_4_repair,$(FLOW_DIR)/3_3_port_buffers.def,repair))
 $(eval $(call layout_stage,3_5_detail_place,$(FLOW_DIR)/3_4_repair.def,detail_place))
 
 $(FLOW_DIR)/%.def: $(FLOW_DIR)/%.odb ;

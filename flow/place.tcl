@@ -1,9 +1,5 @@
 source [file join [file dirname [info script]] open.tcl]
-open_stage 3_2_scan_stitch
-
-# PORT BUFFERS
-# Every switching port gets its own buffer, so the pins see one known cell.
-buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+open_stage 2_3_scan_swap
 
 # BAND DENSITY
 # Across the macro band, horizontal wires find M6 alone over the macros. While cells are spread, the
@@ -39,11 +35,15 @@ foreach inst [$block getInsts] {
 
 # GLOBAL PLACEMENT
 # The placer judges congestion from global routes, so it gets the capacity that the router will have
-# and aims below it. Free sites beside each cell leave room for pin access.
+# and aims below it. Free sites beside each cell leave room for pin access. The scan chains and the
+# scan_en tree are built on this placement in the next stage, so the placer's own repair must not
+# buffer scan_en now.
 set_placement_padding -global -right $PLACE_PADDING
 set_global_routing_layer_adjustment $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER $ROUTING_LAYER_ADJUSTMENT
+set_dont_touch [get_nets scan_en]
 global_placement -timing_driven -routability_driven -routability_target_rc_metric $PLACE_ROUTING_TARGET -density $PLACE_DENSITY
+unset_dont_touch [get_nets scan_en]
 odb::dbBlockage_destroy $band
 foreach strip $pin_strips { odb::dbBlockage_destroy $strip }
 
-save_stage 3_3_place
+save_stage 3_1_place

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] open.tcl]
-open_stage 3_3_place
+open_stage 3_3_port_buffers
 estimate_parasitics -placement
 
 # ELECTRICAL REPAIR

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] open.tcl]
-open_stage 3_1_place_seed
+open_stage 3_1_place
 
 set block [ord::get_db_block]
 
