@@ -37,16 +37,25 @@ set MIN_CLOCK_ROUTING_LAYER M4
 # FLOW CONSTRAINTS
 # The functional mode is timed without the case analysis on scan_en, so that repair also sees the
 # shift paths from QN to SI behind clock gates, which the shift mode's open gates hide from the timer.
-proc flow_sdc {} {
-  set path $::FLOW_DIR/flow.sdc
-  set source [open $::env(SDC)]
+# In both modes the ports' minimum delays are taken PORT_HOLD_MARGIN tighter than the SDC gives them.
+# The flow times the slow and fast corners together against one reference register for the ports,
+# while sign-off times each corner alone against the register nearest that corner's own mean arrival,
+# so at the fast corner the flow can meet port hold that sign-off misses.
+proc flow_sdc {source_path name drop_case_analysis} {
+  set path $::FLOW_DIR/$name
+  set source [open $source_path]
   set target [open $path.tmp w]
+  set tightened 0
   foreach line [split [read $source] "\n"] {
-    if {[regexp {^\s*set_case_analysis\s.*scan_en} $line]} continue
+    if {$drop_case_analysis && [regexp {^\s*set_case_analysis\s.*scan_en} $line]} continue
+    if {[regexp {^\s*set_(input|output)_delay\s} $line] && [regsub { -min 0 } $line " -min -$::PORT_HOLD_MARGIN " line]} {
+      incr tightened
+    }
     puts $target $line
   }
   close $source
   close $target
+  if {$tightened == 0} { error "flow_sdc: $source_path has no minimum port delay to tighten" }
   file rename -force $path.tmp $path
   return $path
 }
@@ -55,8 +64,8 @@ proc flow_sdc {} {
 # Port budgets follow the mean clock arrival once the tree stands, so the constraints are read again
 # after it.
 proc read_constraints {} {
-  read_sdc -mode func [flow_sdc]
-  read_sdc -mode shift $::env(SHIFT_SDC)
+  read_sdc -mode func [flow_sdc $::env(SDC) flow.sdc 1]
+  read_sdc -mode shift [flow_sdc $::env(SHIFT_SDC) flow_shift.sdc 0]
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     foreach mode {func shift} {
       set_mode $mode
