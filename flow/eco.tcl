@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] .. scripts open_design.tcl]
 open_design $FLOW_DIR/5_2_route.odb
-read_constraints_after_tree
+read_constraints_with_port_margin
 
 # PARASITICS
 # Sign-off's own SPEF files are read where a run has left them, one a corner, else those that the route

@@ -29,6 +29,9 @@ if {$overflow > 0 || $short > 0 || $tightest > 100} {
   exit 1
 }
 
+# PORT HOLD MARGIN
+read_constraints_with_port_margin
+
 estimate_parasitics -global_routing
 report_corners $REPORTS_DIR/5_1_grt_before_repair.rpt
 

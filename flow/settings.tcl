@@ -102,9 +102,10 @@ set MAX_ROUTING_LAYER M7
 # Share of each layer kept free in global routing for detailed routing
 set ROUTING_LAYER_ADJUSTMENT 0.25
 set HOLD_BUF_CELL BUFx2_ASAP7_75t_L
-# Port hold is repaired this much beyond the SDC (ps). The flow's reference register for the ports sat
-# 6.6 ps from the fast corner's mean arrival, and the flow's extraction put the port registers' clock
-# 2.4 ps earlier than sign-off's, so sign-off missed port hold by up to 6.1 ps that the flow had met.
+# Port hold is repaired this much beyond the SDC (ps) on global routes and in the ECO. The flow's
+# reference register for the ports sat 6.6 ps from the fast corner's mean arrival, and the flow's
+# extraction put the port registers' clock 2.4 ps earlier than sign-off's, so sign-off missed port
+# hold by up to 6.1 ps that the flow had met.
 set PORT_HOLD_MARGIN 15
 set SETUP_SLACK_MARGIN 0
 set HOLD_SLACK_MARGIN 0

@@ -37,10 +37,11 @@ set MIN_CLOCK_ROUTING_LAYER M4
 # FLOW CONSTRAINTS
 # The functional mode is timed without the case analysis on scan_en, so that repair also sees the
 # shift paths from QN to SI behind clock gates, which the shift mode's open gates hide from the timer.
-# In both modes the ports' minimum delays are taken PORT_HOLD_MARGIN tighter than the SDC gives them.
-# The flow times the slow and fast corners together against one reference register for the ports,
-# while sign-off times each corner alone against the register nearest that corner's own mean arrival,
-# so at the fast corner the flow can meet port hold that sign-off misses.
+# Once global routes stand, the ports' minimum delays in both modes are taken PORT_HOLD_MARGIN tighter
+# than the SDC gives them. The flow times the slow and fast corners together against one reference
+# register for the ports, while sign-off times each corner alone against the register nearest that
+# corner's own mean arrival, so at the fast corner the flow can meet port hold that sign-off misses.
+set port_hold_margin 0
 proc flow_sdc {source_path name drop_case_analysis} {
   set path $::FLOW_DIR/$name
   set source [open $source_path]
@@ -48,14 +49,15 @@ proc flow_sdc {source_path name drop_case_analysis} {
   set tightened 0
   foreach line [split [read $source] "\n"] {
     if {$drop_case_analysis && [regexp {^\s*set_case_analysis\s.*scan_en} $line]} continue
-    if {[regexp {^\s*set_(input|output)_delay\s} $line] && [regsub { -min 0 } $line " -min -$::PORT_HOLD_MARGIN " line]} {
+    if {$::port_hold_margin > 0 && [regexp {^\s*set_(input|output)_delay\s} $line]
+        && [regsub { -min 0 } $line " -min -$::port_hold_margin " line]} {
       incr tightened
     }
     puts $target $line
   }
   close $source
   close $target
-  if {$tightened == 0} { error "flow_sdc: $source_path has no minimum port delay to tighten" }
+  if {$::port_hold_margin > 0 && $tightened == 0} { error "flow_sdc: $source_path has no minimum port delay to tighten" }
   file rename -force $path.tmp $path
   return $path
 }
@@ -78,6 +80,11 @@ proc read_constraints {} {
 proc read_constraints_after_tree {} {
   set ::clock_tree_built 1
   read_constraints
+}
+
+proc read_constraints_with_port_margin {} {
+  set ::port_hold_margin $::PORT_HOLD_MARGIN
+  read_constraints_after_tree
 }
 
 # SLACK PER MODE AND CORNER
