@@ -114,7 +114,7 @@ set HOLD_SLACK_MARGIN 0
 # ends scan hops. The margin just under zero leaves that out, so that the SDC's 10 ps uncertainty
 # stays the only hold margin, as at the clock-tree stage.
 set ROUTE_HOLD_SLACK_MARGIN -0.001
-# The ECO pads the ends that meet hold by less than this (ps), for the few ps by which the flow's
-# extraction and sign-off's part at single ends. It padded none before sign-off found a hold miss of
-# 0.4 ps at a deficit bank's write data pin that the flow read as met by 1.6 ps.
-set ECO_HOLD_SLACK_MARGIN 5
+# The ECO pads the ends that meet hold by less than this (ps), for the 2 ps by which the flow's
+# extraction and sign-off's parted at a deficit bank's write data pin (met by 1.6 ps in the flow,
+# missed by 0.4 ps at sign-off). At 5 ps it padded 1,123 scan hops between neighbouring flops.
+set ECO_HOLD_SLACK_MARGIN 3
