@@ -25,16 +25,16 @@ voq_scheduler,bench_weights_grant_rate_pct,100
 voq_scheduler,bench_weights_reset_grant_rate_pct,100
 voq_scheduler,bench_words_clause_held_pct,100
 voq_scheduler,bench_words_grant_rate_pct,100
-voq_scheduler,cell_area_um2,12890.6
+voq_scheduler,cell_area_um2,12969.1
 voq_scheduler,core_area_um2,24246.7
 voq_scheduler,die_area_um2,25692.1
 voq_scheduler,excepted_endpoints,33936
 voq_scheduler,exceptions,18
-voq_scheduler,hold_slack_ns,0.003025
+voq_scheduler,hold_slack_ns,0.004418
 voq_scheduler,max_delays_ns,1.176
 voq_scheduler,period_ns,1.176
-voq_scheduler,power_mw,73.5971
-voq_scheduler,setup_slack_ns,0.03361
+voq_scheduler,power_mw,73.6909
+voq_scheduler,setup_slack_ns,0.032566
 voq_scheduler,synth_cells,84045
 voq_scheduler,timed_endpoints,48474
-voq_scheduler,wire_length_um,908684
+voq_scheduler,wire_length_um,862089
