@@ -363,3 +363,48 @@ figure was not taken.
      - 0
      - 84,045, 25,692 um2 die
      - r33_release_1_2.rst
+   * - r34
+     - bf949bc
+     - scan chains and ``scan_en`` tree on the final placement: placement seeds 1 to 7 to global
+       route, then a clean clone of 4302204 through GDS and sign-off with ``--record``; port hold
+       missed at FF and TT
+     - +31.5
+     - 0
+     - -6.1
+     - 0 tracks over the reserve at 98% (0 to 14 on seven draws)
+     - 0
+     - 84,045, 25,692 um2 die
+     - r34_r37_stitch_final_placement.rst
+   * - r35
+     - bf949bc
+     - port hold margin in the flow: at the clock tree (a735db1) the route stage stopped at 3 tracks
+       over the reserve; from global routes on (6671c1f) through sign-off, one hold miss at a
+       deficit bank's write data pin
+     - +32.6
+     - 0
+     - -0.4
+     - 3 (stopped), then 0 at 98%
+     - 0
+     - 84,045, 25,692 um2 die
+     - r34_r37_stitch_final_placement.rst
+   * - r36
+     - bf949bc
+     - ECO hold margin of 5 ps (7cb1957): 1,268 ECO hold buffers; stopped during sign-off
+     - \-
+     - \-
+     - \-
+     - 0 at 98%
+     - \-
+     - 84,045, 25,692 um2 die
+     - r34_r37_stitch_final_placement.rst
+   * - r37
+     - bf949bc
+     - ECO hold margin of 3 ps: a clean clone of 72e5949 through GDS, own checks and sign-off with
+       ``--record`` (every check of the layout passed, the committed views were the old ones)
+     - +32.6
+     - 0
+     - +4.4
+     - 0 tracks over the reserve at 98%
+     - 0
+     - 84,045, 25,692 um2 die
+     - r34_r37_stitch_final_placement.rst
