@@ -408,3 +408,14 @@ figure was not taken.
      - 0
      - 84,045, 25,692 um2 die
      - r34_r37_stitch_final_placement.rst
+   * - r38
+     - bf949bc
+     - ``make release`` from a clean checkout of 2703eba beside the project, release 1.3, SIGNOFF
+       PASS with the lock and the record of r37 compared
+     - +32.6
+     - 0
+     - +4.4
+     - 0 tracks over the reserve at 98%
+     - 0
+     - 84,045, 25,692 um2 die
+     - r38_release_1_3.rst
