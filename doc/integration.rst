@@ -2,17 +2,17 @@ Integration notes
 =================
 
 The chip holds two copies of ``voq_scheduler``, one for each ingress core. It
-is a hard block of 224.424 x 114.480 um (die of runs r15 to r32), long west
+is a hard block of 224.424 x 114.480 um (die of runs r15 to r37), long west
 to east, with the queue manager and the fabric interface on its west side and
 the dequeue engine on its east side. Its behaviour at the pins is specified in
 the VOQ scheduler interface document.
 
-Every figure below names the run it was taken from. Run r32 is the routed
-layout of the narrower macro band with core straps on M3, and run r33
+Every figure below names the run it was taken from. Run r37 is the routed
+layout with the scan chains stitched on the final placement, and run r38
 rebuilt it from a clean checkout with the release bars (runs, records of
-runs r32 and r33). The outline and the supply pins are those of release 1.1
-(runs r25 and r26), and the pin positions, clock trees and scan order are
-new.
+runs r34 to r37 and of run r38). The outline, the pins and the supply pins
+are those of release 1.2 (runs r32 and r33), and the clock trees, the scan
+order and the Liberty models are new.
 
 Pins by edge
 ------------
@@ -21,7 +21,7 @@ The block has 142 signal pins. They sit on the die edge, on M4 at the west
 and east edges and on M5 at the north edge. Positions are pin centres in um
 from the block's south-west corner, along the edge.
 
-.. list-table:: Pins by edge (run r32)
+.. list-table:: Pins by edge (runs r32 and r37)
    :header-rows: 1
    :widths: 10 10 50 30
 
@@ -87,7 +87,7 @@ input register and the write side of the credit FIFO.
 
 The insertion delay below runs from the clock pin, driven by the SDC's
 ``BUFx4_ASAP7_75t_L``, to each register clock pin. It is taken on the
-extracted layout of run r32, midway between the early and the late arrival,
+extracted layout of run r37, midway between the early and the late arrival,
 which is also where the block's SDC counts the port budgets from. Skew is the
 maximum less the minimum. The path skew is the capture pin's arrival less the
 launch pin's, over the worst setup and the worst hold path of every register
@@ -96,7 +96,7 @@ costs hold. The figures come
 from ``scripts/clock_tree_report.tcl``, one session a corner, and a new run's
 output replaces the tables as they stand.
 
-.. list-table:: Insertion delay and skew at SS, 0.63 V 100 C (run r32)
+.. list-table:: Insertion delay and skew at SS, 0.63 V 100 C (run r37)
    :header-rows: 1
    :widths: 16 30 10 11 11 11 11
 
@@ -110,59 +110,59 @@ output replaces the tables as they stand.
    * - ``core_clk``
      - registers
      - 11,271
-     - 215.7
-     - 226.9
-     - 241.9
-     - 26.2
+     - 230.4
+     - 245.1
+     - 265.1
+     - 34.7
    * - ``core_clk``
      - macro ``rclk`` and ``wclk`` (estimate)
      - 18
-     - 218.4
-     - 228.0
-     - 235.9
-     - 17.5
+     - 243.9
+     - 252.6
+     - 262.2
+     - 18.4
    * - ``fabric_clk``
      - registers
      - 133
-     - 75.8
-     - 76.5
-     - 77.3
+     - 65.8
+     - 66.7
+     - 67.6
+     - 1.7
+
+.. list-table:: Insertion delay and skew at FF, 0.77 V 0 C (run r37)
+   :header-rows: 1
+   :widths: 16 30 10 11 11 11 11
+
+   * - clock
+     - sinks
+     - pins
+     - min, ps
+     - mean, ps
+     - max, ps
+     - skew, ps
+   * - ``core_clk``
+     - registers
+     - 11,271
+     - 137.4
+     - 144.9
+     - 156.4
+     - 19.1
+   * - ``core_clk``
+     - macro ``rclk`` and ``wclk`` (estimate)
+     - 18
+     - 145.1
+     - 151.1
+     - 157.8
+     - 12.8
+   * - ``fabric_clk``
+     - registers
+     - 133
+     - 38.6
+     - 39.4
+     - 40.0
      - 1.5
 
-.. list-table:: Insertion delay and skew at FF, 0.77 V 0 C (run r32)
-   :header-rows: 1
-   :widths: 16 30 10 11 11 11 11
-
-   * - clock
-     - sinks
-     - pins
-     - min, ps
-     - mean, ps
-     - max, ps
-     - skew, ps
-   * - ``core_clk``
-     - registers
-     - 11,271
-     - 125.5
-     - 133.1
-     - 139.4
-     - 13.9
-   * - ``core_clk``
-     - macro ``rclk`` and ``wclk`` (estimate)
-     - 18
-     - 126.0
-     - 133.4
-     - 139.1
-     - 13.1
-   * - ``fabric_clk``
-     - registers
-     - 133
-     - 44.0
-     - 44.8
-     - 45.8
-     - 1.8
-
-.. list-table:: Largest path skew (run r32)
+.. list-table:: Largest path skew (run r37)
    :header-rows: 1
    :widths: 16 14 14 14 42
 
@@ -173,29 +173,31 @@ output replaces the tables as they stand.
      - pins
    * - ``core_clk``
      - SS
-     - -20.1
-     - +22.6
-     - setup from a quantum table row to a class engine's lookahead entry,
-       hold from the notification skid buffer to a quantum table row
+     - -26.9
+     - +32.2
+     - setup from a deficit bank's read clock to a class engine's lookahead
+       entry, hold from the notification skid buffer to a quantum table row
    * - ``core_clk``
      - FF
-     - -11.0
-     - +11.1
-     - setup from a class engine's word slot to the clock pin of a head
-       bank, hold between two quantum table rows
+     - -20.3
+     - +18.6
+     - setup from a deficit bank's read clock to a class engine's lookahead
+       entry, hold from the visit lane's write-back register to a deficit
+       bank's write clock
    * - ``fabric_clk``
      - SS
      - -0.7
-     - +0.9
-     - inside the credit FIFO's storage
+     - +1.0
+     - setup inside the credit FIFO's storage, hold inside the credit input
+       register
    * - ``fabric_clk``
      - FF
      - -0.8
-     - +1.0
+     - +1.1
      - as at SS
 
-The macro clock pins sit within 2 ps (SS) and 1 ps (FF) of the mean of the
-registers. Their arrival rests on the macro's typical-only model, so it is an
+The mean of the macro clock pins lies 7.5 ps (SS) and 6.2 ps (FF) after
+the mean of the registers. Their arrival rests on the macro's typical-only model, so it is an
 estimate at SS and FF. A chip tree balanced to the block brings the edge to
 the block's clock pin one mean insertion delay ahead of the chip's own
 registers, and the port budgets below count from that balanced edge.
@@ -258,7 +260,7 @@ reference pins differ per corner, so each corner's SDC must be used with the
 same corner's Liberty and SPEF. The hand-off stage reads each file back and
 checks that it gives every port the block's own slack.
 
-.. list-table:: Reference pins of the hand-off SDC, both modes (run r32)
+.. list-table:: Reference pins of the hand-off SDC, both modes (run r37)
    :header-rows: 1
    :widths: 10 45 45
 
@@ -266,14 +268,14 @@ checks that it gives every port the block's own slack.
      - ``core_clk``
      - ``fabric_clk``
    * - SS
-     - ``g_engine[7].class_engine.served[1][30]$_SDFFE_PP0P_/CLK``
-     - ``credit_sync.storage[7][2]$_DFFE_PP_/CLK``
+     - ``maps.fresh[533]$_SDFF_PP0_/CLK``
+     - ``credit_sync.storage[4][9]$_DFFE_PP_/CLK``
    * - TT
-     - ``maps.empty_pending[951]$_SDFF_PP0_/CLK``
-     - ``credit_sync.input_register.out_data[2]$_SDFFE_PP0P_/CLK``
+     - ``g_engine[3].class_engine.served[0][8]$_SDFFE_PP0P_/CLK``
+     - ``credit_sync.storage[1][4]$_DFFE_PP_/CLK``
    * - FF
-     - ``quantum_table.g_row[45].value[9]$_SDFF_PP0_/CLK``
-     - ``credit_sync.storage[2][6]$_DFFE_PP_/CLK``
+     - ``g_engine[3].class_engine.served[2][24]$_SDFFE_PP0P_/CLK``
+     - ``credit_sync.input_register.out_data[3]$_SDFFE_PP0P_/CLK``
 
 The dequeue engine must take a command in any cycle, because
 ``cmd_valid`` has no backpressure. The queue manager must return each head at
@@ -321,7 +323,7 @@ Power
 The block's supply pins are its vertical M7 straps, 41 for VDD and 41 for
 VSS, each 0.544 um wide and running from y = 2.15 to 112.33 um. A VSS and a
 VDD strap stand side by side, 0.128 um apart, every 5.4 um (runs r15 to
-r32).
+r37).
 
 The chip's M8 straps run west to east across the block. We assume VDD and
 VSS straps alternating every 10 um, so each net every 20 um, placed symmetric
@@ -336,22 +338,22 @@ sign-off takes these points, on M7, as its power sources.
 
 Static IR drop is limited to 2.0% per rail at the typical corner (0.70 V),
 and the drops of the chip and the block add. The plan gives each level 1.0%.
-Run r32 fed the block at 246 VDD and 205 VSS points, as runs r16 and r25
-did. Its
+Run r37 fed the block at 246 VDD and 205 VSS points, as runs r16, r25 and
+r32 did. Its
 macro power is the macro's typical-only model plus the 1.5 mW per macro that
 the sign-off adds, so the drop is an estimate and pessimistic against the
 requirement's 1.5 mW per active macro.
 
-.. list-table:: Static IR drop per rail, 0.70 V (estimate, run r32)
+.. list-table:: Static IR drop per rail, 0.70 V (estimate, run r37)
    :header-rows: 1
    :widths: 50 25 25
 
    * - level
      - plan
-     - run r32
+     - run r37
    * - block, from its M7 straps to cell and macro pins
      - 1.0%, 7.0 mV
-     - 1.08%, 7.55 mV (VDD), 1.09%, 7.64 mV (VSS)
+     - 1.08%, 7.53 mV (VDD), 1.09%, 7.63 mV (VSS)
    * - chip, from its bumps to the block's M7 straps
      - 1.0%, 7.0 mV
      - 0.91%, 6.4 mV left
@@ -365,7 +367,8 @@ and 0.09% above its planned share, so with the assumed M8 pitch the chip
 keeps 0.91% for its own grid. Taken at SS (0.63 V, 100 C), where the
 macros' fixed 1.5 mW draws more current, the workload draws 71.5 mW and the
 drop is 1.33% on VDD and 1.35% on VSS (8.37 and 8.47 mV, run r32), which
-leaves a chip that budgets at SS 0.65%. The first floorplan (run r12) drew 1.52% and
+leaves a chip that budgets at SS 0.65%. Run r37 did not take the SS drop
+again; its TT drop is within 0.01% of run r32's. The first floorplan (run r12) drew 1.52% and
 left the chip 0.48%.
 
 The workload draws about 105 mA per rail. The figure below is an estimate.
@@ -374,7 +377,7 @@ on the activity of the testbench's workload run (18.9 us at 1.176 ns and
 1.6 ns), and on the TT corner (0.70 V, 25 C). The activity comes from a
 simulation without cell delays, so glitch power is left out.
 
-.. list-table:: Power of the workload, TT (estimate, run r32)
+.. list-table:: Power of the workload, TT (estimate, run r37)
    :header-rows: 1
    :widths: 60 40
 
@@ -385,11 +388,11 @@ simulation without cell delays, so glitch power is left out.
    * - registers
      - 10.7
    * - clock tree
-     - 5.0
+     - 5.1
    * - logic
-     - 1.9
+     - 2.0
    * - total, of which 1.3 leakage
-     - 73.6
+     - 73.7
 
 Halo and blockages
 ------------------
@@ -455,7 +458,7 @@ derates the tree by 5% each way. The tolerance covers the spread of the
 ``core_clk`` tree, 5% of its insertion delay and a few ps for the driving
 cell.
 
-.. list-table:: Model less flat slack at SS, worst port of each group (run r32)
+.. list-table:: Model less flat slack at SS, worst port of each group (run r37)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -465,30 +468,34 @@ cell.
      - flat setup, ps
      - flat hold, ps
    * - ``qm_`` inputs
-     - +28.4
-     - +45.7
-     - 227.9
-     - 21.0
+     - +53.6
+     - +34.9
+     - 221.1
+     - 56.7
    * - ``qm_`` readies
-     - +21.8
-     - +5.7
-     - 204.5
-     - 143.7
+     - +28.2
+     - +47.3
+     - 173.6
+     - 96.3
    * - ``cmd_`` outputs
-     - +39.4
-     - +22.7
-     - 119.6
-     - 200.3
+     - +28.6
+     - +47.6
+     - 116.3
+     - 220.4
    * - ``fab_`` inputs
-     - +8.9
-     - +10.9
-     - 496.0
-     - 26.7
+     - +8.7
+     - +8.6
+     - 433.5
+     - 56.5
    * - ``fab_credit_ready``
+     - +3.6
      - +3.7
-     - +3.4
-     - 524.9
-     - 131.8
+     - 481.2
+     - 119.4
+
+The ``qm_`` inputs' setup now differs by 53.6 ps, close to the 60 ps
+tolerance, because the ``core_clk`` tree's spread at SS grew from 26.2 ps
+(run r32) to 34.7 ps with the placement of run r37.
 
 The check runs at SS. The same comparison with the FF model and flat timing
 at FF on the layout of run r13 gave the ``qm_`` and ``cmd_`` hold 20 to 25 ps
@@ -505,7 +512,7 @@ with the routed netlist. ``scan_en`` selects shift and is also the test
 enable of the block's clock gates. It must be low in functional mode. The
 macros are not on the chains.
 
-.. list-table:: Scan chains (runs r15 to r32)
+.. list-table:: Scan chains (runs r15 to r37)
    :header-rows: 1
    :widths: 30 30 40
 
@@ -538,9 +545,10 @@ the chip level:
 - The debt waiver reads the summary, which can stay set for a few cycles
   after a word drains. Right after a class empties, a fresh VOQ may keep its
   debt and need more than one visit.
-- Hold inside the block is closed to the SDC's 10 ps uncertainty and no
-  further. The worst hold slack is +3.0 ps at FF (run r32), on a scan hop
-  between two rows of the quantum table. Flat timing across a hierarchy can read hold inside
+- Hold inside the block is closed to the SDC's 10 ps uncertainty plus the
+  3 ps that the flow's ECO keeps against its own extraction. The worst
+  hold slack is +4.4 ps at FF (run r37), on a scan hop between two rows of
+  the quantum table. Flat timing across a hierarchy can read hold inside
   a block a few ps worse than the block's own sign-off, so the chip should
   take the block's internal paths from its sign-off and time the boundary
   with the Liberty models.

@@ -736,9 +736,9 @@ cells between the halos, and the pairs stand halo to halo, 4.32 um apart.
 The pair pitch is then 2 x 8.36 + 8.64 + 4.32 = 29.68 um, and snapping to
 sites moves a macro by up to 0.04 um. The band starts 5% of the core width
 in from the west edge, which leaves 8.8 um of rows west of the first
-column's halo. The quantum table fills them and takes rows above and below
-the first column and in the first channel as well (1,041, 403 and 92 of its
-1,536 flops in run r32). Intake, update pipeline and visit lane sit in the band's channels
+column's halo. The quantum table fills them and the rows below the deficit
+banks (753 and 740 of its 1,536 flops in run r37, and 43 in the band).
+Intake, update pipeline and visit lane sit in the band's channels
 and in the rows above and below the stacks, next to the banks that they
 read and write, so the class engines and the VOQ maps, three quarters of
 the cell area, have the whole east of the block.
@@ -750,7 +750,7 @@ horizontal layer over them, and most of the global route's last tracks
 over the macros were theirs (run r31). The narrower band gives that logic
 the room east of the eligibility macro (run r32).
 
-.. list-table:: Regions, west to east, in die coordinates (run r32)
+.. list-table:: Regions, west to east, in die coordinates (run r37)
    :header-rows: 1
    :widths: 20 15 65
 
@@ -759,13 +759,14 @@ the room east of the eligibility macro (run r32).
      - content
    * - west strip
      - 2.16 to 13.18
-     - quantum table, in 8.8 um of rows and the first column's halo
+     - intake beside the west pins, quantum table below it, in 8.8 um of
+       rows and the first column's halo
    * - macro band
      - 13.18 to 80.88
      - columns 0 and 1 at 13.18 and 30.19 um, columns 2 and 3 at 42.82 and
-       59.83 um, eligibility macro at 72.52 um; intake above the first
-       pair, update pipeline and visit lane in the channels and in the rows
-       between and around the stacks
+       59.83 um, eligibility macro at 72.52 um; quantum table in the rows
+       below the deficit banks, update pipeline and visit lane in the
+       channels and in the rows between the stacks
    * - east
      - 80.88 to 222.26
      - VOQ maps, bitmap logic, eight class engines, grant stage
@@ -776,9 +777,18 @@ beyond that macro's pin edge is kept free, so that its 210 pins can fan
 out. The placer also gets the router's 25% layer reserve and aims at 80%
 of the remaining capacity. At 90%, the setting up to run r31, the wide
 AND-OR cells of the VOQ maps' word reads packed the tightest areas to just
-over what detailed routing can fill on some draws. Run r32 ends global
-routing with 5 tracks over the reserve and the tightest area at 100% of what
-detailed routing can fill (runs, record of run r32).
+over what detailed routing can fill on some draws.
+
+The scan chains and the ``scan_en`` tree are built on the result of global
+placement, and the port buffers are put in after them. Up to run r33 they
+were built on a placement by wire length alone, and the timing-driven
+placement that followed moved the flops away from the chain order and the
+``scan_en`` groups. Built on the final placement, the scan hops sum to
+29,361 um in place of 49,333 um, the ``scan_en`` leaf nets to 6,477 um in
+place of 12,185 um, and the port buffers stand at their pins. The first
+global route of run r37 then leaves no track over the reserve, with the
+tightest area at 98% of what detailed routing can fill, and the route stage
+stops on any track over the reserve (runs, record of runs r34 to r37).
 
 .. list-table:: Pins by edge
    :header-rows: 1
@@ -909,7 +919,7 @@ Over plain rows the same estimate gives about 2 mV. These figures are the
 plan and rest on the 1.5 mW assumption and a logic estimate. The sign-off
 takes each macro at its model's power plus 1.5 mW, 7.7 mW in the workload
 rather than the 1.5 mW planned, so the measured drop is higher than this
-estimate: run r32 gives 1.08% on VDD and 1.09% on VSS, 0.09% above the
+estimate: run r37 gives 1.08% on VDD and 1.09% on VSS, 0.09% above the
 block's share (see Sign-off results). What it leaves for the chip is
 given in the Integration notes, section Power.
 
@@ -960,6 +970,15 @@ include the clock's insertion delay to that register. The minimum input delay
 is 0, so at FF an input path must be longer than its port register's
 insertion delay plus hold. The west port registers sit on a short branch of
 the tree to keep the hold buffers few.
+
+The flow repairs hold beyond these budgets in two places that sign-off does
+not ask for. It times the slow and fast corners in one session, so the
+ports' budgets count from one reference register for both, while sign-off
+times each corner alone from the register nearest that corner's own mean
+arrival. Once the global routes stand, the flow therefore takes the ports'
+minimum delays 15 ps below zero. Its ECO also pads every end to 3 ps,
+because its extraction and sign-off's parted by 2 ps at one end. Both were
+set from the misses of runs r34 and r35.
 
 The macro has a typical view only, so we derate it by 10% at all corners,
 and the two budgets below are estimates.
@@ -1057,6 +1076,14 @@ macros' write pins, inside the same V1 and V2 budgets.
        violations, 377 hold buffers in the layout. Global routing leaves 5
        tracks over the reserve with the tightest area at 100%, and 3 to 21
        on seven placement draws
+   * - r37
+     - the same, with the scan chains and ``scan_en`` tree built on the
+       final placement, and the flow's port and ECO hold margins (runs r34
+       to r36 were its failed steps)
+     - setup +13.9 ps at SS and hold +5.1 ps at FF (flow), 0 detailed-route
+       violations, 1,479 hold buffers in the layout. Global routing leaves
+       no track over the reserve with the tightest area at 98%, and 0 to 14
+       on seven placement draws
 
 Every path that starts or ends at a macro uses the typical model with the
 10% derate, so its slack at SS and FF is an estimate. Run r06 routes and
@@ -1065,57 +1092,71 @@ checks the RTL that followed r04, and its results are given below.
 Sign-off results
 ----------------
 
-Run r32 signs off the routed layout of the RTL of commit bf949bc (the second
+Run r37 signs off the routed layout of the RTL of commit bf949bc (the second
 review's DRR rule), taken from synthesis to GDS with the scripts of commit
-a926d3e: channels of 8.64 um, core straps on M3 and the placer aimed at 80%
-of the routing capacity. Every check of the layout passes. Run r33 repeats
-it from a clean checkout with the release bars (runs, records of runs r32
-and r33). Release 1.1 (runs r25 and r26) had the wider band and core straps
-on M5, with setup +33.0 ps at SS, hold +2.0 ps at FF and 20 tracks over the
-router's reserve.
+72e5949: the floorplan and grid of release 1.2, the scan chains and the
+``scan_en`` tree built on the final placement, and the flow's port and ECO
+hold margins. Every check of the layout passes. Run r38 repeats it from a
+clean checkout with the release bars (runs, records of runs r34 to r37 and
+of run r38). Release 1.2 (runs r32 and r33) built the chains on a
+placement by wire length alone, with setup +33.6 ps at SS, hold +3.0 ps at
+FF, 377 hold buffers and 5 tracks over the router's reserve.
 
-.. list-table:: Sign-off results (run r32)
+.. list-table:: Sign-off results (run r37)
    :header-rows: 1
    :widths: 40 60
 
    * - item
      - result
    * - setup slack, ``func``
-     - +33.6 ps at SS, +331.8 ps at TT, +436.0 ps at FF
+     - +32.6 ps at SS, +297.1 ps at TT, +435.5 ps at FF
    * - setup slack, ``shift``
-     - +135.7 ps at SS, +442.4 ps at TT, +607.7 ps at FF
+     - +143.6 ps at SS, +440.2 ps at TT, +601.7 ps at FF
    * - hold slack
-     - +3.0 ps at FF, +6.4 ps at TT, +13.8 ps at SS, in both modes
+     - +4.4 ps at FF, +11.8 ps at TT, +23.7 ps at SS, in both modes
    * - ``core_clk``
-     - insertion delay 228.9 ps at SS, port skew 9.4 ps, clock slew 29.9 ps
+     - mean insertion delay 247.6 ps at SS, port skew 11.6 ps, clock slew
+       27.4 ps
    * - DRC, LVS, router violations
      - 0, pass, 0
    * - cells at synthesis, placed cells, utilization
-     - 84,054 (84,045 counted by the sign-off), 96,951, 62.3%
+     - 84,054 (84,045 counted by the sign-off), 98,121, 62.6%
    * - hold buffers in the layout
-     - 377: 294 from the clock tree, 83 from the route stage, none from the
-       ECO
+     - 1,479: 389 from the clock tree, 163 from the route stage, 927 from
+       the ECO
    * - global route
-     - 5 tracks over the reserve, tightest area at 100%
+     - no track over the reserve, tightest area at 98%
    * - core, die
      - 220.10 x 110.16 um, 224.42 x 114.48 um (25,692 um2)
+   * - wire length
+     - 862,089 um
    * - power, workload run
-     - 73.6 mW, of which 55.9 mW in the macros (estimate)
+     - 73.7 mW, of which 55.9 mW in the macros (estimate)
    * - static IR drop
-     - 1.08% (7.55 mV) on VDD, 1.09% (7.64 mV) on VSS (estimate)
+     - 1.08% (7.53 mV) on VDD, 1.09% (7.63 mV) on VSS (estimate)
    * - mutants caught
      - 28 of 30 overall, 19 of 20 in control logic
 
 The worst drop sits on the head bank of column 3 (VDD) and the deficit bank
 of column 1 (VSS). It was 1.50% and 1.52% on the first floorplan (run r12),
 and the denser M7 straps and M5 straps over the macros brought it to 1.06%
-and 1.05% (run r25). The core straps on M3 and the narrower band raise it by
-0.02% and 0.04%, and it is now 0.09% above the block's planned share of
-1.0%. The chip keeps 0.91% (Integration notes, section Power). The plan
-analyses the drop at TT, as the budget table states. Taken at SS, 0.63 V
-and 100 C, the workload draws 71.5 mW and the drop is 1.33% on VDD and
-1.35% on VSS at the same macros (run r32), within the limit but 0.35% over
-the block's share at that corner.
+and 1.05% (run r25). The core straps on M3 and the narrower band raised it
+by 0.02% and 0.04% (run r32), and it is 0.09% above the block's planned
+share of 1.0%. The chip keeps 0.91% (Integration notes, section Power). The
+plan analyses the drop at TT, as the budget table states. Taken at SS,
+0.63 V and 100 C, the workload drew 71.5 mW and the drop was 1.33% on VDD
+and 1.35% on VSS at the same macros (run r32), within the limit but 0.35%
+over the block's share at that corner. Run r37 did not take it again.
+
+Of the 1,479 hold buffers, 1,116 sit on scan hops between neighbouring
+flops: 307 from the clock tree, 14 from the route stage and 795 from the
+ECO. The chains now follow the final placement, so a hop is 1.5 um long at
+the median and the clock's spread between neighbours decides it. The route
+stage put 114 of its buffers on the ports, for the flow's 15 ps port hold
+margin. The ECO found 16 ends within its 3 ps margin on extracted
+parasitics and yet put in 927 buffers, and the flow's worst hold rose from
+-1.4 ps to +5.1 ps, so its repair padded far more ends than its margin asked
+(runs, record of runs r34 to r37).
 
 The macro power is the clock-pin energy of the macro's Liberty model plus
 the 1.5 mW per macro that the limits add. The macro has a typical model
@@ -1125,7 +1166,8 @@ activity comes from a simulation without cell delays, so glitch power is
 left out.
 
 Some checks are partial. The DRC deck ran on 56 of the die's 276 windows,
-and 33,595 markers in 13 rules that stock blocks break too were not judged.
+and 34,272 markers in 12 rules that stock blocks break too were not judged
+(run r37).
 The kit has no LVS deck, so the layout's metal and vias were traced to the
 cell pins and no device was extracted, and the macros were taken as their
 LEF pins. Equivalence was checked with ``scan_en`` at 0 only.
@@ -1288,30 +1330,36 @@ These were found by runs, probes or reasoning and are not fixed:
   field). So the mutant has a directed case at the unit's ports, while its
   invisibility at the block's pins stays reasoning, and the sign-off's own
   bench, which drives the block only, still counts it.
-- Global routing ends with 5 tracks over the router's 25% reserve, one per
-  edge in one cluster of the east rows, with the tightest area at 100% of
-  what detailed routing can fill, the route stage's limit (run r32). After
-  the repair on the global routes the incremental route stores no
-  congestion marker, and detailed routing ends with no violation, but the
-  first global route is not clean in the router's strict count. Over seven
-  placement draws of the committed scripts the count runs from 3 to 21 and
-  the tightest area from 98% to 101%, so one draw in seven (seed 3) stops at
-  the route stage, and a new netlist, which the flow places again, can stop
-  there too. The ECO stage works on the routed database and is not exposed
-  to the draw. Up to run r31 the band's channels were 12.96 um wide and the
-  core straps on M5. That layout left 20 tracks on a favourable draw and 83
-  to 168 on the six others (run r28). Nine in ten of its tracks in the rows
-  lay at the M5 strap pairs (run r27), and most nets over the macros came
-  from map and engine logic that the placer had put in the wide channels
-  (run r31). The remaining tracks sit among the VOQ maps' word-read logic,
-  whose wide AND-OR cells pack the tightest areas. Padding those cells,
-  a lower placement density and an annealing pass after detailed placement
-  did not route better on the flow's own draw (run r32). Earlier probes of
-  the router's reserve, effort and draw, of the grid and of the
-  eligibility macro's place are in runs r19, r23, r27, r28 and r31.
+- The first global route of the flow's own draw leaves no track over the
+  router's 25% reserve, with the tightest area at 98% of what detailed
+  routing can fill (run r37), and the route stage stops on any track over
+  the reserve. The count is sensitive to small changes before the route.
+  Over seven placement draws of the committed scripts, four end clean and
+  three leave 1, 8 and 14 tracks, two of them with an area at 101% and 103%
+  (run r34), and a port hold repair at the clock-tree stage left 3 tracks
+  on the flow's own draw (first build of run r35). So a new netlist, which
+  the flow places again, can stop at the route stage. The ECO stage works
+  on the routed database and is not exposed to the draw. On two of the
+  draws the tracks lie over the eligibility macro, where M6 is the only
+  horizontal layer, and the flow's own tightest area lies there too, so
+  that crossing is now the floorplan's weakest place. Up to run r33 the
+  scan chains and the ``scan_en`` tree were built on a placement by wire
+  length alone, and the layout left 5 tracks on the flow's draw and 3 to 21
+  on six others (run r32). Earlier probes of the router's reserve, effort
+  and draw, of the grid, of the eligibility macro's place, of the placer's
+  settings and of barring the widest AND-OR cells are in runs r19, r23,
+  r27, r28, r31, r32 and r34.
+- The layout holds 1,479 hold buffers, against 377 in release 1.2, and
+  1,116 of them sit on scan hops between neighbouring flops, which the
+  chains' order on the final placement has made about 1.5 um long. The
+  ECO's repair put in 927 of them for 16 ends within its 3 ps margin, so it
+  pads far beyond what its margin asks, and why is not known. Ordering the
+  chains after the clock tree, so that each hop runs toward an earlier
+  clock, would meet most of those hops without buffers, and has not been
+  tried (run r37).
 - The static drop, 1.08% on VDD and 1.09% on VSS at TT, is within the 2%
-  limit but above the block's planned share of 1.0%, and at SS it is 1.33%
-  and 1.35% (run r32). The worst points are on macros, whose power rests on
+  limit but above the block's planned share of 1.0% (run r37), and at SS it
+  was 1.33% and 1.35% (run r32). The worst points are on macros, whose power rests on
   a typical-only model plus the 1.5 mW per macro that the limits add.
 - A power-up whose fabric reset passes with fewer fabric edges than the
   interface asks can flush the credit FIFO before the core side sees the
