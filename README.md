@@ -9,69 +9,76 @@ replace the two 128x64 macros per store that the memory release withdrew.
 
 ![Routed layout, units coloured](runs/layout.png)
 
-The routed block of run r32 (`make picture`), with registers coloured by unit and gates by their
+The routed block of run r37 (`make picture`), with registers coloured by unit and gates by their
 neighbours. The macro band stands at the west edge: two pairs of head-over-deficit columns whose pins
-face a shared channel, then the eligibility macro with its pins east. Intake, update pipeline and
-visit lane sit in the band next to the banks they read and write, the quantum table in the strip
-west of it, and the VOQ maps and the eight class engines fill the east up to the command pins. Die
-224.4 x 114.5 um.
+face a shared channel, then the eligibility macro with its pins east. Update pipeline and visit lane
+sit in the band next to the banks they read and write, the intake in the strip west of it by the
+queue-manager pins, the quantum table below the intake and the deficit banks, and the VOQ maps and
+the eight class engines fill the east up to the command pins. Die 224.4 x 114.5 um.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| setup WNS, func, SS 0.63 V 100 C | >= 0 at 1.176 ns | +33.6 ps (TT +331.8, FF +436.0) | r32, r33 (RTL bf949bc, commit a926d3e) |
-| setup WNS, shift, SS | >= 0 at 5.0 ns | +135.7 ps | r32, r33 |
-| hold WNS, both modes, SS and FF | >= 0 | +3.0 ps (FF), +6.4 ps (TT), +13.8 ps (SS) | r32, r33 |
-| setup and hold uncertainty | 35 ps, 10 ps | in the SDC, checked by sign-off | r32, r33 |
-| port budgets (qm 470/590 ps, fab 800 ps, cmd 590 ps) | as stated | in the SDC, checked by sign-off | r32, r33 |
-| idle latency, notification to command | <= 8 cycles | 6 cycles for every quantum and length, RTL and routed netlist | r32, r33 |
-| grant rate, top class at the throughput condition | 100% | 100.0%, RTL and routed netlist, also with four VOQs in four leaf words and at 2:1 quanta | r32, r33 |
-| grant-to-grant loop | one cycle | closed: pop, visit arbiter, find-next-set and slot choice in one cycle | r32, r33 |
-| SLVT share of instances | <= 28% | 0% of 96,951 cells | r32 (own check) |
-| static IR drop per rail | <= 2% | VDD 1.08%, VSS 1.09% (estimate: macro power from a typical-only model plus 1.5 mW per macro) | r32, r33 |
-| die area (outline goal) | <= 25,700 um2 | 25,692 um2, 224.42 x 114.48 um | r32, r33 |
-| DRC, LVS, router violations | none beyond a stock block | 0, pass, 0 | r32, r33 |
-| cells at synthesis | <= 96,000 (1.5 x 64,000) | 84,054 | r32 |
-| mutants caught (overall, control) | 85%, 70% | 93.3% (28 of 30), 95% (19 of 20) | r32, r33 |
-| line and branch coverage | 90% | 99.2%, 99.0% | r32, r33 |
+| setup WNS, func, SS 0.63 V 100 C | >= 0 at 1.176 ns | +32.6 ps (TT +297.1, FF +435.5) | r37, r38 (RTL bf949bc, commit 72e5949) |
+| setup WNS, shift, SS | >= 0 at 5.0 ns | +143.6 ps | r37, r38 |
+| hold WNS, both modes, SS and FF | >= 0 | +4.4 ps (FF), +11.8 ps (TT), +23.7 ps (SS) | r37, r38 |
+| setup and hold uncertainty | 35 ps, 10 ps | in the SDC, checked by sign-off | r37, r38 |
+| port budgets (qm 470/590 ps, fab 800 ps, cmd 590 ps) | as stated | in the SDC, checked by sign-off | r37, r38 |
+| idle latency, notification to command | <= 8 cycles | 6 cycles for every quantum and length, RTL and routed netlist | r37, r38 |
+| grant rate, top class at the throughput condition | 100% | 100.0%, RTL and routed netlist, also with four VOQs in four leaf words and at 2:1 quanta | r37, r38 |
+| grant-to-grant loop | one cycle | closed: pop, visit arbiter, find-next-set and slot choice in one cycle | r37, r38 |
+| SLVT share of instances | <= 28% | 0% of 98,121 cells | r37 (own check) |
+| static IR drop per rail | <= 2% | VDD 1.08%, VSS 1.09% (estimate: macro power from a typical-only model plus 1.5 mW per macro) | r37, r38 |
+| die area (outline goal) | <= 25,700 um2 | 25,692 um2, 224.42 x 114.48 um | r37, r38 |
+| DRC, LVS, router violations | none beyond a stock block | 0, pass, 0 | r37, r38 |
+| cells at synthesis | <= 96,000 (1.5 x 64,000) | 84,054 | r37 |
+| mutants caught (overall, control) | 85%, 70% | 93.3% (28 of 30), 95% (19 of 20) | r37, r38 |
+| line and branch coverage | 90% | 99.2%, 99.0% | r37, r38 |
 
 ## Release
 
-Release 1.2 is commit b2ae35b (RTL frozen at commit bf949bc). Its layout differs from that of release
-1.1 (commit efbe9da, runs r25 and r26) in the floorplan, grid and placement scripts of commit
-a926d3e: the band's channels are 8.64 um wide with the pairs halo to halo, the core straps over the
-rows run on M3 in place of M5, and the placer aims at 80% of the routing capacity. Global routing
-of the flow's own draw now leaves 5 tracks over the router's reserve in place of 20, and seven
-placement draws leave 3 to 21 in place of 20 to 168
-([runs/r32_narrow_band_m3_straps.rst](runs/r32_narrow_band_m3_straps.rst)). Run r33 rebuilt it from
-a clean checkout beside the project with an empty build folder (`make release`): synthesis to GDS,
-the hand-off views from the same database, the own checks, the mutant proofs, the unit bench on
-mutant 101, the visit checks and model checking, and `signoff run signoff/voq_scheduler.toml
---release`, which ended in SIGNOFF PASS with nothing open, the lock compared and the record check
-within 2% of run r32 ([runs/r33_release_1_2.rst](runs/r33_release_1_2.rst)). The hand-off views that
-integration reads are committed in `views/`, and every sign-off run proves them equal to the ones it
-builds. The integration notes are in `doc/integration.rst`.
+Release 1.3 is commit 2703eba (RTL frozen at commit bf949bc). Its layout differs from that of release
+1.2 (commit b2ae35b, runs r32 and r33) in the placement, route and ECO scripts of commits 4302204 to
+72e5949. The scan chains and the `scan_en` tree are now built on the final global placement, where
+they were built on a placement by wire length alone, which shortens the scan hops from 49,333 um to
+29,361 um. The route stage stops on any track over the router's reserve, and the flow repairs port
+hold 15 ps beyond the SDC and pads every end to 3 ps in the ECO, because the flow's timing and
+sign-off's parted by up to 9 ps at the ports and 2 ps elsewhere. The first global route of the
+flow's own draw now leaves no track over the reserve in place of 5, and seven placement draws leave
+0 to 14 in place of 3 to 21
+([runs/r34_r37_stitch_final_placement.rst](runs/r34_r37_stitch_final_placement.rst)). Run r38
+rebuilt it from a clean checkout beside the project with an empty build folder (`make release`):
+synthesis to GDS, the hand-off views from the same database, the own checks, the mutant proofs, the
+unit bench on mutant 101, the visit checks and model checking, and `signoff run
+signoff/voq_scheduler.toml --release`, which ended in SIGNOFF PASS with nothing open, the lock
+compared and the record check within 2% of run r37
+([runs/r38_release_1_3.rst](runs/r38_release_1_3.rst)). The hand-off views that integration reads
+are committed in `views/`, and every sign-off run proves them equal to the ones it builds. The
+integration notes are in `doc/integration.rst`.
 
 Closed: sign-off at every target on the nine-macro floorplan, the 8-cycle bound and one grant per
-cycle on the routed netlist, the hand-off views and their check, hold buffers in the layout down from
-3,733 to 377, the static drop down from 1.52% to 1.09%.
+cycle on the routed netlist, the hand-off views and their check, a first global route with no track
+over the reserve (1,821 gcell-edges over capacity in run r13), hold buffers in the layout down from
+3,733 to 1,479, the static drop down from 1.52% to 1.09%.
 
 Open, and listed in the specification (section Known weaknesses):
 
-- Global routing ends with 5 tracks over the router's 25% reserve, one per edge in one cluster of
-  the east rows among the VOQ maps' word-read logic, with the tightest area at 100% of what detailed
-  routing can fill, the route stage's limit (run r32; 1,821 in run r13, 20 in release 1.1). After the
-  repair on the global routes the incremental route stores no congestion marker, and detailed
-  routing ends with no violation, but the first global route is not clean in the router's strict
-  count. One of seven placement draws (seed 3) ends at 101% and would stop the route stage, so a new
-  netlist, which the flow places again, can stop there (the ECO stage works on the routed database
-  and does not place again). Earlier probes of the router, the grid, the reserve and the eligibility
-  macro's place are in [runs/r19_global_route_residue.rst](runs/r19_global_route_residue.rst),
+- The first global route is clean on the flow's own draw (run r37), but three of seven placement
+  draws leave 1, 8 and 14 tracks over the reserve, two of them over the eligibility macro, and a
+  small change before the route can move the count (a port hold repair at the clock tree left 3).
+  The route stage then stops, so a new netlist, which the flow places again, can stop there. The ECO
+  stage works on the routed database and does not place again. Earlier probes of the router, the
+  grid, the reserve and the eligibility macro's place are in
+  [runs/r19_global_route_residue.rst](runs/r19_global_route_residue.rst),
   [runs/r23_router_effort.rst](runs/r23_router_effort.rst),
   [runs/r27_strap_columns.rst](runs/r27_strap_columns.rst),
-  [runs/r28_placement_draws.rst](runs/r28_placement_draws.rst) and
-  [runs/r31_router_draws.rst](runs/r31_router_draws.rst).
+  [runs/r28_placement_draws.rst](runs/r28_placement_draws.rst),
+  [runs/r31_router_draws.rst](runs/r31_router_draws.rst) and
+  [runs/r32_narrow_band_m3_straps.rst](runs/r32_narrow_band_m3_straps.rst).
+- The layout holds 1,479 hold buffers, against 377 in release 1.2, and 1,116 of them sit on scan
+  hops between neighbouring flops. The ECO put in 927 buffers for 16 ends within its 3 ps margin,
+  for a reason not yet found. Ordering the chains after the clock tree has not been tried.
 - The static drop of 1.09% is within the 2% limit and 0.09% above the block's planned share, which
-  leaves the chip 0.91% (estimate, TT). At SS, 0.63 V, it is 1.35%.
+  leaves the chip 0.91% (estimate, TT, run r37). At SS, 0.63 V, it was 1.35% in run r32.
 - Mutants 16 and 25 (all) and 101 (control) survive the sign-off's bench. 25 is proved equal by
   `make mutant-proofs`. 16 is proved to change no output under the interface's reset rule by
   `make mutant-miter`, in three model-checking parts joined by an argument over the block's wiring
