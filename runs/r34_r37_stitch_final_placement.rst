@@ -78,6 +78,16 @@ the flow's own draw.
      - 0, 93%
      - 14, 99%
 
+.. figure:: congestion_r32.png
+   :width: 48%
+
+   Edges over the reserve after the first global route, release 1.2 (run r32): 5
+
+.. figure:: congestion_r37.png
+   :width: 48%
+
+   The same after the stitch on the final placement (run r37): none
+
 Four of seven draws now end with no track over the reserve, against none before, and the mean falls
 from 9 tracks to 3. Two draws (seeds 4 and 5) have an area over 100%, against one before (seed 3).
 On seeds 5 and 7 the tracks lie over the eligibility macro, where M6 is the only horizontal layer,
