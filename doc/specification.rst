@@ -1150,8 +1150,9 @@ over the block's share at that corner. Run r37 did not take it again.
 
 Of the 1,479 hold buffers, 1,116 sit on scan hops between neighbouring
 flops: 307 from the clock tree, 14 from the route stage and 795 from the
-ECO. The chains now follow the final placement, so a hop is 1.5 um long at
-the median and the clock's spread between neighbours decides it. The route
+ECO. The chains now follow the final placement, so the hops are short (the
+ones buffered at the clock tree are 1.5 um long at the median) and the
+clock's spread between neighbours decides their hold. The route
 stage put 114 of its buffers on the ports, for the flow's 15 ps port hold
 margin. The ECO found 16 ends within its 3 ps margin on extracted
 parasitics and yet put in 927 buffers, and the flow's worst hold rose from
@@ -1351,7 +1352,7 @@ These were found by runs, probes or reasoning and are not fixed:
   r27, r28, r31, r32 and r34.
 - The layout holds 1,479 hold buffers, against 377 in release 1.2, and
   1,116 of them sit on scan hops between neighbouring flops, which the
-  chains' order on the final placement has made about 1.5 um long. The
+  chains' order on the final placement has made short. The
   ECO's repair put in 927 of them for 16 ends within its 3 ps margin, so it
   pads far beyond what its margin asks, and why is not known. Ordering the
   chains after the clock tree, so that each hop runs toward an earlier
