@@ -309,7 +309,8 @@ slot, so no dequeue command leaves in that cycle.
    * - 2
      - head, index[9:0] VOQ
      - refused with the error bit
-     - [13:0] head length, [14] head valid
+     - [13:0] head length, [14] head valid. A command leaves it unchanged.
+       An empty head return clears it to zero, except for a fresh VOQ.
    * - 3
      - eligibility, index[9:0] VOQ
      - refused with the error bit
@@ -322,8 +323,9 @@ bit set, its own tag and table bits, and zero data. Reads never fail.
 A read sees every notification and packet accepted before it on the same
 stream. Head returns and credits are applied on their own lanes, so their
 order against a read is free. To read a settled value, the testbench leaves
-the head-return and credit streams idle for 16 core cycles before it sends the
-read.
+all three input streams idle for 96 core cycles before it sends the read.
+That covers a credit's window F behind a full FIFO and the deferred clears
+of all 32 leaf words, which take two cycles a word.
 
 The backlogged bit in table 3 can stay set for a while after an empty head
 return, because the block clears it when the eligibility write port is free.
@@ -354,12 +356,13 @@ length (0 to 16,383 bytes):
   adds 8 x quantum bytes, as often as needed until the sum is positive, and
   subtracts the length sent. A visit of a VOQ that is not fresh and holds a
   positive deficit subtracts the length alone, when the VOQ is the only one
-  of its class that is backlogged or outstanding. With other VOQs in the
+  of its class that is backlogged or outstanding, and it has met no
+  withdrawal or credit clear since its last command. With other VOQs in the
   class such a visit may also add a quantum, because the pass may have
-  ended meanwhile, and the deficit is then known only within that choice. Once the VOQ is
-  empty or uncredited and the streams have settled, table 1 returns the
-  deficit, except in the free cases of a withdrawal or a quantum write
-  below.
+  ended meanwhile, and the deficit is then known only within that choice.
+  Once the VOQ is empty or uncredited and the streams have settled, table 1
+  returns the deficit, except in the free cases of a withdrawal or a quantum
+  write below.
 - The waiver applies when no other VOQ of the block has been both
   backlogged and credited from 32 core cycles before the notification until
   the command. The debt is kept when another VOQ of the same class has been
@@ -376,18 +379,19 @@ Throughput clause
 ~~~~~~~~~~~~~~~~~
 
 One grant leaves per core cycle while the top backlogged class has at least
-``LOOKAHEAD_ENTRIES`` VOQs that are backlogged, credited and not awaiting
-their head return, and every quantum of the class, times 8 bytes, is at
-least the length of every packet that its VOQs have sent or hold. The reset
-quantum meets that for every length. Under such quanta every visit sends.
-With smaller quanta the rate is not bound.
+``LOOKAHEAD_ENTRIES`` VOQs that have each been backlogged, credited and not
+awaiting their head return for R cycles or more (Table 9 row E), and all 128
+quanta of the class, times 8 bytes, are at least the length of every packet
+that its VOQs have sent or hold. The reset quantum meets that for every
+length. Under such quanta every visit sends. With smaller quanta the rate is
+not bound.
 
 A VOQ can be granted again only after its head return. The specification
 derives the loop (section Throughput). A VOQ granted once is visited again at
-the earliest R + q cycles after its previous visit, with R in Table 9 row E,
-so one VOQ takes at most one grant in R + q cycles. A class whose only
-eligible VOQs are N deep VOQs, with no other class backlogged, therefore gets
-N / (R + q) grants per cycle when N is below R + q. For example, four deep
+the earliest R + q cycles after its previous visit, so one VOQ takes at most
+one grant in R + q cycles. A class whose only eligible VOQs are N deep VOQs,
+with no other class backlogged, therefore gets N / (R + q) grants per cycle
+when N is below R + q. For example, four deep
 VOQs with q = 1 give 4/6 of the cycles. No scheduler that keeps one dequeue
 outstanding per VOQ can do better, because the next head length is known only
 after the head return. A steady rate of one grant per cycle needs at least
@@ -413,10 +417,11 @@ Head return and notification on one head bank
 
 Head state sits in four banks by destination bits 1:0, each with one write
 port. When a head return and a notification need the same bank in one cycle,
-one of them waits one cycle, and the ready of the waiting stream is low for
-that cycle. The first clash after a core reset goes to the head return, and
-the two lanes then take turns. Both writes land. For different VOQs the
-order is free. For the same VOQ the outcome is the one above.
+one of them waits one cycle in its stream's skid buffer, and that stream's
+ready falls only when the buffer is full. The first clash after a core reset
+goes to the head return, and the two lanes then take turns. Both writes
+land. For different VOQs the order is free. For the same VOQ the outcome is
+the one above.
 
 Credit withdrawal against entries and visits in flight
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -434,15 +439,16 @@ and its next visit that sends stores the sum without subtracting the length
 again. Each packet sent is therefore charged once. The testbench cannot see
 which case happened, so after a withdrawal the VOQ's deficit, fresh bit and
 prepaid bit are free until its next command, and the deficit after that
-command is either the value from the stored state or the value of one
-charged visit. When the credit is granted again, the VOQ is visited normally
-from the stored state.
+command is either the value from the stored state, with or without one
+quantum added, or the value of one charged visit. When the credit is granted
+again, the VOQ is visited normally from the stored state.
 
 The last command for a withdrawn VOQ is sampled at the east pins no later
 than core edge F of Table 9. Edge 0 is the first core edge after the fabric
-edge that accepted the withdrawal. F holds for an empty credit FIFO and an
+edge that accepted the withdrawal. For a credit accepted during a core reset
+or its sweep, edge 0 is edge B. F holds for an empty credit FIFO and an
 idle event lane. Under load, the window grows by at most two core cycles for
-each credit ahead of the withdrawal in the FIFO (at most eight), and by one
+each credit ahead of the withdrawal in the FIFO (at most nine), and by one
 cycle of arbitration. A command sampled later for a VOQ that has not been
 granted again is an error.
 
@@ -515,8 +521,8 @@ run during reset. From edge A of Table 9, counted from the first edge of the
 port's clock at which its pin reset is sampled low, each ready behind that
 reset is low. It stays low until the logic behind it is ready again. A
 transfer accepted between the pin assertion and edge A is discarded with the
-rest of the domain's state. ``cmd_valid`` is low from edge A of a core reset
-until the first command after it.
+rest of the domain's state. ``cmd_valid`` is low from the core edge after
+edge A of a core reset until the first command or response after it.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -570,7 +576,9 @@ new grant is lost.
 after the fabric reset, once the reset has crossed into the core (Table 9
 row A), and stays low until the last clear event has passed the event lane
 (row B). The clears therefore have the event lane alone. A notification
-accepted before ``qm_notify_ready`` falls is handled normally.
+accepted before ``qm_notify_ready`` falls is handled normally. A fabric reset
+during the clear events starts them again after its own release, and row B
+counts from that release.
 
 Power-up and overlapping resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -609,6 +617,11 @@ row names a testbench run, the simulator measured the value in that run, and
 the other rows are derived from the pipeline. Edge 0 is the first edge named
 in the row.
 
+Where a fabric reset crosses between the clocks, rows A, B and C give
+ranges. The count depends on the phase of the two clocks and, for a fabric
+reset held fewer than 7 fabric cycles, on its length, because the reset
+handshake runs from the fabric to the core and back.
+
 .. list-table:: Table 9. Cycle counts set by the RTL
    :header-rows: 1
    :widths: 6 54 40
@@ -622,22 +635,25 @@ in the row.
      - 2 for the QM readies on a core reset. ``fab_credit_ready`` passes the
        same two-flop synchronizer and falls at the same fabric edge on a
        fabric reset. On a fabric reset alone, ``qm_notify_ready`` is sampled
-       low from 6 to 7 core edges after the first core edge with
+       low from 5 to 8 core edges after the first core edge with
        ``fabric_rst_n`` sampled low.
    * - B
      - core edges from the first edge with ``core_rst_n`` sampled high to the
        first edge with the QM readies sampled high
      - 66 for both readies after a core reset alone (2 synchronizer, 64
        sweep). After power-up, or a fabric reset inside a core reset,
-       ``qm_head_ready`` 66 and ``qm_notify_ready`` 98. In general
-       ``qm_notify_ready`` rises at the later of 98 core edges after the core
-       release and 39 core edges after the fabric release, and after a
-       fabric reset alone 38 to 39 core edges after the fabric release
-       (core_reset, fabric_reset).
+       ``qm_head_ready`` 66 and ``qm_notify_ready`` 98. When a fabric reset
+       overlaps a core reset or its sweep, or a core reset interrupts the
+       clear events, ``qm_notify_ready`` rises at the later of 98 core edges
+       after the core release and 37 to 41 core edges after the fabric
+       release. After a fabric reset alone it rises 37 to 41 core edges after
+       the first core edge with ``fabric_rst_n`` sampled high (core_reset,
+       fabric_reset).
    * - C
      - fabric edges from the first edge with ``fabric_rst_n`` sampled high to
        the first edge with ``fab_credit_ready`` sampled high
-     - 6 (fabric_reset)
+     - 6 to 8 (fabric_reset). C holds whatever the state of the core
+       domain.
    * - D
      - idle latency in core cycles, limit 8
      - 6 (latency)
