@@ -421,11 +421,13 @@ Throughput
 ----------
 
 One grant per cycle holds while the top backlogged class has at least
-``LOOKAHEAD_ENTRIES`` VOQs that are backlogged, credited and not awaiting
-their head return, and each quantum of the class covers the head lengths of
-its VOQs. The reset quantum covers every length. Under that configuration
-every visit sends (section DRR rule), so the clause asks nothing of the
-deficits.
+``LOOKAHEAD_ENTRIES`` VOQs that have each been backlogged, credited and not
+awaiting their head return for R cycles or more (R = 5, from the loop
+below), and all 128 quanta of the class cover the head lengths of its VOQs.
+A VOQ whose head return has just been accepted is commanded R cycles later
+at the earliest, so the clause counts it only after that. The reset quantum
+covers every length. Under that configuration every visit sends (section
+DRR rule), so the clause asks nothing of the deficits.
 
 Quanta below the packet lengths are legal and set weights, but then a turn
 can start in debt and cost a visit that sends nothing. The rate is then
