@@ -299,11 +299,12 @@ be released in either order.
    * - ``core_rst_n``
      - ``qm_notify_ready`` and ``qm_head_ready`` fall shortly after the reset
        is sampled and stay low through the reset and the sweep of the
-       memories. ``cmd_valid`` stays low until the first command after the
-       reset. ``fab_credit_ready`` follows only the space in the
-       credit FIFO, and credits accepted meanwhile are applied after the
-       sweep. Credited state is kept, and no head return is expected for a
-       command issued before the reset.
+       memories. ``cmd_valid`` falls one cycle after them and stays low
+       until the first command or response after the reset.
+       ``fab_credit_ready`` follows only the space in the credit FIFO, and
+       credits accepted meanwhile are applied after the sweep. Credited
+       state is kept, and no head return is expected for a command issued
+       before the reset.
    * - ``fabric_rst_n``
      - ``fab_credit_ready`` falls and stays low until the reset handshake
        between the domains completes. ``qm_head_ready`` stays high.
@@ -427,7 +428,7 @@ Views
      - pins by edge, with direction, layer and position
      - committed in ``views/``
    * - GDS
-     - full layout with the nine macros merged
+     - full layout, with placeholder cells for the macros
      - ``make handoff``
    * - netlist
      - routed Verilog netlist with the scan chains stitched
@@ -442,6 +443,15 @@ Views
 The hand-off folder also holds ``voq_scheduler_func_model_*.sdc``, the copy of
 the block's SDC without driving cells from which the Liberty models were
 written. It still sources the sign-off's procedure and is not for the chip.
+
+The kit has no layout for ``fakeregfile_64x64``, so its nine instances are
+empty cells in the GDS. The chip must replace them with the memory's layout
+by cell name. The block's DRC and LVS did not see inside them.
+
+The Liberty models cover the functional mode only. They are written from the
+``func`` constraints with ``scan_en`` held at 0, so ``scan_in`` has no hold
+arc and ``scan_en`` none at all. The shift mode must be timed flat on the
+routed netlist and SPEF with the ``shift`` SDC.
 
 Every sign-off run builds the views again and proves the committed LEF,
 Liberty and pin order equal to the built ones. Each Liberty arc starts or
@@ -550,8 +560,8 @@ the chip level:
   hold slack is +4.4 ps at FF (run r37), on a scan hop between two rows of
   the quantum table. Flat timing across a hierarchy can read hold inside
   a block a few ps worse than the block's own sign-off, so the chip should
-  take the block's internal paths from its sign-off and time the boundary
-  with the Liberty models.
+  take the block's internal paths from its sign-off and time the functional
+  boundary with the Liberty models.
 
 Every figure that rests on the macro's typical-only model is an estimate,
 namely paths through a macro, the macro clock pins' arrival, the power and
