@@ -15,12 +15,14 @@ module voq_scheduler_tb;
   localparam int SWEEP_CYCLES = 64;
   localparam int CORE_READY_EDGES = 66;    // core release to QM readies high
   localparam int LOOP_CYCLES = 6;          // visit to next visit, less q
+  localparam int REVISIT_CYCLES = 5;       // R of the throughput clause
   localparam int WITHDRAW_EDGES = 8;       // withdrawal to last command, idle lanes
   localparam int FABRIC_CLEAR_EDGES = 72;  // fabric reset to last command
   localparam int RESPONSE_LIMIT = 64;
   localparam int SETTLE_IDLE = 16;         // idle head and credit streams before a read
   localparam int WAIVER_IDLE = 32;         // no other VOQ eligible this long before a waived notification
   localparam int OPTION_LIMIT = 16;        // deficit states kept per VOQ before it counts as unknown
+  localparam int PRIORITY_LIMIT = 16;      // settled wait in a higher class
 
   // Earliest edge, after its handshake at the pins, at which a notified VOQ, a
   // returned VOQ or a granted credit counts towards the throughput clause. They
@@ -217,6 +219,15 @@ module voq_scheduler_tb;
   int share_target = 0;
   longint bytes_snapshot [VOQS];
 
+  // PRIORITY WATCH
+  bit priority_watch = 1'b0;
+  longint ready_since [VOQS];      // first edge of the current settled span, NEVER outside one
+  int priority_wait_worst = 0;
+
+  // FABRIC CLEAR WATCH
+  bit clear_watched [VOQS];
+  int clear_last_edge = -1;        // last command on a credit ended by the fabric reset
+
   // LOOP WATCH
   int spacing_voq = -1;
   int spacing_least = 1000;
@@ -257,6 +268,7 @@ module voq_scheduler_tb;
   int fabric_release_edges = 1000;
   bit fabric_ready_watch = 1'b0;
   bit fabric_low_seen = 1'b0;
+  longint fabric_low_cycle = -1000;
   longint clear_end = 0;
   longint core_assert_cycle = -1000;
   bit x_checks = 1'b0;
@@ -394,6 +406,7 @@ module voq_scheduler_tb;
   // Each state the VOQ may be in gives the deficits that the interface allows
   // after the command. A removed entry had charged the packet already, and each
   // grant after a removal may add one more quantum before the packet leaves.
+  // A zero-length send ends the turn and leaves a deficit of zero.
   function automatic void fold_command(int voq, int length);
     int quantum_bytes;
     int rule;
@@ -407,7 +420,7 @@ module voq_scheduler_tb;
     if (!deficit_known[voq]) begin
       if (fresh[voq] && rule == 0 && withdraw_count[voq] == 0 &&
           announced_at[voq] > quantum_written_at[voq % DESTINATIONS])
-        add_folded(quantum_bytes - length);
+        add_folded(length == 0 ? 0 : quantum_bytes - length);
     end else begin
       for (int i = 0; i < options[voq].size(); i++) begin
         int value;
@@ -416,6 +429,8 @@ module voq_scheduler_tb;
         if (options[voq][i].prepaid) begin
           if (value > 0) add_folded(value);
           add_folded(value + quantum_bytes);
+        end else if (length == 0) begin
+          add_folded(0);
         end else if (options[voq][i].fresh) begin
           if (value > 0 || rule != 1) add_folded(quantum_bytes - length);
           if (value <= 0 && rule != 0) add_folded(add_quanta(value, quantum_bytes) - length);
@@ -617,6 +632,18 @@ module voq_scheduler_tb;
       for (int i = 0; i < stall_reads; i++) notify_fifo.push_back(quantum_read_item(i));
       stall_voq = -1;
     end
+    if (priority_watch) begin
+      int waiting;
+      int longest;
+      longest = priority_wait(voq / DESTINATIONS, waiting);
+      if (longest > priority_wait_worst) priority_wait_worst = longest;
+      if (longest > PRIORITY_LIMIT)
+        fail($sformatf("command for VOQ %0d of class %0d while VOQ %0d of class %0d has waited %0d cycles", voq,
+                       voq / DESTINATIONS, waiting, waiting / DESTINATIONS, longest));
+    end
+    if (clear_watched[voq] && credit_until[voq] != NEVER && cycle >= fabric_low_cycle &&
+        int'(cycle - fabric_low_cycle) > clear_last_edge)
+      clear_last_edge = int'(cycle - fabric_low_cycle);
     if (cycle > credit_until[voq]) begin
       if (credit_until[voq] < 0) fail($sformatf("command for VOQ %0d, which was never credited", voq));
       else fail($sformatf("command for VOQ %0d, %0d edges after its credit ended", voq, cycle - credit_until[voq]));
@@ -860,15 +887,34 @@ module voq_scheduler_tb;
         return 1'b0;
     end
 
-    for (int i = 0; i < class_members[top].size(); i++) begin
-      int voq;
-      voq = class_members[top][i];
-      if (announced[voq] && packets[voq].size() != 0 && !awaiting[voq] &&
-          credited_now(voq) && cycle - credited_at[voq] >= CREDIT_SETTLE &&
-          cycle - announced_at[voq] >= NOTIFY_SETTLE && cycle - returned_at[voq] >= RETURN_SETTLE)
-        count++;
-    end
+    for (int i = 0; i < class_members[top].size(); i++)
+      if (settled(class_members[top][i])) count++;
     return count >= lookahead_entries;
+  endfunction
+
+  // Backlogged, credited and not awaiting its head return, each for long
+  // enough that the block has taken it in.
+  function automatic bit settled(int voq);
+    return announced[voq] && packets[voq].size() != 0 && !awaiting[voq] && credited_now(voq) &&
+           cycle - credited_at[voq] >= CREDIT_SETTLE && cycle - announced_at[voq] >= NOTIFY_SETTLE &&
+           cycle - returned_at[voq] >= RETURN_SETTLE;
+  endfunction
+
+  // The longest settled wait in the classes above, and the VOQ that has it.
+  function automatic int priority_wait(int class_index, output int waiting);
+    int longest;
+    longest = 0;
+    waiting = -1;
+    for (int upper = class_index + 1; upper < 8; upper++)
+      for (int i = 0; i < class_members[upper].size(); i++) begin
+        int voq;
+        voq = class_members[upper][i];
+        if (ready_since[voq] != NEVER && int'(cycle - ready_since[voq]) > longest) begin
+          longest = int'(cycle - ready_since[voq]);
+          waiting = voq;
+        end
+      end
+    return longest;
   endfunction
 
   // Credit clears that meet a core reset or its sweep run again after the
@@ -946,6 +992,7 @@ module voq_scheduler_tb;
     // fabric reset window
     if (fabric_rst_n === 1'b0 && !fabric_low_seen) begin
       fabric_low_seen = 1'b1;
+      fabric_low_cycle = cycle;
       if (cycle + FABRIC_CLEAR_EDGES > clear_end) clear_end = cycle + FABRIC_CLEAR_EDGES;
       if (!core_rst_n || cycle - core_release_cycle <= CORE_READY_EDGES) extend_clear();
       for (int voq = 0; voq < VOQS; voq++) begin
@@ -977,6 +1024,13 @@ module voq_scheduler_tb;
       end
       if (rate_condition()) condition_run++;
       else condition_run = 0;
+
+      // settled spans for the priority watch
+      if (priority_watch)
+        foreach (tracked_list[i]) begin
+          if (!settled(tracked_list[i])) ready_since[tracked_list[i]] = NEVER;
+          else if (ready_since[tracked_list[i]] == NEVER) ready_since[tracked_list[i]] = cycle;
+        end
 
       late.delete();
       foreach (command_due[voq]) if (cycle > command_due[voq]) late.push_back(voq);
@@ -3120,6 +3174,288 @@ module voq_scheduler_tb;
     check_rest();
   endtask
 
+  // RUN: FABRIC RESET HELD LONG
+  // The queue manager keeps the VOQs deep through the reset, so only the
+  // credit clears stop their commands. The reset is held for 200 fabric
+  // cycles and then for the least hold of 4. One VOQ is granted again in the
+  // first cycle after the reset and the others once the readies are back.
+  task automatic run_fabric_reset_long();
+    int voqs [$];
+    int holds [2];
+    string names [2];
+    longint start;
+    turnaround_low = 1;
+    turnaround_high = 4;
+    for (int k = 0; k < 12; k++) voqs.push_back(voq_of(5, 3 * k));
+    foreach (voqs[i]) begin
+      grant(voqs[i]);
+      clear_watched[voqs[i]] = 1'b1;
+    end
+    wait_credits();
+    foreach (voqs[i]) deep_voq(voqs[i], 4, 100000, 64, 64);
+
+    holds = '{200, 4};
+    names = '{"long", "short"};
+    foreach (holds[r]) begin
+      wait_cycles(200);
+      clear_last_edge = -1;
+      fabric_reset_assert();
+      repeat (holds[r] - 1) @(posedge fabric_clk);
+      fabric_reset_release(voqs[0]);
+
+      // the grant offered at the release
+      start = cycle;
+      while (credit_until[voqs[0]] != NEVER && cycle - start < 100) wait_cycles(1);
+      if (credit_until[voqs[0]] != NEVER) fail("grant offered at the fabric release not accepted");
+      wait_until_served(voqs[0], cycle, FABRIC_CLEAR_EDGES);
+
+      // the other VOQs
+      wait_ready();
+      start = cycle;
+      for (int i = 1; i < voqs.size(); i++) grant(voqs[i]);
+      for (int i = 1; i < voqs.size(); i++) wait_until_served(voqs[i], start, 400);
+
+      $display("FIGURE fabric_clear_last_edge_%s %0d", names[r], clear_last_edge);
+      if (clear_last_edge > FABRIC_CLEAR_EDGES)
+        fail($sformatf("last command on a credit from before the %s fabric reset at edge %0d, limit %0d", names[r],
+                       clear_last_edge, FABRIC_CLEAR_EDGES));
+    end
+    stop_refills();
+    drain(20000);
+    check_rest();
+  endtask
+
+  // RUN: STRICT PRIORITY WHILE WORDS ARE FETCHED
+  // No lower class may take the command slot while a higher class has held a
+  // settled VOQ for more than PRIORITY_LIMIT cycles. First every VOQ is
+  // notified once, in random order, so a notification is taken nearly every
+  // cycle. Then one word of class 1 refills at random under notifications of
+  // the other classes, while the other VOQs of the word are granted and
+  // withdrawn on every fabric cycle.
+  task automatic run_fetch_priority();
+    int order [$];
+    int word [$];
+    int toggles [$];
+    int others [$];
+    int classes [7];
+    int pick;
+    int swap;
+    turnaround_low = 1;
+    turnaround_high = 4;
+    priority_watch = 1'b1;
+
+    // every VOQ, two packets each
+    for (int voq = 0; voq < VOQS; voq++) begin
+      grant(voq);
+      order.push_back(voq);
+    end
+    wait_credits();
+    for (int i = VOQS - 1; i > 0; i--) begin
+      pick = random_range(0, i);
+      swap = order[i];
+      order[i] = order[pick];
+      order[pick] = swap;
+    end
+    foreach (order[i]) repeat (2) enqueue(order[i], random_range(0, 16383));
+    drain(40000);
+
+    // one word of class 1 under the other classes
+    classes = '{0, 2, 3, 4, 5, 6, 7};
+    for (int k = 0; k < 32; k++) begin
+      if (k % 2 == 0) word.push_back(voq_of(1, 64 + k));
+      else toggles.push_back(voq_of(1, 64 + k));
+    end
+    for (int k = 0; k < 96; k++) others.push_back(voq_of(classes[k % 7], (k * 41 + 9) % DESTINATIONS));
+    spare_voqs.delete();
+    toggle_voqs = toggles;
+    write_hold = 1'b1;
+    fork
+      hold_write_port();
+    join_none
+    foreach (word[i]) single_voq(word[i], 1000, random_range(-3, 12), 0, 16383);
+    foreach (others[i]) single_voq(others[i], 1000, random_range(-3, 3), 0, 16383);
+    wait_cycles(4000);
+    write_hold = 1'b0;
+    stop_refills();
+    foreach (toggles[i]) grant(toggles[i]);
+    drain(20000);
+
+    priority_watch = 1'b0;
+    $display("FIGURE priority_wait_worst %0d", priority_wait_worst);
+    check_rest();
+  endtask
+
+  // RUN: ROUND RATE
+  // Four deep VOQs alone in class 2 with q = 1 take N / (R + q) of the cycles
+  // at every length. Above 8,192 bytes every turn is two packets, so a new
+  // round starts every few visits. Then 10 to 30 VOQs of one class carry
+  // random traffic under the throughput-clause monitor.
+  task automatic run_round_rate();
+    int voqs [$];
+    int lengths [5];
+    int turnaround;
+    int settle;
+    int window;
+    real rate;
+    real expected;
+    real margin;
+    longint held;
+    int missed;
+    voqs = '{voq_of(2, 5), voq_of(2, 18), voq_of(2, 31), voq_of(2, 44)};
+    lengths = '{100, 4000, 8200, 12000, 16383};
+    turnaround = 1;
+    settle = 100;
+    window = 2900;
+    foreach (voqs[i]) begin
+      grant(voqs[i]);
+      turnaround_fixed[voqs[i]] = turnaround;
+    end
+    wait_credits();
+
+    // one window per length, off by at most one grant per VOQ at its ends
+    expected = real'(voqs.size()) / real'(REVISIT_CYCLES + turnaround);
+    margin = real'(voqs.size()) / real'(window);
+    foreach (lengths[i]) begin
+      foreach (voqs[k]) deep_voq(voqs[k], 4, 100000, lengths[i], lengths[i]);
+      wait_cycles(settle);
+      measure_rate(window, $sformatf("round_%0d_grant_rate_pct", lengths[i]), rate);
+      if (rate / 100.0 < expected - margin || rate / 100.0 > expected + margin)
+        fail($sformatf("%0d deep VOQs took %0.3f of the cycles at %0d bytes, expected %0.3f", voqs.size(),
+                       rate / 100.0, lengths[i], expected));
+      stop_refills();
+      drain(4000);
+    end
+    foreach (voqs[i]) turnaround_fixed[voqs[i]] = 0;
+
+    // random traffic in one class
+    turnaround_low = 1;
+    turnaround_high = 4;
+    held = condition_cycles;
+    missed = rate_misses;
+    for (int round = 0; round < 4; round++) begin
+      int class_index;
+      int count;
+      int chosen [$];
+      bit used [DESTINATIONS];
+      int destination;
+      class_index = random_range(0, 7);
+      count = random_range(10, 30);
+      used = '{default: 1'b0};
+      chosen.delete();
+      while (chosen.size() < count) begin
+        destination = random_range(0, DESTINATIONS - 1);
+        if (!used[destination]) begin
+          used[destination] = 1'b1;
+          chosen.push_back(voq_of(class_index, destination));
+        end
+      end
+      foreach (chosen[i]) grant(chosen[i]);
+      wait_credits();
+      foreach (chosen[i]) begin
+        if (random_range(0, 2) == 0) single_voq(chosen[i], 1000, random_range(-3, 3), 1, 16383);
+        else deep_voq(chosen[i], random_range(1, 4), 100000, 1, 16383);
+      end
+      wait_cycles(1500);
+      stop_refills();
+      drain(20000);
+    end
+    $display("FIGURE round_clause_edges %0d", condition_cycles - held);
+    $display("FIGURE round_clause_misses %0d", rate_misses - missed);
+    if (condition_cycles == held) fail("throughput clause never held under random traffic");
+    check_rest();
+  endtask
+
+  // RUN: TURN SHARES
+  // Every quantum of the word is 1,536 bytes. Even destinations send
+  // 1,536-byte packets and end each turn with one, odd ones send 512-byte
+  // packets and need three visits, each after a head return. Each turn is
+  // one quantum, so the bytes must match.
+  task automatic run_turn_shares();
+    int voqs [$];
+    longint start [$];
+    longint sent [$];
+    longint heavy;
+    longint light;
+    longint mean;
+    int turn_quantum;
+    real ratio;
+    turnaround_low = 2;
+    turnaround_high = 4;
+    turn_quantum = 192;
+    for (int k = 0; k < 16; k++) begin
+      voqs.push_back(voq_of(4, 32 + 2 * k));
+      set_quantum(32 + 2 * k, turn_quantum);
+      grant(voqs[k]);
+    end
+    wait_credits();
+    wait_quiet(SETTLE_IDLE);
+
+    foreach (voqs[k]) begin
+      if (k % 2 == 0) deep_voq(voqs[k], 4, 100000, QUANTUM_UNIT * turn_quantum, QUANTUM_UNIT * turn_quantum);
+      else deep_voq(voqs[k], 4, 100000, 512, 512);
+    end
+    wait_cycles(500);
+    foreach (voqs[k]) start.push_back(bytes_sent[voqs[k]]);
+    wait_cycles(28500);
+
+    heavy = 0;
+    light = 0;
+    foreach (voqs[k]) begin
+      sent.push_back(bytes_sent[voqs[k]] - start[k]);
+      if (k % 2 == 0) heavy += sent[k];
+      else light += sent[k];
+    end
+    ratio = heavy == 0 ? 0.0 : real'(light) / real'(heavy);
+    $display("FIGURE turn_share_ratio %0.3f", ratio);
+    mean = (heavy + light) / voqs.size();
+    foreach (voqs[k])
+      if (20 * sent[k] > 21 * mean || 20 * sent[k] < 19 * mean)
+        fail($sformatf("VOQ %0d sent %0d bytes against a mean of %0d over the word", voqs[k], sent[k], mean));
+    stop_refills();
+    drain(20000);
+    check_rest();
+  endtask
+
+  // RUN: ZERO-LENGTH PACKETS
+  // Six deep VOQs send only zero-length packets, whose sends end their turns,
+  // and three send 100-byte packets. Every VOQ must have its turn in every
+  // round, so each gets a command in every window of 2,000 cycles.
+  task automatic run_zero_length();
+    int voqs [$];
+    int lengths [$];
+    int counted [$];
+    int fewest;
+    int window;
+    voqs = '{5, 18, 31, 44, 57, 70, 83, 96, 109};
+    lengths = '{0, 0, 0, 0, 0, 0, 100, 100, 100};
+    window = 2000;
+    foreach (voqs[i]) begin
+      voqs[i] = voq_of(6, voqs[i]);
+      grant(voqs[i]);
+      turnaround_fixed[voqs[i]] = 1;
+    end
+    wait_credits();
+
+    foreach (voqs[i]) deep_voq(voqs[i], 4, 100000, lengths[i], lengths[i]);
+    fewest = window;
+    for (int w = 0; w < 10; w++) begin
+      counted.delete();
+      foreach (voqs[i]) counted.push_back(commands_sent[voqs[i]]);
+      wait_cycles(window);
+      foreach (voqs[i]) begin
+        if (commands_sent[voqs[i]] - counted[i] < fewest) fewest = commands_sent[voqs[i]] - counted[i];
+        if (commands_sent[voqs[i]] == counted[i])
+          fail($sformatf("VOQ %0d of %0d-byte packets got no command in cycles %0d to %0d of the traffic", voqs[i],
+                         lengths[i], w * window, (w + 1) * window));
+      end
+    end
+    $display("FIGURE zero_length_fewest_commands %0d", fewest);
+    stop_refills();
+    drain(20000);
+    foreach (voqs[i]) turnaround_fixed[voqs[i]] = 0;
+    check_rest();
+  endtask
+
   // MAIN
   initial begin
     int seed;
@@ -3152,6 +3488,8 @@ module voq_scheduler_tb;
       bytes_snapshot[voq] = 0;
       commands_sent[voq] = 0;
       tracked[voq] = 1'b0;
+      ready_since[voq] = NEVER;
+      clear_watched[voq] = 1'b0;
     end
     for (int d = 0; d < DESTINATIONS; d++) begin
       quantum[d] = QUANTUM_RESET;
@@ -3195,6 +3533,11 @@ module voq_scheduler_tb;
       end
       "config": run_config();
       "random": run_random();
+      "fabric_reset_long": run_fabric_reset_long();
+      "fetch_priority": run_fetch_priority();
+      "round_rate": run_round_rate();
+      "turn_shares": run_turn_shares();
+      "zero_length": run_zero_length();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
