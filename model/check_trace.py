@@ -92,7 +92,7 @@ class Replay:
         if self.options[voq] is None:
             if state.fresh[voq] and rule == 0 and not self.withdrawals[voq] and \
                     self.announced_at[voq] > self.written_at[voq & 0x7F]:
-                folded.add(model.saturate(quantum - length))
+                folded.add(model.charge(quantum, length))
         else:
             for value, fresh, prepaid in self.options[voq]:
                 charged = set()
@@ -102,15 +102,15 @@ class Replay:
                     charged.add(model.saturate(value + quantum))
                 elif fresh:
                     if value > 0 or rule != 1:
-                        charged.add(model.saturate(quantum - length))
+                        charged.add(model.charge(quantum, length))
                     if value <= 0 and rule != 0:
-                        charged.add(model.saturate(add_quanta(value) - length))
+                        charged.add(model.charge(add_quanta(value), length))
                 elif value <= 0:
-                    charged.add(model.saturate(add_quanta(value) - length))
+                    charged.add(model.charge(add_quanta(value), length))
                 else:
-                    charged.add(model.saturate(value - length))
+                    charged.add(model.charge(value, length))
                     if not alone:
-                        charged.add(model.saturate(model.saturate(value + quantum) - length))
+                        charged.add(model.charge(model.saturate(value + quantum), length))
                 # A removed entry had charged the packet, and each grant after
                 # a removal may add one more quantum before it leaves.
                 for value_charged in list(charged):

@@ -79,6 +79,14 @@ def decode(word, stream):
 
 # DRR
 
+def charge(total, length):
+    """Deficit after a packet of the given length is sent from a positive sum."""
+    # A zero-length packet takes the whole sum and ends the turn.
+    if length == 0:
+        return 0
+    return saturate(total - length)
+
+
 def visit(deficit, fresh, quantum, length, first=True, waiver=False, prepaid=False):
     """One visit: returns (sends, new deficit). The quantum is in units of 8 bytes."""
     base = deficit
@@ -88,7 +96,7 @@ def visit(deficit, fresh, quantum, length, first=True, waiver=False, prepaid=Fal
     if prepaid:
         return True, total
     if total > 0:
-        return True, saturate(total - length)
+        return True, charge(total, length)
     return False, total
 
 
