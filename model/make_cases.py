@@ -48,7 +48,7 @@ def latency_cases():
 
 # DEFICIT
 # Deep VOQs of fixed length, one destination and class each, so each is alone
-# in its class and no pass ends while its turn goes on. The deficit after the
+# in its class and no round ends while its turn goes on. The deficit after the
 # last packet, read by configuration, covers long turns and debt.
 
 def deficit_cases():
@@ -120,7 +120,7 @@ def weight_cases():
 # return, while B and sixteen other deep VOQs of its word stay backlogged, all
 # at quantum 128 and 9,216 bytes. Over any window the model gives A and B the
 # same bytes within one packet, and one packet more is allowed for where the
-# RTL's passes fall against the window ends. The last record is A's deficit
+# RTL's rounds fall against the window ends. The last record is A's deficit
 # after a notification into an idle block at quantum 1, debt waived.
 
 def debt_cases():

@@ -106,7 +106,7 @@ def turn_goes_on(sends, deficit):
 
 def trajectory(quantum, lengths, deficit=0, fresh=True, waiver=False):
     """Visits and deficit after each length sent by a VOQ alone in its class.
-    Its pass never ends while its turn goes on, so no quantum lands mid-turn."""
+    Its round never ends while its turn goes on, so no quantum lands mid-turn."""
     steps = []
     first = True
     for length in lengths:
@@ -224,9 +224,10 @@ class Scheduler:
                 | (self.prepaid[voq] << 19))
 
     # VISITS AND COMMANDS
-    # One pass per class: each VOQ takes one turn, and a VOQ whose turn goes
-    # on is offered again in the same pass. A pass ends when every VOQ that
-    # can be visited is served.
+    # A VOQ takes one turn per round of its class and is offered again in the
+    # same round while its turn goes on. The round ends when no VOQ that can
+    # be visited has its turn open. An outstanding VOQ is not waited for, so
+    # callers return each head before asking for the next command.
 
     def visit(self, voq):
         class_index = voq >> 7
@@ -257,7 +258,7 @@ class Scheduler:
 
     def visit_next(self, class_index):
         """Visits the next VOQ of the class in round-robin order; returns it, or None."""
-        for restart in range(2):
+        for new_round in range(2):
             for step in range(DESTINATIONS):
                 destination = (self.pointer[class_index] + step) % DESTINATIONS
                 voq = voq_number(class_index, destination)
