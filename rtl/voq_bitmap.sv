@@ -24,6 +24,8 @@ module voq_bitmap
   input  logic [7:0]          fetch_request,
   input  logic [1:0]          fetch_word [8],
   input  logic [7:0]          engine_idle,
+  input  logic [7:0]          retire_valid,        // an engine drops a word with nothing eligible
+  input  logic [1:0]          retire_word [8],
   output logic [7:0]          fetch_granted,
   output logic [7:0]          fetch_in_flight,
 
@@ -46,15 +48,29 @@ module voq_bitmap
 );
 
   // FETCH ARBITER
-  // A configuration read comes first, then the fetch for an idle engine that
-  // a notification wakes, then the engines by class.
+  // A configuration read comes first, then the engines by class. The fetch
+  // that a notification makes for an idle engine is that engine's request,
+  // so it never overtakes a higher class.
   logic       notify_fetch;
+  logic [7:0] request;
+  logic [1:0] request_word [8];
   logic       read_valid;
   logic [4:0] read_word;
   logic [2:0] read_engine;
   logic       read_config;
 
   assign notify_fetch = notify_valid && engine_idle[notify_word[4:2]];
+
+  always_comb begin
+    for (int engine = 0; engine < 8; engine++) begin
+      request[engine] = fetch_request[engine];
+      request_word[engine] = fetch_word[engine];
+      if (notify_fetch && notify_word[4:2] == 3'(engine)) begin
+        request[engine] = 1'b1;
+        request_word[engine] = notify_word[1:0];
+      end
+    end
+  end
 
   always_comb begin
     fetch_granted = '0;
@@ -66,19 +82,15 @@ module voq_bitmap
       read_valid = 1'b1;
       read_word = config_read_voq[9:5];
       read_config = 1'b1;
-    end else if (notify_fetch) begin
-      read_valid = 1'b1;
-      read_word = notify_word;
-      read_engine = notify_word[4:2];
     end else begin
       for (int engine = 0; engine < 8; engine++) begin
-        if (fetch_request[engine]) begin
+        if (request[engine]) begin
           read_valid = 1'b1;
-          read_word = {3'(engine), fetch_word[engine]};
+          read_word = {3'(engine), request_word[engine]};
           read_engine = 3'(engine);
         end
       end
-      if (read_valid) begin
+      if (read_valid && !(notify_fetch && notify_word[4:2] == read_engine)) begin
         fetch_granted[read_engine] = 1'b1;
       end
     end
@@ -172,7 +184,9 @@ module voq_bitmap
 
   // SUMMARY
   // A fetch that finds nothing backlogged and credited clears its word's bit,
-  // unless a write sets it in the same cycle.
+  // and so does an engine that drops the word from slot 0 for the same
+  // reason, unless a write sets it in the same cycle. A stale bit would cost
+  // the engine a fetch that finds nothing.
   logic [31:0] pending_bits;
   logic        word_empty;
 
@@ -187,6 +201,8 @@ module voq_bitmap
         if (summary_set_valid && summary_set_word == 5'(word)) begin
           summary[word] <= 1'b1;
         end else if (stage_valid && !stage_config && word_empty && stage_word == 5'(word)) begin
+          summary[word] <= 1'b0;
+        end else if (retire_valid[word / 4] && retire_word[word / 4] == 2'(word % 4)) begin
           summary[word] <= 1'b0;
         end
       end

@@ -21,6 +21,10 @@ module voq_class_engine
   input  logic [63:0]            write_mask,
   input  logic [63:0]            write_data,
 
+  // HEAD RETURN
+  input  logic                   empty_return_valid,
+  input  logic [VOQ_BITS-1:0]    empty_return_voq,
+
   // LEAF FETCH
   input  logic [3:0]             summary,
   input  logic [3:0]             hot,              // words changed since their last fetch
@@ -29,6 +33,8 @@ module voq_class_engine
   input  logic                   fetch_granted,
   input  logic                   fetch_in_flight,
   output logic                   idle,
+  output logic                   retire_valid,     // slot 0's word holds nothing eligible
+  output logic [1:0]             retire_word,
   input  logic                   land_valid,
   input  logic [1:0]             land_word,
   input  logic [31:0]            land_backlogged,
@@ -42,15 +48,17 @@ module voq_class_engine
   output logic [31:0]            visit_one_hot,
   output logic                   visit_fresh,
   output logic                   visit_prepaid,
-  output logic                   visit_first,      // not yet charged in this pass
+  output logic                   visit_first,      // not yet charged for its turn
   output logic                   visit_alone,      // no other VOQ of the class backlogged and credited
   output logic                   visit_parity,
+  output logic                   visit_early,      // a turn of the next round
   input  logic                   visit_won,
 
   // TURN OUTCOME, V2
   input  logic                   outcome_valid,
   input  logic [VOQ_BITS-1:0]    outcome_voq,
   input  logic                   outcome_parity,
+  input  logic                   outcome_early,
   input  logic                   outcome_finished,
 
   // LOOKAHEAD ENTRIES
@@ -86,10 +94,12 @@ module voq_class_engine
   logic [31:0]      slot_credited [SLOTS];
   logic [31:0]      slot_served [SLOTS];
   logic [31:0]      slot_charged [SLOTS];
+  logic [31:0]      slot_next_served [SLOTS];
   logic [SLOTS-1:0] slot_parity;
-  logic [31:0]      served [SLOTS];
-  logic [31:0]      charged [SLOTS];
-  logic [SLOTS-1:0] parity;              // toggles at each restart of the pass
+  logic [31:0]      served [SLOTS];      // turn of this round over
+  logic [31:0]      charged [SLOTS];     // quantum taken for the open turn
+  logic [31:0]      next_served [SLOTS]; // turn of the next round over too
+  logic [SLOTS-1:0] parity;              // toggles at each new round
   logic [4:0]       pointer;             // round-robin start in slot 0
   logic [1:0]       last_word;           // last word fetched on the engine's own request
   logic             visit_pending;       // a visit of this engine is in V1
@@ -98,40 +108,68 @@ module voq_class_engine
     for (int slot = 0; slot < SLOTS; slot++) begin
       slot_served[slot] = served[slot];
       slot_charged[slot] = charged[slot];
+      slot_next_served[slot] = next_served[slot];
       slot_parity[slot] = parity[slot];
     end
   end
 
   // CANDIDATES
   // The outstanding and empty-pending bits come straight from the maps, so
-  // every copy of a word sees them in the cycle after they change.
-  logic [31:0]      eligible [SLOTS];
+  // every copy of a word sees them in the cycle after they change. A VOQ
+  // whose turn of this round is over may take its turn of the next round,
+  // but only when no slot has a turn of this round to visit. A VOQ that has
+  // finished both turns is visited only when every ready VOQ has, and its
+  // visit begins a new round. Each slot picks its own set, and the slot
+  // choice below keeps the order between them.
+  logic [31:0]      eligible [SLOTS];    // backlogged, credited, not empty pending
+  logic [31:0]      current [SLOTS];     // ready, turn of this round open
+  logic [31:0]      finished [SLOTS];    // ready, turn of this round over
+  logic [31:0]      early [SLOTS];       // ready, turn of the next round open
   logic [31:0]      candidates [SLOTS];
+  logic [SLOTS-1:0] has_current;
+  logic [SLOTS-1:0] has_finished;
+  logic [SLOTS-1:0] has_early;
   logic [SLOTS-1:0] has_candidate;
-  logic [SLOTS-1:0] served_only;         // a VOQ held back by its served bit alone
-  logic [31:0]      waiting;
-  logic             has_waiting;
+  logic [SLOTS-1:0] has_unfinished;      // a turn of this round still open
+  logic             take_current;
+  logic             take_early;
+  logic             forced;              // the visit begins a new round
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      logic [31:0] outstanding_bits;
       logic [31:0] pending_bits;
       logic [31:0] ready;
-      outstanding_bits = outstanding[32*slot_word[slot] +: 32];
       pending_bits = empty_pending[32*slot_word[slot] +: 32];
-      ready = slot_backlogged[slot] & slot_credited[slot] & ~pending_bits & ~outstanding_bits;
-      eligible[slot] = slot_backlogged[slot] & slot_credited[slot] & ~pending_bits & ~slot_served[slot];
-      candidates[slot] = slot_valid[slot] ? ready & ~slot_served[slot] : '0;
-      has_candidate[slot] = |candidates[slot];
-      served_only[slot] = slot_valid[slot] && |(ready & slot_served[slot]);
+      eligible[slot] = slot_valid[slot] ? slot_backlogged[slot] & slot_credited[slot] & ~pending_bits : '0;
+      ready = eligible[slot] & ~outstanding[32*slot_word[slot] +: 32];
+      current[slot] = ready & ~slot_served[slot];
+      finished[slot] = ready & slot_served[slot];
+      early[slot] = finished[slot] & ~slot_next_served[slot];
+      has_current[slot] = |current[slot];
+      has_early[slot] = |early[slot];
+      has_unfinished[slot] = |(eligible[slot] & ~slot_served[slot]);
+      has_finished[slot] = |finished[slot];
     end
   end
 
-  assign waiting = slot_valid[0] ? eligible[0] : '0;
-  assign has_waiting = |waiting;
+  assign take_current = |has_current;
+  assign take_early = !take_current && |has_early;
+  assign forced = !take_current && !(|has_early) && |has_finished;
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      candidates[slot] = has_current[slot] ? current[slot] : finished[slot] & ~(slot_next_served[slot] & {32{|has_early}});
+      if (take_current) begin
+        has_candidate[slot] = has_current[slot];
+      end else if (take_early) begin
+        has_candidate[slot] = has_early[slot];
+      end else begin
+        has_candidate[slot] = has_finished[slot];
+      end
+    end
+  end
 
   // FIND NEXT SET
-  logic [SLOTS-1:0] found;
   logic [4:0]       index [SLOTS];
   logic [31:0]      one_hot [SLOTS];
 
@@ -139,7 +177,7 @@ module voq_class_engine
     voq_find_next find (
       .bits    (candidates[slot]),
       .pointer (slot == 0 ? pointer : 5'd0),
-      .found   (found[slot]),
+      .found   (),
       .index   (index[slot]),
       .one_hot (one_hot[slot])
     );
@@ -175,73 +213,48 @@ module voq_class_engine
   assign unheld_after_retire = summary & ~held_after_retire;
 
   // RETIREMENT
-  // Slot 0 is retired only when it has nothing left to visit, to wait for or
-  // to serve in the next round. A word whose VOQs all wait on head returns
-  // is held, so the engine does not refetch it in a loop. A word whose VOQs
-  // have finished their turns is held too, because a refetch would start a
-  // new pass and give them a second turn in the round. Later slots are
-  // visited in place meanwhile, and a class has no more words than the
-  // engine has slots.
+  // Slot 0 is retired only when no VOQ of its word is backlogged, credited
+  // and not empty pending. A refetch starts the word's turns again, so a word
+  // that still has such a VOQ is held, whatever its turns and head returns.
+  // A class has no more words than the engine has slots.
   logic                  retire;
-  logic [SLOTS-1:0]      restart;
   logic [INDEX_BITS-1:0] visit_slot;
 
-  assign retire = slot_valid[0] && !has_candidate[0] && !has_waiting && !served_only[0];
+  assign retire = slot_valid[0] && !(|eligible[0]);
+  assign retire_valid = retire;
+  assign retire_word = slot_word[0];
 
-  // When no slot has a candidate left and some VOQ is held back by its
-  // served bit, every slot starts its next pass in place, which starts the
-  // next round. A VOQ whose turn is still going on then takes the new
-  // round's quantum at its next visit, so no word misses a round.
-  // The slot copy is kept current, so no refetch is needed. Where one
-  // candidate is left, the restart comes with its visit, so the next visit
-  // follows without a gap.
-  logic [SLOTS-1:0] several;             // two candidates or more in the slot
-  logic             one_slot;
-  logic             last_candidate;
+  // NEXT ROUND
+  // The round ends when every eligible VOQ has finished its turn and one of
+  // them can go on, and the turns of the next round then count as this
+  // round's. It also ends when nothing is left to visit but VOQs that have
+  // finished both turns, so that at most one cycle is lost to a VOQ that
+  // still waits on its head return in its turn. That VOQ takes the new
+  // round's quantum at its next visit.
+  logic advance;
 
-  always_comb begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      logic [31:0] any;
-      logic [31:0] two;
-      any = candidates[slot];
-      two = '0;
-      for (int width = 1; width < 32; width = 2 * width) begin
-        for (int bit_index = 0; bit_index + width < 32; bit_index += 2 * width) begin
-          two[bit_index] = two[bit_index] || two[bit_index + width] || (any[bit_index] && any[bit_index + width]);
-          any[bit_index] = any[bit_index] || any[bit_index + width];
-        end
-      end
-      several[slot] = two[0];
-    end
-  end
-
-  assign one_slot = (has_candidate & (has_candidate - SLOTS'(1))) == '0;
-  assign last_candidate = one_slot && !several[visit_slot];
-
-  always_comb begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      restart[slot] = slot_valid[slot] && (|served_only) && (!(|has_candidate) || (visit_won && last_candidate));
-    end
-  end
+  assign advance = (|has_early && !(|has_unfinished)) || forced;
 
   // SLOT ORDER
-  // The visit goes to the first slot with a candidate, counting from a first
-  // slot that moves on by one at each new round. With a fixed order the VOQs
-  // of the last word would be visited at the end of every round, and their
-  // turns would be cut short by the next round each time. The turn outcome
-  // of a visit follows its word down when slot 0 retires.
+  // The visit goes to the first slot with a candidate, counting from the slot
+  // after the last one visited, so that a VOQ whose turn has not started is
+  // not held back by long turns in other words. The turn outcome of a visit
+  // follows its word down when slot 0 retires.
   logic [INDEX_BITS-1:0] first_slot;
+  logic [INDEX_BITS-1:0] next_first;
 
   always_comb begin
     visit_slot = '0;
     for (int step = SLOTS - 1; step >= 0; step--) begin
       logic [INDEX_BITS-1:0] slot;
       slot = first_slot + INDEX_BITS'(step);
-      if (found[slot]) begin
+      if (has_candidate[slot]) begin
         visit_slot = slot;
       end
     end
   end
+
+  assign next_first = visit_won ? visit_slot + INDEX_BITS'(1) : first_slot;
 
   assign visit_word = slot_word[visit_slot];
   assign visit_bit = index[visit_slot];
@@ -252,8 +265,10 @@ module voq_class_engine
   // deficit adder.
   assign visit_fresh = |(fresh[32*visit_word +: 32] & visit_one_hot);
   assign visit_prepaid = |(prepaid[32*visit_word +: 32] & visit_one_hot);
-  assign visit_first = !(|(slot_charged[visit_slot] & visit_one_hot));
-  assign visit_parity = slot_parity[visit_slot];
+  // A visit that begins a new round belongs to the round after it.
+  assign visit_first = forced || !(|(slot_charged[visit_slot] & visit_one_hot));
+  assign visit_parity = slot_parity[visit_slot] ^ forced;
+  assign visit_early = !take_current;
 
   // OTHER VOQS OF THE CLASS
   // A word that no slot holds counts by its summary bit, which may still be
@@ -300,7 +315,7 @@ module voq_class_engine
   assign places_used = entry_count + COUNT_BITS'(visit_pending);
   assign room_without_pop = places_used < COUNT_BITS'(LOOKAHEAD_ENTRIES);
   assign room_after_pop = places_used <= COUNT_BITS'(LOOKAHEAD_ENTRIES);
-  assign visit_request = (|has_candidate) && (pop ? room_after_pop : room_without_pop);
+  assign visit_request = (take_current || |has_finished) && (pop ? room_after_pop : room_without_pop);
 
   // LEAF FETCH REQUEST
   // Only words that no slot holds are fetched, the changed ones first, each
@@ -338,55 +353,88 @@ module voq_class_engine
   assign fetch_request = retire ? |unheld_after_retire : |unheld;
 
   // SLOT UPDATE
-  // Order of work: eligibility write, turn outcome, retirement of slot 0,
-  // then the landing fetch into the first free slot. An outcome from a pass
-  // that has since restarted no longer matches the parity and is dropped.
+  // Order of work: eligibility write, turn outcome, new round, retirement of
+  // slot 0, then the landing fetch into the first free slot. An outcome is
+  // two cycles old, so a new round may have begun since its visit. A turn of
+  // the next round has then become a turn of this round, and an outcome of
+  // this round's turn is dropped, so that VOQ starts its turn afresh.
   logic [SLOTS-1:0] snooped_valid;
   logic [1:0]       snooped_word [SLOTS];
   logic [31:0]      snooped_backlogged [SLOTS];
   logic [31:0]      snooped_credited [SLOTS];
   logic [31:0]      snooped_served [SLOTS];
   logic [31:0]      snooped_charged [SLOTS];
+  logic [31:0]      snooped_next_served [SLOTS];
   logic [SLOTS-1:0] snooped_parity;
   logic [31:0]      outcome_bit;
+  logic [31:0]      emptied_bit;
 
   assign outcome_bit = 32'd1 << outcome_voq[4:0];
+  assign emptied_bit = 32'd1 << empty_return_voq[4:0];
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       logic hit;
-      logic outcome_hit;
+      logic outcome_word;
+      logic this_round;
+      logic next_round;
+      logic emptied;
       hit = write_valid && write_word == {CLASS_ID, slot_word[slot]};
-      outcome_hit = outcome_valid && slot_valid[slot]
-                 && outcome_voq[9:5] == {CLASS_ID, slot_word[slot]} && outcome_parity == slot_parity[slot];
+      outcome_word = outcome_valid && slot_valid[slot] && outcome_voq[9:5] == {CLASS_ID, slot_word[slot]};
+      this_round = outcome_word && (outcome_parity == slot_parity[slot] ? !outcome_early : outcome_early);
+      next_round = outcome_word && outcome_parity == slot_parity[slot] && outcome_early;
+      emptied = empty_return_valid && slot_valid[slot] && empty_return_voq[9:5] == {CLASS_ID, slot_word[slot]};
       snooped_valid[slot] = slot_valid[slot];
       snooped_word[slot] = slot_word[slot];
       snooped_backlogged[slot] = slot_backlogged[slot];
       snooped_credited[slot] = slot_credited[slot];
       snooped_served[slot] = slot_served[slot];
       snooped_charged[slot] = slot_charged[slot];
+      snooped_next_served[slot] = slot_next_served[slot];
       if (hit) begin
         snooped_backlogged[slot] = (slot_backlogged[slot] & ~write_mask[31:0]) | (write_data[31:0] & write_mask[31:0]);
         snooped_credited[slot] = (slot_credited[slot] & ~write_mask[63:32]) | (write_data[63:32] & write_mask[63:32]);
       end
-      if (outcome_hit) begin
+      if (this_round) begin
         snooped_charged[slot] = slot_charged[slot] | outcome_bit;
         if (outcome_finished) begin
           snooped_served[slot] = slot_served[slot] | outcome_bit;
+          snooped_charged[slot] = slot_charged[slot] & ~outcome_bit;
         end
       end
-      if (restart[slot]) begin
-        snooped_served[slot] = '0;
-        snooped_charged[slot] = '0;
+      if (next_round) begin
+        snooped_charged[slot] = slot_charged[slot] | outcome_bit;
+        if (outcome_finished) begin
+          snooped_next_served[slot] = slot_next_served[slot] | outcome_bit;
+        end
       end
-      snooped_parity[slot] = slot_parity[slot] ^ restart[slot];
+
+      // An empty head return ends a turn that has had its quantum, also when
+      // a notification has refilled the VOQ, so that a VOQ refilled before
+      // each empty return cannot keep one turn open for ever.
+      if (emptied && |(snooped_charged[slot] & emptied_bit)) begin
+        if (|(snooped_served[slot] & emptied_bit)) begin
+          snooped_next_served[slot] = snooped_next_served[slot] | emptied_bit;
+        end else begin
+          snooped_served[slot] = snooped_served[slot] | emptied_bit;
+        end
+        snooped_charged[slot] = snooped_charged[slot] & ~emptied_bit;
+      end
+
+      // A VOQ whose turn of this round is still open when the round ends
+      // early takes the new quantum at its next visit.
+      if (advance) begin
+        snooped_charged[slot] = snooped_served[slot] & snooped_charged[slot] & ~snooped_next_served[slot];
+        snooped_served[slot] = snooped_served[slot] & snooped_next_served[slot];
+        snooped_next_served[slot] = '0;
+      end
+      snooped_parity[slot] = slot_parity[slot] ^ advance;
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       slot_valid <= '0;
-      pointer <= '0;
       for (int slot = 0; slot < SLOTS; slot++) begin
         slot_word[slot] <= '0;
         slot_backlogged[slot] <= '0;
@@ -395,7 +443,9 @@ module voq_class_engine
       for (int slot = 0; slot < SLOTS; slot++) begin
         served[slot] <= '0;
         charged[slot] <= '0;
+        next_served[slot] <= '0;
       end
+      pointer <= '0;
       parity <= '0;
     end else begin
       for (int slot = 0; slot < SLOTS - 1; slot++) begin
@@ -405,6 +455,7 @@ module voq_class_engine
         slot_credited[slot] <= retire ? snooped_credited[slot + 1] : snooped_credited[slot];
         served[slot] <= retire ? snooped_served[slot + 1] : snooped_served[slot];
         charged[slot] <= retire ? snooped_charged[slot + 1] : snooped_charged[slot];
+        next_served[slot] <= retire ? snooped_next_served[slot + 1] : snooped_next_served[slot];
         parity[slot] <= retire ? snooped_parity[slot + 1] : snooped_parity[slot];
       end
       slot_valid[SLOTS - 1] <= retire ? 1'b0 : snooped_valid[SLOTS - 1];
@@ -413,6 +464,7 @@ module voq_class_engine
       slot_credited[SLOTS - 1] <= snooped_credited[SLOTS - 1];
       served[SLOTS - 1] <= snooped_served[SLOTS - 1];
       charged[SLOTS - 1] <= snooped_charged[SLOTS - 1];
+      next_served[SLOTS - 1] <= snooped_next_served[SLOTS - 1];
       parity[SLOTS - 1] <= snooped_parity[SLOTS - 1];
 
       for (int slot = 0; slot < SLOTS; slot++) begin
@@ -427,11 +479,12 @@ module voq_class_engine
         if (land_valid && slot == int'(kept_count)) begin
           served[slot] <= '0;
           charged[slot] <= '0;
+          next_served[slot] <= '0;
           parity[slot] <= 1'b0;
         end
       end
 
-      if (retire || restart[0]) begin
+      if (retire) begin
         pointer <= (visit_won && visit_slot == INDEX_BITS'(1)) ? index[1] + 5'd1 : 5'd0;
       end else if (visit_won && visit_slot == '0) begin
         pointer <= index[0] + 5'd1;
@@ -449,11 +502,7 @@ module voq_class_engine
         last_word <= fetch_word;
       end
       visit_pending <= visit_won;
-      if (|restart) begin
-        first_slot <= first_slot + INDEX_BITS'(1) - INDEX_BITS'(retire && first_slot != '0);
-      end else if (retire && first_slot != '0) begin
-        first_slot <= first_slot - INDEX_BITS'(1);
-      end
+      first_slot <= next_first - INDEX_BITS'(retire && next_first != '0);
     end
   end
 

@@ -61,30 +61,38 @@ module voq_intake
   assign sweep_busy = core_reset || sweep_active;
 
   // CREDIT CLEAR
-  // The pending flag ignores the core reset, so a fabric reset seen during a
-  // core reset still clears every credited bit once the sweep is done.
+  // Each core cycle of fabric_reset_seen owes all 32 leaf words a clear, so
+  // the clears run round the words while the fabric reset is seen and for
+  // one full turn after it. Commands for the fabric's lost credits then stop
+  // however long the reset is held, and the FIFO stays closed for 32 clears
+  // after the handshake. The word pointer never starts again, so a train of
+  // short resets still reaches every word. A core reset restarts the owed
+  // clears after its sweep, because it may have cut one off in the lane.
+  logic [5:0] clears_owed;
   logic       clear_pending;
   logic [4:0] clear_word;
   logic       clear_request;
   logic       clear_accept;
 
   always_ff @(posedge clk) begin
-    if (fabric_reset_seen) begin
-      clear_pending <= 1'b1;
-    end else if (clear_accept && clear_word == 5'(LEAF_WORDS - 1)) begin
-      clear_pending <= 1'b0;
+    if (fabric_reset_seen || (core_reset && clear_pending)) begin
+      clears_owed <= 6'(LEAF_WORDS);
+    end else if (clear_accept) begin
+      clears_owed <= clears_owed - 6'd1;
     end
   end
 
+  assign clear_pending = clears_owed != '0;
+
   always_ff @(posedge clk) begin
-    if (core_reset || fabric_reset_seen) begin
+    if (core_reset) begin
       clear_word <= '0;
     end else if (clear_accept) begin
       clear_word <= clear_word + 5'd1;
     end
   end
 
-  assign clear_request = clear_pending && !fabric_reset_seen && !sweep_busy;
+  assign clear_request = clear_pending && !sweep_busy;
 
   // NOTIFICATION STREAM
   // The stream stays closed until the last credit clear has passed the lane.

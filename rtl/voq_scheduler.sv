@@ -128,9 +128,11 @@ module voq_scheduler
   logic [7:0]          visit_first;
   logic [7:0]          visit_alone;
   logic [7:0]          visit_parity;
+  logic [7:0]          visit_early;
   logic                prepaid_clear;
   logic                outcome_valid;
   logic                outcome_parity;
+  logic                outcome_early;
   logic                outcome_finished;
   logic                return_clear;
   logic [VOQ_BITS-1:0] return_voq;
@@ -144,6 +146,7 @@ module voq_scheduler
   logic                visit_clear;
   logic [VOQ_BITS-1:0] visit_voq;
   logic                empty_set;
+  logic                return_empty;
   logic                deferred_clear;
   logic [4:0]          deferred_word;
   logic [31:0]         deferred_mask;
@@ -219,6 +222,7 @@ module voq_scheduler
     .return_clear      (return_clear),
     .return_voq        (return_voq),
     .empty_set         (empty_set),
+    .return_empty      (return_empty),
     .deferred_clear    (deferred_clear),
     .deferred_word     (deferred_word),
     .deferred_mask     (deferred_mask),
@@ -247,6 +251,8 @@ module voq_scheduler
   logic [7:0]  fetch_request;
   logic [1:0]  fetch_word [8];
   logic [7:0]  engine_idle;
+  logic [7:0]  retire_valid;
+  logic [1:0]  retire_word [8];
   logic [7:0]  fetch_granted;
   logic [7:0]  fetch_in_flight;
   logic        eligibility_read;
@@ -277,6 +283,8 @@ module voq_scheduler
     .fetch_request     (fetch_request),
     .fetch_word        (fetch_word),
     .engine_idle       (engine_idle),
+    .retire_valid      (retire_valid),
+    .retire_word       (retire_word),
     .fetch_granted     (fetch_granted),
     .fetch_in_flight   (fetch_in_flight),
     .notify_valid      (notify_valid),
@@ -325,6 +333,10 @@ module voq_scheduler
       .fetch_granted    (fetch_granted[engine]),
       .fetch_in_flight  (fetch_in_flight[engine]),
       .idle             (engine_idle[engine]),
+      .retire_valid     (retire_valid[engine]),
+      .retire_word      (retire_word[engine]),
+      .empty_return_valid (return_empty),
+      .empty_return_voq (return_voq),
       .land_valid       (land_valid[engine]),
       .land_word        (land_word),
       .land_backlogged  (land_backlogged),
@@ -339,10 +351,12 @@ module voq_scheduler
       .visit_first      (visit_first[engine]),
       .visit_alone      (visit_alone[engine]),
       .visit_parity     (visit_parity[engine]),
+      .visit_early      (visit_early[engine]),
       .visit_won        (visit_won[engine]),
       .outcome_valid    (outcome_valid),
       .outcome_voq      (result_voq),
       .outcome_parity   (outcome_parity),
+      .outcome_early    (outcome_early),
       .outcome_finished (outcome_finished),
       .push_valid       (push_valid[engine]),
       .push_destination (push_destination),
@@ -374,6 +388,7 @@ module voq_scheduler
     .visit_first         (visit_first),
     .visit_alone         (visit_alone),
     .visit_parity        (visit_parity),
+    .visit_early         (visit_early),
     .visit_won           (visit_won),
     .config_visit        (config_visit),
     .config_voq          (config_voq),
@@ -402,6 +417,7 @@ module voq_scheduler
     .result_voq          (result_voq),
     .outcome_valid       (outcome_valid),
     .outcome_parity      (outcome_parity),
+    .outcome_early       (outcome_early),
     .outcome_finished    (outcome_finished)
   );
 

@@ -28,6 +28,7 @@ module voq_update_pipe
   output logic                   return_clear,
   output logic [VOQ_BITS-1:0]    return_voq,
   output logic                   empty_set,
+  output logic                   return_empty,
   output logic                   deferred_clear,
   output logic [4:0]             deferred_word,
   output logic [31:0]            deferred_mask,
@@ -104,6 +105,7 @@ module voq_update_pipe
   assign return_clear = hr_accept;
   assign return_voq = hr.voq;
   assign empty_set = hr_accept && hr.empty && !hr_fresh;
+  assign return_empty = hr_accept && hr.empty;
 
   // NOTIFICATION
   assign notify_valid = is_notify;

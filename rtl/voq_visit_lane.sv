@@ -14,6 +14,7 @@ module voq_visit_lane
   input  logic [7:0]              visit_first,
   input  logic [7:0]              visit_alone,
   input  logic [7:0]              visit_parity,
+  input  logic [7:0]              visit_early,
   output logic [7:0]              visit_won,
   input  logic                    config_visit,
   input  logic [VOQ_BITS-1:0]     config_voq,
@@ -52,6 +53,7 @@ module voq_visit_lane
   output logic [VOQ_BITS-1:0]     result_voq,
   output logic                    outcome_valid,
   output logic                    outcome_parity,
+  output logic                    outcome_early,
   output logic                    outcome_finished
 );
 
@@ -88,6 +90,7 @@ module voq_visit_lane
   logic                v1_first;
   logic                v1_alone;
   logic                v1_parity;
+  logic                v1_early;
   logic                notify_last_valid;
   logic [VOQ_BITS-1:0] notify_last_voq;
   logic                withdraw_last_valid;
@@ -104,6 +107,7 @@ module voq_visit_lane
       v1_first <= 1'b0;
       v1_alone <= 1'b0;
       v1_parity <= 1'b0;
+      v1_early <= 1'b0;
       notify_last_valid <= 1'b0;
       notify_last_voq <= '0;
       withdraw_last_valid <= 1'b0;
@@ -118,6 +122,7 @@ module voq_visit_lane
       v1_first <= visit_first[winner];
       v1_alone <= visit_alone[winner];
       v1_parity <= visit_parity[winner];
+      v1_early <= visit_early[winner];
       notify_last_valid <= notify_valid;
       notify_last_voq <= notify_voq;
       withdraw_last_valid <= withdraw_valid;
@@ -189,8 +194,12 @@ module voq_visit_lane
   assign send = visit && !dropped && read_head_valid && (positive || v1_prepaid);
   assign sum_limited = over ? DEFICIT_MAX[15:0] : sum[15:0];
 
+  // A zero-length packet takes the rest of the deficit, so that its send
+  // ends the turn like any other.
   always_comb begin
-    if (over) begin
+    if (read_head_length == '0) begin
+      after_send = '0;
+    end else if (over) begin
       after_send = ceiling_after_send;
     end else if (sum_after_send < DEFICIT_MIN) begin
       after_send = DEFICIT_MIN[15:0];
@@ -225,6 +234,7 @@ module voq_visit_lane
       writeback_deficit <= '0;
       v2_sent <= 1'b0;
       outcome_parity <= 1'b0;
+      outcome_early <= 1'b0;
     end else begin
       writeback_valid <= visit && !dropped;
       result_clear <= visit && !send;
@@ -232,6 +242,7 @@ module voq_visit_lane
       writeback_deficit <= new_deficit;
       v2_sent <= send;
       outcome_parity <= v1_parity;
+      outcome_early <= v1_early;
     end
   end
 

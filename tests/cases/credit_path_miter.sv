@@ -65,7 +65,7 @@ module credit_path_miter
 
   // POWER-UP
   // Registers that no reset sets power up alike in both copies: those of the synchronizer and the
-  // intake's pending credit clear. The first core edge sees the core reset, which sets the others.
+  // intake's count of owed credit clears. The first core edge sees the core reset, which sets the others.
   logic core_started = 1'b0;
   logic fabric_started = 1'b0;
 
@@ -94,7 +94,7 @@ module credit_path_miter
       assume (`ALIKE(request_sync.first_stage) && `ALIKE(request_sync.second_stage));
       assume (`ALIKE(write_pointer_sync.first_stage) && `ALIKE(write_pointer_sync.second_stage));
       assume (`ALIKE(fabric_reset_seen) && `ALIKE(read_binary) && `ALIKE(read_gray) && `ALIKE(empty));
-      assume (golden.intake.clear_pending == mutant.intake.clear_pending);
+      assume (golden.intake.clears_owed == mutant.intake.clears_owed);
     end
   end
 

@@ -62,8 +62,8 @@ module intake_credit_data_miter
   );
 
   // POWER-UP
-  // The core reset sets every register of the intake at the first edge but the pending credit clear,
-  // which powers up alike in both copies.
+  // The core reset sets every register of the intake at the first edge but the count of owed credit
+  // clears, which powers up alike in both copies.
   logic core_started = 1'b0;
 
   always_ff @(posedge clk) core_started <= 1'b1;
@@ -71,7 +71,7 @@ module intake_credit_data_miter
   always_comb begin
     if (!core_started) begin
       assume (core_reset);
-      assume (golden.intake.clear_pending == copy.intake.clear_pending);
+      assume (golden.intake.clears_owed == copy.intake.clears_owed);
     end
   end
 
