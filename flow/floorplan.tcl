@@ -24,17 +24,16 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The core holds the synthesized cells and the macros at the starting utilization, twice as wide as tall.
+# The core is the frozen outline. CORE_UTILIZATION gave it, for the RTL that was frozen first, as the
+# synthesized cells and the macros at the starting utilization, twice as wide as tall.
 set site NULL
 foreach lib [[ord::get_db] getLibs] {
     if {$site eq "NULL"} { set site [$lib findSite $PLACE_SITE] }
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_area [expr {($cell_area + $macro_area) / ($CORE_UTILIZATION / 100.0)}]
-set core_width [expr {sqrt($core_area / $CORE_ASPECT_RATIO)}]
-set rows [expr {int(round($core_width * $CORE_ASPECT_RATIO / $row_height))}]
-set sites [expr {int(round($core_width / $site_width))}]
+set rows $CORE_ROWS
+set sites $CORE_SITES
 initialize_floorplan -rows $rows -sites $sites -core_space $CORE_MARGIN -site $PLACE_SITE
 source $PLATFORM_DIR/openRoad/make_tracks.tcl
 align_tracks

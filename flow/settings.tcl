@@ -18,7 +18,11 @@ set DESIGN_NAME voq_scheduler
 set THREADS 4
 
 # FLOORPLAN
+# The outline was sized at the starting utilization of 54% when the RTL was first frozen and joined the
+# specification's limits then, so the core keeps its rows and sites and a later RTL fills it further.
 set CORE_UTILIZATION 54
+set CORE_ROWS 408
+set CORE_SITES 4076
 # Height over width: the outline is twice as long west to east as it is tall.
 set CORE_ASPECT_RATIO 0.5
 set CORE_MARGIN 2.16
@@ -118,3 +122,6 @@ set ROUTE_HOLD_SLACK_MARGIN -0.001
 # extraction and sign-off's parted at a deficit bank's write data pin (met by 1.6 ps in the flow,
 # missed by 0.4 ps at sign-off). At 5 ps it padded 1,123 scan hops between neighbouring flops.
 set ECO_HOLD_SLACK_MARGIN 3
+# The ECO repairs setup to this slack (ps) at the slow corner, for the same parting. The mended RTL's
+# layout met setup by 0.3 ps after an ECO to zero (run r41).
+set ECO_SETUP_SLACK_MARGIN 5

@@ -6,7 +6,6 @@ import sys
 from pathlib import Path
 
 ORIENTATIONS = {"R0": "N", "R180": "S", "MX": "FS", "MY": "FN", "R90": "W", "R270": "E", "MXR90": "FW", "MYR90": "FE"}
-UTILIZATION_TOLERANCE = 1.5
 ASPECT_TOLERANCE = 0.02
 
 
@@ -167,10 +166,15 @@ def check_outline(check, settings, floorplan, cells):
     top = max(row[1] for row in floorplan["rows"]) + row_height
     core = (right - left) * (top - bottom)
     utilization = 100.0 * area_of(floorplan, cells) / core
-    target = float(settings["CORE_UTILIZATION"])
-    check.note(f"core {right - left:.2f} x {top - bottom:.2f} um, utilization at the floorplan {utilization:.1f}%")
-    check.expect(abs(utilization - target) <= UTILIZATION_TOLERANCE,
-                 f"utilization at the floorplan is {utilization:.1f}%, not {target:.0f}% within {UTILIZATION_TOLERANCE}")
+    site_width = cells[floorplan["rows"][0][3]]["size"][0]
+    rows = len(floorplan["rows"])
+    sites = round((right - left) / site_width)
+    wanted_rows = int(settings["CORE_ROWS"])
+    wanted_sites = int(settings["CORE_SITES"])
+    check.note(f"core {right - left:.2f} x {top - bottom:.2f} um, {rows} rows of {sites} sites, "
+               f"utilization at the floorplan {utilization:.1f}%")
+    check.expect(rows == wanted_rows and sites == wanted_sites,
+                 f"core has {rows} rows of {sites} sites, not the frozen {wanted_rows} of {wanted_sites}")
     aspect = (top - bottom) / (right - left)
     wanted = float(settings["CORE_ASPECT_RATIO"])
     check.expect(abs(aspect - wanted) <= ASPECT_TOLERANCE * wanted,
