@@ -109,13 +109,25 @@ set core_flops [lmap flop $flops { expr {[dict get $domain $flop] eq "core_clk" 
 set fabric_flops [lmap flop $flops { expr {[dict get $domain $flop] eq "fabric_clk" ? $flop : [continue]} }]
 
 set by_height [lsort -integer -index 1 [lmap flop $core_flops { list $flop [lindex [location $flop] 1] }]]
+
+# Each chain runs through the flops west of the macro band's east edge first and then through those
+# east of it, so it crosses the eligibility macro once. A lane that ran the whole width crossed it
+# on M6, the only horizontal layer over the macro, and those hops took the last tracks there.
+set band_east 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+        set band_east [expr {max($band_east, [[$inst getBBox] xMax])}]
+    }
+}
 set chains {}
 set count [llength $by_height]
 for {set chain 0} {$chain < $SCAN_CORE_CHAINS} {incr chain} {
     set first [expr {$chain * $count / $SCAN_CORE_CHAINS}]
     set last [expr {($chain + 1) * $count / $SCAN_CORE_CHAINS - 1}]
     set band [lmap entry [lrange $by_height $first $last] { lindex $entry 0 }]
-    dict set chains $chain [serpentine $band $lane_height]
+    set west [lmap flop $band { expr {[lindex [location $flop] 0] < $band_east ? $flop : [continue]} }]
+    set east [lmap flop $band { expr {[lindex [location $flop] 0] >= $band_east ? $flop : [continue]} }]
+    dict set chains $chain [concat [serpentine $west $lane_height] [serpentine $east $lane_height]]
 }
 dict set chains $SCAN_FABRIC_CHAIN [serpentine $fabric_flops $lane_height]
 
