@@ -31,17 +31,17 @@ proc slew_violations {} {
 
 load_parasitics
 report_corners $REPORTS_DIR/5_3_eco_before.rpt
-set setup_miss [expr {[worst_scene_slack max] < 0}]
+set setup_miss [expr {[worst_scene_slack max] < $ECO_SETUP_SLACK_MARGIN}]
 set hold_miss [expr {[worst_scene_slack min] < $ECO_HOLD_SLACK_MARGIN}]
 set limit_miss [slew_violations]
-puts "eco: setup [expr {$setup_miss ? "misses" : "met"}], hold [expr {$hold_miss ? "within $ECO_HOLD_SLACK_MARGIN ps" : "met"}], $limit_miss slew or load violations"
+puts "eco: setup [expr {$setup_miss ? "within $ECO_SETUP_SLACK_MARGIN ps" : "met"}], hold [expr {$hold_miss ? "within $ECO_HOLD_SLACK_MARGIN ps" : "met"}], $limit_miss slew or load violations"
 
 # REPAIR
 # Only what misses is repaired, and the changed nets are routed again from the global routes on.
 if {$setup_miss || $hold_miss || $limit_miss} {
   global_route -start_incremental
   if {$limit_miss} { repair_design }
-  if {$setup_miss} { repair_timing -setup -setup_margin 0 }
+  if {$setup_miss} { repair_timing -setup -setup_margin $ECO_SETUP_SLACK_MARGIN }
   if {$hold_miss} { repair_timing -hold -hold_margin $ECO_HOLD_SLACK_MARGIN }
   detailed_placement
   global_route -end_incremental
