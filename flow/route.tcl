@@ -6,7 +6,7 @@ read_constraints_after_tree
 # The router keeps a reserve of each layer for detailed routing and stops removing overflow once every
 # edge over that reserve still has free tracks. The stage reads the router's final figures itself and
 # stops where an edge is short of tracks. Edges over the reserve go on to the repair and detailed
-# routing, which end with no violation at the outline's present fill (run r41).
+# routing, which end with no violation at the outline's present fill (run r40).
 set_global_routing_layer_adjustment $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER $ROUTING_LAYER_ADJUSTMENT
 set congestion $REPORTS_DIR/5_1_congestion.rpt
 file delete -force $congestion

@@ -123,5 +123,5 @@ set ROUTE_HOLD_SLACK_MARGIN -0.001
 # missed by 0.4 ps at sign-off). At 5 ps it padded 1,123 scan hops between neighbouring flops.
 set ECO_HOLD_SLACK_MARGIN 3
 # The ECO repairs setup to this slack (ps) at the slow corner, for the same parting. The mended RTL's
-# layout met setup by 0.3 ps after an ECO to zero (run r41).
+# layout met setup by 0.3 ps after an ECO to zero (run r40).
 set ECO_SETUP_SLACK_MARGIN 5
