@@ -12,8 +12,6 @@ module voq_class_engine
   // VOQ MAPS OF THIS CLASS
   input  logic [127:0]           outstanding,
   input  logic [127:0]           empty_pending,
-  input  logic [127:0]           fresh,
-  input  logic [127:0]           prepaid,
 
   // ELIGIBILITY WRITE
   input  logic                   write_valid,
@@ -46,8 +44,6 @@ module voq_class_engine
   output logic [1:0]             visit_word,
   output logic [4:0]             visit_bit,
   output logic [31:0]            visit_one_hot,
-  output logic                   visit_fresh,
-  output logic                   visit_prepaid,
   output logic                   visit_first,      // not yet charged for its turn
   output logic                   visit_alone,      // no other VOQ of the class backlogged and credited
   output logic                   visit_parity,
@@ -158,7 +154,13 @@ module voq_class_engine
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      candidates[slot] = has_current[slot] ? current[slot] : finished[slot] & ~(slot_next_served[slot] & {32{|has_early}});
+      if (has_current[slot]) begin
+        candidates[slot] = current[slot];
+      end else if (has_early[slot]) begin
+        candidates[slot] = early[slot];
+      end else begin
+        candidates[slot] = finished[slot];
+      end
       if (take_current) begin
         has_candidate[slot] = has_current[slot];
       end else if (take_early) begin
@@ -260,40 +262,54 @@ module voq_class_engine
   assign visit_bit = index[visit_slot];
   assign visit_one_hot = one_hot[visit_slot];
 
-  // The fresh and prepaid bits are looked up here from the candidate,
-  // because a lookup by VOQ number in V1 would sit in series with the
-  // deficit adder.
-  assign visit_fresh = |(fresh[32*visit_word +: 32] & visit_one_hot);
-  assign visit_prepaid = |(prepaid[32*visit_word +: 32] & visit_one_hot);
-  // A visit that begins a new round belongs to the round after it.
-  assign visit_first = forced || !(|(slot_charged[visit_slot] & visit_one_hot));
+  // Each slot's charged bit is read before the slot choice, which arrives
+  // late. A visit that begins a new round belongs to the round after it.
+  logic [SLOTS-1:0] candidate_charged;
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      candidate_charged[slot] = |(slot_charged[slot] & one_hot[slot]);
+    end
+  end
+
+  assign visit_first = forced || !candidate_charged[visit_slot];
   assign visit_parity = slot_parity[visit_slot] ^ forced;
   assign visit_early = !take_current;
 
   // OTHER VOQS OF THE CLASS
-  // A word that no slot holds counts by its summary bit, which may still be
-  // set for a word that has drained, so the answer errs towards keeping a
-  // debt.
-  logic [3:0] slot_words;
-  logic       other_in_slots;
+  // The visited VOQ is eligible itself, so it is alone when the slots hold
+  // exactly one eligible VOQ. That needs no look at the chosen candidate,
+  // which arrives late. A word that no slot holds counts by its summary bit,
+  // which may still be set for a word that has drained, so the answer errs
+  // towards keeping a debt.
+  logic [3:0]       slot_words;
+  logic [SLOTS-1:0] has_eligible;
+  logic [SLOTS-1:0] several_eligible;    // two eligible VOQs or more in the slot
+  logic             one_eligible;
 
   always_comb begin
     slot_words = '0;
-    other_in_slots = 1'b0;
     for (int slot = 0; slot < SLOTS; slot++) begin
-      logic [31:0] live;
-      live = slot_backlogged[slot] & slot_credited[slot] & ~empty_pending[32*slot_word[slot] +: 32];
-      if (INDEX_BITS'(slot) == visit_slot) begin
-        live = live & ~visit_one_hot;
-      end
+      logic [31:0] any;
+      logic [31:0] two;
       if (slot_valid[slot]) begin
         slot_words[slot_word[slot]] = 1'b1;
-        other_in_slots = other_in_slots || |live;
       end
+      any = eligible[slot];
+      two = '0;
+      for (int width = 1; width < 32; width = 2 * width) begin
+        for (int bit_index = 0; bit_index + width < 32; bit_index += 2 * width) begin
+          two[bit_index] = two[bit_index] || two[bit_index + width] || (any[bit_index] && any[bit_index + width]);
+          any[bit_index] = any[bit_index] || any[bit_index + width];
+        end
+      end
+      has_eligible[slot] = any[0];
+      several_eligible[slot] = two[0];
     end
   end
 
-  assign visit_alone = !other_in_slots && !(|(summary & ~slot_words));
+  assign one_eligible = |has_eligible && (has_eligible & (has_eligible - SLOTS'(1))) == '0 && !(|several_eligible);
+  assign visit_alone = one_eligible && !(|(summary & ~slot_words));
 
   // FREE PLACES
   // Entries and the visit in V1 both hold a place. The pop arrives late, so

@@ -123,8 +123,6 @@ module voq_scheduler
   logic [1:0]          visit_word [8];
   logic [4:0]          visit_bit [8];
   logic [31:0]         visit_one_hot [8];
-  logic [7:0]          visit_fresh;
-  logic [7:0]          visit_prepaid;
   logic [7:0]          visit_first;
   logic [7:0]          visit_alone;
   logic [7:0]          visit_parity;
@@ -320,8 +318,6 @@ module voq_scheduler
       .reset_n_pin      (core_rst_n),
       .outstanding      (outstanding[128*engine +: 128]),
       .empty_pending    (empty_pending[128*engine +: 128]),
-      .fresh            (fresh[128*engine +: 128]),
-      .prepaid          (prepaid[128*engine +: 128]),
       .write_valid      (eligibility_write),
       .write_word       (eligibility_word),
       .write_mask       (eligibility_mask),
@@ -346,8 +342,6 @@ module voq_scheduler
       .visit_word       (visit_word[engine]),
       .visit_bit        (visit_bit[engine]),
       .visit_one_hot    (visit_one_hot[engine]),
-      .visit_fresh      (visit_fresh[engine]),
-      .visit_prepaid    (visit_prepaid[engine]),
       .visit_first      (visit_first[engine]),
       .visit_alone      (visit_alone[engine]),
       .visit_parity     (visit_parity[engine]),
@@ -383,8 +377,8 @@ module voq_scheduler
     .visit_request       (visit_request),
     .visit_word          (visit_word),
     .visit_bit           (visit_bit),
-    .visit_fresh         (visit_fresh),
-    .visit_prepaid       (visit_prepaid),
+    .fresh               (fresh),
+    .prepaid             (prepaid),
     .visit_first         (visit_first),
     .visit_alone         (visit_alone),
     .visit_parity        (visit_parity),
@@ -397,8 +391,6 @@ module voq_scheduler
     .read_deficit        (read_deficit),
     .read_head_valid     (read_head_valid),
     .read_head_length    (read_head_length),
-    .notify_valid        (notify_valid),
-    .notify_voq          (notify_voq),
     .quantum_destination (quantum_destination),
     .quantum             (visit_quantum),
     .visit_clear         (visit_clear),

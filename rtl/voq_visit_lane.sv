@@ -9,8 +9,6 @@ module voq_visit_lane
   input  logic [7:0]              visit_request,
   input  logic [1:0]              visit_word [8],
   input  logic [4:0]              visit_bit [8],
-  input  logic [7:0]              visit_fresh,
-  input  logic [7:0]              visit_prepaid,
   input  logic [7:0]              visit_first,
   input  logic [7:0]              visit_alone,
   input  logic [7:0]              visit_parity,
@@ -27,8 +25,8 @@ module voq_visit_lane
   input  logic [LENGTH_BITS-1:0]  read_head_length,
 
   // V1 LOOKUPS
-  input  logic                    notify_valid,
-  input  logic [VOQ_BITS-1:0]     notify_voq,
+  input  logic [VOQS-1:0]         fresh,
+  input  logic [VOQS-1:0]         prepaid,
   output logic [6:0]              quantum_destination,
   input  logic [QUANTUM_BITS-1:0] quantum,
   output logic                    visit_clear,
@@ -85,14 +83,10 @@ module voq_visit_lane
   logic                v1_valid;
   logic                v1_config;
   logic [VOQ_BITS-1:0] v1_voq;
-  logic                v1_fresh;
-  logic                v1_prepaid;
   logic                v1_first;
   logic                v1_alone;
   logic                v1_parity;
   logic                v1_early;
-  logic                notify_last_valid;
-  logic [VOQ_BITS-1:0] notify_last_voq;
   logic                withdraw_last_valid;
   logic                withdraw_last_word;
   logic [VOQ_BITS-1:0] withdraw_last_voq;
@@ -102,14 +96,10 @@ module voq_visit_lane
       v1_valid <= 1'b0;
       v1_config <= 1'b0;
       v1_voq <= '0;
-      v1_fresh <= 1'b0;
-      v1_prepaid <= 1'b0;
       v1_first <= 1'b0;
       v1_alone <= 1'b0;
       v1_parity <= 1'b0;
       v1_early <= 1'b0;
-      notify_last_valid <= 1'b0;
-      notify_last_voq <= '0;
       withdraw_last_valid <= 1'b0;
       withdraw_last_word <= 1'b0;
       withdraw_last_voq <= '0;
@@ -117,14 +107,10 @@ module voq_visit_lane
       v1_valid <= read_valid;
       v1_config <= config_visit;
       v1_voq <= read_voq;
-      v1_fresh <= visit_fresh[winner];
-      v1_prepaid <= visit_prepaid[winner];
       v1_first <= visit_first[winner];
       v1_alone <= visit_alone[winner];
       v1_parity <= visit_parity[winner];
       v1_early <= visit_early[winner];
-      notify_last_valid <= notify_valid;
-      notify_last_voq <= notify_voq;
       withdraw_last_valid <= withdraw_valid;
       withdraw_last_word <= withdraw_word;
       withdraw_last_voq <= withdraw_voq;
@@ -149,11 +135,13 @@ module voq_visit_lane
   // V1 DEFICIT ROUND-ROBIN
   // Both sums are formed from the read deficit at once, so the send decision
   // and the subtraction do not follow each other. The quantum is added at
-  // the start of a turn only, and the flags that choose it are registered.
+  // the start of a turn only. The fresh and prepaid bits are looked up by
+  // VOQ number here, beside the bank read, which takes longer.
   localparam logic signed [17:0] DEFICIT_MAX = 18'sd32767;
   localparam logic signed [17:0] DEFICIT_MIN = -18'sd32768;
 
   logic                    visit_fresh_now;
+  logic                    v1_prepaid;
   logic signed [17:0]      stored;
   logic signed [17:0]      base;
   logic [17:0]             addend;
@@ -168,8 +156,8 @@ module voq_visit_lane
   logic [DEFICIT_BITS-1:0] new_deficit;
 
   assign quantum_destination = v1_voq[6:0];
-  // A notification in the V0 cycle sets the fresh bit after V0 read it.
-  assign visit_fresh_now = v1_fresh || (notify_last_valid && notify_last_voq == v1_voq);
+  assign visit_fresh_now = fresh[v1_voq];
+  assign v1_prepaid = prepaid[v1_voq];
   assign stored = 18'(signed'(read_deficit));
 
   // A fresh visit drops a positive deficit and keeps a debt, unless its
