@@ -44,8 +44,13 @@ module voq_find_next (
   assign upper_one_hot = lowest_one_hot(upper);
   assign any_one_hot = lowest_one_hot(bits);
 
+  // The top index bit feeds the bank read address, so it is taken from the
+  // lower halves directly rather than through the one-hot word.
+  logic [4:0] encoded;
+
   assign found = |bits;
   assign one_hot = (|upper) ? upper_one_hot : any_one_hot;
-  assign index = encode(one_hot);
+  assign encoded = encode(one_hot);
+  assign index = {(|upper) ? !(|upper[15:0]) : !(|bits[15:0]), encoded[3:0]};
 
 endmodule

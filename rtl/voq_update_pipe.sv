@@ -272,14 +272,13 @@ module voq_update_pipe
 
   assign read_address = {read_voq[9:7], read_voq[6:4]};
 
+  // Every bank reads on a visit, and V1 picks the visited bank. A read
+  // enable per bank would wait for the destination's low bits, which
+  // find-next-set gives last.
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
-    logic read_enable;
-
-    assign read_enable = read_valid && read_voq[1:0] == 2'(bank);
-
     voq_ram deficit_bank (
       .clk           (clk),
-      .read_enable   (read_enable),
+      .read_enable   (read_valid),
       .read_address  (read_address),
       .read_data     (deficit_read[bank]),
       .write_enable  (deficit_write[bank]),
@@ -290,7 +289,7 @@ module voq_update_pipe
 
     voq_ram head_bank (
       .clk           (clk),
-      .read_enable   (read_enable),
+      .read_enable   (read_valid),
       .read_address  (read_address),
       .read_data     (head_read[bank]),
       .write_enable  (head_write[bank]),
