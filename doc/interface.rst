@@ -346,19 +346,24 @@ length (0 to 16,383 bytes):
   taken from the notification or the last non-empty head return.
 - A VOQ never gets a second command before its head return is accepted.
 - Inside a class, destinations are served by deficit round-robin as the
-  specification states it (section DRR rule). A VOQ takes one turn per pass
-  of its leaf word, gets one quantum per turn and sends one packet per
-  visit while its deficit is positive. A fresh VOQ drops a positive deficit
-  and keeps a debt, and the debt is waived only when no other VOQ of its
-  class is backlogged and credited.
+  specification states it (section DRR rule). A VOQ takes one turn per round
+  of its class, gets one quantum per turn and sends one packet per visit
+  while its deficit is positive. A zero-length packet ends the turn with a
+  deficit of zero, and an empty head return ends a turn that has had its
+  quantum. A round ends when every backlogged, credited VOQ of the class has
+  finished its turn, or at once when at least one VOQ is neither outstanding
+  nor empty pending and every such VOQ has finished its turns of this round
+  and the next. A fresh
+  VOQ drops a positive deficit and keeps a debt, and the debt is waived only
+  when no other VOQ of its class is backlogged and credited.
 - The deficit after a command follows from the port traffic in these cases.
   A visit that starts from a deficit of zero or below, or of a fresh VOQ,
   adds 8 x quantum bytes, as often as needed until the sum is positive, and
-  subtracts the length sent. A visit of a VOQ that is not fresh and holds a
+  subtracts the length sent (a zero-length packet leaves zero). A visit of a VOQ that is not fresh and holds a
   positive deficit subtracts the length alone, when the VOQ is the only one
   of its class that is backlogged or outstanding, and it has met no
   withdrawal or credit clear since its last command. With other VOQs in the
-  class such a visit may also add a quantum, because the pass may have
+  class such a visit may also add a quantum, because the round may have
   ended meanwhile, and the deficit is then known only within that choice.
   Once the VOQ is empty or uncredited and the streams have settled, table 1
   returns the deficit, except in the free cases of a withdrawal or a quantum
@@ -369,7 +374,17 @@ length (0 to 16,383 bytes):
   backlogged and credited through the whole of that span. In other cases the
   choice is free.
 - Strict priority orders the classes. The grant stage picks the highest class
-  that holds a grantable entry.
+  that holds a grantable entry, so a class is passed over for a lower one
+  only while it holds none. A notification that makes a VOQ backlogged and
+  credited, while it is not outstanding, brings a command of its class to
+  the east pins within J core cycles of the edge that accepts it (Table 9
+  row J). The count leaves out cycles in which another event passes the
+  event lane ahead of it, a higher class takes the command slot, a visit or
+  a leaf fetch, a configuration packet takes one of them, or a visit of the
+  class sends nothing. A grant counts in the same way from the core edge at
+  which it passes the event lane (Table 9 row F), and a head return that
+  leaves a VOQ ready needs no leaf fetch, so it comes within the same
+  bound.
 - Idle latency is at most 8 core cycles. It counts from the edge that accepts
   a notification for an idle, credited VOQ to the edge at which its command
   is sampled at the east pins, with no other event, entry or response in the
@@ -382,9 +397,10 @@ One grant leaves per core cycle while the top backlogged class has at least
 ``LOOKAHEAD_ENTRIES`` VOQs that have each been backlogged, credited and not
 awaiting their head return for R cycles or more (Table 9 row E), and all 128
 quanta of the class, times 8 bytes, are at least the length of every packet
-that its VOQs have sent or hold. The reset quantum meets that for every
-length. Under such quanta every visit sends. With smaller quanta the rate is
-not bound.
+that its VOQs have sent or hold. A VOQ counts as credited from the last edge
+of its grant's window F (Table 9 row F), because the grant crosses the clock
+domains first. The reset quantum meets that for every length. Under such
+quanta every visit sends. With smaller quanta the rate is not bound.
 
 A VOQ can be granted again only after its head return. The specification
 derives the loop (section Throughput). A VOQ granted once is visited again at
@@ -509,8 +525,9 @@ Other meetings
    * - configuration write and read of one entry
      - in packet order, the read returns the written value
    * - two visits of one VOQ
-     - cannot happen, because the visit clears the VOQ's served bit in the
-       engine and the VOQ stays outstanding until its head return
+     - cannot happen, because the visit sets the VOQ's outstanding bit and
+       the VOQ stays outstanding until its head return, or until V2 when
+       the visit sent nothing
 
 Resets
 ------
@@ -559,17 +576,18 @@ Fabric reset alone
 ~~~~~~~~~~~~~~~~~~
 
 The fabric loses its credit state with its reset, so the block drops its own.
-The credit FIFO is flushed, and 32 credit-clear events pass the event lane,
-one per leaf word. Each clears the credited bits of its word
-and removes that word's VOQs from the lookahead entries and visits as a
-withdrawal does. The last command for a VOQ credited before the reset is
+The credit FIFO is flushed, and credit-clear events pass the event lane, one
+per leaf word, round the 32 words for as long as the core sees the reset.
+Once the reset handshake has ended, all 32 words are cleared once more. Each
+clear event clears the credited bits of its word and removes that word's
+VOQs from the lookahead entries and visits as a withdrawal does. The last command for a VOQ credited before the reset is
 sampled no later than core edge G of Table 9, counted from the first core
 edge at which ``fabric_rst_n`` is sampled low, unless a new grant for it was
 accepted after the reset.
 
 ``fab_credit_ready`` stays low during the reset and until the reset handshake
 between the two domains completes, at fabric edge C of Table 9. A credit
-accepted after the fabric reset is applied after all 32 clear events, so no
+accepted after the fabric reset is applied after the last clear event, so no
 new grant is lost.
 
 ``qm_head_ready`` stays high. ``qm_notify_ready`` falls a few core cycles
@@ -672,11 +690,15 @@ handshake runs from the fabric to the core and back.
      - last core edge at which a command for a VOQ credited before a fabric
        reset can be sampled, from the first core edge with ``fabric_rst_n``
        sampled low
-     - Not re-measured since ``qm_notify_ready`` closes during the clears.
-       The 32 clears then hold the event lane alone and end about 32 cycles
-       after the handshake, and a command follows the clear of its word by
-       one cycle at most. The fabric_reset run holds the window to 72 and
-       passes.
+     - 46. The core sees the reset by edge 8 (row A), and from the next
+       cycle the clear events pass the event lane one per cycle, with at
+       most three notifications accepted before ``qm_notify_ready`` fell
+       between them. The last of the 32 words therefore passes by cycle
+       8 + 1 + 3 + 32 = 44, and a command that passes in cycle T is on
+       ``cmd_data`` in cycle T + 1 at the latest, as for a withdrawal. The
+       clears run for as long as the reset is held, so the count does not
+       depend on its length. The fabric_reset_long run measures 14 after a
+       reset held for 4 fabric cycles and 28 after one held for 200.
    * - H
      - core edges from the accepting edge of a configuration packet to its
        response, event lane free
@@ -685,3 +707,14 @@ handshake runs from the fabric to the core and back.
    * - I
      - sweep length in core cycles
      - 64 (core_reset)
+   * - J
+     - core edges from the edge that accepts a notification for a VOQ that
+       is credited and not outstanding to the first edge at which a command
+       of its class is sampled at the east pins, not counting the cycles
+       that section Scheduling seen at the ports leaves out
+     - 10: event lane in cycle 1, up to four leaf fetches in cycles 2 to 5
+       (the leaf fetch serves the engines in class order), then V0, V1,
+       G0 and the pins in cycles 7 to 10. With the VOQ's word already held
+       the command comes at edge 6 at most. The fetch_priority run measures
+       a worst wait of 6 cycles from the edge at which the testbench counts
+       a VOQ as settled.

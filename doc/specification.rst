@@ -70,9 +70,9 @@ Units
    * - bitmap
      - eligibility macro, summary, leaf-fetch arbiter with patching
    * - class engine, eight
-     - four word slots (backlogged, credited, charged, served, pass
-       parity), round-robin pointer, one find-next-set per slot, lookahead
-       entries
+     - four word slots (backlogged, credited, charged, served, next
+       served, round parity), round-robin pointer, one find-next-set per
+       slot, lookahead entries
    * - grant stage
      - strict-priority pick over the engines' head entries, command register
    * - quantum table
@@ -140,15 +140,18 @@ own cycle, so the read path keeps its stage count. The setup script of the
 run-time platform drops ``fakeregfile_128x64`` from every view, so a netlist
 that still instantiates it fails to link.
 
-A visit reads one deficit bank and one head bank of the same index, because
-both are selected by destination[1:0]. Writes use the bit mask, so one 16-bit
-field is written without reading its neighbours, and eligibility writes never
-read first.
+A visit reads the same word of all four deficit banks and all four head
+banks, and V1 picks the bank of destination[1:0]. A read enable per bank
+would wait for those bits, which find-next-set gives last, on the path to
+the banks (run r40). Writes use the bit mask, so one 16-bit field is
+written without reading its neighbours, and eligibility writes never read
+first.
 
 The kit's model of the macro has the wrong ports, so we keep our own behind
 ``voq_ram``. A read of a word in the cycle that it is written returns X on the
 written bits. The design never uses such a read, because forwarding and leaf
-patching cover it, and the testbench fails on any X at an output.
+patching cover it for the picked bank and V1 drops the other banks' data,
+and the testbench fails on any X at an output.
 
 Update pipeline
 ---------------
@@ -191,21 +194,30 @@ V0 and written back in V2.
   empty pending clears the summary bit. A notification or a grant for the
   word in the same cycle wins, and a notification or grant accepted earlier
   is already in the fetched word through the patching.
+- The leaf-fetch arbiter gives the eligibility read port to a configuration
+  read of table 3 first and to the engines in rounds. In each round every
+  engine that asks is served once, the highest class first, and the round
+  ends when every engine still asking has been served in it. The fetch that
+  a notification makes for an idle engine is that engine's request. An
+  engine therefore waits for at most seven fetches of other engines, and
+  never for a lower class's second fetch. Plain class order would let a
+  class wait without bound behind higher classes whose fetches find nothing
+  to send, for example words whose VOQs are backlogged but not credited.
 - The visit lane takes one visit per cycle. V0 is the visit arbiter (strict
   priority over the engines with a free lookahead place), the winner's
   find-next-set from the round-robin pointer and the set of the outstanding
   bit. V0 drives the read address of the deficit and head banks. Each engine
-  looks up its candidate's fresh and prepaid bits, whether the candidate is
-  charged in this pass, and whether the class holds another backlogged and
-  credited VOQ, and the lane registers the winner's. V1 passes the bank mux,
-  reads the quantum, applies the DRR rule and writes the lookahead entry. It
-  treats the VOQ as fresh if the registered bit is set or a notification for
-  the same VOQ passed the event lane in the previous cycle. V2 writes the
-  deficit back, clears the fresh bit unless a notification set it after V0,
-  clears the prepaid bit of a visit that sent, clears the outstanding bit if
-  the visit sent nothing, and returns the turn's outcome to the engine. V1
-  takes forwarded deficits from V1 and V2 of earlier visits to the same
-  word.
+  finds whether its candidate is charged for its open turn and whether the
+  class holds another backlogged and credited VOQ, and the lane registers
+  the winner's. V1 passes the bank mux, reads the quantum, looks up the
+  VOQ's fresh and prepaid bits by its number, applies the DRR rule and
+  writes the lookahead entry. The lookups run beside the bank read, which
+  takes longer, and they see a notification that passed the event lane in
+  the V0 cycle. V1 clears the fresh bit, and a notification in the same
+  cycle wins. V2 writes the deficit back, clears the prepaid bit of a visit
+  that sent, clears the outstanding bit if the visit sent nothing, and
+  returns the turn's outcome to the engine. V1 takes forwarded deficits
+  from V1 and V2 of earlier visits to the same word.
 - The grant stage G0 picks by strict priority over the engines' head entries,
   pops the winner and loads the command register.
 
@@ -254,56 +266,73 @@ Class engines and the grant loop
 --------------------------------
 
 Each engine walks its class's 128 destinations in four leaf words of 32. Its
-round-robin pointer runs through the word in slot 0, and find-next-set picks
-the next VOQ that is backlogged, credited, not empty pending, not
-outstanding and not served in this pass. The other slots are searched from
-their first bit, and the visit goes to the lowest slot that has a candidate.
-The engine counts its entries and its visit in V1 against
+round-robin pointer runs through the word in slot 0, and the other slots
+are searched from their first bit. The visit goes to the first slot that
+has a candidate, counted from the slot after the last one visited. The
+engine counts its entries and its visit in V1 against
 ``LOOKAHEAD_ENTRIES``.
 
-A pass of a word starts when the word lands in a slot or when slot 0
-restarts in place. Each slot keeps two bits per VOQ for its pass. The charged
-bit says that the VOQ has had its quantum in this pass, and the served bit
-says that its turn in this pass is over. V2 returns each visit's outcome to
-the slot that holds the word: it sets the charged bit, and it sets the
-served bit unless the visit sent and left a positive deficit. A VOQ whose
-turn goes on is therefore offered again in the same pass once its head
-return clears the outstanding bit. The outcome arrives two cycles after V0,
-when the pass may have restarted, so each slot also keeps a pass parity that
-toggles at each restart, and an outcome whose parity no longer matches is
-dropped. The VOQ then simply starts its turn in the new pass.
+The VOQs of a class take their turns in rounds. A round holds one turn of
+every backlogged and credited VOQ of the class (section DRR rule). Each slot
+keeps three bits per VOQ:
 
-Slot 0 is retired only when it has nothing left to visit, to wait for or to
-serve in the next round: no candidate, no VOQ whose turn goes on or whose
-visit is in flight, and no VOQ held back by its served bit. A VOQ is held
-back by its served bit when it is backlogged, credited, not empty pending
-and not outstanding, and its turn in this pass is over. A class has four
-words and the engine four slots, so holding a word never keeps another word
-out. Later slots are visited in place meanwhile.
+- served, the VOQ's turn of this round is over,
+- charged, the VOQ has had its quantum for the turn that is open,
+- next served, once served, the VOQ's turn of the next round is over too.
 
-A word whose VOQs all await head returns is therefore held, and the engine
-does not fetch it again in a loop. A word whose VOQs have finished their
-turns is held too, because a refetch would start a new pass and give those
-VOQs a second turn in the round. Words of one class therefore move through
-their rounds together.
+A VOQ that is backlogged, credited, not empty pending and not outstanding is
+a candidate of this round while it is not served. A served VOQ is a
+candidate of the next round while it is not next served, and it is taken
+only when the engine has no candidate of this round. So a VOQ can run at
+most one round ahead of the others, and only in cycles that the round's own
+turns leave empty. V2 returns each visit's outcome to the slot that holds
+the word: it sets the charged bit, and when the turn is over (the visit sent
+nothing, or left a deficit of zero or below) it sets the served bit of a
+turn of this round, and clears the charged bit for the next turn, or the
+next served bit of a turn of the next round. An empty head return ends a
+turn that has had its quantum in the same way, also when a notification
+has refilled the VOQ before the return. Otherwise a VOQ that the QM refills
+before each empty return would start every visit fresh with a positive sum
+and keep one turn open for ever.
 
-When no slot has a candidate left and some VOQ is held back by its served
-bit, every slot starts its next pass in place. The charged and served bits
-are cleared, each parity toggles and slot 0's pointer is reset. This starts
-the next round when no VOQ is ready in the current one. A VOQ whose turn is
-still going on takes the new round's quantum at its next visit, on top of
-its positive deficit. Where one candidate is left in the engine, the restart
-comes with the visit of that candidate, so the next round follows without a
-gap. No refetch is needed, because the slot's copy is kept current from the
-eligibility writes and from the live outstanding and empty-pending maps.
+The round ends when no backlogged and credited VOQ of the class, outstanding
+or not, has a turn of this round open, and one that is not outstanding can
+take its next turn. The turns of the next round then become this round's:
+each served bit takes the next served bit, and the charged bit stays set
+only for a turn of the next round that is still open. Each slot also keeps
+a round parity that toggles at each new round, because an outcome arrives
+two cycles after V0. In each cycle the outcome and an empty head return are
+applied first, matched by the parity before any toggle of that cycle, and a
+new round then moves the updated bits. An outcome of the next round whose
+parity no longer matches belongs to this round, and an outcome of this round
+whose parity no longer matches is dropped. A round can only end with a
+visit of this round in flight when it ends early (below), and at most one
+round ends between a visit and its outcome.
 
-The visit goes to the first slot with a candidate, counted from a first
-slot that moves on by one at each new round. With a fixed order the VOQs of
-the last word would be visited at the end of every round, and their turns
-would be cut short by the next round each time, so their share would fall
-towards one packet a round. On the RTL that held words without the moving
-first slot, the 2:1 case of the r2_s3_quantum run gave a heavy to light byte
-ratio of 1.909 in Verilator, and the moving first slot gives 2.000.
+Waiting for the slowest turn keeps the byte shares, because a VOQ whose turn
+spans several head-return loops gets them before the others start another
+round. It would leave a cycle without a visit when at least one VOQ is
+ready and every ready VOQ has finished both its turns, while another VOQ
+waits on its head return in the middle of its turn. The round then ends at
+once, in the same cycle the visit goes to one of those VOQs and starts its
+turn of the round after the new one, and the VOQ still in its turn takes
+the new round's quantum at its next visit. So a ready VOQ is always
+visited, and the rate under the throughput clause does not depend on the
+turn lengths. The candidates take visits in turn: the visit goes to the
+first slot with a candidate counted from the slot after the last one
+visited. A VOQ whose turn has not started is therefore not held back by
+long turns in other words of its class. In its own word it can wait for
+the turns of VOQs at lower bits, unless the word is in slot 0, within the
+bound of one round.
+
+Slot 0 is retired only when no VOQ of its word is backlogged, credited and
+not empty pending. A refetch would start the word's turns again and could
+give its VOQs a second turn in the round, so a word that still has such a
+VOQ is held, whatever its turns and head returns. A class has four words and
+the engine four slots, so holding a word never keeps another word out. Later
+slots are visited in place meanwhile. No refetch is needed, because the
+slot's copy is kept current from the eligibility writes and from the live
+outstanding and empty-pending maps.
 
 The four-slot rule dates from commit 8b5e4cf. Before it, slot 0 was evicted only when
 no slot had a candidate, and a word could be fetched again while a slot
@@ -318,10 +347,12 @@ prefetch slots gave 81% of the cycles on single-packet VOQs, and three
 failed the loop test with four VOQs in four different words.
 
 The grant loop is G0's pop together with V0. A pop frees a lookahead place,
-the engine wins the visit arbiter, finds the next set bit and clears it, all
-in one cycle. The loop covers the strict-priority pick across eight classes,
-find-next-set over each slot's 32-VOQ word, the choice of slot, and the clear
-of the served bit. Its timing budget is derived under Timing budgets.
+the engine wins the visit arbiter, finds the next candidate and sets its
+outstanding bit, all in one cycle. The loop covers the strict-priority pick
+across eight classes, the choice between this round's candidates, the next
+round's and those that have finished both turns, find-next-set over each
+slot's 32-VOQ word from its pointer, the choice of slot, and the set of the
+outstanding bit. Its timing budget is derived under Timing budgets.
 
 DRR rule
 --------
@@ -331,30 +362,32 @@ The deficit is a signed 16-bit byte count that saturates at -32,768 and
 bytes. Configuration refuses 0. The reset value is 2,048 (16,384 bytes),
 which covers the longest head length of 16,383 bytes.
 
-Each VOQ takes one turn per pass of its word. A turn starts with the VOQ's
-first visit in the pass, which adds one quantum. The VOQ then sends one
-packet per visit while its deficit stays positive, and comes back after each
-head return. A VOQ sends one packet per visit because its next head length
-is unknown until the head return. A visit does the following:
+Each VOQ takes one turn per round of its class (section Class engines and
+the grant loop). A turn starts with the VOQ's first visit for it, which adds
+one quantum. The VOQ then sends one packet per visit while its deficit stays
+positive, and comes back after each head return. A VOQ sends one packet per
+visit because its next head length is unknown until the head return. A
+visit does the following:
 
 - The base is the stored deficit. If the VOQ is fresh, a positive deficit is
   dropped and a negative one is kept, as in ordinary DRR, where an emptied
   queue loses its credit but here can also owe a debt. When no other VOQ of
   the class is backlogged and credited, the debt is waived as well and the
   base is zero.
-- If the VOQ is fresh or not yet charged in this pass, the quantum in bytes
+- If the VOQ is fresh or not yet charged for its turn, the quantum in bytes
   is added to the base and the sum saturates. Otherwise the sum is the base.
 - If the VOQ is prepaid, it sends its head packet, the new deficit is the
   sum, and the prepaid bit is cleared.
 - Otherwise, if the sum is positive, the VOQ sends one packet of its head
-  length, and the new deficit is the sum less the length, saturated.
+  length, and the new deficit is the sum less the length, saturated. A
+  zero-length packet takes the whole sum, so its new deficit is zero.
 - Otherwise the new deficit is the sum, and nothing is sent.
 
 A visit that sends leaves the VOQ outstanding until its head return. If the
 new deficit is positive, the turn goes on and the VOQ is offered again in
-the same pass. Otherwise the turn is over until the next pass. A pass that
-ends while a turn goes on leaves the positive deficit in place, and the
-VOQ's first visit in the next pass adds the quantum to it.
+the same round. Otherwise the turn is over. A round that ends early while a
+turn goes on leaves the positive deficit in place, and the VOQ's next visit
+adds the new round's quantum to it.
 
 Whether another VOQ of the class is backlogged and credited is taken from
 the engine in V0. It is so when a word slot holds another VOQ whose cached
@@ -375,11 +408,17 @@ Three consequences matter:
 - A VOQ that empties after every packet still pays its debt while its class
   is contended, so equal quanta give equal shares whatever the arrival
   pattern. A withdrawal never charges a packet twice.
+- Every turn ends. A send of L bytes lowers the deficit by L, a
+  zero-length send leaves zero, and a turn starts at 32,767 or below, so a
+  turn holds at most 32,767 packets. A backlogged, credited VOQ that is not
+  outstanding is visited within the round of its class, which holds one
+  turn of each other VOQ of the class. Its wait is therefore bounded by
+  those turns and by the cycles that higher classes take.
 
 A send leaves at least 1 - 16,383 = -16,382, so the lower bound is never
-reached. The upper bound acts when a pass ends while a turn goes on and the
-next quantum lands on top of the remainder, for example with quanta above
-16,384 bytes.
+reached. The upper bound acts when a round ends early while a turn goes on
+and the next quantum lands on top of the remainder, for example with quanta
+above 16,384 bytes.
 
 Latency
 -------
@@ -529,16 +568,20 @@ A few flops have no reset:
   entries, since its pointers reset only with the fabric reset, and the core
   drains it after the sweep.
 - A fabric reset alone resets the fabric side and flushes the FIFO through
-  the handshake. The core then issues 32 credit-clear events through the
-  event lane, one per leaf word, because the fabric's credit state is lost
-  with its reset. It drains the FIFO again only after the last clear, so a
-  grant accepted after the reset is not cleared.
+  the handshake. The fabric's credit state is lost with its reset, so while
+  the core sees the reset it issues credit-clear events through the event
+  lane, one per leaf word, round the 32 words. A command for a VOQ credited
+  before the reset therefore stops however long the reset is held. Once the
+  handshake has ended, the core clears all 32 words once more from the
+  first, and it drains the FIFO only after the last of them, so a grant
+  accepted after the reset is not cleared.
 - At power-up both resets act. The sweep and the clear events together leave
   no VOQ backlogged or credited.
 
 Each ready stays low while the logic behind it is in reset or sweeping.
 ``qm_notify_ready`` also stays low from shortly after a fabric reset until
-the last clear event has passed, so the clears have the event lane alone. At
+the last clear event after it has passed, so the clears have the event lane
+alone. At
 power-up the credited half of the eligibility memory is unknown until then,
 and a leaf fetch for a notification would take in those bits.
 ``qm_head_ready`` is not closed by a fabric reset. The sweep and the clear
@@ -719,6 +762,14 @@ core is 408 rows by 4,076 sites, 220.104 x 110.160 um (24,247 um2, 54.0%). A
 margin of 2.16 um on each side makes the die 224.424 x 114.480 um. The RTL
 of commit 8b5e4cf gave a core of 199.152 x 99.630 um the same way.
 
+The outline joined the specification's limits with the RTL of commit
+bf949bc, and it stays fixed since. The mended RTL of commit 44ef15c
+synthesizes to 93,888 cells and 12,105 um2, so the same core starts at
+58.6% (run r40). Sized at 54% again, its die would be about 27,800 um2,
+past the limit of 25,700 um2, and the wider block timed worse at the clock
+tree (-51 ps against -16 ps). The flow takes the rows and sites from its
+settings, and the floorplan check holds the core to them.
+
 Each column stacks the head bank of one index over the deficit bank of the
 same index, with a gap of 8.64 um between them (8.72 um once snapped to rows).
 The columns stand in two pairs that face each other across a shared channel:
@@ -788,9 +839,18 @@ placement that followed moved the flops away from the chain order and the
 ``scan_en`` groups. Built on the final placement, the scan hops sum to
 29,361 um in place of 49,333 um, the ``scan_en`` leaf nets to 6,477 um in
 place of 12,185 um, and the port buffers stand at their pins. The first
-global route of run r37 then leaves no track over the reserve, with the
-tightest area at 98% of what detailed routing can fill, and the route stage
-stops on any track over the reserve (runs, record of runs r34 to r37).
+global route of run r37 then left no track over the reserve, with the
+tightest area at 98% of what detailed routing can fill (runs, record of runs
+r34 to r37). Each chain runs through the flops west of the macro band's
+east edge first and then through those east of it, so that it crosses the
+eligibility macro once, on M6. Lanes across the whole width made 49 scan
+hops over that macro, and now 6 do (run r40).
+
+At 58.6% the first global route of the mended RTL leaves 66 to 70 tracks
+over the reserve, with the tightest area at 109 to 110% of what detailed
+routing can fill and no edge short of tracks, and detailed routing ends
+with 0 violations (run r40). The route stage therefore stops only where an
+edge is short of tracks.
 
 .. list-table:: Pins by edge
    :header-rows: 1
@@ -1270,7 +1330,7 @@ bank, with the head field read back through the bank read port. It exists for
 control mutant 101, which no legal input at the block's pins reaches (Known
 weaknesses).
 
-A checker bound into the block (``make visit-checks``) runs with the twelve
+A checker bound into the block (``make visit-checks``) runs with the seventeen
 testbench runs and checks at every visit that the VOQ is backlogged and
 credited in the eligibility macro, is neither outstanding nor empty-pending,
 owes no head return, and reads a valid head equal to its last notified or
@@ -1287,16 +1347,6 @@ Known weaknesses
 
 These were found by runs, probes or reasoning and are not fixed:
 
-- DRR byte shares follow the quanta while each VOQ's turn fits in a round,
-  that is while the packets of its turn times the loop (R + q) stay below
-  the packets of the whole round. Rounds restart as soon as no VOQ is ready,
-  so a VOQ whose turn spans several loops in a short round gets one quantum
-  at its next visit however many rounds started meanwhile. A probe with 16
-  deep VOQs of class 4, turns of up to three packets and q of 2 to 4 gave
-  the two VOQs with the longest turns about 59% and 64% of the model's bytes
-  over 300 commands. The DRR share case of r2_s3_quantum keeps every length
-  above its quantum, as it did before the quanta moved to 8-byte units, and
-  the 2:1 case holds 128 VOQs.
 - The debt waiver reads the summary, which can stay set for a few cycles
   after a word drains, so right after the class empties a fresh VOQ may keep
   its debt and need more than one visit.
@@ -1323,9 +1373,10 @@ These were found by runs, probes or reasoning and are not fixed:
   empty-pending, and a visit sends only on a valid head, so no legal
   notification can fall between the visit that clears the fresh bit and its
   command. The two checked properties alone would not exclude that case. A
-  checker bound into the block checks the gating at every visit of all
-  twelve testbench runs against the VOQ maps and the eligibility macro
-  (``make visit-checks``, run r30), and found no exception in 74,045 visits.
+  checker bound into the block checks the gating at every visit of every
+  testbench run against the VOQ maps and the eligibility macro (``make
+  visit-checks``), and found no exception in 74,045 visits of the twelve
+  runs on the RTL of commit bf949bc (run r30).
   No proof covers any of the three premises. The mutant does change the
   update pipeline's own behaviour, which this document specifies, and the
   unit bench fails on it in both simulators (``make mutant-unit``, run r29:
