@@ -12,7 +12,7 @@ The last two columns name the testbench runs that cover each finding and
 their result as it stands. Every run passes in both simulators, and against
 the reference model's transcript replay, on the RTL of commit bf949bc with
 ``LOOKAHEAD_ENTRIES`` = 4. The random run adds random traffic on all
-streams. The bench keeps twelve runs, so the cases of the second review ride
+streams. The bench kept twelve runs then, so the cases of the second review ride
 in the runs of the first whose subject they share.
 
 .. list-table::
@@ -327,3 +327,94 @@ text, and the runs answered the others.
        10,974.6 plus 2,106.7 um2 of cells and macros. The pairs stand
        4.28 um apart after snapping, so their halos overlap by 0.04 um,
        where no cell would fit anyway.
+
+Review of the DRR rounds, the leaf-fetch order and the fabric-reset clears
+--------------------------------------------------------------------------
+
+The RTL of commit 9576b14 changed the plan's class engines, DRR rule,
+leaf-fetch arbiter and fabric-reset clears. A review that had only the
+requirements, the specification and the interface document worked cases
+through the changed sections. It found no fault in the retirement and
+refetch of a word with a visit in flight, in an outcome during a
+withdrawal or credit clear, in the DRR rule's bounds, or in grants
+accepted after a fabric reset. It reported the seven faults below, and the
+plan and the RTL of commit 44ef15c carry every fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 26 14 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - result
+   * - V1
+     - Six VOQs of one class hold one packet each, and the QM refills each
+       one before its empty head return. Every visit is fresh and leaves a
+       positive deficit, so their turns never end, the round never ends,
+       and a deep VOQ of the class that has finished its turn starves.
+     - critical
+     - An empty head return ends a turn that has had its quantum, also
+       for a refilled VOQ.
+     - zero_length, refill case
+     - passes
+   * - V2
+     - The early end of a round read as true when every VOQ is
+       outstanding, which would add a quantum to a lone VOQ mid-turn
+       against the interface's deficit rule.
+     - major
+     - The round ends early only when at least one VOQ is ready and every
+       ready VOQ has finished both turns. The RTL already required a ready
+       VOQ, and the text now says so.
+     - r7_s5_deficit
+     - passes
+   * - V3
+     - An outcome of a next-round turn and the end of a round in the same
+       cycle both write the next served bit, and the plan did not say
+       which comes first.
+     - major
+     - Outcomes and empty head returns are applied first, matched by the
+       parity before the cycle's toggle, and the new round then moves the
+       updated bits, as the RTL does.
+     - r2_s3_quantum, turn_shares
+     - passes
+   * - V4
+     - The throughput clause counted a grant from its acceptance at the
+       fabric pins, before it can reach the engines. Fetch rounds also let
+       seven lower classes' stale refetches delay the top class's leaf
+       fetches, so counted VOQs met no command for three edges.
+     - major
+     - A grant counts from the end of its window F. The leaf-fetch arbiter
+       serves the engines in class order, the notification's fetch for an
+       idle engine counted as that engine's request, and an engine that
+       drops a word with nothing eligible clears its summary bit.
+     - fetch_priority, throughput monitor in every run
+     - passes
+   * - V5
+     - The interface cited a bound J that Table 9 did not hold, and the
+       plan's 38 cycles left out the event lane and the crossing of a
+       grant.
+     - major
+     - Row J: 10 core cycles from the accepting edge of a notification,
+       with the event lane's other events and the cycles of higher classes
+       left out, and a grant counted from the event lane.
+     - fetch_priority
+     - passes, worst wait 6 cycles from the bench's settle edge
+   * - V6
+     - A train of short fabric resets, each about 25 core edges after the
+       last release, restarts the clear pass from word 0 each time, so
+       word 31 is never cleared and commands for its VOQs go on.
+     - major
+     - Each cycle of the seen reset owes all 32 words a clear, and the
+       clear pointer never starts again.
+     - fabric_reset_long, reset train
+     - passes
+   * - V7
+     - The interface said a visit clears the served bit, and the grant
+       loop's text did not name the new candidate choice.
+     - minor
+     - Both texts corrected.
+     - documents
+     - corrected
