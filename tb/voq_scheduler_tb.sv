@@ -17,12 +17,13 @@ module voq_scheduler_tb;
   localparam int LOOP_CYCLES = 6;          // visit to next visit, less q
   localparam int REVISIT_CYCLES = 5;       // R of the throughput clause
   localparam int WITHDRAW_EDGES = 8;       // withdrawal to last command, idle lanes
-  localparam int FABRIC_CLEAR_EDGES = 72;  // fabric reset to last command
+  localparam int FABRIC_CLEAR_EDGES = 46;  // fabric reset to last command, Table 9 row G
+  localparam int CLASS_COMMAND_EDGES = 10; // notification to a command of its class, Table 9 row J
   localparam int RESPONSE_LIMIT = 64;
-  localparam int SETTLE_IDLE = 16;         // idle head and credit streams before a read
+  localparam int SETTLE_IDLE = 16;         // quiet lanes between steps
+  localparam int READ_IDLE = 96;           // idle input streams before a read of settled state
   localparam int WAIVER_IDLE = 32;         // no other VOQ eligible this long before a waived notification
   localparam int OPTION_LIMIT = 16;        // deficit states kept per VOQ before it counts as unknown
-  localparam int PRIORITY_LIMIT = 16;      // settled wait in a higher class
 
   // Earliest edge, after its handshake at the pins, at which a notified VOQ, a
   // returned VOQ or a granted credit counts towards the throughput clause. They
@@ -31,6 +32,7 @@ module voq_scheduler_tb;
   localparam int RETURN_SETTLE = 3;
   localparam int CREDIT_SETTLE = 16;
   localparam int RATE_HOLD = 6;
+  localparam int PRIORITY_LIMIT = CLASS_COMMAND_EDGES - NOTIFY_SETTLE;  // row J counted from the settled edge
 
   // CLOCKS AND RESETS
   real core_period_ns = 1.176;
@@ -157,6 +159,7 @@ module voq_scheduler_tb;
   int chain_next [VOQS];          // notified with chain_depth packets by a command of this VOQ
   int chain_depth = 1;
   int chain_trigger = 0;          // packets left after that command
+  bit bank_aside = 1'b0;          // no notification beside a head return of its head bank
 
   // SCHEDULER STATE AS SEEN AT THE PORTS
   longint credit_until [VOQS];
@@ -222,6 +225,9 @@ module voq_scheduler_tb;
   // PRIORITY WATCH
   bit priority_watch = 1'b0;
   longint ready_since [VOQS];      // first edge of the current settled span, NEVER outside one
+  longint slots_at_ready [VOQS];   // slots taken above the class of the VOQ by that edge
+  longint class_commanded_at [8];
+  longint class_commands [8];
   int priority_wait_worst = 0;
 
   // FABRIC CLEAR WATCH
@@ -638,9 +644,11 @@ module voq_scheduler_tb;
       longest = priority_wait(voq / DESTINATIONS, waiting);
       if (longest > priority_wait_worst) priority_wait_worst = longest;
       if (longest > PRIORITY_LIMIT)
-        fail($sformatf("command for VOQ %0d of class %0d while VOQ %0d of class %0d has waited %0d cycles", voq,
-                       voq / DESTINATIONS, waiting, waiting / DESTINATIONS, longest));
+        fail($sformatf("command for VOQ %0d of class %0d while class %0d has waited %0d cycles since VOQ %0d settled",
+                       voq, voq / DESTINATIONS, waiting / DESTINATIONS, longest, waiting));
     end
+    class_commanded_at[voq / DESTINATIONS] = cycle;
+    class_commands[voq / DESTINATIONS]++;
     if (clear_watched[voq] && credit_until[voq] != NEVER && cycle >= fabric_low_cycle &&
         int'(cycle - fabric_low_cycle) > clear_last_edge)
       clear_last_edge = int'(cycle - fabric_low_cycle);
@@ -900,7 +908,18 @@ module voq_scheduler_tb;
            cycle - returned_at[voq] >= RETURN_SETTLE;
   endfunction
 
-  // The longest settled wait in the classes above, and the VOQ that has it.
+  // Command slots taken by responses and by the classes above a class.
+  function automatic longint slots_above(int class_index);
+    longint count;
+    count = response_count;
+    for (int upper = class_index + 1; upper < 8; upper++) count += class_commands[upper];
+    return count;
+  endfunction
+
+  // The longest wait of a class above for a command since a VOQ of it
+  // settled, and that VOQ. Row J counts from the accepting edge and leaves
+  // out the command slots of the classes above, and a command of the class
+  // after the accepting edge meets it for that VOQ.
   function automatic int priority_wait(int class_index, output int waiting);
     int longest;
     longest = 0;
@@ -908,10 +927,14 @@ module voq_scheduler_tb;
     for (int upper = class_index + 1; upper < 8; upper++)
       for (int i = 0; i < class_members[upper].size(); i++) begin
         int voq;
+        int waited;
         voq = class_members[upper][i];
-        if (ready_since[voq] != NEVER && int'(cycle - ready_since[voq]) > longest) begin
-          longest = int'(cycle - ready_since[voq]);
-          waiting = voq;
+        if (ready_since[voq] != NEVER && class_commanded_at[upper] <= ready_since[voq] - NOTIFY_SETTLE) begin
+          waited = int'(cycle - ready_since[voq] - (slots_above(upper) - slots_at_ready[voq]));
+          if (waited > longest) begin
+            longest = waited;
+            waiting = voq;
+          end
         end
       end
     return longest;
@@ -1029,7 +1052,10 @@ module voq_scheduler_tb;
       if (priority_watch)
         foreach (tracked_list[i]) begin
           if (!settled(tracked_list[i])) ready_since[tracked_list[i]] = NEVER;
-          else if (ready_since[tracked_list[i]] == NEVER) ready_since[tracked_list[i]] = cycle;
+          else if (ready_since[tracked_list[i]] == NEVER) begin
+            ready_since[tracked_list[i]] = cycle;
+            slots_at_ready[tracked_list[i]] = slots_above(tracked_list[i] / DESTINATIONS);
+          end
         end
 
       late.delete();
@@ -1112,15 +1138,6 @@ module voq_scheduler_tb;
       qm_notify_valid = 1'b0;
       qm_head_valid = 1'b0;
     end else begin
-      if (qm_notify_valid && !notify_taken) begin
-        // held until accepted
-      end else if (notify_fifo.size() != 0 && (notify_force || random_range(1, 100) > notify_gap_pct)) begin
-        qm_notify_valid = 1'b1;
-        qm_notify_data = notify_fifo[0].data;
-      end else begin
-        qm_notify_valid = 1'b0;
-      end
-
       // any head return that is due, in command order
       if (qm_head_valid && !head_taken) begin
         // held until accepted
@@ -1129,6 +1146,17 @@ module voq_scheduler_tb;
         foreach (head_list[i]) if (pick < 0 && head_list[i].due <= cycle + 1) pick = i;
         qm_head_valid = pick >= 0;
         if (pick >= 0) qm_head_data = head_list[pick].data;
+      end
+
+      if (qm_notify_valid && !notify_taken) begin
+        // held until accepted
+      end else if (notify_fifo.size() != 0 && (notify_force || random_range(1, 100) > notify_gap_pct) &&
+                   !(bank_aside && notify_fifo[0].data[31:30] == 2'b00 && qm_head_valid &&
+                     notify_fifo[0].data[1:0] == qm_head_data[1:0])) begin
+        qm_notify_valid = 1'b1;
+        qm_notify_data = notify_fifo[0].data;
+      end else begin
+        qm_notify_valid = 1'b0;
       end
     end
     notify_taken = 1'b0;
@@ -1316,6 +1344,7 @@ module voq_scheduler_tb;
   endtask
 
   task automatic check_rest();
+    wait_quiet(READ_IDLE);
     foreach (tracked_list[i]) config_read_state(tracked_list[i]);
     check_untouched();
     drain(20000);
@@ -1556,7 +1585,7 @@ module voq_scheduler_tb;
     for (int i = 0; i < case_count; i++) begin
       voq = case_voq(i);
       enqueue(voq, case_length(i));
-      wait_quiet(SETTLE_IDLE);
+      wait_quiet(READ_IDLE);
       expect_fold(voq, case_deficit(i));
       config_read_deficit(voq, case_deficit(i));
       wait_quiet(WAIVER_IDLE);
@@ -1585,15 +1614,15 @@ module voq_scheduler_tb;
     for (int class_index = 0; class_index < 8; class_index++) lookahead_order(class_index);
     for (int class_index = 0; class_index < 8; class_index++) begin
       for (int first_word = 0; first_word < 4; first_word++)
-        for (int step = 2; step <= 4; step++) word_choice(class_index, first_word, step, first_word * 3 + step - 2);
+        for (int step = 2; step <= 4; step++) fetch_after_idle(class_index, first_word, step, first_word * 3 + step - 2);
     end
     for (int class_index = 0; class_index < 8; class_index++)
       for (int first_word = 0; first_word < 4; first_word++)
-        for (int step = 1; step <= 3; step++) word_return(class_index, first_word, step, first_word * 3 + step - 1);
+        for (int step = 1; step <= 3; step++) return_past_fetches(class_index, first_word, step, first_word * 3 + step - 1);
     for (int class_index = 0; class_index < 8; class_index++) begin
-      words_after_retire(class_index, 1'b0);
-      words_after_retire(class_index, 1'b1);
-      word_alone_after_retire(class_index);
+      return_in_held_word(class_index, 1'b0);
+      return_in_held_word(class_index, 1'b1);
+      return_after_empty_word(class_index);
     end
     check_rest();
   endtask
@@ -1701,13 +1730,13 @@ module voq_scheduler_tb;
     drain(20000);
   endtask
 
-  // WORD CHOICE
-  // Word first_word is fetched alone, so it is the last word fetched. The
-  // visit of VOQ waiting then retires its word while the leaf read port serves
-  // a notification for an idle engine, which leaves the changed word of VOQ
-  // wanted and the unchanged word of waiting free together. The changed word
-  // goes first, so wanted is two cycles behind the idle latency.
-  task automatic word_choice(int class_index, int first_word, int step, int index);
+  // OWN FETCH AFTER AN IDLE ONE
+  // VOQ waiting wakes the idle engine, and its word stays in slot 0 until its
+  // empty head return, so VOQ wanted takes the engine's own fetch, one cycle
+  // behind the idle latency. In that cycle the blocker's notification makes
+  // the fetch of its idle engine, which the arbiter serves first only when
+  // the blocker's class is above, and wanted then follows a cycle later.
+  task automatic fetch_after_idle(int class_index, int first_word, int step, int index);
     int warm;
     int waiting;
     int wanted;
@@ -1731,14 +1760,14 @@ module voq_scheduler_tb;
     wait_quiet(SETTLE_IDLE);
 
     turnaround_fixed[waiting] = 30;
-    latency_due[wanted] = 8;
+    latency_due[wanted] = blocker / DESTINATIONS > class_index ? 8 : 7;
     enqueue(waiting, 200);
     enqueue(filler, 64);
     enqueue(wanted, 300);
     enqueue(blocker, 64);
     wait_quiet(SETTLE_IDLE);
     turnaround_fixed[waiting] = 0;
-    if (latency_due.size() != 0 || command_due.size() != 0) fail("word choice latency not measured");
+    if (latency_due.size() != 0 || command_due.size() != 0) fail("latency of the own fetch not measured");
 
     grant(filler);
     grant(blocker);
@@ -1746,11 +1775,12 @@ module voq_scheduler_tb;
     wait_quiet(SETTLE_IDLE);
   endtask
 
-  // UNCHANGED WORD
-  // As above without VOQ wanted, so the word of waiting is the only free word
-  // and has not changed since its fetch. It must be fetched again at once, so
-  // the head return finds the word held and waiting follows five cycles later.
-  task automatic word_return(int class_index, int first_word, int step, int index);
+  // HEAD RETURN PAST OTHER FETCHES
+  // VOQ waiting holds two packets, so its word stays in its slot through the
+  // head return while notifications for idle engines of other classes take
+  // the leaf read port. Its second packet needs no fetch and follows the
+  // head return by five cycles, as the loop allows.
+  task automatic return_past_fetches(int class_index, int first_word, int step, int index);
     int warm;
     int waiting;
     int fillers [2];
@@ -1801,19 +1831,15 @@ module voq_scheduler_tb;
     return voq_of(class_index, word * 32);
   endfunction
 
-  // WORD ORDER AFTER A RETIREMENT
-  // VOQ early wakes the idle engine in word 1, and VOQ late follows in word 0,
-  // which the engine fetches on its own request, so word 0 is the last word
-  // fetched. Both send one packet per turn, so word 1 retires three cycles
-  // after the visit of early, while table 3 reads take the leaf read port.
-  // Unchanged: word 0 retires two cycles later, both words are free and
-  // unchanged at once, and word 1 goes first because it follows word 0. Early
-  // is then commanded five cycles after its head return, as the loop allows.
-  // Changed: an uncredited VOQ marks word 3 as changed first, and the port is
-  // free again while word 0 is still held. Word 3 goes first and becomes the
-  // last word fetched, so word 0 follows it when it retires, and early is
-  // commanded two cycles later.
-  task automatic words_after_retire(int class_index, bit changed);
+  // HEAD RETURN IN A HELD WORD
+  // VOQ early wakes the idle engine in word 1 and VOQ late follows in word 0
+  // on the engine's own request. Both send one packet per turn and hold a
+  // second one, so both words stay in their slots while table 3 reads take
+  // the leaf read port, and in the marked case an uncredited VOQ marks word 3
+  // as well. Early needs no fetch after its head return, and with the turns
+  // of both VOQs over, its visit starts the next round five cycles after the
+  // return, as the loop allows.
+  task automatic return_in_held_word(int class_index, bit marked);
     int early;
     int late;
     int marker;
@@ -1831,12 +1857,12 @@ module voq_scheduler_tb;
     wait_credits();
     wait_quiet(WAIVER_IDLE);
 
-    turnaround_fixed[early] = changed ? 1 : 2;
+    turnaround_fixed[early] = marked ? 1 : 2;
     turnaround_fixed[late] = 20;
-    return_due[early] = changed ? 7 : 5;
+    return_due[early] = 5;
     repeat (2) enqueue(early, length);
     repeat (2) enqueue(late, length);
-    if (changed) begin
+    if (marked) begin
       wait_cycles(4);
       enqueue(marker, 64);
       notify_fifo.push_back(eligibility_read_item(reader, 1'b0));
@@ -1846,9 +1872,9 @@ module voq_scheduler_tb;
     end
     wait_quiet(SETTLE_IDLE);
     if (return_due.size() != 0 || command_due.size() != 0)
-      fail($sformatf("class %0d: word order after a retirement not measured", class_index));
+      fail($sformatf("class %0d: head return in a held word not measured", class_index));
 
-    if (changed) begin
+    if (marked) begin
       grant(marker);
       wait_credits();
     end
@@ -1860,15 +1886,13 @@ module voq_scheduler_tb;
     wait_quiet(SETTLE_IDLE);
   endtask
 
-  // RETIRED WORD FETCHED AGAIN AT ONCE
+  // HEAD RETURN AFTER AN EMPTY WORD
   // An uncredited VOQ wakes the idle engine in word 0, which lands empty and
-  // retires, and VOQ single follows in word 2 on the engine's own request, so
-  // word 2 is the last word fetched. Single sends one packet per turn, so its
-  // word retires three cycles after its visit as the only free word. It must
-  // be fetched again in that cycle, because a table 3 read takes the leaf read
-  // port in the next one, and single is commanded five cycles after its head
-  // return.
-  task automatic word_alone_after_retire(int class_index);
+  // retires, and VOQ single follows in word 2 on the engine's own request.
+  // Single sends one packet per turn and holds a second one, so its word
+  // stays in its slot while a table 3 read takes the leaf read port, and
+  // single is commanded five cycles after its head return.
+  task automatic return_after_empty_word(int class_index);
     int waker;
     int single;
     int reader;
@@ -1890,7 +1914,7 @@ module voq_scheduler_tb;
     notify_fifo.push_back(eligibility_read_item(reader, 1'b0));
     wait_quiet(SETTLE_IDLE);
     if (return_due.size() != 0 || command_due.size() != 0)
-      fail($sformatf("class %0d: word fetched again after a retirement not measured", class_index));
+      fail($sformatf("class %0d: head return after an empty word not measured", class_index));
 
     grant(waker);
     wait_credits();
@@ -1928,6 +1952,7 @@ module voq_scheduler_tb;
     wait_ready();
     wait_credits();
     drain(4000);
+    wait_quiet(READ_IDLE);
     foreach (tracked_list[i]) config_read_state(tracked_list[i]);
     drain(4000);
 
@@ -2005,7 +2030,7 @@ module voq_scheduler_tb;
     wait_ready();
     wait_clear();
     wait_credits();
-    wait_quiet(SETTLE_IDLE);
+    wait_quiet(READ_IDLE);
     foreach (voqs[i]) notify_fifo.push_back(eligibility_read_item(voqs[i]));
     foreach (voqs[i]) enqueue(voqs[i], 200);
     since = cycle;
@@ -2035,6 +2060,7 @@ module voq_scheduler_tb;
       turnaround_fixed[voq] = 6;
       single_voq(voq, 3, offset, 64, 2000);
       drain(2000);
+      wait_quiet(READ_IDLE);
       config_read_state(voq);
       drain(2000);
     end
@@ -2070,6 +2096,7 @@ module voq_scheduler_tb;
     for (int i = 0; i < case_count; i++)
       for (int k = 0; k < case_number(i); k++) enqueue(case_voq(i), case_length(i));
     drain(60000);
+    wait_quiet(READ_IDLE);
     for (int i = 0; i < case_count; i++) begin
       voq = case_voq(i);
       expect_fold(voq, case_deficit(i));
@@ -2110,17 +2137,21 @@ module voq_scheduler_tb;
     check_rest();
   endtask
 
-  // PASS PARITY WHEN A WORD MOVES DOWN A SLOT
+  // ROUND PARITY OF LATE OUTCOMES
   // VOQ 0 of the list sits in word 0 and has one packet a round, with a head
-  // return that is later every round. Its word leaves and rejoins the slots,
-  // so words 1 to 3 move down a slot between a visit and its outcome. The
-  // deep VOQs have a quantum equal to their length, so each turn is one
-  // packet. The first 24 commands are held to the order that the RTL gives,
-  // which a stale pass parity changes from the 22nd command on.
+  // return that is later every round. The deep VOQs of words 1 to 3 have a
+  // quantum equal to their length, so each turn is one packet, and they
+  // finish both their turns while VOQ 0 waits. Rounds therefore end early,
+  // and some outcomes arrive after the round parity has moved. Every command
+  // of the case is held to the order that the specification's rules give,
+  // which a stale parity changes from the 41st command on. VOQ 0 sits in head
+  // bank 0, apart from the others, because the side that wins a bank clash
+  // between its notification and their head returns depends on every clash
+  // since the core reset.
   task automatic parity_across_words(int class_index);
     int voqs [$];
     int pattern [$];
-    voqs = '{voq_of(class_index, 5), voq_of(class_index, 41), voq_of(class_index, 73), voq_of(class_index, 110)};
+    voqs = '{voq_of(class_index, 4), voq_of(class_index, 41), voq_of(class_index, 73), voq_of(class_index, 110)};
     foreach (voqs[i]) grant(voqs[i]);
     set_quantum(voqs[0] % DESTINATIONS, QUANTUM_RESET);
     for (int i = 1; i < 4; i++) set_quantum(voqs[i] % DESTINATIONS, 64);
@@ -2130,7 +2161,8 @@ module voq_scheduler_tb;
     turnaround_fixed[voqs[1]] = 3;
     turnaround_fixed[voqs[2]] = 3;
     turnaround_fixed[voqs[3]] = 5;
-    pattern = '{0, 1, 2, 3, 1, 2, 3, 1, 0, 2, 3, 1, 2, 3, 2, 1, 0, 3, 2, 1, 3, 1, 2, 3};
+    pattern = '{0, 1, 2, 3, 1, 2, 3, 1, 2, 0, 3, 1, 2, 3, 1, 2, 0, 3, 1, 2, 1, 3, 2, 1, 2, 3, 0, 1, 2, 3, 1,
+                2, 3, 1, 2, 0, 1, 3, 2, 1, 2, 3, 1, 2, 3, 0, 1, 2, 3, 1, 2, 1, 3, 2, 1, 3, 2, 1, 2, 3, 1, 3};
     order_class = class_index;
     foreach (pattern[i]) order_expected.push_back(voqs[pattern[i]]);
     for (int round = 0; round < 6; round++) begin
@@ -2486,6 +2518,7 @@ module voq_scheduler_tb;
     // every class against a full credit pattern, class 0 last so that its
     // untouched VOQs can be read first
     for (int c = 7; c >= 1; c--) credit_pattern(c);
+    wait_quiet(READ_IDLE);
     check_untouched();
     drain(4000);
     credit_pattern(0);
@@ -3022,10 +3055,17 @@ module voq_scheduler_tb;
   endtask
 
   // RUN: S4, FOUR VOQS IN FOUR LEAF WORDS
-  // Each word holds one chain of two-packet VOQs from destination 0, 32, 64
-  // or 96. The first command of a VOQ notifies its neighbour, so every word
-  // keeps a VOQ that is backlogged, credited and not awaiting its head return
-  // while the one before it waits for its return and sends its second packet.
+  // Each word holds two chains of two-packet VOQs, on its even and its odd
+  // destinations, and the first command of a VOQ notifies the next VOQ of
+  // its chain. A chain comes back to a VOQ once a round, and while the last
+  // turns of a round end, the VOQs that have had theirs can only take turns
+  // of the next round, so a single chain per word left two or three settled
+  // VOQs in the class at each new round.
+  //
+  // The queue manager holds a notification back for a cycle where it would
+  // meet a head return of the same head bank. At one grant per cycle a head
+  // return that loses the clash is never made up, and the turnaround then
+  // grows until the chains run dry.
   task automatic run_words();
     real rate;
     longint held;
@@ -3033,13 +3073,15 @@ module voq_scheduler_tb;
     chain_trigger = 1;
     for (int d = 0; d < DESTINATIONS; d++) begin
       grant(voq_of(7, d));
-      chain_next[voq_of(7, d)] = voq_of(7, d / 32 * 32 + (d + 1) % 32);
+      chain_next[voq_of(7, d)] = voq_of(7, d / 32 * 32 + (d + 2) % 32);
       length_low[voq_of(7, d)] = 64;
       length_high[voq_of(7, d)] = 1500;
     end
     wait_credits();
+    bank_aside = 1'b1;
     for (int word = 0; word < 4; word++)
-      repeat (chain_depth) enqueue(voq_of(7, word * 32), random_range(64, 1500));
+      for (int chain = 0; chain < 2; chain++)
+        repeat (chain_depth) enqueue(voq_of(7, word * 32 + chain), random_range(64, 1500));
     wait_cycles(100);
 
     held = condition_cycles;
@@ -3049,6 +3091,7 @@ module voq_scheduler_tb;
     if (condition_cycles - held < 2900)
       fail($sformatf("throughput clause held on %0d edges of the window only", condition_cycles - held));
     for (int d = 0; d < DESTINATIONS; d++) chain_next[voq_of(7, d)] = -1;
+    bank_aside = 1'b0;
     drain(20000);
     check_rest();
   endtask
@@ -3107,7 +3150,7 @@ module voq_scheduler_tb;
     wait_quiet(WAIVER_IDLE);
     measured = latency_measured;
     enqueue(first, case_length(last));
-    wait_quiet(SETTLE_IDLE);
+    wait_quiet(READ_IDLE);
     if (latency_measured != measured + 1) fail($sformatf("notification of VOQ %0d not taken as idle", first));
     else $display("FIGURE debt_waiver_latency_cycles %0d", latency_last);
     expect_fold(first, case_deficit(last));
@@ -3167,6 +3210,7 @@ module voq_scheduler_tb;
     wait_credits();
     stop_refills();
     drain(20000);
+    wait_quiet(READ_IDLE);
     expect_fold(voq, case_deficit(case_count - 1));
     config_read_deficit_word(voq, 24'(case_value(case_count - 1)));
     wait_quiet(SETTLE_IDLE);
@@ -3220,6 +3264,68 @@ module voq_scheduler_tb;
         fail($sformatf("last command on a credit from before the %s fabric reset at edge %0d, limit %0d", names[r],
                        clear_last_edge, FABRIC_CLEAR_EDGES));
     end
+    stop_refills();
+    drain(20000);
+    check_rest();
+    fabric_reset_train();
+  endtask
+
+  // TRAIN OF SHORT FABRIC RESETS
+  // Deep VOQs of class 7 sit in the last leaf word and deep VOQs of class 0
+  // in the first. Eight resets of 4 fabric cycles follow each other, each
+  // about 25 core edges after the last release, so every full pass of clears
+  // after a release is cut off by the next reset. The clear pointer goes on
+  // round the words, so both words are still cleared after the first reset.
+  // Each reset of the train moves the bench's own credit window out, so the
+  // case holds the commands to 46 edges from the first reset by itself. No
+  // grant is sent until the train is over.
+  task automatic fabric_reset_train();
+    int voqs [$];
+    int limit;
+    int latest;
+    int edge_count;
+    longint first_low;
+    longint start;
+    limit = 46;
+    turnaround_low = 1;
+    turnaround_high = 4;
+    for (int k = 0; k < 7; k++) begin
+      voqs.push_back(voq_of(7, 96 + 5 * k));
+      voqs.push_back(voq_of(0, 5 * k));
+    end
+    foreach (voqs[i]) grant(voqs[i]);
+    wait_credits();
+    foreach (voqs[i]) deep_voq(voqs[i], 4, 100000, 64, 64);
+    wait_cycles(200);
+    foreach (voqs[i])
+      if (commands_sent[voqs[i]] == 0) fail($sformatf("VOQ %0d got no command before the reset train", voqs[i]));
+
+    // eight resets
+    first_low = 0;
+    for (int r = 0; r < 8; r++) begin
+      if (r != 0) wait_cycles(22);
+      fabric_reset_assert();
+      if (r == 0) first_low = fabric_low_cycle;
+      repeat (3) @(posedge fabric_clk);
+      fabric_reset_release(-1);
+    end
+    wait_ready();
+
+    // last command on the credits lost in the first reset
+    latest = -1;
+    foreach (voqs[i]) begin
+      edge_count = int'(commanded_at[voqs[i]] - first_low);
+      if (edge_count > latest) latest = edge_count;
+      if (edge_count > limit)
+        fail($sformatf("command for VOQ %0d at edge %0d after the first reset of the train, limit %0d", voqs[i],
+                       edge_count, limit));
+    end
+    $display("FIGURE fabric_train_last_edge %0d", latest);
+
+    // served again once granted
+    start = cycle;
+    foreach (voqs[i]) grant(voqs[i]);
+    foreach (voqs[i]) wait_until_served(voqs[i], start, 2000);
     stop_refills();
     drain(20000);
     check_rest();
@@ -3454,6 +3560,105 @@ module voq_scheduler_tb;
     drain(20000);
     foreach (voqs[i]) turnaround_fixed[voqs[i]] = 0;
     check_rest();
+    refill_before_empty_return();
+  endtask
+
+  // VOQS REFILLED AHEAD OF THEIR EMPTY HEAD RETURNS
+  // Each VOQ of the list holds one packet at a time. After each command the
+  // queue manager notifies it again, and holds back that command's head
+  // return, which is then empty, until the notification has been taken.
+  int refilled_voqs [$];
+  bit refill_ahead_on = 1'b0;
+
+  task automatic refill_ahead();
+    bit held [$];
+    bit waiting;
+    int voq;
+    foreach (refilled_voqs[i]) held.push_back(1'b0);
+    waiting = 1'b0;
+    while (refill_ahead_on || waiting) begin
+      waiting = 1'b0;
+      foreach (refilled_voqs[i]) begin
+        voq = refilled_voqs[i];
+        if (refill_ahead_on && commanded_at[voq] == cycle) begin
+          enqueue(voq, 1000);
+          foreach (head_list[k]) if (head_list[k].data[9:0] == 10'(voq)) head_list[k].due = NEVER;
+          held[i] = 1'b1;
+        end else if (held[i] && announced[voq]) begin
+          foreach (head_list[k]) if (head_list[k].data[9:0] == 10'(voq)) head_list[k].due = cycle + 1;
+          held[i] = 1'b0;
+        end
+        waiting |= held[i];
+      end
+      wait_cycles(1);
+    end
+  endtask
+
+  // TURNS ENDED BY A REFILLED EMPTY HEAD RETURN
+  // Six VOQs of class 3 are refilled ahead of each empty head return and a
+  // seventh is deep, all with 1,000-byte packets and the reset quantum of
+  // 16,384 bytes. A refilled VOQ sends one packet per turn, because its
+  // visit is fresh and the empty head return then ends the turn. The deep
+  // VOQ would send 16 or 17 packets per turn, but the refilled VOQs finish
+  // their turns of this round and the next while it waits on its head
+  // returns. The round then ends early and the deep VOQ takes a new quantum
+  // in the middle of its turn, so the DRR rule leaves the byte shares to the
+  // loop timing. Only the starvation of the deep VOQ is checked. Note that
+  // the early end also serves the deep VOQ in every visit that the refilled
+  // VOQs leave free, and their head-return loops always leave some, so a
+  // lost turn end at the empty head return starves it only when the early
+  // end is lost too.
+  task automatic refill_before_empty_return();
+    int deep;
+    int window;
+    int fewest;
+    int counted;
+    longint start_bytes [$];
+    longint deep_start;
+    longint refilled_total;
+    refilled_voqs = '{voq_of(3, 2), voq_of(3, 21), voq_of(3, 40), voq_of(3, 59), voq_of(3, 78), voq_of(3, 97)};
+    deep = voq_of(3, 116);
+    window = 400;
+    foreach (refilled_voqs[i]) begin
+      grant(refilled_voqs[i]);
+      turnaround_fixed[refilled_voqs[i]] = 1;
+    end
+    grant(deep);
+    turnaround_fixed[deep] = 1;
+    wait_credits();
+
+    refill_ahead_on = 1'b1;
+    fork
+      refill_ahead();
+    join_none
+    foreach (refilled_voqs[i]) enqueue(refilled_voqs[i], 1000);
+    deep_voq(deep, 4, 100000, 1000, 1000);
+    wait_cycles(200);
+
+    // the deep VOQ in every window
+    foreach (refilled_voqs[i]) start_bytes.push_back(bytes_sent[refilled_voqs[i]]);
+    deep_start = bytes_sent[deep];
+    fewest = window;
+    for (int w = 0; w < 15; w++) begin
+      counted = commands_sent[deep];
+      wait_cycles(window);
+      if (commands_sent[deep] - counted < fewest) fewest = commands_sent[deep] - counted;
+      if (commands_sent[deep] == counted)
+        fail($sformatf("deep VOQ %0d got no command in cycles %0d to %0d beside VOQs refilled ahead of their returns",
+                       deep, w * window, (w + 1) * window));
+    end
+    refilled_total = 0;
+    foreach (refilled_voqs[i]) refilled_total += bytes_sent[refilled_voqs[i]] - start_bytes[i];
+    $display("FIGURE refilled_deep_fewest_commands %0d", fewest);
+    $display("FIGURE refilled_deep_bytes %0d", bytes_sent[deep] - deep_start);
+    $display("FIGURE refilled_mean_bytes %0d", refilled_total / refilled_voqs.size());
+
+    refill_ahead_on = 1'b0;
+    stop_refills();
+    drain(20000);
+    foreach (refilled_voqs[i]) turnaround_fixed[refilled_voqs[i]] = 0;
+    turnaround_fixed[deep] = 0;
+    check_rest();
   endtask
 
   // MAIN
@@ -3489,6 +3694,7 @@ module voq_scheduler_tb;
       commands_sent[voq] = 0;
       tracked[voq] = 1'b0;
       ready_since[voq] = NEVER;
+      slots_at_ready[voq] = 0;
       clear_watched[voq] = 1'b0;
     end
     for (int d = 0; d < DESTINATIONS; d++) begin
@@ -3496,6 +3702,7 @@ module voq_scheduler_tb;
       quantum_pending[d] = 0;
       quantum_written_at[d] = -1000;
     end
+    foreach (class_commanded_at[k]) class_commanded_at[k] = -1000;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("lookahead=%d", lookahead_entries));
     if ($value$plusargs("seed=%d", seed)) random_state = 32'h1234_5678 ^ (seed * 32'h9e37_79b9);
