@@ -678,7 +678,7 @@ handshake runs from the fabric to the core and back.
    * - E
      - R, core cycles from a VOQ's visit to its next visit, less the QM
        turnaround q
-     - 5 (r5_s4_loop, 66.4% at q = 1 and 49.9% at q = 3)
+     - 5 (r5_s4_loop, 66.7% at q = 1 and 49.9% at q = 3)
    * - F
      - last core edge at which a command for a withdrawn VOQ can be sampled,
        from the first core edge after the accepting fabric edge

@@ -191,18 +191,19 @@ V0 and written back in V2.
   cycle is overlaid on the landing word and snooped into the slot that
   holds that word. The outstanding and empty-pending bits are taken straight
   from the maps. A fetch that finds nothing backlogged, credited and not
-  empty pending clears the summary bit. A notification or a grant for the
-  word in the same cycle wins, and a notification or grant accepted earlier
-  is already in the fetched word through the patching.
+  empty pending clears the summary bit, and so does an engine that retires
+  its word from slot 0 for the same reason, so that a stale bit costs no
+  fetch. A notification or a grant for the word in the same cycle wins, and
+  a notification or grant accepted earlier is already in the fetched word
+  through the patching.
 - The leaf-fetch arbiter gives the eligibility read port to a configuration
-  read of table 3 first and to the engines in rounds. In each round every
-  engine that asks is served once, the highest class first, and the round
-  ends when every engine still asking has been served in it. The fetch that
-  a notification makes for an idle engine is that engine's request. An
-  engine therefore waits for at most seven fetches of other engines, and
-  never for a lower class's second fetch. Plain class order would let a
-  class wait without bound behind higher classes whose fetches find nothing
-  to send, for example words whose VOQs are backlogged but not credited.
+  read of table 3 first and then to the engines in class order, the highest
+  first, as the grant stage does. The fetch that a notification makes for
+  an idle engine is that engine's request, so it never overtakes a higher
+  class. A class therefore waits only for higher classes' fetches and for
+  configuration reads, which Table 9 row J of the interface leaves out of
+  its bound. Serving the engines in rounds was tried and dropped, because a
+  round let lower classes' fetches delay the top class's words.
 - The visit lane takes one visit per cycle. V0 is the visit arbiter (strict
   priority over the engines with a free lookahead place), the winner's
   find-next-set from the round-robin pointer and the set of the outstanding
@@ -503,14 +504,16 @@ Four deep VOQs alone in a class with q = 1 give 4/6 of the cycles, and a
 steady grant per cycle needs at least 5 + q such VOQs in the class. With one dequeue
 outstanding per VOQ no design can do better, because the next head length is
 known only after the head return. The workload run holds the top class at the
-clause's condition. The r5_s4_loop run measures 66.4% at q = 1 and 49.9% at
-q = 3, as N / (R + q) predicts for N = 4.
+clause's condition. The r5_s4_loop run measures 66.7% at q = 1 and 49.9% at
+q = 3, as N / (R + q) predicts for N = 4, and the round_rate run 66.7% at
+q = 1 for every length from 100 to 16,383 bytes.
 
 On single-packet VOQs every cycle in which the clause's condition has held
 for six cycles must carry a command, and the rate over the window is
-printed. The r4_rates run measures 77.0% on the RTL of commit bf949bc,
-against 80.8% on commit 8b5e4cf. The difference is in cycles where fewer
-than four such VOQs were settled at the ports.
+printed. The r4_rates run measures 77.3% on the RTL of commit e2378f6,
+against 77.0% on commit bf949bc and 80.8% on commit 8b5e4cf. The
+differences lie in cycles where fewer than four such VOQs were settled at
+the ports.
 
 Clocks and modes
 ----------------
@@ -718,21 +721,27 @@ four slots per engine, the served bits of the fourth slot and the prepaid
 map add about 2,300 flops, and their outcome, restart and shift logic and
 the debt waiver's test add the rest.
 
-The planned size of 48,000 instances is corrected to about 84,000. The
+The mended RTL of commit e2378f6 synthesizes to 94,375 cells with 12,422
+registers (run r40). The next-served bits of four slots per engine add
+1,024 flops, and the choice between this round's candidates, the next
+round's and those that have finished both turns, with the round's end and
+the empty head return's end of a turn, adds most of the other 9,300 cells.
+
+The planned size of 48,000 instances is corrected to about 94,000. The
 rough count missed four things:
 
 - The four word slots per engine add about 1,000 flops and their logic.
   They are needed for the full rate on sparse leaf words and for the rate
   on single-packet VOQs. Holding each word in one slot and restarting a
   pass in place adds about 5,500 cells more.
-- The DRR turns need pass state per slot and the prepaid map, about 2,300
+- The DRR turns need round state per slot and the prepaid map, about 3,300
   flops and their logic.
 - Registers are kept by name and polarity for sign-off.
 - The scan-compatible flops of the kit have only a QN output, which puts
   about 8,000 inverters behind them.
 
 The specification's limits set 64,000 cells, and the locked ceiling is 1.5
-times that, 96,000. The count of 84,054 is above the setting and within the
+times that, 96,000. The count of 94,375 is above the setting and within the
 ceiling.
 
 Floorplan
@@ -1274,10 +1283,10 @@ grant-rate figure comes from the workload alone.
        window
    * - latency
      - idle latency over lengths up to 16,383 and quanta down to 1; then, in
-       every class, the word fetched after a retirement: a changed word goes
-       ahead of an unchanged one, an unchanged word follows the last word
-       fetched, and a retiring word is fetched again when it is alone, each
-       bound to the exact edge of the next command
+       every class, a busy engine's own fetch behind an idle engine's fetch
+       of another class (7 cycles, 8 when that class is higher) and a head
+       return in a held word (5 cycles), each bound to the exact edge of the
+       next command
    * - core_reset
      - core reset alone in mid-traffic, credited state kept, transfer in the
        first cycle after the reset
@@ -1293,15 +1302,17 @@ grant-rate figure comes from the workload alone.
        against the model; then 128 VOQs at 2:1 quanta, whose byte ratio and
        one grant per cycle are bound, and the reset quantum at 1,500 bytes;
        then a visit that starts a new round while an outcome of the old one
-       is in flight, and two candidates whose order must survive a
-       retirement of word 0 within one round
+       is in flight, 62 commands in an order worked out from the rounds,
+       next-round turns and slot order, and two candidates whose order must
+       survive a retirement of word 0 within one round
    * - r4_rates
      - single-packet VOQs, bound wherever the clause's condition holds, and a
        credit burst at the full fabric rate, which must keep one grant per
        cycle
    * - r5_s4_loop
-     - four VOQs in four leaf words, each replaced by a neighbour as it is
-       served, at one grant per cycle; then exactly ``LOOKAHEAD_ENTRIES``
+     - two chains of VOQs in each of four leaf words, each VOQ replaced by a
+       neighbour as it is served, at one grant per cycle; then exactly
+       ``LOOKAHEAD_ENTRIES``
        deep VOQs in the only backlogged class at a fixed q, rate against the
        loop's prediction
    * - r6_r9_s2_s6_withdraw
@@ -1321,6 +1332,25 @@ grant-rate figure comes from the workload alone.
    * - random
      - random notifications, head returns, grants, withdrawals, quantum
        writes and reads on 48 VOQs, QM turnaround 1 to 8
+   * - fabric_reset_long
+     - deep VOQs through fabric resets held 4 and 200 fabric cycles and a
+       train of eight short resets, no command on a lost credit after edge
+       G, and service after a new grant
+   * - fetch_priority
+     - every VOQ notified twice in random order, then one word of class 1
+       beside busy classes with grants and withdrawals; a class waits no
+       longer than row J allows for a command while lower classes are served
+   * - round_rate
+     - four deep VOQs at q = 1 at five lengths, 4/6 of the cycles at each;
+       then 10 to 30 VOQs of one class with random traffic under the clause
+   * - turn_shares
+     - 16 deep VOQs of one word with 512- and 1,536-byte packets and equal
+       quanta, equal bytes within 5%
+   * - zero_length
+     - six VOQs with zero-length packets beside three with 100-byte packets,
+       every VOQ served in every window of 2,000 cycles; then six VOQs
+       refilled ahead of each empty head return beside a deep VOQ, which
+       is served throughout with the same bytes
 
 A unit bench drives the update pipeline alone at its own ports
 (``make unit-bench``, both simulators, part of CI). It checks the head-return
@@ -1339,7 +1369,7 @@ returned length.
 Our own scripts add a scan shift simulation through every chain, a short
 four-state simulation in which no control output is unknown after reset, and
 a flat timing run. Every testbench run passes in both simulators on the RTL
-of commit bf949bc with ``LOOKAHEAD_ENTRIES`` = 4. Figures in this document
+of commit e2378f6 with ``LOOKAHEAD_ENTRIES`` = 4. Figures in this document
 that name no run, testbench run or commit are plan values or estimates.
 
 Known weaknesses
@@ -1433,9 +1463,17 @@ These were found by runs, probes or reasoning and are not fixed:
   reset (proved over the intake, run r21). That the block never takes such
   an entry rests on this reasoning; the proof over the whole credit path had
   no answer (run r21).
-- The class 4 order case of r2_s3_quantum compares 24 commands with the
-  order that the RTL of commit bf949bc gave, not with one derived from the
-  model, so it guards against change rather than proving the order.
+- The class 4 order case of r2_s3_quantum checks 62 commands against an
+  order worked out from the documents' rules with a cycle model that the
+  repository does not keep, and its first VOQ was moved off the others'
+  head bank, because the documents leave the winner of a bank clash to the
+  history since the core reset.
+- The latency run no longer reaches the word chosen after a retirement,
+  because words are now held while they have an eligible VOQ, so the
+  order of changed and unchanged words in a fetch is not tested.
+- The fetch_priority run cannot see the cycles that row J leaves out
+  (higher classes' leaf fetches, events ahead on the event lane), so its
+  check is stricter than the bound, and it passes.
 - In classes with several VOQs the bench checks the deficit only where the
   interface fixes it, and masks it where the turn structure leaves it open.
 

@@ -419,3 +419,25 @@ figure was not taken.
      - 0
      - 84,045, 25,692 um2 die
      - r38_release_1_3.rst
+   * - r39
+     - 9576b14, 44ef15c
+     - bench only: five new runs fail on bf949bc and pass on the mended RTL; review of the changed
+       plan (seven findings)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 84,054 to 93,888 cells at synthesis
+     - r39_rtl_mend_review.rst
+   * - r40
+     - 9576b14 to e2378f6
+     - layout trials t1 to tH: outline, chain order, route stop rule, ECO margin and three timing
+       changes; tH through the ECO
+     - +17.7 (tH, flow)
+     - 0
+     - +3.9 (tH, flow)
+     - 126 tracks over the reserve at 113%, no edge short (tH)
+     - 0
+     - 94,375, 25,692 um2 die (tH)
+     - r40_mended_rtl_layout.rst
