@@ -3300,14 +3300,18 @@ module voq_scheduler_tb;
     foreach (voqs[i])
       if (commands_sent[voqs[i]] == 0) fail($sformatf("VOQ %0d got no command before the reset train", voqs[i]));
 
-    // eight resets
+    // Eight resets. Each hold is counted from the falling edge that asserts
+    // the reset, because a request made at a core edge can meet either
+    // fabric edge first.
     first_low = 0;
     for (int r = 0; r < 8; r++) begin
       if (r != 0) wait_cycles(22);
-      fabric_reset_assert();
-      if (r == 0) first_low = fabric_low_cycle;
-      repeat (3) @(posedge fabric_clk);
+      @(core_tick);
+      fabric_assert_request = 1'b1;
+      @(negedge fabric_clk);
+      repeat (4) @(posedge fabric_clk);
       fabric_reset_release(-1);
+      if (r == 0) first_low = fabric_low_cycle;
     end
     wait_ready();
 
