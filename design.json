@@ -67,12 +67,7 @@
    "+test=r6_r9_s2_s6_withdraw",
    "+test=r7_s5_deficit",
    "+test=config",
-   "+test=random",
-   "+test=fabric_reset_long",
-   "+test=fetch_priority",
-   "+test=round_rate",
-   "+test=turn_shares",
-   "+test=zero_length"
+   "+test=random"
   ]
  },
  "spec": "doc/specification.rst",

@@ -358,8 +358,11 @@ plan and the RTL of commit 44ef15c carry every fix.
      - critical
      - An empty head return ends a turn that has had its quantum, also
        for a refilled VOQ.
-     - zero_length, refill case
-     - passes
+     - r7_s5_deficit, refill case
+     - passes. The deep VOQ gets one command in seven. With the fix taken
+       out the case still passes, because the round's early end gives the
+       deep VOQ the visits that the refilled VOQs leave free; it fails only
+       when the early end is taken out too.
    * - V2
      - The early end of a round read as true when every VOQ is
        outstanding, which would add a quantum to a lone VOQ mid-turn
@@ -378,7 +381,7 @@ plan and the RTL of commit 44ef15c carry every fix.
      - Outcomes and empty head returns are applied first, matched by the
        parity before the cycle's toggle, and the new round then moves the
        updated bits, as the RTL does.
-     - r2_s3_quantum, turn_shares
+     - r2_s3_quantum, share cases
      - passes
    * - V4
      - The throughput clause counted a grant from its acceptance at the
@@ -390,7 +393,7 @@ plan and the RTL of commit 44ef15c carry every fix.
        serves the engines in class order, the notification's fetch for an
        idle engine counted as that engine's request, and an engine that
        drops a word with nothing eligible clears its summary bit.
-     - fetch_priority, throughput monitor in every run
+     - random, priority cases, and the throughput monitor in every run
      - passes
    * - V5
      - The interface cited a bound J that Table 9 did not hold, and the
@@ -400,7 +403,7 @@ plan and the RTL of commit 44ef15c carry every fix.
      - Row J: 10 core cycles from the accepting edge of a notification,
        with the event lane's other events and the cycles of higher classes
        left out, and a grant counted from the event lane.
-     - fetch_priority
+     - random, priority cases
      - passes, worst wait 6 cycles from the bench's settle edge
    * - V6
      - A train of short fabric resets, each about 25 core edges after the
@@ -409,7 +412,7 @@ plan and the RTL of commit 44ef15c carry every fix.
      - major
      - Each cycle of the seen reset owes all 32 words a clear, and the
        clear pointer never starts again.
-     - fabric_reset_long, reset train
+     - fabric_reset, reset train
      - passes
    * - V7
      - The interface said a visit clears the served bit, and the grant

@@ -697,7 +697,7 @@ handshake runs from the fabric to the core and back.
        8 + 1 + 3 + 32 = 44, and a command that passes in cycle T is on
        ``cmd_data`` in cycle T + 1 at the latest, as for a withdrawal. The
        clears run for as long as the reset is held, so the count does not
-       depend on its length. The fabric_reset_long run measures 14 after a
+       depend on its length. The fabric_reset run measures 14 after a
        reset held for 4 fabric cycles and 28 after one held for 200.
    * - H
      - core edges from the accepting edge of a configuration packet to its
@@ -715,6 +715,6 @@ handshake runs from the fabric to the core and back.
      - 10: event lane in cycle 1, up to four leaf fetches in cycles 2 to 5
        (the leaf fetch serves the engines in class order), then V0, V1,
        G0 and the pins in cycles 7 to 10. With the VOQ's word already held
-       the command comes at edge 6 at most. The fetch_priority run measures
+       the command comes at edge 6 at most. The random run measures
        a worst wait of 6 cycles from the edge at which the testbench counts
        a VOQ as settled.

@@ -505,7 +505,7 @@ steady grant per cycle needs at least 5 + q such VOQs in the class. With one deq
 outstanding per VOQ no design can do better, because the next head length is
 known only after the head return. The workload run holds the top class at the
 clause's condition. The r5_s4_loop run measures 66.7% at q = 1 and 49.9% at
-q = 3, as N / (R + q) predicts for N = 4, and the round_rate run 66.7% at
+q = 3, as N / (R + q) predicts for N = 4, and its round-rate cases 66.7% at
 q = 1 for every length from 100 to 16,383 bytes.
 
 On single-packet VOQs every cycle in which the clause's condition has held
@@ -1332,25 +1332,25 @@ grant-rate figure comes from the workload alone.
    * - random
      - random notifications, head returns, grants, withdrawals, quantum
        writes and reads on 48 VOQs, QM turnaround 1 to 8
-   * - fabric_reset_long
+   * - fabric_reset (cases added)
      - deep VOQs through fabric resets held 4 and 200 fabric cycles and a
        train of eight short resets, no command on a lost credit after edge
        G, and service after a new grant
-   * - fetch_priority
+   * - random (cases added)
      - every VOQ notified twice in random order, then one word of class 1
        beside busy classes with grants and withdrawals; a class waits no
        longer than row J allows for a command while lower classes are served
-   * - round_rate
+   * - r5_s4_loop (cases added)
      - four deep VOQs at q = 1 at five lengths, 4/6 of the cycles at each;
        then 10 to 30 VOQs of one class with random traffic under the clause
-   * - turn_shares
-     - 16 deep VOQs of one word with 512- and 1,536-byte packets and equal
-       quanta, equal bytes within 5%
-   * - zero_length
+   * - r2_s3_quantum (cases added)
+     - 16 deep VOQs with 512- and 1,536-byte packets and equal quanta,
+       equal bytes within 5%
+   * - r7_s5_deficit (cases added)
      - six VOQs with zero-length packets beside three with 100-byte packets,
        every VOQ served in every window of 2,000 cycles; then six VOQs
        refilled ahead of each empty head return beside a deep VOQ, which
-       is served throughout with the same bytes
+       is served throughout
 
 A unit bench drives the update pipeline alone at its own ports
 (``make unit-bench``, both simulators, part of CI). It checks the head-return
@@ -1360,7 +1360,7 @@ bank, with the head field read back through the bank read port. It exists for
 control mutant 101, which no legal input at the block's pins reaches (Known
 weaknesses).
 
-A checker bound into the block (``make visit-checks``) runs with the seventeen
+A checker bound into the block (``make visit-checks``) runs with the twelve
 testbench runs and checks at every visit that the VOQ is backlogged and
 credited in the eligibility macro, is neither outstanding nor empty-pending,
 owes no head return, and reads a valid head equal to its last notified or
@@ -1414,25 +1414,14 @@ These were found by runs, probes or reasoning and are not fixed:
   field). So the mutant has a directed case at the unit's ports, while its
   invisibility at the block's pins stays reasoning, and the sign-off's own
   bench, which drives the block only, still counts it.
-- The first global route of the flow's own draw leaves no track over the
-  router's 25% reserve, with the tightest area at 98% of what detailed
-  routing can fill (run r37), and the route stage stops on any track over
-  the reserve. The count is sensitive to small changes before the route.
-  Over seven placement draws of the committed scripts, four end clean and
-  three leave 1, 8 and 14 tracks, two of them with an area at 101% and 103%
-  (run r34), and a port hold repair at the clock-tree stage left 3 tracks
-  on the flow's own draw (first build of run r35). So a new netlist, which
-  the flow places again, can stop at the route stage. The ECO stage works
-  on the routed database and is not exposed to the draw. On two of the
-  draws the tracks lie over the eligibility macro, where M6 is the only
-  horizontal layer, and the flow's own tightest area lies there too, so
-  that crossing is now the floorplan's weakest place. Up to run r33 the
-  scan chains and the ``scan_en`` tree were built on a placement by wire
-  length alone, and the layout left 5 tracks on the flow's draw and 3 to 21
-  on six others (run r32). Earlier probes of the router's reserve, effort
-  and draw, of the grid, of the eligibility macro's place, of the placer's
-  settings and of barring the widest AND-OR cells are in runs r19, r23,
-  r27, r28, r31, r32 and r34.
+- The mended RTL fills the frozen outline to 58.6% at the floorplan, and
+  its first global route leaves 126 tracks over the router's 25% reserve,
+  with the tightest area at 113% of what detailed routing can fill, though
+  no edge is short of tracks (run r41). Detailed routing ends with 0
+  violations, and the route stage no longer stops on tracks over the
+  reserve. The release 1.3 layout of the old RTL, at 54%, had none (run
+  r37). Placement draws other than the flow's own were not tried on the
+  mended RTL.
 - The layout holds 1,479 hold buffers, against 377 in release 1.2, and
   1,116 of them sit on scan hops between neighbouring flops, which the
   chains' order on the final placement has made short. The
@@ -1471,7 +1460,7 @@ These were found by runs, probes or reasoning and are not fixed:
 - The latency run no longer reaches the word chosen after a retirement,
   because words are now held while they have an eligible VOQ, so the
   order of changed and unchanged words in a fetch is not tested.
-- The fetch_priority run cannot see the cycles that row J leaves out
+- The priority cases of the random run cannot see the cycles that row J leaves out
   (higher classes' leaf fetches, events ahead on the event lane), so its
   check is stricter than the bound, and it passes.
 - In classes with several VOQs the bench checks the deficit only where the

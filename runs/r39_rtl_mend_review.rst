@@ -2,8 +2,11 @@ r39: the RTL mend of five defects seen at the pins, and its review
 ===================================================================
 
 Five defects were seen at the block's pins on the RTL of commit bf949bc, on ``LOOKAHEAD_ENTRIES`` 4
-and 6. The testbench gained one run for each (commit 3ef4d64), each written from the documents and
-seen to fail on that RTL first. The RTL of commit 9576b14 mends the causes, a review of the changed
+and 6. The testbench gained cases for each (commit 3ef4d64), each written from the documents and
+seen to fail on that RTL first. They ran as five runs of their own until the sign-off's limit of
+twelve runs made us fold them into the runs whose subject they share: the long and repeated fabric
+resets into fabric_reset, the priority cases into random, the round rate into r5_s4_loop, the turn
+shares into r2_s3_quantum and the zero-length and refill cases into r7_s5_deficit. The RTL of commit 9576b14 mends the causes, a review of the changed
 plan found seven more faults (doc/design_review.rst, fourth table), and the RTL of commit 44ef15c and
 the RTL change after it carry their fixes and the timing changes of run r40. All figures below are
 from the bench in Verilator at four threads; Poppy gives the same verdicts.
@@ -42,22 +45,22 @@ Before and after
    * - run, figure
      - RTL of commit bf949bc
      - mended RTL
-   * - fabric_reset_long, last stale command after a 200-cycle reset
+   * - fabric_reset, last stale command after a 200-cycle reset
      - edge 299, 228 late commands
      - edge 28 (limit G = 46)
-   * - fabric_reset_long, after a 4-cycle reset
+   * - fabric_reset, after a 4-cycle reset
      - edge 32
      - edge 14
-   * - fetch_priority, worst wait of a higher class
+   * - random, worst wait of a higher class
      - 65 cycles
      - 6 cycles
-   * - round_rate, four deep VOQs at q = 1
+   * - r5_s4_loop, four deep VOQs at q = 1
      - 66.6% to 57.1% as the length grows
      - 66.7% at every length
-   * - turn_shares, bytes of 512-byte VOQs over 1,536-byte VOQs
+   * - r2_s3_quantum, bytes of 512-byte VOQs over 1,536-byte VOQs
      - 0.333
      - 1.000
-   * - zero_length, fewest commands of a VOQ in 20,000 cycles
+   * - r7_s5_deficit, fewest commands of a VOQ in 20,000 cycles
      - 0
      - 166
    * - synthesis, cells and registers

@@ -3718,7 +3718,10 @@ module voq_scheduler_tb;
       "workload": run_workload();
       "latency": run_latency();
       "core_reset": run_core_reset();
-      "fabric_reset": run_fabric_reset();
+      "fabric_reset": begin
+        run_fabric_reset();
+        run_fabric_reset_long();
+      end
       "r1_s1_order": begin
         run_order();
         run_summary();
@@ -3727,11 +3730,13 @@ module voq_scheduler_tb;
       "r2_s3_quantum": begin
         run_quantum();
         run_weights();
+        run_turn_shares();
       end
       "r4_rates": run_rates();
       "r5_s4_loop": begin
         run_words();
         run_loop();
+        run_round_rate();
       end
       "r6_r9_s2_s6_withdraw": begin
         run_prepaid();
@@ -3741,14 +3746,13 @@ module voq_scheduler_tb;
       "r7_s5_deficit": begin
         run_bank();
         run_debt();
+        run_zero_length();
       end
       "config": run_config();
-      "random": run_random();
-      "fabric_reset_long": run_fabric_reset_long();
-      "fetch_priority": run_fetch_priority();
-      "round_rate": run_round_rate();
-      "turn_shares": run_turn_shares();
-      "zero_length": run_zero_length();
+      "random": begin
+        run_random();
+        run_fetch_priority();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
