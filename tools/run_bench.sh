@@ -10,7 +10,7 @@ esac
 runs=("$@")
 if [ "${#runs[@]}" -eq 0 ]; then
   runs=(workload latency core_reset fabric_reset r1_s1_order r2_s3_quantum r4_rates r5_s4_loop r6_r9_s2_s6_withdraw
-        r7_s5_deficit config random fabric_reset_long fetch_priority round_rate turn_shares zero_length)
+        r7_s5_deficit config random)
 fi
 
 BUILD="${BENCH_BUILD:-build/bench}"

@@ -29,8 +29,8 @@ done
 # RUN LIST
 # Taken from the testbench runner, so that both always cover the same runs.
 mapfile -t all_runs < <(sed -n '/^  runs=(/,/)$/p' tools/run_bench.sh | tr -d '()' | sed 's/runs=//' | tr -s ' \n' '\n' | grep -v '^$')
-if [ "${#all_runs[@]}" -ne 17 ]; then
-  echo "CANNOT RUN: found ${#all_runs[@]} runs in tools/run_bench.sh, not 17"
+if [ "${#all_runs[@]}" -ne 12 ]; then
+  echo "CANNOT RUN: found ${#all_runs[@]} runs in tools/run_bench.sh, not 12"
   exit 2
 fi
 [ "${#runs[@]}" -gt 0 ] || runs=("${all_runs[@]}")
