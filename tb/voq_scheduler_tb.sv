@@ -2197,7 +2197,7 @@ module voq_scheduler_tb;
     int other;
     int hogs [$];
     early = voq_of(class_index, 3);
-    late = voq_of(class_index, 20);
+    late = voq_of(class_index, 10);
     other = voq_of(class_index, 37);
     for (int k = 0; k < 16; k++) hogs.push_back(voq_of(class_index + 1, k * 7 % DESTINATIONS));
     foreach (hogs[i]) begin
@@ -3476,11 +3476,11 @@ module voq_scheduler_tb;
   endtask
 
   // RUN: TURN SHARES
-  // Every quantum of the word is 1,536 bytes. Even destinations send
-  // 1,536-byte packets and end each turn with one, odd ones send 512-byte
-  // packets and need three visits, each after a head return. Each turn is
-  // one quantum, so the bytes must match.
-  task automatic run_turn_shares();
+  // Every quantum is 1,536 bytes. The even VOQs of a case send 1,536-byte
+  // packets and end each turn with one, the odd ones send 512-byte packets
+  // and need three visits, each after a head return. Each turn is one
+  // quantum, so the bytes must match.
+  task automatic share_case(int class_index, int destinations [$], int window, string figure);
     int voqs [$];
     longint start [$];
     longint sent [$];
@@ -3492,9 +3492,9 @@ module voq_scheduler_tb;
     turnaround_low = 2;
     turnaround_high = 4;
     turn_quantum = 192;
-    for (int k = 0; k < 16; k++) begin
-      voqs.push_back(voq_of(4, 32 + 2 * k));
-      set_quantum(32 + 2 * k, turn_quantum);
+    foreach (destinations[k]) begin
+      voqs.push_back(voq_of(class_index, destinations[k]));
+      set_quantum(destinations[k], turn_quantum);
       grant(voqs[k]);
     end
     wait_credits();
@@ -3506,7 +3506,7 @@ module voq_scheduler_tb;
     end
     wait_cycles(500);
     foreach (voqs[k]) start.push_back(bytes_sent[voqs[k]]);
-    wait_cycles(28500);
+    wait_cycles(window);
 
     heavy = 0;
     light = 0;
@@ -3516,14 +3516,29 @@ module voq_scheduler_tb;
       else light += sent[k];
     end
     ratio = heavy == 0 ? 0.0 : real'(light) / real'(heavy);
-    $display("FIGURE turn_share_ratio %0.3f", ratio);
+    $display("FIGURE %s %0.3f", figure, ratio);
     mean = (heavy + light) / voqs.size();
     foreach (voqs[k])
       if (20 * sent[k] > 21 * mean || 20 * sent[k] < 19 * mean)
-        fail($sformatf("VOQ %0d sent %0d bytes against a mean of %0d over the word", voqs[k], sent[k], mean));
+        fail($sformatf("VOQ %0d sent %0d bytes against a mean of %0d in %s", voqs[k], sent[k], mean, figure));
     stop_refills();
     drain(20000);
     check_rest();
+  endtask
+
+  task automatic run_turn_shares();
+    int destinations [$];
+
+    // even bits of one word
+    for (int k = 0; k < 16; k++) destinations.push_back(32 + 2 * k);
+    share_case(4, destinations, 28500, "turn_share_ratio");
+
+    // odd bits of one word
+    // The list starts at bit 3, so that bit 21 sends 512-byte packets and
+    // keeps its turn open while other VOQs of the word end theirs.
+    destinations.delete();
+    for (int k = 0; k < 16; k++) destinations.push_back(64 + (3 + 2 * k) % 32);
+    share_case(5, destinations, 12000, "turn_share_odd_ratio");
   endtask
 
   // RUN: ZERO-LENGTH PACKETS
