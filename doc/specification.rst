@@ -1377,6 +1377,13 @@ Known weaknesses
 
 These were found by runs, probes or reasoning and are not fixed:
 
+- DRR byte shares follow the quanta for VOQs in one leaf word (ratio 1.000
+  with 512- and 1,536-byte packets), but a probe with 16 deep VOQs spread
+  four to a word over all four words of class 4 gave 0.444: each VOQ took
+  about the same number of visits. The cause is not found yet, and the
+  case is not in the bench, because it fails on the present RTL.
+- The sign-off's full run of the mended layout (run r41) was stopped before
+  its verdict, so the mended design is not signed off.
 - The debt waiver reads the summary, which can stay set for a few cycles
   after a word drains, so right after the class empties a fresh VOQ may keep
   its debt and need more than one visit.

@@ -441,3 +441,14 @@ figure was not taken.
      - 0
      - 94,375, 25,692 um2 die (tH)
      - r40_mended_rtl_layout.rst
+   * - r41
+     - e2378f6
+     - clean-clone build through GDS and the hand-off views, own checks passed; sign-off stopped
+       before its verdict
+     - +17.7 (flow)
+     - 0
+     - +3.9 (flow)
+     - 126 tracks over the reserve at 113%, no edge short
+     - 0 (router)
+     - 94,375, 25,692 um2 die
+     - r41_mended_build.rst

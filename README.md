@@ -3,7 +3,7 @@
 The credited-VOQ fabric transmit scheduler of one ingress core of a chassis-switch packet processor.
 It serves 1,024 virtual output queues (128 fabric destinations times 8 traffic classes), picks
 classes by strict priority and destinations by deficit round-robin, and issues at most one dequeue
-command per cycle at 850 MHz. It is one flat block of about 84,000 cells on ASAP7 with nine
+command per cycle at 850 MHz. It is one flat block of about 94,000 cells on ASAP7 with nine
 64x64 two-port SRAMs (four deficit banks, four head-length banks and one eligibility macro), which
 replace the two 128x64 macros per store that the memory release withdrew.
 
@@ -36,67 +36,38 @@ the eight class engines fill the east up to the command pins. Die 224.4 x 114.5 
 
 ## Release
 
-Release 1.3 is commit 2703eba (RTL frozen at commit bf949bc). Its layout differs from that of release
-1.2 (commit b2ae35b, runs r32 and r33) in the placement, route and ECO scripts of commits 4302204 to
-72e5949. The scan chains and the `scan_en` tree are now built on the final global placement, where
-they were built on a placement by wire length alone, which shortens the scan hops from 49,333 um to
-29,361 um. The route stage stops on any track over the router's reserve, and the flow repairs port
-hold 15 ps beyond the SDC and pads every end to 3 ps in the ECO, because the flow's timing and
-sign-off's parted by up to 9 ps at the ports and 2 ps elsewhere. The first global route of the
-flow's own draw now leaves no track over the reserve in place of 5, and seven placement draws leave
-0 to 14 in place of 3 to 21
-([runs/r34_r37_stitch_final_placement.rst](runs/r34_r37_stitch_final_placement.rst)). Run r38
-rebuilt it from a clean checkout beside the project with an empty build folder (`make release`):
-synthesis to GDS, the hand-off views from the same database, the own checks, the mutant proofs, the
-unit bench on mutant 101, the visit checks and model checking, and `signoff run
-signoff/voq_scheduler.toml --release`, which ended in SIGNOFF PASS with nothing open, the lock
-compared and the record check within 2% of run r37
-([runs/r38_release_1_3.rst](runs/r38_release_1_3.rst)). The hand-off views that integration reads
-are committed in `views/`, and every sign-off run proves them equal to the ones it builds. The
-integration notes are in `doc/integration.rst`.
+Release 1.3 (commit 2703eba, RTL bf949bc) is the last signed-off release, and the layout picture, the
+targets table above and runs r37 and r38 are of it. The RTL has since been mended (commits 9576b14,
+44ef15c and e2378f6) for five defects seen at the block's pins: commands for VOQs credited before a
+long fabric reset went on until its release, a lower class's leaf fetch could overtake a higher
+class's, a DRR round lost a cycle whenever every VOQ whose turn had ended still awaited its head
+return, a VOQ whose turn spanned several head-return loops got a fraction of its byte share, and a
+zero-length packet kept its VOQ's turn open for ever. The classes now take their DRR turns in rounds
+with one turn of lead, the leaf fetch serves the engines in class order, the fabric reset's credit
+clears run during the reset and once in full after it, and every turn ends
+([runs/r39_rtl_mend_review.rst](runs/r39_rtl_mend_review.rst)). A review of the changed plan found
+seven more faults, all fixed (doc/design_review.rst, fourth table).
 
-Closed: sign-off at every target on the nine-macro floorplan, the 8-cycle bound and one grant per
-cycle on the routed netlist, the hand-off views and their check, a first global route with no track
-over the reserve (1,821 gcell-edges over capacity in run r13), hold buffers in the layout down from
-3,733 to 1,479, the static drop down from 1.52% to 1.09%.
+**The mended design is not signed off.** Its layout keeps the frozen outline at 58.6% fill; the route
+stage now stops only on an edge short of tracks, and the scan chains cross the macro band's east edge
+once. Run r41 built it from a clean clone through GDS and the hand-off views (committed in `views/`),
+with the flow's own setup slack +17.7 ps at SS, hold +3.9 ps at FF and 0 detailed-routing violations,
+and passed the own checks, the mutant proofs, the visit checks and model checking
+([runs/r40_mended_rtl_layout.rst](runs/r40_mended_rtl_layout.rst)). The sign-off command's full run
+(`make signoff`) was started on it and stopped before it finished, so no SIGNOFF verdict, timing,
+power or drop figure of the sign-off exists for the mended layout. That run is the next work.
 
 Open, and listed in the specification (section Known weaknesses):
 
-- The first global route is clean on the flow's own draw (run r37), but three of seven placement
-  draws leave 1, 8 and 14 tracks over the reserve, two of them over the eligibility macro, and a
-  small change before the route can move the count (a port hold repair at the clock tree left 3).
-  The route stage then stops, so a new netlist, which the flow places again, can stop there. The ECO
-  stage works on the routed database and does not place again. Earlier probes of the router, the
-  grid, the reserve and the eligibility macro's place are in
-  [runs/r19_global_route_residue.rst](runs/r19_global_route_residue.rst),
-  [runs/r23_router_effort.rst](runs/r23_router_effort.rst),
-  [runs/r27_strap_columns.rst](runs/r27_strap_columns.rst),
-  [runs/r28_placement_draws.rst](runs/r28_placement_draws.rst),
-  [runs/r31_router_draws.rst](runs/r31_router_draws.rst) and
-  [runs/r32_narrow_band_m3_straps.rst](runs/r32_narrow_band_m3_straps.rst).
-- The layout holds 1,479 hold buffers, against 377 in release 1.2, and 1,116 of them sit on scan
-  hops between neighbouring flops. The ECO put in 927 buffers for 16 ends within its 3 ps margin,
-  for a reason not yet found. Ordering the chains after the clock tree has not been tried.
-- The static drop of 1.09% is within the 2% limit and 0.09% above the block's planned share, which
-  leaves the chip 0.91% (estimate, TT, run r37). At SS, 0.63 V, it was 1.35% in run r32.
-- Mutants 16 and 25 (all) and 101 (control) survive the sign-off's bench. 25 is proved equal by
-  `make mutant-proofs`. 16 is proved to change no output under the interface's reset rule by
-  `make mutant-miter`, in three model-checking parts joined by an argument over the block's wiring
-  ([runs/r21_mutant_16_proof.rst](runs/r21_mutant_16_proof.rst)); the proof leaves out the two
-  edges after power-up in which the reset synchronizers are unknown. 101 is reached by no legal
-  input at the block's pins, by reasoning only: it rests on the interface's notification rule, on
-  two properties that the bench checks at every command, and on the block's gating of visits, which
-  a checker bound into the block checks at every visit of the twelve runs (`make visit-checks`,
-  [runs/r30_visit_checks.rst](runs/r30_visit_checks.rst)), and no proof covers them. It does change the update pipeline's specified
-  behaviour, and the unit bench of that pipeline fails on it (`make mutant-unit`,
-  [runs/r29_mutant_101_unit_case.rst](runs/r29_mutant_101_unit_case.rst)). The sign-off's benches
-  drive the block only and still count it.
-- The credit synchronizer alone can hand the core a FIFO entry that a flush has just cleared, when a
-  fabric reset meets the answer of the previous handshake while it is still high (found by the model
-  checker, run r21). The intake holds the FIFO for 32 core edges after each handshake (proved), so by
-  reasoning the block never takes such an entry; the proof over the whole credit path had no answer.
-- DRR shares when a turn spans several loops in a short round, the debt waiver right after a class
-  empties, and the partial DRC, LVS and equivalence coverage given in the specification.
+- the sign-off of the mended layout (above);
+- DRR byte shares with the VOQs of a class spread over all four leaf words: a probe with 16 deep
+  VOQs, four per word, 512- and 1,536-byte packets and equal quanta gave a byte ratio of 0.444,
+  where one word gives 1.000; the cause is not yet found, and the case is not in the bench;
+- the first global route at 58.6% fill leaves 126 tracks over the router's reserve (detailed
+  routing ends with 0 violations), and no placement draw other than the flow's own was tried;
+- hold buffers on short scan hops, the static drop over the block's share, the mutants that the
+  bench cannot reach (the credit FIFO's flush address, a reset value of a cached credited bit, the
+  leaf-fetch word order), and the partial DRC, LVS and equivalence coverage.
 
 ## Use
 
