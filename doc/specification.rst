@@ -1345,7 +1345,10 @@ grant-rate figure comes from the workload alone.
        then 10 to 30 VOQs of one class with random traffic under the clause
    * - r2_s3_quantum (cases added)
      - 16 deep VOQs with 512- and 1,536-byte packets and equal quanta,
-       equal bytes within 5%
+       equal bytes within 5%; then four deep VOQs on the same bits of each
+       leaf word of class 5, all with 512-byte packets and equal quanta, so
+       that every slot holds VOQs with turns of three visits, equal bytes
+       within 5%
    * - r7_s5_deficit (cases added)
      - six VOQs with zero-length packets beside three with 100-byte packets,
        every VOQ served in every window of 2,000 cycles; then six VOQs

@@ -3539,6 +3539,65 @@ module voq_scheduler_tb;
     destinations.delete();
     for (int k = 0; k < 16; k++) destinations.push_back(64 + (3 + 2 * k) % 32);
     share_case(5, destinations, 12000, "turn_share_odd_ratio");
+
+    word_share_case(5, '{5, 13, 21, 29}, 8000, "turn_share_words_ratio");
+  endtask
+
+  // TURN SHARES OVER FOUR WORDS
+  // The same bits of all four leaf words of a class send 512-byte packets
+  // against a quantum of 1,536 bytes, so every turn takes three visits. The
+  // VOQ at bit 21 of each word keeps its turn open while lower bits of its
+  // word end theirs, in whichever slot the word is held. Alike quanta and
+  // lengths must give alike bytes. The case keeps to one length, because
+  // mixed lengths over several words do not hold their shares on the present
+  // RTL (VOQ scheduler, section Known weaknesses).
+  task automatic word_share_case(int class_index, int bits [$], int window, string figure);
+    int voqs [$];
+    longint start [$];
+    longint sent [$];
+    longint total;
+    longint fewest;
+    longint most;
+    longint mean;
+    int turn_quantum;
+    real ratio;
+    turnaround_low = 2;
+    turnaround_high = 4;
+    turn_quantum = 192;
+    for (int word = 0; word < 4; word++)
+      foreach (bits[k]) begin
+        voqs.push_back(voq_of(class_index, 32 * word + bits[k]));
+        set_quantum(32 * word + bits[k], turn_quantum);
+        grant(voqs[voqs.size() - 1]);
+      end
+    wait_credits();
+    wait_quiet(SETTLE_IDLE);
+
+    foreach (voqs[k]) deep_voq(voqs[k], 4, 100000, 512, 512);
+    wait_cycles(500);
+    foreach (voqs[k]) start.push_back(bytes_sent[voqs[k]]);
+    wait_cycles(window);
+
+    total = 0;
+    foreach (voqs[k]) begin
+      sent.push_back(bytes_sent[voqs[k]] - start[k]);
+      total += sent[k];
+    end
+    fewest = sent[0];
+    most = sent[0];
+    foreach (sent[k]) begin
+      if (sent[k] < fewest) fewest = sent[k];
+      if (sent[k] > most) most = sent[k];
+    end
+    ratio = most == 0 ? 0.0 : real'(fewest) / real'(most);
+    $display("FIGURE %s %0.3f", figure, ratio);
+    mean = total / voqs.size();
+    foreach (voqs[k])
+      if (20 * sent[k] > 21 * mean || 20 * sent[k] < 19 * mean)
+        fail($sformatf("VOQ %0d sent %0d bytes against a mean of %0d in %s", voqs[k], sent[k], mean, figure));
+    stop_refills();
+    drain(20000);
+    check_rest();
   endtask
 
   // RUN: ZERO-LENGTH PACKETS
