@@ -173,7 +173,7 @@ visit-checks:
 MUTANT_ENGINE_SCOPE = --top voq_class_engine --clock clk --reset reset=1 --reset reset_n_pin=0
 
 mutant-proofs: $(PLATFORM_DIR)/DROPPED.txt
-	tools/mutant_proof.sh --patch tests/cases/mutant_25.patch --param CLASS=5 $(MUTANT_ENGINE_SCOPE)
+	tools/mutant_proof.sh --patch tests/cases/mutant_26.patch --param CLASS=5 $(MUTANT_ENGINE_SCOPE)
 	@tools/mutant_proof.sh --patch tests/cases/mutant_0.patch --param CLASS=2 $(MUTANT_ENGINE_SCOPE); status=$$?; \
 	    if [ $$status -ne 1 ]; then echo "mutant proof gave exit $$status on a caught mutant, not 1"; exit 1; fi
 

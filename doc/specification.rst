@@ -1380,18 +1380,37 @@ Known weaknesses
 
 These were found by runs, probes or reasoning and are not fixed:
 
-- DRR byte shares follow the quanta for VOQs in one leaf word (ratio 1.000
-  with 512- and 1,536-byte packets), but a probe with 16 deep VOQs spread
-  four to a word over all four words of class 4 gave 0.444: each VOQ took
-  about the same number of visits. The cause is not found yet, and the
-  case is not in the bench, because it fails on the present RTL.
+- Byte shares follow the quanta only while each VOQ's turn fits in a round
+  of its class. A probe with 16 deep VOQs of class 4 on destinations 0, 8,
+  ..., 120, so all on head bank 0, with 512- and 1,536-byte packets and
+  equal quanta, gave a byte ratio of 0.444. There, six cycles of
+  ``qm_head_ready`` low at the start, where notifications and head returns
+  met on that bank, put the testbench's return stream five returns behind,
+  and at one command per cycle it never caught up. Every head return came 9
+  cycles after its command, against a turnaround of 2 to 4, so each
+  512-byte VOQ could send only once in 14 cycles. The rounds then ended
+  early by the rule above, and the 1,536-byte VOQs took the other cycles,
+  which gives 4/9 exactly. The same VOQs spread over two head banks had
+  their returns 4 cycles after the command and a ratio of 1.000. The engine
+  keeps one grant per cycle rather than wait for turns that the loop holds
+  back, and the case is not in the bench.
 - The sign-off's full run of the mended layout (run r41) was stopped before
   its verdict, so the mended design is not signed off.
 - The debt waiver reads the summary, which can stay set for a few cycles
   after a word drains, so right after the class empties a fresh VOQ may keep
   its debt and need more than one visit.
-- Two of the 30 mutants drawn over all modules survive, and one of the 20
-  control mutants. Mutant 25 (the reset value of a cached credited bit in a
+- Four of the 30 mutants drawn over all modules survive, and four of the
+  20 control mutants. Mutants 25 (class 1), 107 (class 5), 108 (class 4) and
+  109 (class 2) change the order in which an engine fetches its free,
+  changed leaf words when two or more wait at once. No bench case checks
+  that order, because the documents do not fix the cycle in which a
+  configuration read or a credit holds back a fetch, which such a case
+  needs. Mutant 24 inverts the read of slot 3's round parity in class 4,
+  which then flips every cycle and still matches a turn outcome two cycles
+  later. By reasoning that no proof covers, it shows only when slot 0
+  retires while a visit of the word in slot 3 is in flight, and no bench
+  case reaches that.
+  Mutant 26 (the reset value of a cached credited bit in a
   slot that is not valid yet) is proved equal to the RTL over its module by
   ``make mutant-proofs``, which the sign-off's own proof did not settle, so
   the sign-off still counts it. Mutant 16 (a FIFO entry left uncleared in a
