@@ -990,7 +990,7 @@ Over plain rows the same estimate gives about 2 mV. These figures are the
 plan and rest on the 1.5 mW assumption and a logic estimate. The sign-off
 takes each macro at its model's power plus 1.5 mW, 7.7 mW in the workload
 rather than the 1.5 mW planned, so the measured drop is higher than this
-estimate: run r37 gives 1.08% on VDD and 1.09% on VSS, 0.09% above the
+estimate: run r42 gives 1.08% on VDD and 1.11% on VSS, 0.11% above the
 block's share (see Sign-off results). What it leaves for the chip is
 given in the Integration notes, section Power.
 
@@ -1163,72 +1163,74 @@ checks the RTL that followed r04, and its results are given below.
 Sign-off results
 ----------------
 
-Run r37 signs off the routed layout of the RTL of commit bf949bc (the second
-review's DRR rule), taken from synthesis to GDS with the scripts of commit
-72e5949: the floorplan and grid of release 1.2, the scan chains and the
-``scan_en`` tree built on the final placement, and the flow's port and ECO
-hold margins. Every check of the layout passes. Run r38 repeats it from a
-clean checkout with the release bars (runs, records of runs r34 to r37 and
-of run r38). Release 1.2 (runs r32 and r33) built the chains on a
-placement by wire length alone, with setup +33.6 ps at SS, hold +3.0 ps at
-FF, 377 hold buffers and 5 tracks over the router's reserve.
+Run r42 signs off the routed layout of the mended RTL of commit e2378f6,
+built from a clean clone with the scripts of commit ee70c62: the frozen
+outline, the floorplan and grid of release 1.3, the scan chains built on the
+final placement and crossing the macro band's east edge once, and a route
+stage that stops only on an edge short of tracks (runs r40 to r42). Every
+check of the sign-off passes. Release 1.3 (runs r37 and r38) signed off the
+RTL of commit bf949bc before the mend on the same outline, with setup
++32.6 ps at SS, hold +4.4 ps at FF and 1,479 hold buffers.
 
-.. list-table:: Sign-off results (run r37)
+.. list-table:: Sign-off results (run r42)
    :header-rows: 1
    :widths: 40 60
 
    * - item
      - result
    * - setup slack, ``func``
-     - +32.6 ps at SS, +297.1 ps at TT, +435.5 ps at FF
+     - +35.0 ps at SS, +253.7 ps at TT, +318.7 ps at FF
    * - setup slack, ``shift``
-     - +143.6 ps at SS, +440.2 ps at TT, +601.7 ps at FF
+     - +146.0 ps at SS, +449.9 ps at TT, +618.8 ps at FF
    * - hold slack
-     - +4.4 ps at FF, +11.8 ps at TT, +23.7 ps at SS, in both modes
+     - +3.5 ps at FF, +8.0 ps at TT, +14.2 ps at SS, in both modes
    * - ``core_clk``
-     - mean insertion delay 247.6 ps at SS, port skew 11.6 ps, clock slew
-       27.4 ps
+     - mean insertion delay 235.8 ps at SS, port skew 10.2 ps, clock slew
+       28.0 ps
    * - DRC, LVS, router violations
      - 0, pass, 0
    * - cells at synthesis, placed cells, utilization
-     - 84,054 (84,045 counted by the sign-off), 98,121, 62.6%
+     - 94,366 (93,580 without buffers and ties), 108,906, 58.9% at the
+       floorplan and 68.4% in the final layout
    * - hold buffers in the layout
-     - 1,479: 389 from the clock tree, 163 from the route stage, 927 from
+     - 1,523: 490 from the clock tree, 138 from the route stage, 895 from
        the ECO
    * - global route
-     - no track over the reserve, tightest area at 98%
+     - 126 tracks over the reserve, tightest area at 113%, no edge short
    * - core, die
      - 220.10 x 110.16 um, 224.42 x 114.48 um (25,692 um2)
    * - wire length
-     - 862,089 um
+     - 969,478 um
    * - power, workload run
-     - 73.7 mW, of which 55.9 mW in the macros (estimate)
+     - 75.5 mW, of which 55.9 mW in the macros (estimate)
    * - static IR drop
-     - 1.08% (7.53 mV) on VDD, 1.09% (7.63 mV) on VSS (estimate)
+     - 1.08% (7.56 mV) on VDD, 1.11% (7.79 mV) on VSS (estimate)
    * - mutants caught
-     - 28 of 30 overall, 19 of 20 in control logic
+     - 26 of 30 overall, 16 of 20 in control logic
 
-The worst drop sits on the head bank of column 3 (VDD) and the deficit bank
-of column 1 (VSS). It was 1.50% and 1.52% on the first floorplan (run r12),
-and the denser M7 straps and M5 straps over the macros brought it to 1.06%
-and 1.05% (run r25). The core straps on M3 and the narrower band raised it
-by 0.02% and 0.04% (run r32), and it is 0.09% above the block's planned
-share of 1.0%. The chip keeps 0.91% (Integration notes, section Power). The
-plan analyses the drop at TT, as the budget table states. Taken at SS,
-0.63 V and 100 C, the workload drew 71.5 mW and the drop was 1.33% on VDD
-and 1.35% on VSS at the same macros (run r32), within the limit but 0.35%
-over the block's share at that corner. Run r37 did not take it again.
+The worst drop sits on the head bank of column 3 (VDD) and at a hold buffer
+by the west column of macros (VSS). It was 1.50% and 1.52% on the first
+floorplan (run r12), and the denser M7 straps and M5 straps over the macros
+brought it to 1.06% and 1.05% (run r25). The core straps on M3 and the
+narrower band raised it by 0.02% and 0.04% (run r32), and the mended RTL's
+denser cells by 0.00% and 0.02% more (run r42). It is 0.11% above the
+block's planned share of 1.0%. The chip keeps 0.91% (Integration notes,
+section Power). The plan analyses the drop at TT, as the budget table
+states. Taken at SS, 0.63 V and 100 C, the workload drew 71.5 mW and the
+drop was 1.33% on VDD and 1.35% on VSS at the same macros (run r32), within
+the limit but 0.35% over the block's share at that corner. No later run took
+it again.
 
-Of the 1,479 hold buffers, 1,116 sit on scan hops between neighbouring
-flops: 307 from the clock tree, 14 from the route stage and 795 from the
-ECO. The chains now follow the final placement, so the hops are short (the
-ones buffered at the clock tree are 1.5 um long at the median) and the
-clock's spread between neighbours decides their hold. The route
-stage put 114 of its buffers on the ports, for the flow's 15 ps port hold
-margin. The ECO found 16 ends within its 3 ps margin on extracted
-parasitics and yet put in 927 buffers, and the flow's worst hold rose from
--1.4 ps to +5.1 ps, so its repair padded far more ends than its margin asked
-(runs, record of runs r34 to r37).
+In run r37, 1,116 of the 1,479 hold buffers sat on scan hops between
+neighbouring flops: 307 from the clock tree, 14 from the route stage and 795
+from the ECO. The chains follow the final placement, so the hops are short
+(the ones buffered at the clock tree were 1.5 um long at the median) and the
+clock's spread between neighbours decides their hold. The route stage put
+114 of its buffers on the ports, for the flow's 15 ps port hold margin. The
+ECO found 16 ends within its 3 ps margin on extracted parasitics and yet put
+in 927 buffers, so its repair padded far more ends than its margin asked
+(runs, record of runs r34 to r37). Run r42 did not split its 1,523 buffers
+by hop.
 
 The macro power is the clock-pin energy of the macro's Liberty model plus
 the 1.5 mW per macro that the limits add. The macro has a typical model
@@ -1238,8 +1240,8 @@ activity comes from a simulation without cell delays, so glitch power is
 left out.
 
 Some checks are partial. The DRC deck ran on 56 of the die's 276 windows,
-and 34,272 markers in 12 rules that stock blocks break too were not judged
-(run r37).
+and 35,726 markers in 12 rules that stock blocks break too were not judged
+(run r42).
 The kit has no LVS deck, so the layout's metal and vias were traced to the
 cell pins and no device was extracted, and the macros were taken as their
 LEF pins. Equivalence was checked with ``scan_en`` at 0 only.
@@ -1394,8 +1396,6 @@ These were found by runs, probes or reasoning and are not fixed:
   their returns 4 cycles after the command and a ratio of 1.000. The engine
   keeps one grant per cycle rather than wait for turns that the loop holds
   back, and the case is not in the bench.
-- The sign-off's full run of the mended layout (run r41) was stopped before
-  its verdict, so the mended design is not signed off.
 - The debt waiver reads the summary, which can stay set for a few cycles
   after a word drains, so right after the class empties a fresh VOQ may keep
   its debt and need more than one visit.
@@ -1435,7 +1435,8 @@ These were found by runs, probes or reasoning and are not fixed:
   checker bound into the block checks the gating at every visit of every
   testbench run against the VOQ maps and the eligibility macro (``make
   visit-checks``), and found no exception in 74,045 visits of the twelve
-  runs on the RTL of commit bf949bc (run r30).
+  runs on the RTL of commit bf949bc (run r30), nor in 171,651 visits on the
+  mended RTL (run r42).
   No proof covers any of the three premises. The mutant does change the
   update pipeline's own behaviour, which this document specifies, and the
   unit bench fails on it in both simulators (``make mutant-unit``, run r29:
@@ -1443,26 +1444,27 @@ These were found by runs, probes or reasoning and are not fixed:
   field). So the mutant has a directed case at the unit's ports, while its
   invisibility at the block's pins stays reasoning, and the sign-off's own
   bench, which drives the block only, still counts it.
-- The mended RTL fills the frozen outline to 58.6% at the floorplan, and
+- The mended RTL fills the frozen outline to 58.9% at the floorplan, and
   its first global route leaves 126 tracks over the router's 25% reserve,
   with the tightest area at 113% of what detailed routing can fill, though
-  no edge is short of tracks (run r41). Detailed routing ends with 0
+  no edge is short of tracks (runs r41 and r42). Detailed routing ends with 0
   violations, and the route stage no longer stops on tracks over the
   reserve. The release 1.3 layout of the old RTL, at 54%, had none (run
   r37). Placement draws other than the flow's own were not tried on the
   mended RTL.
-- The layout holds 1,479 hold buffers, against 377 in release 1.2, and
-  1,116 of them sit on scan hops between neighbouring flops, which the
-  chains' order on the final placement has made short. The
-  ECO's repair put in 927 of them for 16 ends within its 3 ps margin, so it
-  pads far beyond what its margin asks, and why is not known. Ordering the
-  chains after the clock tree, so that each hop runs toward an earlier
-  clock, would meet most of those hops without buffers, and has not been
-  tried (run r37).
-- The static drop, 1.08% on VDD and 1.09% on VSS at TT, is within the 2%
-  limit but above the block's planned share of 1.0% (run r37), and at SS it
-  was 1.33% and 1.35% (run r32). The worst points are on macros, whose power rests on
-  a typical-only model plus the 1.5 mW per macro that the limits add.
+- The layout holds 1,523 hold buffers, 895 of them from the ECO (run r42),
+  against 377 in release 1.2. In run r37, 1,116 of its 1,479 sat on scan
+  hops between neighbouring flops, which the chains' order on the final
+  placement has made short, and the ECO's repair put in 927 for 16 ends
+  within its 3 ps margin, so it pads far beyond what its margin asks, and
+  why is not known. Ordering the chains after the clock tree, so that each
+  hop runs toward an earlier clock, would meet most of those hops without
+  buffers, and has not been tried.
+- The static drop, 1.08% on VDD and 1.11% on VSS at TT, is within the 2%
+  limit but above the block's planned share of 1.0% (run r42), and at SS it
+  was 1.33% and 1.35% on the layout of run r32. The worst points are on
+  macros, whose power rests on a typical-only model plus the 1.5 mW per
+  macro that the limits add, and on a hold buffer beside them.
 - A power-up whose fabric reset passes with fewer fabric edges than the
   interface asks can flush the credit FIFO before the core side sees the
   reset. The read pointer then keeps its power-up value, and the

@@ -452,3 +452,14 @@ figure was not taken.
      - 0 (router)
      - 94,375, 25,692 um2 die
      - r41_mended_build.rst
+   * - r42
+     - e2378f6
+     - clean-clone build through GDS and the hand-off views, own checks passed, sign-off with
+       ``--record``: SIGNOFF PASS
+     - +35.0
+     - 0
+     - +3.5
+     - 126 tracks over the reserve at 113%, no edge short
+     - 0
+     - 94,366, 25,692 um2 die
+     - r42_mended_signoff.rst

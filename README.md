@@ -9,36 +9,39 @@ replace the two 128x64 macros per store that the memory release withdrew.
 
 ![Routed layout, units coloured](runs/layout.png)
 
-The routed block of run r37 (`make picture`), with registers coloured by unit and gates by their
+The routed block of run r42 (`make picture`), with registers coloured by unit and gates by their
 neighbours. The macro band stands at the west edge: two pairs of head-over-deficit columns whose pins
 face a shared channel, then the eligibility macro with its pins east. Update pipeline and visit lane
 sit in the band next to the banks they read and write, the intake in the strip west of it by the
-queue-manager pins, the quantum table below the intake and the deficit banks, and the VOQ maps and
-the eight class engines fill the east up to the command pins. Die 224.4 x 114.5 um.
+queue-manager pins, and the quantum table above the intake and the first columns. The VOQ maps fill
+the middle of the east half with the bitmap's flops among them, and the eight class engines surround
+them up to the command pins. Die 224.4 x 114.5 um.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| setup WNS, func, SS 0.63 V 100 C | >= 0 at 1.176 ns | +32.6 ps (TT +297.1, FF +435.5) | r37, r38 (RTL bf949bc, commit 72e5949) |
-| setup WNS, shift, SS | >= 0 at 5.0 ns | +143.6 ps | r37, r38 |
-| hold WNS, both modes, SS and FF | >= 0 | +4.4 ps (FF), +11.8 ps (TT), +23.7 ps (SS) | r37, r38 |
-| setup and hold uncertainty | 35 ps, 10 ps | in the SDC, checked by sign-off | r37, r38 |
-| port budgets (qm 470/590 ps, fab 800 ps, cmd 590 ps) | as stated | in the SDC, checked by sign-off | r37, r38 |
-| idle latency, notification to command | <= 8 cycles | 6 cycles for every quantum and length, RTL and routed netlist | r37, r38 |
-| grant rate, top class at the throughput condition | 100% | 100.0%, RTL and routed netlist, also with four VOQs in four leaf words and at 2:1 quanta | r37, r38 |
-| grant-to-grant loop | one cycle | closed: pop, visit arbiter, find-next-set and slot choice in one cycle | r37, r38 |
-| SLVT share of instances | <= 28% | 0% of 98,121 cells | r37 (own check) |
-| static IR drop per rail | <= 2% | VDD 1.08%, VSS 1.09% (estimate: macro power from a typical-only model plus 1.5 mW per macro) | r37, r38 |
-| die area (outline goal) | <= 25,700 um2 | 25,692 um2, 224.42 x 114.48 um | r37, r38 |
-| DRC, LVS, router violations | none beyond a stock block | 0, pass, 0 | r37, r38 |
-| cells at synthesis | <= 96,000 (1.5 x 64,000) | 84,054 | r37 |
-| mutants caught (overall, control) | 85%, 70% | 93.3% (28 of 30), 95% (19 of 20) | r37, r38 |
-| line and branch coverage | 90% | 99.2%, 99.0% | r37, r38 |
+| setup WNS, func, SS 0.63 V 100 C | >= 0 at 1.176 ns | +35.0 ps (TT +253.7, FF +318.7) | r42 (RTL e2378f6, commit ee70c62) |
+| setup WNS, shift, SS | >= 0 at 5.0 ns | +146.0 ps | r42 |
+| hold WNS, both modes, SS and FF | >= 0 | +3.5 ps (FF), +8.0 ps (TT), +14.2 ps (SS) | r42 |
+| setup and hold uncertainty | 35 ps, 10 ps | in the SDC, checked by sign-off | r42 |
+| port budgets (qm 470/590 ps, fab 800 ps, cmd 590 ps) | as stated | in the SDC, checked by sign-off | r42 |
+| idle latency, notification to command | <= 8 cycles | 6 cycles for every quantum and length, RTL and routed netlist | r42 |
+| grant rate, top class at the throughput condition | 100% | 100.0%, RTL and routed netlist, also with four VOQs in four leaf words and at 2:1 quanta | r42 |
+| grant-to-grant loop | one cycle | closed: pop, visit arbiter, find-next-set and slot choice in one cycle | r42 |
+| SLVT share of instances | <= 28% | 0% of 108,906 cells | r42 (own check) |
+| static IR drop per rail | <= 2% | VDD 1.08%, VSS 1.11% (estimate: macro power from a typical-only model plus 1.5 mW per macro) | r42 |
+| die area (outline goal) | <= 25,700 um2 | 25,692 um2, 224.42 x 114.48 um | r42 |
+| DRC, LVS, router violations | none beyond a stock block | 0, pass, 0 | r42 |
+| cells at synthesis | <= 96,000 (1.5 x 64,000) | 94,366 (93,580 without buffers and ties) | r42 |
+| mutants caught (overall, control) | 85%, 70% | 86.7% (26 of 30), 80% (16 of 20) | r42 |
+| line and branch coverage | 90% | 99.2%, 99.0% | r42 |
 
 ## Release
 
-Release 1.3 (commit 2703eba, RTL bf949bc) is the last signed-off release, and the layout picture, the
-targets table above and runs r37 and r38 are of it. The RTL has since been mended (commits 9576b14,
-44ef15c and e2378f6) for five defects seen at the block's pins: commands for VOQs credited before a
+Run r42 signed off the mended RTL (commit e2378f6) on the frozen outline: `make signoff` from a clean
+clone gave SIGNOFF PASS, with the own checks passing
+([runs/r42_mended_signoff.rst](runs/r42_mended_signoff.rst)). Release 1.3 (commit 2703eba, RTL
+bf949bc, runs r37 and r38) was the last release of the RTL before the mend. The mend (commits 9576b14,
+44ef15c and e2378f6) removed five defects seen at the block's pins: commands for VOQs credited before a
 long fabric reset went on until its release, a lower class's leaf fetch could overtake a higher
 class's, a DRR round lost a cycle whenever every VOQ whose turn had ended still awaited its head
 return, a VOQ whose turn spanned several head-return loops got a fraction of its byte share, and a
@@ -46,28 +49,22 @@ zero-length packet kept its VOQ's turn open for ever. The classes now take their
 with one turn of lead, the leaf fetch serves the engines in class order, the fabric reset's credit
 clears run during the reset and once in full after it, and every turn ends
 ([runs/r39_rtl_mend_review.rst](runs/r39_rtl_mend_review.rst)). A review of the changed plan found
-seven more faults, all fixed (doc/design_review.rst, fourth table).
-
-**The mended design is not signed off.** Its layout keeps the frozen outline at 58.6% fill; the route
-stage now stops only on an edge short of tracks, and the scan chains cross the macro band's east edge
-once. Run r41 built it from a clean clone through GDS and the hand-off views (committed in `views/`),
-with the flow's own setup slack +17.7 ps at SS, hold +3.9 ps at FF and 0 detailed-routing violations,
-and passed the own checks, the mutant proofs, the visit checks and model checking
-([runs/r40_mended_rtl_layout.rst](runs/r40_mended_rtl_layout.rst)). The sign-off command's full run
-(`make signoff`) was started on it and stopped before it finished, so no SIGNOFF verdict, timing,
-power or drop figure of the sign-off exists for the mended layout. That run is the next work.
+seven more faults, all fixed (doc/design_review.rst, fourth table). The layout keeps the frozen
+outline at 58.9% fill at the floorplan; the route stage now stops only on an edge short of tracks,
+and the scan chains cross the macro band's east edge once (run r40). No ECO script or metal patch
+outside the flow's own ECO stage was made for release 1.3, so none is kept for it.
 
 Open, and listed in the specification (section Known weaknesses):
 
-- the sign-off of the mended layout (above);
-- DRR byte shares with the VOQs of a class spread over all four leaf words: a probe with 16 deep
-  VOQs, four per word, 512- and 1,536-byte packets and equal quanta gave a byte ratio of 0.444,
-  where one word gives 1.000; the cause is not yet found, and the case is not in the bench;
-- the first global route at 58.6% fill leaves 126 tracks over the router's reserve (detailed
+- the first global route at 58.9% fill leaves 126 tracks over the router's reserve (detailed
   routing ends with 0 violations), and no placement draw other than the flow's own was tried;
+- byte shares follow the quanta only while each VOQ's turn fits in a round: where head returns come
+  late, a VOQ with several visits per turn sends once per loop and the others take the cycles (a
+  probe with a 9-cycle return delay gave a byte ratio of 0.444);
 - hold buffers on short scan hops, the static drop over the block's share, the mutants that the
-  bench cannot reach (the credit FIFO's flush address, a reset value of a cached credited bit, the
-  leaf-fetch word order), and the partial DRC, LVS and equivalence coverage.
+  bench cannot reach (the credit FIFO's flush address, a reset value of a cached credited bit, a
+  round parity read in slot 3, the leaf-fetch word order), and the partial DRC, LVS and equivalence
+  coverage.
 
 ## Use
 
