@@ -1168,7 +1168,9 @@ built from a clean clone with the scripts of commit ee70c62: the frozen
 outline, the floorplan and grid of release 1.3, the scan chains built on the
 final placement and crossing the macro band's east edge once, and a route
 stage that stops only on an edge short of tracks (runs r40 to r42). Every
-check of the sign-off passes. Release 1.3 (runs r37 and r38) signed off the
+check of the sign-off passes. Run r43 repeats it from a clean checkout of
+commit 1d929a5 with the release bars, on a byte-identical layout, and that
+commit is release 1.4. Release 1.3 (runs r37 and r38) signed off the
 RTL of commit bf949bc before the mend on the same outline, with setup
 +32.6 ps at SS, hold +4.4 ps at FF and 1,479 hold buffers.
 

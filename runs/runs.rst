@@ -463,3 +463,14 @@ figure was not taken.
      - 0
      - 94,366, 25,692 um2 die
      - r42_mended_signoff.rst
+   * - r43
+     - e2378f6
+     - ``make release`` from a clean checkout of 1d929a5 beside the project, release 1.4, SIGNOFF
+       PASS with the record of run r42 compared
+     - +35.0
+     - 0
+     - +3.5
+     - 126 tracks over the reserve at 113%, no edge short
+     - 0
+     - 94,366, 25,692 um2 die
+     - r43_release_1_4.rst

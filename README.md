@@ -19,28 +19,31 @@ them up to the command pins. Die 224.4 x 114.5 um.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| setup WNS, func, SS 0.63 V 100 C | >= 0 at 1.176 ns | +35.0 ps (TT +253.7, FF +318.7) | r42 (RTL e2378f6, commit ee70c62) |
-| setup WNS, shift, SS | >= 0 at 5.0 ns | +146.0 ps | r42 |
-| hold WNS, both modes, SS and FF | >= 0 | +3.5 ps (FF), +8.0 ps (TT), +14.2 ps (SS) | r42 |
-| setup and hold uncertainty | 35 ps, 10 ps | in the SDC, checked by sign-off | r42 |
-| port budgets (qm 470/590 ps, fab 800 ps, cmd 590 ps) | as stated | in the SDC, checked by sign-off | r42 |
-| idle latency, notification to command | <= 8 cycles | 6 cycles for every quantum and length, RTL and routed netlist | r42 |
-| grant rate, top class at the throughput condition | 100% | 100.0%, RTL and routed netlist, also with four VOQs in four leaf words and at 2:1 quanta | r42 |
-| grant-to-grant loop | one cycle | closed: pop, visit arbiter, find-next-set and slot choice in one cycle | r42 |
-| SLVT share of instances | <= 28% | 0% of 108,906 cells | r42 (own check) |
-| static IR drop per rail | <= 2% | VDD 1.08%, VSS 1.11% (estimate: macro power from a typical-only model plus 1.5 mW per macro) | r42 |
-| die area (outline goal) | <= 25,700 um2 | 25,692 um2, 224.42 x 114.48 um | r42 |
-| DRC, LVS, router violations | none beyond a stock block | 0, pass, 0 | r42 |
-| cells at synthesis | <= 96,000 (1.5 x 64,000) | 94,366 (93,580 without buffers and ties) | r42 |
-| mutants caught (overall, control) | 85%, 70% | 86.7% (26 of 30), 80% (16 of 20) | r42 |
-| line and branch coverage | 90% | 99.2%, 99.0% | r42 |
+| setup WNS, func, SS 0.63 V 100 C | >= 0 at 1.176 ns | +35.0 ps (TT +253.7, FF +318.7) | r42, r43 (RTL e2378f6, release 1.4) |
+| setup WNS, shift, SS | >= 0 at 5.0 ns | +146.0 ps | r42, r43 |
+| hold WNS, both modes, SS and FF | >= 0 | +3.5 ps (FF), +8.0 ps (TT), +14.2 ps (SS) | r42, r43 |
+| setup and hold uncertainty | 35 ps, 10 ps | in the SDC, checked by sign-off | r42, r43 |
+| port budgets (qm 470/590 ps, fab 800 ps, cmd 590 ps) | as stated | in the SDC, checked by sign-off | r42, r43 |
+| idle latency, notification to command | <= 8 cycles | 6 cycles for every quantum and length, RTL and routed netlist | r42, r43 |
+| grant rate, top class at the throughput condition | 100% | 100.0%, RTL and routed netlist, also with four VOQs in four leaf words and at 2:1 quanta | r42, r43 |
+| grant-to-grant loop | one cycle | closed: pop, visit arbiter, find-next-set and slot choice in one cycle | r42, r43 |
+| SLVT share of instances | <= 28% | 0% of 108,906 cells | r42, r43 (own check) |
+| static IR drop per rail | <= 2% | VDD 1.08%, VSS 1.11% (estimate: macro power from a typical-only model plus 1.5 mW per macro) | r42, r43 |
+| die area (outline goal) | <= 25,700 um2 | 25,692 um2, 224.42 x 114.48 um | r42, r43 |
+| DRC, LVS, router violations | none beyond a stock block | 0, pass, 0 | r42, r43 |
+| cells at synthesis | <= 96,000 (1.5 x 64,000) | 94,366 (93,580 without buffers and ties) | r42, r43 |
+| mutants caught (overall, control) | 85%, 70% | 86.7% (26 of 30), 80% (16 of 20) | r42, r43 |
+| line and branch coverage | 90% | 99.2%, 99.0% | r42, r43 |
 
 ## Release
 
-Run r42 signed off the mended RTL (commit e2378f6) on the frozen outline: `make signoff` from a clean
-clone gave SIGNOFF PASS, with the own checks passing
-([runs/r42_mended_signoff.rst](runs/r42_mended_signoff.rst)). Release 1.3 (commit 2703eba, RTL
-bf949bc, runs r37 and r38) was the last release of the RTL before the mend. The mend (commits 9576b14,
+Release 1.4 (commit 1d929a5, RTL e2378f6) is signed off on the frozen outline. Run r42 built it
+from a clean clone and gave SIGNOFF PASS with the own checks passing
+([runs/r42_mended_signoff.rst](runs/r42_mended_signoff.rst)), and run r43 repeated it from a clean
+checkout with the release bars, on a byte-identical layout
+([runs/r43_release_1_4.rst](runs/r43_release_1_4.rst)). The layout picture and the targets table
+are of it. Release 1.3 (commit 2703eba, RTL bf949bc, runs r37 and r38) was the last release of the
+RTL before the mend. The mend (commits 9576b14,
 44ef15c and e2378f6) removed five defects seen at the block's pins: commands for VOQs credited before a
 long fabric reset went on until its release, a lower class's leaf fetch could overtake a higher
 class's, a DRR round lost a cycle whenever every VOQ whose turn had ended still awaited its head
