@@ -1395,7 +1395,7 @@ These were found by runs, probes or reasoning and are not fixed:
   512-byte VOQ could send only once in 14 cycles. The rounds then ended
   early by the rule above, and the 1,536-byte VOQs took the other cycles,
   which gives 4/9 exactly. The same VOQs spread over two head banks had
-  their returns 4 cycles after the command and a ratio of 1.000. The engine
+  their returns 4 cycles after the command and a ratio of 1.000 (run r44). The engine
   keeps one grant per cycle rather than wait for turns that the loop holds
   back, and the case is not in the bench.
 - The debt waiver reads the summary, which can stay set for a few cycles

@@ -474,3 +474,13 @@ figure was not taken.
      - 0
      - 94,366, 25,692 um2 die
      - r43_release_1_4.rst
+   * - r44
+     - e2378f6
+     - bench probe of byte shares over four leaf words, five destination lists
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r44_share_probe.rst

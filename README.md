@@ -63,7 +63,7 @@ Open, and listed in the specification (section Known weaknesses):
   routing ends with 0 violations), and no placement draw other than the flow's own was tried;
 - byte shares follow the quanta only while each VOQ's turn fits in a round: where head returns come
   late, a VOQ with several visits per turn sends once per loop and the others take the cycles (a
-  probe with a 9-cycle return delay gave a byte ratio of 0.444);
+  probe with a 9-cycle return delay gave a byte ratio of 0.444, run r44);
 - hold buffers on short scan hops, the static drop over the block's share, the mutants that the
   bench cannot reach (the credit FIFO's flush address, a reset value of a cached credited bit, a
   round parity read in slot 3, the leaf-fetch word order), and the partial DRC, LVS and equivalence
