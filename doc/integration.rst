@@ -311,9 +311,10 @@ be released in either order.
      - ``fab_credit_ready`` falls and stays low until the reset handshake
        between the domains completes. ``qm_head_ready`` stays high.
        ``qm_notify_ready`` falls a few core cycles later, once the reset has
-       crossed, and stays low while 32 credit-clear events pass the event
-       lane. Every credited bit is cleared, and a credit accepted after the
-       reset is applied after the clears.
+       crossed, and stays low through the reset and until the credit-clear
+       events after it have passed the event lane. Every credited bit is
+       cleared, and a credit accepted after the reset is applied after the
+       clears.
 
 The queue manager must wait for each ready after a reset. After power-up
 ``qm_head_ready`` rises as after a core reset alone, and ``qm_notify_ready``

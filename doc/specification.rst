@@ -575,9 +575,9 @@ A few flops have no reset:
   the core sees the reset it issues credit-clear events through the event
   lane, one per leaf word, round the 32 words. A command for a VOQ credited
   before the reset therefore stops however long the reset is held. Once the
-  handshake has ended, the core clears all 32 words once more from the
-  first, and it drains the FIFO only after the last of them, so a grant
-  accepted after the reset is not cleared.
+  handshake has ended, the core clears all 32 words once more, and it
+  drains the FIFO only after the last of them, so a grant accepted after the
+  reset is not cleared.
 - At power-up both resets act. The sweep and the clear events together leave
   no VOQ backlogged or credited.
 
