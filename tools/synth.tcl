@@ -27,6 +27,11 @@ set_dont_use {
     *_ASAP7_75t_R
 }
 
+# The small AND-OR-invert cells are allowed again. One of them takes a flop's enable and reset in a
+# single gate, and its inverted output suits DFFHQN, whose QN gives the true value back; the AO cells
+# needed an inverter beside them. The other small cells stay barred, which keeps pins sparse.
+unset_dont_use {AOI*xp*_ASAP7_75t_L OAI*xp*_ASAP7_75t_L}
+
 # REGISTERS
 # Registers keep their names and polarity so that the RTL check and the equivalence checker can pair them.
 set_design_rules -same_polarity
