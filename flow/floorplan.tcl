@@ -5,6 +5,7 @@ link_design $DESIGN_NAME
 read_sdc $::env(SDC)
 source $PLATFORM_DIR/setRC.tcl
 set_dont_use $DONT_USE_CELLS
+unset_dont_use $::USE_CELLS
 
 # CELL AREA
 set block [ord::get_db_block]

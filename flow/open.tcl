@@ -15,6 +15,7 @@ proc open_stage {previous} {
     read_sdc $::env(SDC)
     source $::PLATFORM_DIR/setRC.tcl
     set_dont_use $::DONT_USE_CELLS
+    unset_dont_use $::USE_CELLS
     set_routing_layers -signal $::MIN_ROUTING_LAYER-$::MAX_ROUTING_LAYER
 }
 

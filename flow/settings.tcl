@@ -14,12 +14,15 @@ set LIB_FILES [list \
     $LIB_DIR/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
     $LIB_DIR/fakeregfile_64x64.lib]
 set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* ICG* *_ASAP7_75t_R}
+# Synthesis uses the small AND-OR-invert cells at the flops' inputs, so repair may size them too.
+set USE_CELLS {AOI*xp*_ASAP7_75t_L OAI*xp*_ASAP7_75t_L}
 set DESIGN_NAME voq_scheduler
 set THREADS 4
 
 # FLOORPLAN
 # The outline was sized at the starting utilization of 54% when the RTL was first frozen and joined the
-# specification's limits then, so the core keeps its rows and sites and a later RTL fills it further.
+# specification's limits then. The core keeps its rows and sites, and the floorplan check holds the
+# utilization to 54% within 1.5 points.
 set CORE_UTILIZATION 54
 set CORE_ROWS 408
 set CORE_SITES 4076

@@ -6,6 +6,7 @@ import sys
 from pathlib import Path
 
 ORIENTATIONS = {"R0": "N", "R180": "S", "MX": "FS", "MY": "FN", "R90": "W", "R270": "E", "MXR90": "FW", "MYR90": "FE"}
+UTILIZATION_TOLERANCE = 1.5
 ASPECT_TOLERANCE = 0.02
 
 
@@ -175,6 +176,9 @@ def check_outline(check, settings, floorplan, cells):
                f"utilization at the floorplan {utilization:.1f}%")
     check.expect(rows == wanted_rows and sites == wanted_sites,
                  f"core has {rows} rows of {sites} sites, not the frozen {wanted_rows} of {wanted_sites}")
+    target = float(settings["CORE_UTILIZATION"])
+    check.expect(abs(utilization - target) <= UTILIZATION_TOLERANCE,
+                 f"utilization at the floorplan is {utilization:.1f}%, not {target:.0f}% within {UTILIZATION_TOLERANCE}")
     aspect = (top - bottom) / (right - left)
     wanted = float(settings["CORE_ASPECT_RATIO"])
     check.expect(abs(aspect - wanted) <= ASPECT_TOLERANCE * wanted,

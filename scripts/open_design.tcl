@@ -30,6 +30,7 @@ proc open_design {database} {
   # would make the tree deeper and its insertion delay longer than the routed tree shows.
   foreach scene $::SCENES { set_wire_rc -clock -layer M5 -corner $scene }
   set_dont_use $::DONT_USE_CELLS
+  unset_dont_use $::USE_CELLS
   set_routing_layers -signal $::MIN_ROUTING_LAYER-$::MAX_ROUTING_LAYER -clock $::MIN_CLOCK_ROUTING_LAYER-$::MAX_ROUTING_LAYER
 }
 set MIN_CLOCK_ROUTING_LAYER M4
