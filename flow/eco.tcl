@@ -29,8 +29,48 @@ proc slew_violations {} {
   return $count
 }
 
+# Cells named in the violations that detailed routing left
+proc cells_in_violations {path} {
+  set names {}
+  set handle [open $path]
+  foreach line [split [read $handle] "\n"] {
+    foreach {match name} [regexp -all -inline {inst:(\S+)} $line] {
+      set name [string map {\\ ""} $name]
+      if {[lsearch -exact $names $name] < 0} { lappend names $name }
+    }
+  }
+  close $handle
+  return $names
+}
+
+proc violation_count {path} {
+  set count 0
+  set handle [open $path]
+  foreach line [split [read $handle] "\n"] {
+    if {[string match "violation type:*" $line]} { incr count }
+  }
+  close $handle
+  return $count
+}
+
 load_parasitics
 report_corners $REPORTS_DIR/5_3_eco_before.rpt
+
+# ROUTING KNOTS
+# Where the router's exact solver cannot open a knot at a pin, the cells named in it get one site of room
+# on each side. The placer then shifts them or their neighbours, and the nets whose pins moved are
+# routed again. On run r45's layout one flop pin with an M2 end-of-line violation was cleared this way.
+set block [ord::get_db_block]
+set knot_cells {}
+foreach name [cells_in_violations $REPORTS_DIR/5_2_route_drc.rpt] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "eco: the route's violation report names the unknown cell $name" }
+  lappend knot_cells $inst
+}
+set route_violations [violation_count $REPORTS_DIR/5_2_route_drc.rpt]
+puts "eco: $route_violations routing violations left by the route stage, at [llength $knot_cells] cells"
+if {$route_violations > 0 && [llength $knot_cells] == 0} { error "eco: the route's violations name no cell to give room" }
+
 set setup_miss [expr {[worst_scene_slack max] < $ECO_SETUP_SLACK_MARGIN}]
 set hold_miss [expr {[worst_scene_slack min] < $ECO_HOLD_SLACK_MARGIN}]
 set limit_miss [slew_violations]
@@ -38,8 +78,9 @@ puts "eco: setup [expr {$setup_miss ? "within $ECO_SETUP_SLACK_MARGIN ps" : "met
 
 # REPAIR
 # Only what misses is repaired, and the changed nets are routed again from the global routes on.
-if {$setup_miss || $hold_miss || $limit_miss} {
+if {$setup_miss || $hold_miss || $limit_miss || [llength $knot_cells] > 0} {
   global_route -start_incremental
+  if {[llength $knot_cells] > 0} { set_placement_padding -instances $knot_cells -left 1 -right 1 }
   if {$limit_miss} { repair_design }
   if {$setup_miss} { repair_timing -setup -setup_margin $ECO_SETUP_SLACK_MARGIN }
   if {$hold_miss} { repair_timing -hold -hold_margin $ECO_HOLD_SLACK_MARGIN }
@@ -48,6 +89,9 @@ if {$setup_miss || $hold_miss || $limit_miss} {
   detailed_route -output_drc $REPORTS_DIR/5_3_eco_drc.rpt \
     -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER \
     -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 -verbose 1
+  set left [violation_count $REPORTS_DIR/5_3_eco_drc.rpt]
+  puts "eco: $left routing violations after the repair"
+  if {$left > 0} { exit 1 }
 
   write_db $FLOW_DIR/5_3_eco.odb
   write_def $FLOW_DIR/5_3_eco.def
