@@ -43,16 +43,16 @@ voq_scheduler,bench_weights_reset_grant_rate_pct,100
 voq_scheduler,bench_words_clause_held_pct,99.8
 voq_scheduler,bench_words_grant_rate_pct,100
 voq_scheduler,bench_zero_length_fewest_commands,75
-voq_scheduler,cell_area_um2,14377.3
+voq_scheduler,cell_area_um2,13220.3
 voq_scheduler,core_area_um2,24246.7
 voq_scheduler,die_area_um2,25692.1
-voq_scheduler,excepted_endpoints,45108
+voq_scheduler,excepted_endpoints,45256
 voq_scheduler,exceptions,18
-voq_scheduler,hold_slack_ns,0.003496
+voq_scheduler,hold_slack_ns,0.004927
 voq_scheduler,max_delays_ns,1.176
 voq_scheduler,period_ns,1.176
-voq_scheduler,power_mw,75.5481
-voq_scheduler,setup_slack_ns,0.035011
-voq_scheduler,synth_cells,94366
+voq_scheduler,power_mw,75.6473
+voq_scheduler,setup_slack_ns,0.03815
+voq_scheduler,synth_cells,95035
 voq_scheduler,timed_endpoints,52546
-voq_scheduler,wire_length_um,969478
+voq_scheduler,wire_length_um,1.01001e+06
