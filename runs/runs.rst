@@ -484,3 +484,15 @@ figure was not taken.
      - \-
      - \-
      - r44_share_probe.rst
+   * - r45
+     - e2378f6
+     - synthesis with the small AND-OR-invert cells, 53.2% at the floorplan, clean-clone build through
+       GDS and the hand-off views, own checks passed, sign-off with ``--record``: SIGNOFF PASS after
+       the views were committed
+     - +38.2
+     - 0
+     - +4.9
+     - 51 tracks over the reserve at 105%, no edge short
+     - 0 (3 after the route stage, cleared by the ECO)
+     - 95,035, 25,692 um2 die
+     - r45_starting_utilization.rst
