@@ -496,3 +496,14 @@ figure was not taken.
      - 0 (3 after the route stage, cleared by the ECO)
      - 95,035, 25,692 um2 die
      - r45_starting_utilization.rst
+   * - r46
+     - e2378f6
+     - ``make release`` from a clean checkout of 799cad6 beside the project, release 1.5, SIGNOFF
+       PASS with the record of run r45 compared
+     - +38.2
+     - 0
+     - +4.9
+     - 51 tracks over the reserve at 105%, no edge short
+     - 0 (3 after the route stage, cleared by the ECO)
+     - 95,035, 25,692 um2 die
+     - r46_release_1_5.rst
