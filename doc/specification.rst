@@ -721,13 +721,13 @@ four slots per engine, the served bits of the fourth slot and the prepaid
 map add about 2,300 flops, and their outcome, restart and shift logic and
 the debt waiver's test add the rest.
 
-The mended RTL of commit e2378f6 synthesizes to 94,375 cells with 12,422
-registers (run r40). The next-served bits of four slots per engine add
+The mended RTL of commit e2378f6 synthesizes to 95,044 cells with 12,422
+registers (run r45). The next-served bits of four slots per engine add
 1,024 flops, and the choice between this round's candidates, the next
 round's and those that have finished both turns, with the round's end and
 the empty head return's end of a turn, adds most of the other 9,300 cells.
 
-The planned size of 48,000 instances is corrected to about 94,000. The
+The planned size of 48,000 instances is corrected to about 95,000. The
 rough count missed four things:
 
 - The four word slots per engine add about 1,000 flops and their logic.
@@ -741,7 +741,7 @@ rough count missed four things:
   about 8,000 inverters behind them.
 
 The specification's limits set 64,000 cells, and the locked ceiling is 1.5
-times that, 96,000. The count of 94,375 is above the setting and within the
+times that, 96,000. The count of 95,044 is above the setting and within the
 ceiling.
 
 Floorplan
@@ -772,12 +772,17 @@ margin of 2.16 um on each side makes the die 224.424 x 114.480 um. The RTL
 of commit 8b5e4cf gave a core of 199.152 x 99.630 um the same way.
 
 The outline joined the specification's limits with the RTL of commit
-bf949bc, and it stays fixed since. The mended RTL of commit 44ef15c
-synthesizes to 93,888 cells and 12,105 um2, so the same core starts at
-58.6% (run r40). Sized at 54% again, its die would be about 27,800 um2,
-past the limit of 25,700 um2, and the wider block timed worse at the clock
-tree (-51 ps against -16 ps). The flow takes the rows and sites from its
-settings, and the floorplan check holds the core to them.
+bf949bc, and it stays fixed since. The flow takes the rows and sites from
+its settings, and the floorplan check holds the core to them and the
+utilization at the floorplan to 54% within 1.5 points. The mended RTL of
+commit e2378f6 synthesizes to 95,044 cells and 10,800 um2, so the core
+starts at 53.2% (run r45). Synthesis may use the kit's small AND-OR-invert
+cells. One of them takes a flop's enable and reset in a single gate with
+an inverted output, and the ``DFFHQN`` flop's own inverted output gives the
+value back. With only the larger AND-OR cells, each such flop needed an
+inverter as well, and the same RTL came to 12,180 um2 and 58.9%. The
+other small cells stay barred, as in the kit's own flow, to keep the pins
+sparse.
 
 Each column stacks the head bank of one index over the deficit bank of the
 same index, with a gap of 8.64 um between them (8.72 um once snapped to rows).
@@ -855,11 +860,14 @@ east edge first and then through those east of it, so that it crosses the
 eligibility macro once, on M6. Lanes across the whole width made 49 scan
 hops over that macro, and now 6 do (run r40).
 
-At 58.6% the first global route of the mended RTL leaves 66 to 70 tracks
-over the reserve, with the tightest area at 109 to 110% of what detailed
-routing can fill and no edge short of tracks, and detailed routing ends
-with 0 violations (run r40). The route stage therefore stops only where an
-edge is short of tracks.
+At 53.2% the first global route of the mended RTL leaves 51 tracks over
+the reserve, with the tightest area at 105% of what detailed routing can
+fill and no edge short of tracks (run r45). The route stage therefore stops
+only where an edge is short of tracks. Detailed routing leaves three
+end-of-line violations on M2 at one flop pin, which the router's exact
+solver cannot open. The ECO gives the cells named in such violations a site
+of room on each side, the placer shifts a neighbour, and the nets whose pins
+moved are routed again with no violation (run r45).
 
 .. list-table:: Pins by edge
    :header-rows: 1
@@ -990,7 +998,7 @@ Over plain rows the same estimate gives about 2 mV. These figures are the
 plan and rest on the 1.5 mW assumption and a logic estimate. The sign-off
 takes each macro at its model's power plus 1.5 mW, 7.7 mW in the workload
 rather than the 1.5 mW planned, so the measured drop is higher than this
-estimate: run r42 gives 1.08% on VDD and 1.11% on VSS, 0.11% above the
+estimate: run r45 gives 1.08% on VDD and 1.09% on VSS, 0.09% above the
 block's share (see Sign-off results). What it leaves for the chip is
 given in the Integration notes, section Power.
 
@@ -1155,6 +1163,13 @@ macros' write pins, inside the same V1 and V2 budgets.
        violations, 1,479 hold buffers in the layout. Global routing leaves
        no track over the reserve with the tightest area at 98%, and 0 to 14
        on seven placement draws
+   * - r45
+     - the mended RTL of commit e2378f6 with the small AND-OR-invert cells,
+       95,035 cells, 53.2% at the floorplan
+     - setup +29.5 ps at SS and hold +5.0 ps at FF (flow), 3 detailed-route
+       violations at one pin, which the ECO clears, 1,411 hold buffers in
+       the layout. Global routing leaves 51 tracks over the reserve with the
+       tightest area at 105%
 
 Every path that starts or ends at a macro uses the typical model with the
 10% derate, so its slack at SS and FF is an estimate. Run r06 routes and
@@ -1163,60 +1178,61 @@ checks the RTL that followed r04, and its results are given below.
 Sign-off results
 ----------------
 
-Run r42 signs off the routed layout of the mended RTL of commit e2378f6,
-built from a clean clone with the scripts of commit ee70c62: the frozen
-outline, the floorplan and grid of release 1.3, the scan chains built on the
-final placement and crossing the macro band's east edge once, and a route
-stage that stops only on an edge short of tracks (runs r40 to r42). Every
-check of the sign-off passes. Run r43 repeats it from a clean checkout of
-commit 1d929a5 with the release bars, on a byte-identical layout, and that
-commit is release 1.4. Release 1.3 (runs r37 and r38) signed off the
-RTL of commit bf949bc before the mend on the same outline, with setup
-+32.6 ps at SS, hold +4.4 ps at FF and 1,479 hold buffers.
+Run r45 signs off the routed layout of the mended RTL of commit e2378f6,
+built from a clean clone with the scripts of commit 39f6002: the frozen
+outline at 53.2% utilization, the floorplan and grid of release 1.2, the
+scan chains built on the final placement and crossing the macro band's
+east edge once, synthesis with the small AND-OR-invert cells, and an ECO
+that gives room to the cells at routing violations (runs r40 and r45).
+Every check of the sign-off passes. Run r46 repeats it from a clean
+checkout of commit 799cad6 with the release bars, on a byte-identical
+layout, and that commit is release 1.5. Release 1.4 (runs r42 and r43)
+laid out the same RTL at 58.9% with setup +35.0 ps at SS, hold +3.5 ps at
+FF and 1,523 hold buffers.
 
-.. list-table:: Sign-off results (run r42)
+.. list-table:: Sign-off results (run r45)
    :header-rows: 1
    :widths: 40 60
 
    * - item
      - result
    * - setup slack, ``func``
-     - +35.0 ps at SS, +253.7 ps at TT, +318.7 ps at FF
+     - +38.2 ps at SS, +277.4 ps at TT, +337.5 ps at FF
    * - setup slack, ``shift``
-     - +146.0 ps at SS, +449.9 ps at TT, +618.8 ps at FF
+     - +170.6 ps at SS, +468.6 ps at TT, +632.1 ps at FF
    * - hold slack
-     - +3.5 ps at FF, +8.0 ps at TT, +14.2 ps at SS, in both modes
+     - +4.9 ps at FF, +10.6 ps at TT, +18.7 ps at SS, in both modes
    * - ``core_clk``
-     - mean insertion delay 235.8 ps at SS, port skew 10.2 ps, clock slew
-       28.0 ps
+     - mean insertion delay 226.9 ps at SS, port skew 6.3 ps, clock slew
+       29.3 ps
    * - DRC, LVS, router violations
      - 0, pass, 0
    * - cells at synthesis, placed cells, utilization
-     - 94,366 (93,580 without buffers and ties), 108,906, 58.9% at the
-       floorplan and 68.4% in the final layout
+     - 95,035 (94,537 without buffers and ties), 113,186, 53.2% at the
+       floorplan and 63.7% in the final layout
    * - hold buffers in the layout
-     - 1,523: 490 from the clock tree, 138 from the route stage, 895 from
+     - 1,411: 707 from the clock tree, 704 from the route stage, none from
        the ECO
    * - global route
-     - 126 tracks over the reserve, tightest area at 113%, no edge short
+     - 51 tracks over the reserve, tightest area at 105%, no edge short
    * - core, die
      - 220.10 x 110.16 um, 224.42 x 114.48 um (25,692 um2)
    * - wire length
-     - 969,478 um
+     - 1,010,012 um
    * - power, workload run
-     - 75.5 mW, of which 55.9 mW in the macros (estimate)
+     - 75.6 mW, of which 55.9 mW in the macros (estimate)
    * - static IR drop
-     - 1.08% (7.56 mV) on VDD, 1.11% (7.79 mV) on VSS (estimate)
+     - 1.08% (7.54 mV) on VDD, 1.09% (7.64 mV) on VSS (estimate)
    * - mutants caught
      - 26 of 30 overall, 16 of 20 in control logic
 
-The worst drop sits on the head bank of column 3 (VDD) and at a hold buffer
-by the west column of macros (VSS). It was 1.50% and 1.52% on the first
+The worst drop sits on the head bank of column 3 (VDD) and on the deficit
+bank of column 1 (VSS). It was 1.50% and 1.52% on the first
 floorplan (run r12), and the denser M7 straps and M5 straps over the macros
 brought it to 1.06% and 1.05% (run r25). The core straps on M3 and the
-narrower band raised it by 0.02% and 0.04% (run r32), and the mended RTL's
-denser cells by 0.00% and 0.02% more (run r42). It is 0.11% above the
-block's planned share of 1.0%. The chip keeps 0.91% (Integration notes,
+narrower band raised it by 0.02% and 0.04% (run r32). It is 1.08% and
+1.09% on the layout of run r45, 0.09% above the block's planned share of
+1.0%. The chip keeps 0.91% (Integration notes,
 section Power). The plan analyses the drop at TT, as the budget table
 states. Taken at SS, 0.63 V and 100 C, the workload drew 71.5 mW and the
 drop was 1.33% on VDD and 1.35% on VSS at the same macros (run r32), within
@@ -1231,7 +1247,7 @@ clock's spread between neighbours decides their hold. The route stage put
 114 of its buffers on the ports, for the flow's 15 ps port hold margin. The
 ECO found 16 ends within its 3 ps margin on extracted parasitics and yet put
 in 927 buffers, so its repair padded far more ends than its margin asked
-(runs, record of runs r34 to r37). Run r42 did not split its 1,523 buffers
+(runs, record of runs r34 to r37). Run r45 did not split its 1,411 buffers
 by hop.
 
 The macro power is the clock-pin energy of the macro's Liberty model plus
@@ -1242,8 +1258,8 @@ activity comes from a simulation without cell delays, so glitch power is
 left out.
 
 Some checks are partial. The DRC deck ran on 56 of the die's 276 windows,
-and 35,726 markers in 12 rules that stock blocks break too were not judged
-(run r42).
+and 38,797 markers in 11 rules that stock blocks break too were not judged
+(run r45).
 The kit has no LVS deck, so the layout's metal and vias were traced to the
 cell pins and no device was extracted, and the macros were taken as their
 LEF pins. Equivalence was checked with ``scan_en`` at 0 only.
@@ -1446,27 +1462,30 @@ These were found by runs, probes or reasoning and are not fixed:
   field). So the mutant has a directed case at the unit's ports, while its
   invisibility at the block's pins stays reasoning, and the sign-off's own
   bench, which drives the block only, still counts it.
-- The mended RTL fills the frozen outline to 58.9% at the floorplan, and
-  its first global route leaves 126 tracks over the router's 25% reserve,
-  with the tightest area at 113% of what detailed routing can fill, though
-  no edge is short of tracks (runs r41 and r42). Detailed routing ends with 0
-  violations, and the route stage no longer stops on tracks over the
-  reserve. The release 1.3 layout of the old RTL, at 54%, had none (run
-  r37). Placement draws other than the flow's own were not tried on the
-  mended RTL.
-- The layout holds 1,523 hold buffers, 895 of them from the ECO (run r42),
-  against 377 in release 1.2. In run r37, 1,116 of its 1,479 sat on scan
-  hops between neighbouring flops, which the chains' order on the final
-  placement has made short, and the ECO's repair put in 927 for 16 ends
-  within its 3 ps margin, so it pads far beyond what its margin asks, and
-  why is not known. Ordering the chains after the clock tree, so that each
-  hop runs toward an earlier clock, would meet most of those hops without
-  buffers, and has not been tried.
-- The static drop, 1.08% on VDD and 1.11% on VSS at TT, is within the 2%
-  limit but above the block's planned share of 1.0% (run r42), and at SS it
+- The first global route at 53.2% leaves 51 tracks over the router's 25%
+  reserve, with the tightest area at 105% of what detailed routing can
+  fill, though no edge is short of tracks, and detailed routing leaves
+  three end-of-line violations at one flop pin, which the ECO clears (run
+  r45). The release 1.3 layout of the old RTL had no track over the reserve
+  (run r37). Placement draws other than the flow's own were not tried on
+  the mended RTL.
+- The layout holds 1,411 hold buffers, 704 of them from the route stage
+  (run r45), against 377 in release 1.2. In run r37, 1,116 of its 1,479
+  sat on scan hops between neighbouring flops, which the chains' order on
+  the final placement has made short, and the ECO's repair put in 927 for
+  16 ends within its 3 ps margin, so it padded far beyond what its margin
+  asked, and why is not known. Ordering the chains after the clock tree, so
+  that each hop runs toward an earlier clock, would meet most of those hops
+  without buffers, and has not been tried.
+- The SS Liberty model gives the ``qm_`` inputs' hold 59.5 ps more slack
+  than flat timing, 0.5 ps inside the 60 ps tolerance of the views check
+  (run r45), because the ``core_clk`` tree's spread at SS grew to 45.1 ps.
+  The model is optimistic there, so the chip must keep to its budgets.
+- The static drop, 1.08% on VDD and 1.09% on VSS at TT, is within the 2%
+  limit but above the block's planned share of 1.0% (run r45), and at SS it
   was 1.33% and 1.35% on the layout of run r32. The worst points are on
   macros, whose power rests on a typical-only model plus the 1.5 mW per
-  macro that the limits add, and on a hold buffer beside them.
+  macro that the limits add.
 - A power-up whose fabric reset passes with fewer fabric edges than the
   interface asks can flush the credit FIFO before the core side sees the
   reset. The read pointer then keeps its power-up value, and the

@@ -3,46 +3,52 @@
 The credited-VOQ fabric transmit scheduler of one ingress core of a chassis-switch packet processor.
 It serves 1,024 virtual output queues (128 fabric destinations times 8 traffic classes), picks
 classes by strict priority and destinations by deficit round-robin, and issues at most one dequeue
-command per cycle at 850 MHz. It is one flat block of about 94,000 cells on ASAP7 with nine
+command per cycle at 850 MHz. It is one flat block of about 95,000 cells on ASAP7 with nine
 64x64 two-port SRAMs (four deficit banks, four head-length banks and one eligibility macro), which
 replace the two 128x64 macros per store that the memory release withdrew.
 
 ![Routed layout, units coloured](runs/layout.png)
 
-The routed block of run r42 (`make picture`), with registers coloured by unit and gates by their
+The routed block of run r45 (`make picture`), with registers coloured by unit and gates by their
 neighbours. The macro band stands at the west edge: two pairs of head-over-deficit columns whose pins
 face a shared channel, then the eligibility macro with its pins east. Update pipeline and visit lane
 sit in the band next to the banks they read and write, the intake in the strip west of it by the
 queue-manager pins, and the quantum table above the intake and the first columns. The VOQ maps fill
 the middle of the east half with the bitmap's flops among them, and the eight class engines surround
-them up to the command pins. Die 224.4 x 114.5 um.
+them, two of them beside the eligibility macro. Die 224.4 x 114.5 um.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| setup WNS, func, SS 0.63 V 100 C | >= 0 at 1.176 ns | +35.0 ps (TT +253.7, FF +318.7) | r42, r43 (RTL e2378f6, release 1.4) |
-| setup WNS, shift, SS | >= 0 at 5.0 ns | +146.0 ps | r42, r43 |
-| hold WNS, both modes, SS and FF | >= 0 | +3.5 ps (FF), +8.0 ps (TT), +14.2 ps (SS) | r42, r43 |
-| setup and hold uncertainty | 35 ps, 10 ps | in the SDC, checked by sign-off | r42, r43 |
-| port budgets (qm 470/590 ps, fab 800 ps, cmd 590 ps) | as stated | in the SDC, checked by sign-off | r42, r43 |
-| idle latency, notification to command | <= 8 cycles | 6 cycles for every quantum and length, RTL and routed netlist | r42, r43 |
-| grant rate, top class at the throughput condition | 100% | 100.0%, RTL and routed netlist, also with four VOQs in four leaf words and at 2:1 quanta | r42, r43 |
-| grant-to-grant loop | one cycle | closed: pop, visit arbiter, find-next-set and slot choice in one cycle | r42, r43 |
-| SLVT share of instances | <= 28% | 0% of 108,906 cells | r42, r43 (own check) |
-| static IR drop per rail | <= 2% | VDD 1.08%, VSS 1.11% (estimate: macro power from a typical-only model plus 1.5 mW per macro) | r42, r43 |
-| die area (outline goal) | <= 25,700 um2 | 25,692 um2, 224.42 x 114.48 um | r42, r43 |
-| DRC, LVS, router violations | none beyond a stock block | 0, pass, 0 | r42, r43 |
-| cells at synthesis | <= 96,000 (1.5 x 64,000) | 94,366 (93,580 without buffers and ties) | r42, r43 |
-| mutants caught (overall, control) | 85%, 70% | 86.7% (26 of 30), 80% (16 of 20) | r42, r43 |
-| line and branch coverage | 90% | 99.2%, 99.0% | r42, r43 |
+| setup WNS, func, SS 0.63 V 100 C | >= 0 at 1.176 ns | +38.2 ps (TT +277.4, FF +337.5) | r45, r46 (RTL e2378f6, release 1.5) |
+| setup WNS, shift, SS | >= 0 at 5.0 ns | +170.6 ps | r45, r46 |
+| hold WNS, both modes, SS and FF | >= 0 | +4.9 ps (FF), +10.6 ps (TT), +18.7 ps (SS) | r45, r46 |
+| setup and hold uncertainty | 35 ps, 10 ps | in the SDC, checked by sign-off | r45, r46 |
+| port budgets (qm 470/590 ps, fab 800 ps, cmd 590 ps) | as stated | in the SDC, checked by sign-off | r45, r46 |
+| idle latency, notification to command | <= 8 cycles | 6 cycles for every quantum and length, RTL and routed netlist | r45, r46 |
+| grant rate, top class at the throughput condition | 100% | 100.0%, RTL and routed netlist, also with four VOQs in four leaf words and at 2:1 quanta | r45, r46 |
+| grant-to-grant loop | one cycle | closed: pop, visit arbiter, find-next-set and slot choice in one cycle | r45, r46 |
+| SLVT share of instances | <= 28% | 0% of 113,186 cells | r45, r46 (own check) |
+| static IR drop per rail | <= 2% | VDD 1.08%, VSS 1.09% (estimate: macro power from a typical-only model plus 1.5 mW per macro) | r45, r46 |
+| starting utilization, with the macros | 54% (floorplan check: within 1.5 points) | 53.2% at the floorplan | r45, r46 (own check) |
+| die area (outline goal) | <= 25,700 um2 | 25,692 um2, 224.42 x 114.48 um | r45, r46 |
+| DRC, LVS, router violations | none beyond a stock block | 0, pass, 0 | r45, r46 |
+| cells at synthesis | <= 96,000 (1.5 x 64,000) | 95,035 (94,537 without buffers and ties) | r45, r46 |
+| mutants caught (overall, control) | 85%, 70% | 86.7% (26 of 30), 80% (16 of 20) | r45, r46 |
+| line and branch coverage | 90% | 99.2%, 99.0% | r45, r46 |
 
 ## Release
 
-Release 1.4 (commit 1d929a5, RTL e2378f6) is signed off on the frozen outline. Run r42 built it
-from a clean clone and gave SIGNOFF PASS with the own checks passing
-([runs/r42_mended_signoff.rst](runs/r42_mended_signoff.rst)), and run r43 repeated it from a clean
-checkout with the release bars, on a byte-identical layout
-([runs/r43_release_1_4.rst](runs/r43_release_1_4.rst)). The layout picture and the targets table
-are of it. Release 1.3 (commit 2703eba, RTL bf949bc, runs r37 and r38) was the last release of the
+Release 1.5 (commit 799cad6, RTL e2378f6) is signed off on the frozen outline at 53.2% utilization
+at the floorplan. Run r45 built it from a clean clone and gave SIGNOFF PASS with the own checks
+passing ([runs/r45_starting_utilization.rst](runs/r45_starting_utilization.rst)), and run r46
+repeated it from a clean checkout with the release bars, on a byte-identical layout
+([runs/r46_release_1_5.rst](runs/r46_release_1_5.rst)). The layout picture and the targets table
+are of it. Synthesis uses the kit's small AND-OR-invert cells, which take a flop's enable and reset
+in one gate ([tools/README.rst](tools/README.rst)), and the ECO stage gives room to the cells at any
+routing violation that the route stage leaves. Commits after 799cad6 change documents only.
+Release 1.4 (commit 1d929a5, runs r42 and r43) laid out the same RTL at 58.9%, above the starting
+utilization. It needed no ECO script or metal patch outside the flow's own ECO stage, so none is kept
+for it. Release 1.3 (commit 2703eba, RTL bf949bc, runs r37 and r38) was the last release of the
 RTL before the mend. The mend (commits 9576b14,
 44ef15c and e2378f6) removed five defects seen at the block's pins: commands for VOQs credited before a
 long fabric reset went on until its release, a lower class's leaf fetch could overtake a higher
@@ -52,15 +58,16 @@ zero-length packet kept its VOQ's turn open for ever. The classes now take their
 with one turn of lead, the leaf fetch serves the engines in class order, the fabric reset's credit
 clears run during the reset and once in full after it, and every turn ends
 ([runs/r39_rtl_mend_review.rst](runs/r39_rtl_mend_review.rst)). A review of the changed plan found
-seven more faults, all fixed (doc/design_review.rst, fourth table). The layout keeps the frozen
-outline at 58.9% fill at the floorplan; the route stage now stops only on an edge short of tracks,
-and the scan chains cross the macro band's east edge once (run r40). No ECO script or metal patch
-outside the flow's own ECO stage was made for release 1.3, so none is kept for it.
+seven more faults, all fixed (doc/design_review.rst, fourth table). The route stage stops only on an
+edge short of tracks, and the scan chains cross the macro band's east edge once (run r40).
 
 Open, and listed in the specification (section Known weaknesses):
 
-- the first global route at 58.9% fill leaves 126 tracks over the router's reserve (detailed
-  routing ends with 0 violations), and no placement draw other than the flow's own was tried;
+- the first global route leaves 51 tracks over the router's reserve with the tightest area at 105%
+  and no edge short, detailed routing leaves three violations at one flop pin that the ECO clears
+  (run r45), and no placement draw other than the flow's own was tried;
+- the SS Liberty model gives the `qm_` inputs' hold 59.5 ps more slack than flat timing, 0.5 ps
+  inside the views check's 60 ps tolerance (run r45);
 - byte shares follow the quanta only while each VOQ's turn fits in a round: where head returns come
   late, a VOQ with several visits per turn sends once per loop and the others take the cycles (a
   probe with a 9-cycle return delay gave a byte ratio of 0.444, run r44);
