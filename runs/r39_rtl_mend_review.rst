@@ -9,7 +9,7 @@ resets into fabric_reset, the priority cases into random, the round rate into r5
 shares into r2_s3_quantum and the zero-length and refill cases into r7_s5_deficit. The RTL of commit 9576b14 mends the causes, a review of the changed
 plan found seven more faults (doc/design_review.rst, fourth table), and the RTL of commit 44ef15c and
 the RTL change after it carry their fixes and the timing changes of run r40. All figures below are
-from the bench in Verilator at four threads; Poppy gives the same verdicts.
+from the bench in Verilator at four threads; the simulator gives the same verdicts.
 
 Causes and fixes
 ----------------

@@ -64,11 +64,10 @@ layout stages, the route stage passed, but detailed routing left three violation
     violation type: Lef58EolKeepOut
         srcs: net:_006944_ inst:g_engine\[0\].class_engine.slot_backlogged\[1\]\[3\]$_SDFFE_PP0P_
         bbox = (91.1390, 44.6580) - (91.1680, 44.6580) on Layer M2
-    [WARNING DRT-9910] 3 violations are left after 7 rounds; this layout does not close.
-    [INFO DRT-9984] Why: new starts and the exact solver did not open the last knots. Cure: move
-    what is fixed at the places above (obstructions, straps, pins), or give the pins there room.
 
-Routing the flop's nets again without any move left the same three. The ECO stage now gives the
+The router ended after seven rounds with its new starts and exact solver unable to open this knot,
+and named room at the pins as the cure. Routing the flop's nets again without any move left the
+same three. The ECO stage now gives the
 cells named in the route's violations one site of room on each side; the placer shifted a neighbour
 by 0.3 um, five nets were routed again, and no violation was left. The stage fails where a
 violation names no cell or where any is left after its repair.
