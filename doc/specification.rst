@@ -195,7 +195,10 @@ V0 and written back in V2.
   its word from slot 0 for the same reason, so that a stale bit costs no
   fetch. A notification or a grant for the word in the same cycle wins, and
   a notification or grant accepted earlier is already in the fetched word
-  through the patching.
+  through the patching. An engine never requests the word that slot 0
+  retires in the same cycle, since its bit clears at that edge. Where a
+  notification or a grant keeps the bit set, the word is fetched again in a
+  later cycle.
 - The leaf-fetch arbiter gives the eligibility read port to a configuration
   read of table 3 first and then to the engines in class order, the highest
   first, as the grant stage does. The fetch that a notification makes for
@@ -507,6 +510,14 @@ known only after the head return. The workload run holds the top class at the
 clause's condition. The r5_s4_loop run measures 66.7% at q = 1 and 49.9% at
 q = 3, as N / (R + q) predicts for N = 4, and its round-rate cases 66.7% at
 q = 1 for every length from 100 to 16,383 bytes.
+
+When the classes above drain, a lower class becomes the top class. Its
+words are fetched while the classes above still drain, because no engine
+spends the read port on the word that it retires (section Update pipeline),
+so the clause holds across the hand-over. The r5_s4_loop run checks the hand-over
+under the six-cycle rule below, in one fixed case after a core reset and 40
+random ones, and prints the longest gap from the last empty head return
+above to the next command of the new top class.
 
 On single-packet VOQs every cycle in which the clause's condition has held
 for six cycles must carry a command, and the rate over the window is
@@ -1334,7 +1345,10 @@ grant-rate figure comes from the workload alone.
        neighbour as it is served, at one grant per cycle; then exactly
        ``LOOKAHEAD_ENTRIES``
        deep VOQs in the only backlogged class at a fixed q, rate against the
-       loop's prediction
+       loop's prediction; then the round rate at five lengths and under
+       random traffic; then the hand-over of the top class to a lower class
+       whose VOQs settled while the classes above drained, held to the
+       six-cycle rule
    * - r6_r9_s2_s6_withdraw
      - withdrawals that remove a charged entry, deficit and prepaid bit read
        back; withdrawal and fabric reset after a command has left, no

@@ -190,29 +190,22 @@ module voq_class_engine
   // notification made for the idle engine.
   logic [3:0]           in_flight;
   logic [3:0]           held;
-  logic [3:0]           held_after_retire;
   logic [3:0]           unheld;
-  logic [3:0]           unheld_after_retire;
   logic [SLOT_BITS-1:0] slot_count;
 
   always_comb begin
     in_flight = fetch_in_flight ? 4'b0001 << land_word : 4'b0000;
     held = in_flight;
-    held_after_retire = in_flight;
     slot_count = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
       if (slot_valid[slot]) begin
         held[slot_word[slot]] = 1'b1;
-        if (slot != 0) begin
-          held_after_retire[slot_word[slot]] = 1'b1;
-        end
       end
       slot_count = slot_count + SLOT_BITS'(slot_valid[slot]);
     end
   end
 
   assign unheld = summary & ~held;
-  assign unheld_after_retire = summary & ~held_after_retire;
 
   // RETIREMENT
   // Slot 0 is retired only when no VOQ of its word is backlogged, credited
@@ -335,12 +328,11 @@ module voq_class_engine
 
   // LEAF FETCH REQUEST
   // Only words that no slot holds are fetched, the changed ones first, each
-  // group from the word after the last one fetched. Both choices are made
-  // ahead of the retirement, which arrives late.
+  // group from the word after the last one fetched. The word that slot 0
+  // retires still counts as held, because its summary bit clears at the same
+  // edge and a fetch of it would find nothing.
   logic [SLOT_BITS-1:0] kept_count;
   logic [SLOT_BITS:0]   committed;
-  logic [1:0]           next_word;
-  logic [1:0]           next_word_after_retire;
 
   assign kept_count = slot_count - SLOT_BITS'(retire);
   assign committed = (SLOT_BITS+1)'(kept_count) + (SLOT_BITS+1)'(fetch_in_flight);
@@ -363,10 +355,8 @@ module voq_class_engine
     end
   endfunction
 
-  assign next_word = pick_word(unheld, hot, last_word);
-  assign next_word_after_retire = pick_word(unheld_after_retire, hot, last_word);
-  assign fetch_word = retire ? next_word_after_retire : next_word;
-  assign fetch_request = retire ? |unheld_after_retire : |unheld;
+  assign fetch_word = pick_word(unheld, hot, last_word);
+  assign fetch_request = |unheld;
 
   // SLOT UPDATE
   // Order of work: eligibility write, turn outcome, new round, retirement of

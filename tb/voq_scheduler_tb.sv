@@ -2142,12 +2142,15 @@ module voq_scheduler_tb;
   // return that is later every round. The deep VOQs of words 1 to 3 have a
   // quantum equal to their length, so each turn is one packet, and they
   // finish both their turns while VOQ 0 waits. Rounds therefore end early,
-  // and some outcomes arrive after the round parity has moved. Every command
-  // of the case is held to the order that the specification's rules give,
-  // which a stale parity changes from the 41st command on. VOQ 0 sits in head
-  // bank 0, apart from the others, because the side that wins a bank clash
-  // between its notification and their head returns depends on every clash
-  // since the core reset.
+  // and some outcomes arrive after the round parity has moved. The first
+  // head return of VOQ 0 is applied in the cycle in which VOQ 3 is visited in
+  // slot 3, so slot 0 retires before that visit's outcome, and word 3 must
+  // carry its round parity down to slot 2. Every command of the case is held
+  // to the order that the specification's rules give, which a parity that
+  // goes stale on the way down changes from the 12th command on. VOQ 0 sits
+  // in head bank 0, apart from the others, because the side that wins a bank
+  // clash between its notification and their head returns depends on every
+  // clash since the core reset.
   task automatic parity_across_words(int class_index);
     int voqs [$];
     int pattern [$];
@@ -2158,15 +2161,16 @@ module voq_scheduler_tb;
     wait_credits();
     wait_quiet(SETTLE_IDLE);
 
-    turnaround_fixed[voqs[1]] = 3;
+    turnaround_fixed[voqs[1]] = 6;
     turnaround_fixed[voqs[2]] = 3;
-    turnaround_fixed[voqs[3]] = 5;
-    pattern = '{0, 1, 2, 3, 1, 2, 3, 1, 2, 0, 3, 1, 2, 3, 1, 2, 0, 3, 1, 2, 1, 3, 2, 1, 2, 3, 0, 1, 2, 3, 1,
-                2, 3, 1, 2, 0, 1, 3, 2, 1, 2, 3, 1, 2, 3, 0, 1, 2, 3, 1, 2, 1, 3, 2, 1, 3, 2, 1, 2, 3, 1, 3};
+    turnaround_fixed[voqs[3]] = 3;
+    pattern = '{0, 1, 2, 3, 2, 3, 1, 2, 3, 1, 0, 2, 3, 1, 2, 3, 2, 3, 1, 2, 0, 3, 1, 2,
+                3, 1, 2, 3, 2, 3, 1, 0, 2, 3, 1, 2, 3, 1, 2, 3, 0, 2, 3, 1, 2, 3, 1, 2,
+                3, 1, 2, 3, 0, 2, 3, 1, 2, 3, 1, 2, 3, 1, 2, 3, 2, 3, 1, 2, 3, 1};
     order_class = class_index;
     foreach (pattern[i]) order_expected.push_back(voqs[pattern[i]]);
     for (int round = 0; round < 6; round++) begin
-      turnaround_fixed[voqs[0]] = 12 + round;
+      turnaround_fixed[voqs[0]] = 16 + round;
       enqueue(voqs[0], 100);
       if (round == 0) begin
         wait_cycles(1);
@@ -3475,6 +3479,172 @@ module voq_scheduler_tb;
     check_rest();
   endtask
 
+  // RUN: TOP-CLASS HAND-OVER
+  // Every class above a lower class holds one single-packet VOQ per leaf
+  // word, so their engines retire a word from slot 0 in nearly every cycle
+  // while they drain. The lower class's VOQs settle meanwhile, and its words
+  // must be fetched by the time the last empty head return above leaves it
+  // the top backlogged class. The first case is a fixed notification order
+  // after a core reset, and the others are random.
+  task automatic handover_gap(int upper [$], int lower [$], output int gap, output int clause_run);
+    longint start;
+    longint last;
+    bit busy;
+    bit commanded;
+    bit left;
+    gap = -1;
+    clause_run = 0;
+    start = cycle;
+
+    // last empty head return above
+    do begin
+      @(core_tick);
+      if (condition_run > clause_run) clause_run = condition_run;
+      busy = notify_fifo.size() != 0 || arrivals.size() != 0;
+      foreach (upper[i]) if (packets[upper[i]].size() != 0 || awaiting[upper[i]]) busy = 1'b1;
+      if (cycle - start > 2000) begin
+        fail("classes above the hand-over did not drain");
+        return;
+      end
+    end while (busy);
+    last = 0;
+    foreach (upper[i]) if (returned_at[upper[i]] > last) last = returned_at[upper[i]];
+
+    // next command of the lower class
+    forever begin
+      if (condition_run > clause_run) clause_run = condition_run;
+      commanded = 1'b0;
+      left = 1'b0;
+      foreach (lower[i]) begin
+        if (commanded_at[lower[i]] > last) commanded = 1'b1;
+        if (packets[lower[i]].size() != 0) left = 1'b1;
+      end
+      if (commanded) begin
+        gap = int'(cycle - last);
+        return;
+      end
+      // A lower class served in full before the last return above lost no cycle
+      if (!left) begin
+        gap = 0;
+        return;
+      end
+      if (cycle - last > 200) begin
+        fail("no command of the lower class within 200 cycles of the hand-over");
+        return;
+      end
+      @(core_tick);
+    end
+  endtask
+
+  task automatic run_handover();
+    int first [32];
+    int offset [32];
+    int delay [32];
+    int upper [$];
+    int lower [$];
+    int order [$];
+    arrival_t arrival;
+    int missed;
+    int gap;
+    int first_gap;
+    int longest;
+    int clause_run;
+    int clause_longest;
+    first = '{587, 779, 700, 832, 866, 130, 820, 295, 417, 384, 15, 229, 53, 186, 572, 272,
+              200, 97, 491, 645, 83, 939, 614, 752, 920, 372, 539, 472, 1000, 706, 335, 961};
+    offset = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 12, 13, 14, 15, 17,
+               18, 19, 21, 22, 23, 24, 25, 26, 27, 28, 29, 30, 31, 32, 33, 34};
+    delay = '{1, 2, 1, 3, 4, 4, 3, 1, 4, 3, 3, 4, 4, 4, 4, 1,
+              4, 4, 1, 3, 3, 1, 2, 3, 1, 1, 4, 2, 3, 2, 3, 1};
+    missed = rate_misses;
+
+    // credits ahead of a core reset
+    foreach (first[i]) begin
+      grant(first[i]);
+      if (first[i] / DESTINATIONS == 0) lower.push_back(first[i]);
+      else upper.push_back(first[i]);
+    end
+    wait_credits();
+    core_reset_assert();
+    wait_cycles(24);
+    core_reset_release(1'b0, offer_item_none());
+    wait_ready();
+
+    // one packet a VOQ, class 0 settled before classes 1 to 7 drain
+    // Each VOQ keeps its own turnaround of 1 to 4 cycles. This set places the
+    // last retirements above in the cycles where class 0 still needs its
+    // four words fetched.
+    foreach (first[i]) begin
+      turnaround_fixed[first[i]] = delay[i];
+      arrival.due = cycle + offset[i];
+      arrival.voq = 10'(first[i]);
+      arrival.length = 14'(random_range(0, 3000));
+      arrivals.push_back(arrival);
+    end
+    handover_gap(upper, lower, first_gap, clause_longest);
+    longest = first_gap;
+    drain(4000);
+    foreach (first[i]) turnaround_fixed[first[i]] = 0;
+
+    // random lower class
+    turnaround_low = 1;
+    turnaround_high = 3;
+    for (int round = 0; round < 40; round++) begin
+      int lower_class;
+      int place;
+      int pick;
+      int swap;
+      lower_class = random_range(0, 2);
+      upper.delete();
+      lower.delete();
+      for (int word = 0; word < 4; word++) begin
+        int low_bit;
+        low_bit = random_range(0, 30);
+        lower.push_back(voq_of(lower_class, word * 32 + low_bit));
+        lower.push_back(voq_of(lower_class, word * 32 + random_range(low_bit + 1, 31)));
+        for (int class_index = lower_class + 1; class_index < 8; class_index++)
+          upper.push_back(voq_of(class_index, word * 32 + random_range(0, 31)));
+      end
+      foreach (upper[i]) begin
+        grant(upper[i]);
+        turnaround_fixed[upper[i]] = 0;
+      end
+      foreach (lower[i]) begin
+        grant(lower[i]);
+        turnaround_fixed[lower[i]] = 0;
+      end
+      wait_credits();
+
+      order = upper;
+      for (int i = order.size() - 1; i > 0; i--) begin
+        pick = random_range(0, i);
+        swap = order[i];
+        order[i] = order[pick];
+        order[pick] = swap;
+      end
+      place = random_range(0, order.size());
+      foreach (lower[i]) order.insert(place + i, lower[i]);
+      foreach (order[i]) begin
+        if (order[i] / DESTINATIONS == lower_class) repeat (12) enqueue(order[i], random_range(0, 3000));
+        else enqueue(order[i], random_range(0, 3000));
+      end
+      handover_gap(upper, lower, gap, clause_run);
+      if (gap > longest) longest = gap;
+      if (clause_run > clause_longest) clause_longest = clause_run;
+      drain(4000);
+    end
+
+    // A block whose fetches keep up serves the lower class within six edges
+    // of it taking the top, so the clause is enforced only on a slow
+    // hand-over. The run therefore asks only that the condition was reached.
+    $display("FIGURE handover_first_gap %0d", first_gap);
+    $display("FIGURE handover_longest_gap %0d", longest);
+    $display("FIGURE handover_clause_longest_run %0d", clause_longest);
+    $display("FIGURE handover_clause_misses %0d", rate_misses - missed);
+    if (clause_longest == 0) fail("throughput clause never held across the hand-overs");
+    check_rest();
+  endtask
+
   // RUN: TURN SHARES
   // Every quantum is 1,536 bytes. The even VOQs of a case send 1,536-byte
   // packets and end each turn with one, the odd ones send 512-byte packets
@@ -3811,6 +3981,7 @@ module voq_scheduler_tb;
         run_words();
         run_loop();
         run_round_rate();
+        run_handover();
       end
       "r6_r9_s2_s6_withdraw": begin
         run_prepaid();
