@@ -145,7 +145,7 @@ bench:
 	tools/run_bench.sh all
 
 # UNIT BENCH
-# Control mutant 101 stops a head return for a fresh VOQ from writing the head. No legal QM input
+# Control mutant 102 stops a head return for a fresh VOQ from writing the head. No legal QM input
 # reaches that at the block's pins, because the QM notifies only a VOQ that it holds empty, so the
 # head-return rule is checked at the update pipeline's own ports. The unit bench must fail on the
 # mutant (exit 1); a run that cannot be made (exit 2) fails the target.
@@ -153,9 +153,9 @@ unit-bench:
 	tools/run_unit_bench.sh all
 
 mutant-unit:
-	@tools/run_unit_bench.sh --patch tests/cases/mutant_101.patch all; status=$$?; \
-	    if [ $$status -ne 1 ]; then echo "unit bench gave exit $$status on mutant 101, not 1"; exit 1; fi
-	@echo "mutant-unit: the unit bench fails on mutant 101, as required"
+	@tools/run_unit_bench.sh --patch tests/cases/mutant_102.patch all; status=$$?; \
+	    if [ $$status -ne 1 ]; then echo "unit bench gave exit $$status on mutant 102, not 1"; exit 1; fi
+	@echo "mutant-unit: the unit bench fails on mutant 102, as required"
 
 # VISIT GATING
 # A checker bound into the block compares every visit with the VOQ maps, the eligibility macro and the
@@ -173,7 +173,7 @@ visit-checks:
 MUTANT_ENGINE_SCOPE = --top voq_class_engine --clock clk --reset reset=1 --reset reset_n_pin=0
 
 mutant-proofs: $(PLATFORM_DIR)/DROPPED.txt
-	tools/mutant_proof.sh --patch tests/cases/mutant_26.patch --param CLASS=5 $(MUTANT_ENGINE_SCOPE)
+	tools/mutant_proof.sh --patch tests/cases/mutant_25.patch --param CLASS=5 $(MUTANT_ENGINE_SCOPE)
 	@tools/mutant_proof.sh --patch tests/cases/mutant_0.patch --param CLASS=2 $(MUTANT_ENGINE_SCOPE); status=$$?; \
 	    if [ $$status -ne 1 ]; then echo "mutant proof gave exit $$status on a caught mutant, not 1"; exit 1; fi
 

@@ -85,7 +85,7 @@ Open, and listed in the specification (section Known weaknesses):
     make views      # copy the just-built LEF, Liberty and pin order into views/
     make bench      # the testbench in both simulators
     make unit-bench # the update pipeline's unit bench in both simulators (also in make test)
-    make mutant-unit   # the unit bench must fail on control mutant 101 (also run by make signoff)
+    make mutant-unit   # the unit bench must fail on control mutant 102 (also run by make signoff)
     make visit-checks  # the visit gating checked at every visit of the twelve runs (also run by make signoff)
     make mutant-miter  # model checking of mutant 16 against the RTL (also run by make signoff)
 
