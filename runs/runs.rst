@@ -507,3 +507,15 @@ figure was not taken.
      - 0 (3 after the route stage, cleared by the ECO)
      - 95,035, 25,692 um2 die
      - r46_release_1_5.rst
+   * - r47
+     - b8a6522
+     - leaf fetch no longer takes the word that slot 0 retires, hand-over and round-parity cases,
+       clean-clone build through GDS and the hand-off views of commit 13457d5, own checks passed,
+       sign-off with ``--record``: SIGNOFF PASS, 28 of 30 mutants
+     - +25.2
+     - 0
+     - +6.5
+     - 122 tracks over the reserve at 106%, no edge short
+     - 0 (3 after the route stage, cleared by the ECO)
+     - 93,470, 25,692 um2 die
+     - r47_leaf_fetch_mend.rst
