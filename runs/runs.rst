@@ -519,3 +519,14 @@ figure was not taken.
      - 0 (3 after the route stage, cleared by the ECO)
      - 93,470, 25,692 um2 die
      - r47_leaf_fetch_mend.rst
+   * - r48
+     - b8a6522
+     - ``make release`` from a clean checkout of ba07e3c beside the project, release 1.6, SIGNOFF
+       PASS with the record of run r47 compared
+     - +25.2
+     - 0
+     - +6.5
+     - 122 tracks over the reserve at 106%, no edge short
+     - 0 (3 after the route stage, cleared by the ECO)
+     - 93,470, 25,692 um2 die
+     - r48_release_1_6.rst
