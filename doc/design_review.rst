@@ -404,7 +404,7 @@ plan and the RTL of commit 44ef15c carry every fix.
        with the event lane's other events and the cycles of higher classes
        left out, and a grant counted from the event lane.
      - random, priority cases
-     - passes, worst wait 6 cycles from the bench's settle edge
+     - passes, worst wait 5 cycles from the bench's settle edge (run r47)
    * - V6
      - A train of short fabric resets, each about 25 core edges after the
        last release, restarts the clear pass from word 0 each time, so

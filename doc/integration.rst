@@ -2,15 +2,15 @@ Integration notes
 =================
 
 The chip holds two copies of ``voq_scheduler``, one for each ingress core. It
-is a hard block of 224.424 x 114.480 um (die of runs r15 to r37, r42 and r45),
+is a hard block of 224.424 x 114.480 um (die of runs r15 to r37, r42, r45 and r47),
 long west to east, with the queue manager and the fabric interface on its
 west side and the dequeue engine on its east side. Its behaviour at the pins
 is specified in the VOQ scheduler interface document.
 
-Every figure below names the run it was taken from. Run r45 is the layout
-of the mended RTL (commit e2378f6) in the frozen outline at 53.2%
-utilization, built from a clean clone and signed off (runs, records of runs
-r39 to r45). The outline and the supply pins are those of release 1.2 (runs
+Every figure below names the run it was taken from. Run r47 is the layout
+of the RTL of commit b8a6522 in the frozen outline at 52.9% utilization,
+built from a clean clone and signed off (runs, records of runs r39 to
+r47). The outline and the supply pins are those of release 1.2 (runs
 r32 and r33). The pins keep their edges and layers, and the pin placer puts
 each next to its port register, so their positions follow the placement,
 as do the clock trees, the scan chains and the Liberty models.
@@ -22,7 +22,7 @@ The block has 142 signal pins. They sit on the die edge, on M4 at the west
 and east edges and on M5 at the north edge. Positions are pin centres in um
 from the block's south-west corner, along the edge.
 
-.. list-table:: Pins by edge (run r45)
+.. list-table:: Pins by edge (run r47)
    :header-rows: 1
    :widths: 10 10 50 30
 
@@ -34,12 +34,12 @@ from the block's south-west corner, along the edge.
      - M4
      - ``qm_head_data[24:0]``, ``qm_head_ready``, ``qm_head_valid``,
        ``qm_notify_data``, ``qm_notify_ready``, ``qm_notify_valid``
-     - y 54.9 to 74.6
+     - y 29.7 to 90.7
    * - west
      - M4
      - ``fab_credit_ready``, ``fab_credit_valid``, ``fab_credit_data[10:0]``,
        ``fabric_clk``, ``fabric_rst_n``
-     - y 61.5 to 65.6, among the ``qm_`` pins
+     - y 20.8 to 23.7, south of the ``qm_`` pins
    * - west
      - M4
      - ignored input bits ``qm_head_data[31:25]``, ``fab_credit_data[15:11]``
@@ -47,7 +47,7 @@ from the block's south-west corner, along the edge.
    * - east
      - M4
      - ``cmd_valid``, ``cmd_data``
-     - y 7.3 to 32.8
+     - y 33.0 to 59.6
    * - north
      - M5
      - ``scan_in[8:6]``
@@ -55,11 +55,11 @@ from the block's south-west corner, along the edge.
    * - north
      - M5
      - ``scan_en``, ``core_rst_n``
-     - x 5.2, x 37.2
+     - x 14.5, x 38.3
    * - north
      - M5
      - ``scan_out``
-     - x 35.6 to 37.6
+     - x 33.9 to 35.2
    * - north
      - M5
      - ``core_clk``
@@ -88,7 +88,7 @@ input register and the write side of the credit FIFO.
 
 The insertion delay below runs from the clock pin, driven by the SDC's
 ``BUFx4_ASAP7_75t_L``, to each register clock pin. It is taken on the
-extracted layout of run r45, midway between the early and the late arrival,
+extracted layout of run r47, midway between the early and the late arrival,
 which is also where the block's SDC counts the port budgets from. Skew is the
 maximum less the minimum. The path skew is the capture pin's arrival less the
 launch pin's, over the worst setup and the worst hold path of every register
@@ -97,7 +97,7 @@ costs hold. The figures come
 from ``scripts/clock_tree_report.tcl``, one session a corner, and a new run's
 output replaces the tables as they stand.
 
-.. list-table:: Insertion delay and skew at SS, 0.63 V 100 C (run r45)
+.. list-table:: Insertion delay and skew at SS, 0.63 V 100 C (run r47)
    :header-rows: 1
    :widths: 16 30 10 11 11 11 11
 
@@ -111,26 +111,26 @@ output replaces the tables as they stand.
    * - ``core_clk``
      - registers
      - 12,289
-     - 218.1
-     - 226.1
-     - 263.1
-     - 45.1
+     - 236.0
+     - 244.4
+     - 260.3
+     - 24.3
    * - ``core_clk``
      - macro ``rclk`` and ``wclk`` (estimate)
      - 18
-     - 227.7
-     - 233.9
-     - 237.9
-     - 10.2
+     - 239.1
+     - 244.9
+     - 252.9
+     - 13.8
    * - ``fabric_clk``
      - registers
      - 133
-     - 66.6
-     - 67.9
-     - 68.4
-     - 1.7
+     - 64.6
+     - 65.3
+     - 66.1
+     - 1.5
 
-.. list-table:: Insertion delay and skew at FF, 0.77 V 0 C (run r45)
+.. list-table:: Insertion delay and skew at FF, 0.77 V 0 C (run r47)
    :header-rows: 1
    :widths: 16 30 10 11 11 11 11
 
@@ -144,26 +144,26 @@ output replaces the tables as they stand.
    * - ``core_clk``
      - registers
      - 12,289
-     - 125.1
-     - 133.3
-     - 152.1
-     - 27.0
+     - 137.2
+     - 142.7
+     - 149.2
+     - 12.0
    * - ``core_clk``
      - macro ``rclk`` and ``wclk`` (estimate)
      - 18
-     - 132.4
-     - 139.9
-     - 145.4
-     - 12.9
+     - 138.5
+     - 143.7
+     - 149.1
+     - 10.7
    * - ``fabric_clk``
      - registers
      - 133
-     - 39.1
-     - 40.0
-     - 40.4
+     - 38.1
+     - 38.8
+     - 39.4
      - 1.3
 
-.. list-table:: Largest path skew (run r45)
+.. list-table:: Largest path skew (run r47)
    :header-rows: 1
    :widths: 16 14 14 14 42
 
@@ -174,31 +174,32 @@ output replaces the tables as they stand.
      - pins
    * - ``core_clk``
      - SS
-     - -25.8
-     - +37.8
-     - setup between two quantum table rows, hold from the notification skid
-       buffer's output register to a quantum table row
+     - -17.4
+     - +17.2
+     - setup from a quantum table row to the update pipeline's notification
+       record, hold from the head-return skid buffer to a quantum table row
    * - ``core_clk``
      - FF
-     - -17.3
-     - +17.9
+     - -10.6
+     - +10.4
      - setup from a head bank's read clock to a bit of the prepaid map, hold
-       as at SS
+       from the head-return skid buffer's output register to a head bank's
+       write clock
    * - ``fabric_clk``
      - SS
-     - -1.1
-     - +1.0
+     - -1.0
+     - +0.8
      - setup from the fabric reset synchronizer to the read pointer's
-       synchronizer, hold from that synchronizer to the credit FIFO's storage
+       synchronizer, hold inside the credit FIFO's storage
    * - ``fabric_clk``
      - FF
-     - -0.8
-     - +1.1
-     - setup inside the credit FIFO's storage, hold as at SS
+     - -1.1
+     - +0.9
+     - as at SS
 
-The mean of the macro clock pins lies 7.8 ps (SS) and 6.6 ps (FF) after
-the mean of the registers. The latest register clock pins are those of the
-quantum table's last rows, behind their clock gates. Their arrival rests on the macro's typical-only
+The mean of the macro clock pins lies 0.5 ps (SS) and 1.0 ps (FF) after
+the mean of the registers. The latest register clock pin at SS is in a
+quantum table row, behind the row's clock gate. Their arrival rests on the macro's typical-only
 model, so it is an estimate at SS and FF. A chip tree balanced to the block
 brings the edge to the block's clock pin one mean insertion delay ahead of
 the chip's own registers, and the port budgets below count from that
@@ -262,7 +263,7 @@ reference pins differ per corner, so each corner's SDC must be used with the
 same corner's Liberty and SPEF. The hand-off stage reads each file back and
 checks that it gives every port the block's own slack.
 
-.. list-table:: Reference pins of the hand-off SDC, both modes (run r45)
+.. list-table:: Reference pins of the hand-off SDC, both modes (run r47)
    :header-rows: 1
    :widths: 10 45 45
 
@@ -270,14 +271,14 @@ checks that it gives every port the block's own slack.
      - ``core_clk``
      - ``fabric_clk``
    * - SS
-     - ``maps.outstanding[257]$_SDFF_PP0_/CLK``
-     - ``fabric_reset_sync.first_stage$_DFF_P_/CLK``
+     - ``g_engine[0].class_engine.charged[2][7]$_SDFF_PP0_/CLK``
+     - ``credit_sync.input_register.out_data[3]$_SDFFE_PP0P_/CLK``
    * - TT
-     - ``intake.notify_buffer.skid_data[6]$_SDFFE_PP0P_/CLK``
-     - ``credit_sync.storage[5][0]$_DFFE_PP_/CLK``
+     - ``g_engine[0].class_engine.next_served[3][30]$_SDFF_PP0_/CLK``
+     - ``credit_sync.storage[4][10]$_DFFE_PP_/CLK``
    * - FF
-     - ``maps.prepaid[475]$_SDFF_PP0_/CLK``
-     - ``credit_sync.write_gray[2]$_DFFE_PP_/CLK``
+     - ``g_engine[4].class_engine.charged[0][15]$_SDFF_PP0_/CLK``
+     - ``credit_sync.input_register.skid_data[2]$_SDFFE_PP0P_/CLK``
 
 The dequeue engine must take a command in any cycle, because
 ``cmd_valid`` has no backpressure. The queue manager must return each head at
@@ -327,7 +328,7 @@ Power
 The block's supply pins are its vertical M7 straps, 41 for VDD and 41 for
 VSS, each 0.544 um wide and running from y = 2.15 to 112.33 um. A VSS and a
 VDD strap stand side by side, 0.128 um apart, every 5.4 um (runs r15 to
-r37, r42 and r45).
+r37, r42, r45 and r47).
 
 The chip's M8 straps run west to east across the block. We assume VDD and
 VSS straps alternating every 10 um, so each net every 20 um, placed symmetric
@@ -342,32 +343,32 @@ sign-off takes these points, on M7, as its power sources.
 
 Static IR drop is limited to 2.0% per rail at the typical corner (0.70 V),
 and the drops of the chip and the block add. The plan gives each level 1.0%.
-Run r45 fed the block at 246 VDD and 205 VSS points, as runs r16 to r42
+Run r47 fed the block at 246 VDD and 205 VSS points, as runs r16 to r45
 did. Its macro power is the macro's typical-only model plus the
 1.5 mW per macro that the sign-off adds, so the drop is an estimate and
 pessimistic against the requirement's 1.5 mW per active macro.
 
-.. list-table:: Static IR drop per rail, 0.70 V (estimate, run r45)
+.. list-table:: Static IR drop per rail, 0.70 V (estimate, run r47)
    :header-rows: 1
    :widths: 50 25 25
 
    * - level
      - plan
-     - run r45
+     - run r47
    * - block, from its M7 straps to cell and macro pins
      - 1.0%, 7.0 mV
-     - 1.08%, 7.54 mV (VDD), 1.09%, 7.64 mV (VSS)
+     - 1.17%, 8.18 mV (VDD), 1.09%, 7.64 mV (VSS)
    * - chip, from its bumps to the block's M7 straps
      - 1.0%, 7.0 mV
-     - 0.91%, 6.4 mV left
+     - 0.83%, 5.8 mV left
    * - total, the limit
      - 2.0%, 14.0 mV
      - 2.0%, 14.0 mV
 
-The largest VDD drop is at the head bank of column 3, and the largest VSS
-drop at the deficit bank of column 1. The block's drop is within the limit
-and 0.09% above its planned share, so with the assumed M8 pitch the chip
-keeps 0.91% for its own grid. Taken at SS (0.63 V, 100 C), where the
+The largest VDD drop is at a clock buffer beside the deficit bank of column
+1, and the largest VSS drop at that bank. The block's drop is within the
+limit and 0.17% above its planned share, so with the assumed M8 pitch the
+chip keeps 0.83% for its own grid. Taken at SS (0.63 V, 100 C), where the
 macros' fixed 1.5 mW draws more current, the workload draws 71.5 mW and the
 drop is 1.33% on VDD and 1.35% on VSS (8.37 and 8.47 mV, run r32), which
 leaves a chip that budgets at SS 0.65%. No later run took the SS drop
@@ -379,7 +380,7 @@ on the activity of the testbench's workload run (19.1 us at 1.176 ns and
 1.6 ns), and on the TT corner (0.70 V, 25 C). The activity comes from a
 simulation without cell delays, so glitch power is left out.
 
-.. list-table:: Power of the workload, TT (estimate, run r45)
+.. list-table:: Power of the workload, TT (estimate, run r47)
    :header-rows: 1
    :widths: 60 40
 
@@ -388,13 +389,13 @@ simulation without cell delays, so glitch power is left out.
    * - macros
      - 55.9
    * - registers
-     - 11.8
+     - 11.9
    * - clock tree
-     - 5.8
+     - 5.3
    * - logic
-     - 2.1
+     - 2.2
    * - total, of which 1.3 leakage
-     - 75.6
+     - 75.4
 
 Halo and blockages
 ------------------
@@ -469,7 +470,7 @@ derates the tree by 5% each way. The tolerance covers the spread of the
 ``core_clk`` tree, 5% of its insertion delay and a few ps for the driving
 cell.
 
-.. list-table:: Model less flat slack at SS, worst port of each group (run r45)
+.. list-table:: Model less flat slack at SS, worst port of each group (run r47)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -479,35 +480,34 @@ cell.
      - flat setup, ps
      - flat hold, ps
    * - ``qm_`` inputs
-     - +29.9
-     - +59.5
-     - 249.7
-     - 107.2
+     - +37.9
+     - +34.3
+     - 130.2
+     - 86.8
    * - ``qm_`` readies
-     - +44.9
-     - +24.0
-     - 243.7
-     - 111.1
+     - +9.3
+     - +31.9
+     - 245.7
+     - 96.8
    * - ``cmd_`` outputs
-     - +53.6
-     - +24.1
-     - 125.1
-     - 244.0
+     - +28.3
+     - +32.0
+     - 108.4
+     - 242.4
    * - ``fab_`` inputs
-     - +9.0
-     - +8.6
-     - 438.0
-     - 59.1
+     - +7.9
+     - +8.9
+     - 453.5
+     - 62.2
    * - ``fab_credit_ready``
-     - -2.2
-     - +3.7
-     - 515.9
-     - 137.2
+     - +3.9
+     - +3.0
+     - 564.6
+     - 117.3
 
-The ``qm_`` inputs' hold differs by 59.5 ps, 0.5 ps inside the 60 ps
-tolerance, and the ``cmd_`` outputs' setup by 53.6 ps. The spread of the
-``core_clk`` tree at SS is 45.1 ps in run r45, so these two groups use
-nearly all of the tolerance.
+The ``qm_`` inputs differ most, by 37.9 ps in setup and 34.3 ps in hold,
+within the 60 ps tolerance. The spread of the ``core_clk`` tree at SS is
+24.3 ps in run r47.
 
 The check runs at SS. The same comparison with the FF model and flat timing
 at FF on the layout of run r13 gave the ``qm_`` and ``cmd_`` hold 20 to 25 ps
@@ -524,7 +524,7 @@ with the routed netlist. ``scan_en`` selects shift and is also the test
 enable of the block's clock gates. It must be low in functional mode. The
 macros are not on the chains.
 
-.. list-table:: Scan chains (run r45)
+.. list-table:: Scan chains (run r47)
    :header-rows: 1
    :widths: 30 30 40
 
@@ -559,8 +559,8 @@ the chip level:
   debt and need more than one visit.
 - Hold inside the block is closed to the SDC's 10 ps uncertainty plus the
   3 ps that the flow's ECO keeps against its own extraction. The worst
-  hold slack is +4.9 ps at FF (run r45), on a scan hop between two flops of
-  class 1's engine. Flat timing across a hierarchy can read hold inside
+  hold slack is +6.5 ps at FF (run r47), on a scan hop between two rows of
+  the quantum table. Flat timing across a hierarchy can read hold inside
   a block a few ps worse than the block's own sign-off, so the chip should
   take the block's internal paths from its sign-off and time the functional
   boundary with the Liberty models.

@@ -716,5 +716,5 @@ handshake runs from the fabric to the core and back.
        (the leaf fetch serves the engines in class order), then V0, V1,
        G0 and the pins in cycles 7 to 10. With the VOQ's word already held
        the command comes at edge 6 at most. The random run measures
-       a worst wait of 6 cycles from the edge at which the testbench counts
-       a VOQ as settled.
+       a worst wait of 5 cycles (run r47) from the edge at which the
+       testbench counts a VOQ as settled.

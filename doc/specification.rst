@@ -521,8 +521,8 @@ above to the next command of the new top class.
 
 On single-packet VOQs every cycle in which the clause's condition has held
 for six cycles must carry a command, and the rate over the window is
-printed. The r4_rates run measures 77.3% on the RTL of commit e2378f6,
-against 77.0% on commit bf949bc and 80.8% on commit 8b5e4cf. The
+printed. The r4_rates run measures 79.8% on the RTL of commit b8a6522,
+77.3% on commit e2378f6, 77.0% on commit bf949bc and 80.8% on commit 8b5e4cf. The
 differences lie in cycles where fewer than four such VOQs were settled at
 the ports.
 
@@ -737,6 +737,8 @@ registers (run r45). The next-served bits of four slots per engine add
 1,024 flops, and the choice between this round's candidates, the next
 round's and those that have finished both turns, with the round's end and
 the empty head return's end of a turn, adds most of the other 9,300 cells.
+The leaf-fetch mend of commit b8a6522 removes the retirement's second word
+choice from each engine, and synthesis gives 93,479 cells (run r47).
 
 The planned size of 48,000 instances is corrected to about 95,000. The
 rough count missed four things:
@@ -786,12 +788,12 @@ The outline joined the specification's limits with the RTL of commit
 bf949bc, and it stays fixed since. The flow takes the rows and sites from
 its settings, and the floorplan check holds the core to them and the
 utilization at the floorplan to 54% within 1.5 points. The mended RTL of
-commit e2378f6 synthesizes to 95,044 cells and 10,800 um2, so the core
-starts at 53.2% (run r45). Synthesis may use the kit's small AND-OR-invert
+commit b8a6522 synthesizes to 93,479 cells and 10,710 um2, so the core
+starts at 52.9% (run r47). Synthesis may use the kit's small AND-OR-invert
 cells. One of them takes a flop's enable and reset in a single gate with
 an inverted output, and the ``DFFHQN`` flop's own inverted output gives the
 value back. With only the larger AND-OR cells, each such flop needed an
-inverter as well, and the same RTL came to 12,180 um2 and 58.9%. The
+inverter as well, and the RTL of commit e2378f6 came to 12,180 um2 and 58.9%. The
 other small cells stay barred, as in the kit's own flow, to keep the pins
 sparse.
 
@@ -871,14 +873,15 @@ east edge first and then through those east of it, so that it crosses the
 eligibility macro once, on M6. Lanes across the whole width made 49 scan
 hops over that macro, and now 6 do (run r40).
 
-At 53.2% the first global route of the mended RTL leaves 51 tracks over
-the reserve, with the tightest area at 105% of what detailed routing can
-fill and no edge short of tracks (run r45). The route stage therefore stops
+At 52.9% the first global route of the RTL of commit b8a6522 leaves 122
+tracks over the reserve, with the tightest area at 106% of what detailed
+routing can fill and no edge short of tracks (run r47; 51 tracks at 105%
+for the RTL of commit e2378f6 in run r45). The route stage therefore stops
 only where an edge is short of tracks. Detailed routing leaves three
 end-of-line violations on M2 at one flop pin, which the router's exact
 solver cannot open. The ECO gives the cells named in such violations a site
 of room on each side, the placer shifts a neighbour, and the nets whose pins
-moved are routed again with no violation (run r45).
+moved are routed again with no violation (runs r45 and r47).
 
 .. list-table:: Pins by edge
    :header-rows: 1
@@ -1009,7 +1012,7 @@ Over plain rows the same estimate gives about 2 mV. These figures are the
 plan and rest on the 1.5 mW assumption and a logic estimate. The sign-off
 takes each macro at its model's power plus 1.5 mW, 7.7 mW in the workload
 rather than the 1.5 mW planned, so the measured drop is higher than this
-estimate: run r45 gives 1.08% on VDD and 1.09% on VSS, 0.09% above the
+estimate: run r47 gives 1.17% on VDD and 1.09% on VSS, 0.17% above the
 block's share (see Sign-off results). What it leaves for the chip is
 given in the Integration notes, section Power.
 
@@ -1181,6 +1184,13 @@ macros' write pins, inside the same V1 and V2 budgets.
        violations at one pin, which the ECO clears, 1,411 hold buffers in
        the layout. Global routing leaves 51 tracks over the reserve with the
        tightest area at 105%
+   * - r47
+     - the RTL of commit b8a6522, whose leaf fetch no longer takes the word
+       that slot 0 retires, 93,470 cells, 52.9% at the floorplan
+     - setup +14.2 ps at SS and hold +6.6 ps at FF (flow), 3 detailed-route
+       violations at one pin, which the ECO clears, 1,615 hold buffers in
+       the layout. Global routing leaves 122 tracks over the reserve with
+       the tightest area at 106%
 
 Every path that starts or ends at a macro uses the typical model with the
 10% derate, so its slack at SS and FF is an estimate. Run r06 routes and
@@ -1189,61 +1199,61 @@ checks the RTL that followed r04, and its results are given below.
 Sign-off results
 ----------------
 
-Run r45 signs off the routed layout of the mended RTL of commit e2378f6,
-built from a clean clone with the scripts of commit 39f6002: the frozen
-outline at 53.2% utilization, the floorplan and grid of release 1.2, the
-scan chains built on the final placement and crossing the macro band's
-east edge once, synthesis with the small AND-OR-invert cells, and an ECO
-that gives room to the cells at routing violations (runs r40 and r45).
-Every check of the sign-off passes. Run r46 repeats it from a clean
-checkout of commit 799cad6 with the release bars, on a byte-identical
-layout, and that commit is release 1.5. Release 1.4 (runs r42 and r43)
-laid out the same RTL at 58.9% with setup +35.0 ps at SS, hold +3.5 ps at
-FF and 1,523 hold buffers.
+Run r47 signs off the routed layout of the RTL of commit b8a6522, whose
+leaf fetch no longer takes the word that slot 0 retires, built from a clean
+clone of commit 13457d5: the frozen outline at 52.9% utilization, the
+floorplan and grid of release 1.2, the scan chains built on the final
+placement and crossing the macro band's east edge once, synthesis with the
+small AND-OR-invert cells, and an ECO that gives room to the cells at
+routing violations (runs r40, r45 and r47). Every check of the sign-off
+passes. Run r48 repeats it from a clean checkout of commit ba07e3c with the
+release bars, and that commit is release 1.6. Release 1.5 (runs r45 and
+r46) laid out the RTL before that mend at 53.2% with setup +38.2 ps at SS,
+hold +4.9 ps at FF and 1,411 hold buffers.
 
-.. list-table:: Sign-off results (run r45)
+.. list-table:: Sign-off results (run r47)
    :header-rows: 1
    :widths: 40 60
 
    * - item
      - result
    * - setup slack, ``func``
-     - +38.2 ps at SS, +277.4 ps at TT, +337.5 ps at FF
+     - +25.2 ps at SS, +254.3 ps at TT, +317.5 ps at FF
    * - setup slack, ``shift``
-     - +170.6 ps at SS, +468.6 ps at TT, +632.1 ps at FF
+     - +174.0 ps at SS, +461.5 ps at TT, +620.3 ps at FF
    * - hold slack
-     - +4.9 ps at FF, +10.6 ps at TT, +18.7 ps at SS, in both modes
+     - +6.5 ps at FF, +12.8 ps at TT, +24.9 ps at SS, in both modes
    * - ``core_clk``
-     - mean insertion delay 226.9 ps at SS, port skew 6.3 ps, clock slew
-       29.3 ps
+     - mean insertion delay 245.2 ps at SS, port skew 9.7 ps, clock slew
+       31.1 ps
    * - DRC, LVS, router violations
      - 0, pass, 0
    * - cells at synthesis, placed cells, utilization
-     - 95,035 (94,537 without buffers and ties), 113,186, 53.2% at the
-       floorplan and 63.7% in the final layout
+     - 93,470 (93,023 without buffers and ties), 111,840, 52.9% at the
+       floorplan and 63.4% in the final layout
    * - hold buffers in the layout
-     - 1,411: 707 from the clock tree, 704 from the route stage, none from
+     - 1,615: 632 from the clock tree, 487 from the route stage, 496 from
        the ECO
    * - global route
-     - 51 tracks over the reserve, tightest area at 105%, no edge short
+     - 122 tracks over the reserve, tightest area at 106%, no edge short
    * - core, die
      - 220.10 x 110.16 um, 224.42 x 114.48 um (25,692 um2)
    * - wire length
-     - 1,010,012 um
+     - 1,005,574 um
    * - power, workload run
-     - 75.6 mW, of which 55.9 mW in the macros (estimate)
+     - 75.4 mW, of which 55.9 mW in the macros (estimate)
    * - static IR drop
-     - 1.08% (7.54 mV) on VDD, 1.09% (7.64 mV) on VSS (estimate)
+     - 1.17% (8.18 mV) on VDD, 1.09% (7.64 mV) on VSS (estimate)
    * - mutants caught
-     - 26 of 30 overall, 16 of 20 in control logic
+     - 28 of 30 overall, 16 of 20 in control logic
 
-The worst drop sits on the head bank of column 3 (VDD) and on the deficit
-bank of column 1 (VSS). It was 1.50% and 1.52% on the first
+The worst drop sits at a clock buffer beside the deficit bank of column 1
+(VDD) and on that bank itself (VSS). It was 1.50% and 1.52% on the first
 floorplan (run r12), and the denser M7 straps and M5 straps over the macros
 brought it to 1.06% and 1.05% (run r25). The core straps on M3 and the
-narrower band raised it by 0.02% and 0.04% (run r32). It is 1.08% and
-1.09% on the layout of run r45, 0.09% above the block's planned share of
-1.0%. The chip keeps 0.91% (Integration notes,
+narrower band raised it by 0.02% and 0.04% (run r32). It is 1.17% and
+1.09% on the layout of run r47, 0.17% above the block's planned share of
+1.0%. The chip keeps 0.83% (Integration notes,
 section Power). The plan analyses the drop at TT, as the budget table
 states. Taken at SS, 0.63 V and 100 C, the workload drew 71.5 mW and the
 drop was 1.33% on VDD and 1.35% on VSS at the same macros (run r32), within
@@ -1258,7 +1268,7 @@ clock's spread between neighbours decides their hold. The route stage put
 114 of its buffers on the ports, for the flow's 15 ps port hold margin. The
 ECO found 16 ends within its 3 ps margin on extracted parasitics and yet put
 in 927 buffers, so its repair padded far more ends than its margin asked
-(runs, record of runs r34 to r37). Run r45 did not split its 1,411 buffers
+(runs, record of runs r34 to r37). Run r47 did not split its 1,615 buffers
 by hop.
 
 The macro power is the clock-pin energy of the macro's Liberty model plus
@@ -1269,8 +1279,8 @@ activity comes from a simulation without cell delays, so glitch power is
 left out.
 
 Some checks are partial. The DRC deck ran on 56 of the die's 276 windows,
-and 38,797 markers in 11 rules that stock blocks break too were not judged
-(run r45).
+and 37,469 markers in 11 rules that stock blocks break too were not judged
+(run r47).
 The kit has no LVS deck, so the layout's metal and vias were traced to the
 cell pins and no device was extracted, and the macros were taken as their
 LEF pins. Equivalence was checked with ``scan_en`` at 0 only.
@@ -1333,8 +1343,9 @@ grant-rate figure comes from the workload alone.
        against the model; then 128 VOQs at 2:1 quanta, whose byte ratio and
        one grant per cycle are bound, and the reset quantum at 1,500 bytes;
        then a visit that starts a new round while an outcome of the old one
-       is in flight, 62 commands in an order worked out from the rounds,
-       next-round turns and slot order, and two candidates whose order must
+       is in flight, and a retirement of word 0 under an outcome of slot 3,
+       70 commands in an order worked out from the rounds, next-round turns,
+       slot order and leaf fetch, and two candidates whose order must
        survive a retirement of word 0 within one round
    * - r4_rates
      - single-packet VOQs, bound wherever the clause's condition holds, and a
@@ -1394,7 +1405,7 @@ A unit bench drives the update pipeline alone at its own ports
 lane's rule against fresh and not fresh VOQs, for empty and non-empty
 returns, and the turn-taking of a head return and a notification on one head
 bank, with the head field read back through the bank read port. It exists for
-control mutant 101, which no legal input at the block's pins reaches (Known
+control mutant 102, which no legal input at the block's pins reaches (Known
 weaknesses).
 
 A checker bound into the block (``make visit-checks``) runs with the twelve
@@ -1406,7 +1417,7 @@ returned length.
 Our own scripts add a scan shift simulation through every chain, a short
 four-state simulation in which no control output is unknown after reset, and
 a flat timing run. Every testbench run passes in both simulators on the RTL
-of commit e2378f6 with ``LOOKAHEAD_ENTRIES`` = 4. Figures in this document
+of commit b8a6522 with ``LOOKAHEAD_ENTRIES`` = 4. Figures in this document
 that name no run, testbench run or commit are plan values or estimates.
 
 Known weaknesses
@@ -1431,18 +1442,14 @@ These were found by runs, probes or reasoning and are not fixed:
 - The debt waiver reads the summary, which can stay set for a few cycles
   after a word drains, so right after the class empties a fresh VOQ may keep
   its debt and need more than one visit.
-- Four of the 30 mutants drawn over all modules survive, and four of the
-  20 control mutants. Mutants 25 (class 1), 107 (class 5), 108 (class 4) and
-  109 (class 2) change the order in which an engine fetches its free,
+- Two of the 30 mutants drawn over all modules survive, and four of the
+  20 control mutants (run r47). Control mutants 99 (class 3), 103 (class 7)
+  and 109 (class 2) change the order in which an engine fetches its free,
   changed leaf words when two or more wait at once. No bench case checks
   that order, because the documents do not fix the cycle in which a
   configuration read or a credit holds back a fetch, which such a case
-  needs. Mutant 24 inverts the read of slot 3's round parity in class 4,
-  which then flips every cycle and still matches a turn outcome two cycles
-  later. By reasoning that no proof covers, it shows only when slot 0
-  retires while a visit of the word in slot 3 is in flight, and no bench
-  case reaches that.
-  Mutant 26 (the reset value of a cached credited bit in a
+  needs.
+  Mutant 25 (the reset value of a cached credited bit in a
   slot that is not valid yet) is proved equal to the RTL over its module by
   ``make mutant-proofs``, which the sign-off's own proof did not settle, so
   the sign-off still counts it. Mutant 16 (a FIFO entry left uncleared in a
@@ -1453,7 +1460,7 @@ These were found by runs, probes or reasoning and are not fixed:
   leaves out the two edges in which the reset synchronizers are unknown.
   The equivalence checker cannot prove it, since no pairing of the
   registers holds after the flush (run r20), and the sign-off still counts
-  it. Control mutant 101 (a head return taken as empty when it meets a fresh
+  it. Control mutant 102 (a head return taken as empty when it meets a fresh
   VOQ) is reached by no legal input at the block's pins: the queue manager
   notifies only a VOQ that it holds empty, so such a VOQ's outstanding
   return is always empty. That rests on the interface's rule, on two
@@ -1476,29 +1483,30 @@ These were found by runs, probes or reasoning and are not fixed:
   field). So the mutant has a directed case at the unit's ports, while its
   invisibility at the block's pins stays reasoning, and the sign-off's own
   bench, which drives the block only, still counts it.
-- The first global route at 53.2% leaves 51 tracks over the router's 25%
-  reserve, with the tightest area at 105% of what detailed routing can
+- The first global route at 52.9% leaves 122 tracks over the router's 25%
+  reserve, with the tightest area at 106% of what detailed routing can
   fill, though no edge is short of tracks, and detailed routing leaves
   three end-of-line violations at one flop pin, which the ECO clears (run
-  r45). The release 1.3 layout of the old RTL had no track over the reserve
+  r47). The release 1.3 layout of the old RTL had no track over the reserve
   (run r37). Placement draws other than the flow's own were not tried on
   the mended RTL.
-- The layout holds 1,411 hold buffers, 704 of them from the route stage
-  (run r45), against 377 in release 1.2. In run r37, 1,116 of its 1,479
+- The layout holds 1,615 hold buffers, 632 from the clock tree, 487 from
+  the route stage and 496 from the ECO, which found one end within its
+  3 ps margin (run r47), against 377 in release 1.2. In run r37, 1,116 of its 1,479
   sat on scan hops between neighbouring flops, which the chains' order on
   the final placement has made short, and the ECO's repair put in 927 for
   16 ends within its 3 ps margin, so it padded far beyond what its margin
   asked, and why is not known. Ordering the chains after the clock tree, so
   that each hop runs toward an earlier clock, would meet most of those hops
   without buffers, and has not been tried.
-- The SS Liberty model gives the ``qm_`` inputs' hold 59.5 ps more slack
-  than flat timing, 0.5 ps inside the 60 ps tolerance of the views check
-  (run r45), because the ``core_clk`` tree's spread at SS grew to 45.1 ps.
-  The model is optimistic there, so the chip must keep to its budgets.
-- The static drop, 1.08% on VDD and 1.09% on VSS at TT, is within the 2%
-  limit but above the block's planned share of 1.0% (run r45), and at SS it
-  was 1.33% and 1.35% on the layout of run r32. The worst points are on
-  macros, whose power rests on a typical-only model plus the 1.5 mW per
+- The SS Liberty model gives the ``qm_`` inputs' setup 37.9 ps and their
+  hold 34.3 ps more slack than flat timing (run r47), within the views
+  check's 60 ps tolerance. The model is optimistic there, so the chip must
+  keep to its budgets.
+- The static drop, 1.17% on VDD and 1.09% on VSS at TT, is within the 2%
+  limit but above the block's planned share of 1.0% (run r47), and at SS it
+  was 1.33% and 1.35% on the layout of run r32. The worst points are at the
+  deficit bank of column 1, whose power rests on a typical-only model plus the 1.5 mW per
   macro that the limits add.
 - A power-up whose fabric reset passes with fewer fabric edges than the
   interface asks can flush the credit FIFO before the core side sees the
@@ -1518,14 +1526,20 @@ These were found by runs, probes or reasoning and are not fixed:
   reset (proved over the intake, run r21). That the block never takes such
   an entry rests on this reasoning; the proof over the whole credit path had
   no answer (run r21).
-- The class 4 order case of r2_s3_quantum checks 62 commands against an
+- The class 4 order case of r2_s3_quantum checks 70 commands against an
   order worked out from the documents' rules with a cycle model that the
-  repository does not keep, and its first VOQ was moved off the others'
+  repository does not keep. It catches a stale round parity only in the
+  word that moves from slot 3 to slot 2, because word 0 retires once, and its first VOQ was moved off the others'
   head bank, because the documents leave the winner of a bank clash to the
   history since the core reset.
 - The latency run no longer reaches the word chosen after a retirement,
   because words are now held while they have an eligible VOQ, so the
   order of changed and unchanged words in a fetch is not tested.
+- The hand-over case of r5_s4_loop that follows a core reset holds each
+  VOQ's turnaround at one value from 1 to 4 cycles, since most draws did
+  not bring the lost cycles out before the leaf-fetch mend. A later change
+  of the block's timing could let that case pass unseen, and the 40 random
+  hand-overs then remain.
 - The priority cases of the random run cannot see the cycles that row J leaves out
   (higher classes' leaf fetches, events ahead on the event lane), so its
   check is stricter than the bound, and it passes.

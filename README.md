@@ -3,13 +3,13 @@
 The credited-VOQ fabric transmit scheduler of one ingress core of a chassis-switch packet processor.
 It serves 1,024 virtual output queues (128 fabric destinations times 8 traffic classes), picks
 classes by strict priority and destinations by deficit round-robin, and issues at most one dequeue
-command per cycle at 850 MHz. It is one flat block of about 95,000 cells on ASAP7 with nine
+command per cycle at 850 MHz. It is one flat block of about 93,000 cells on ASAP7 with nine
 64x64 two-port SRAMs (four deficit banks, four head-length banks and one eligibility macro), which
 replace the two 128x64 macros per store that the memory release withdrew.
 
 ![Routed layout, units coloured](runs/layout.png)
 
-The routed block of run r45 (`make picture`), with registers coloured by unit and gates by their
+The routed block of run r47 (`make picture`), with registers coloured by unit and gates by their
 neighbours. The macro band stands at the west edge: two pairs of head-over-deficit columns whose pins
 face a shared channel, then the eligibility macro with its pins east. Update pipeline and visit lane
 sit in the band next to the banks they read and write, the intake in the strip west of it by the
@@ -19,62 +19,63 @@ them, two of them beside the eligibility macro. Die 224.4 x 114.5 um.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| setup WNS, func, SS 0.63 V 100 C | >= 0 at 1.176 ns | +38.2 ps (TT +277.4, FF +337.5) | r45, r46 (RTL e2378f6, release 1.5) |
-| setup WNS, shift, SS | >= 0 at 5.0 ns | +170.6 ps | r45, r46 |
-| hold WNS, both modes, SS and FF | >= 0 | +4.9 ps (FF), +10.6 ps (TT), +18.7 ps (SS) | r45, r46 |
-| setup and hold uncertainty | 35 ps, 10 ps | in the SDC, checked by sign-off | r45, r46 |
-| port budgets (qm 470/590 ps, fab 800 ps, cmd 590 ps) | as stated | in the SDC, checked by sign-off | r45, r46 |
-| idle latency, notification to command | <= 8 cycles | 6 cycles for every quantum and length, RTL and routed netlist | r45, r46 |
-| grant rate, top class at the throughput condition | 100% | 100.0%, RTL and routed netlist, also with four VOQs in four leaf words and at 2:1 quanta | r45, r46 |
-| grant-to-grant loop | one cycle | closed: pop, visit arbiter, find-next-set and slot choice in one cycle | r45, r46 |
-| SLVT share of instances | <= 28% | 0% of 113,186 cells | r45, r46 (own check) |
-| static IR drop per rail | <= 2% | VDD 1.08%, VSS 1.09% (estimate: macro power from a typical-only model plus 1.5 mW per macro) | r45, r46 |
-| starting utilization, with the macros | 54% (floorplan check: within 1.5 points) | 53.2% at the floorplan | r45, r46 (own check) |
-| die area (outline goal) | <= 25,700 um2 | 25,692 um2, 224.42 x 114.48 um | r45, r46 |
-| DRC, LVS, router violations | none beyond a stock block | 0, pass, 0 | r45, r46 |
-| cells at synthesis | <= 96,000 (1.5 x 64,000) | 95,035 (94,537 without buffers and ties) | r45, r46 |
-| mutants caught (overall, control) | 85%, 70% | 86.7% (26 of 30), 80% (16 of 20) | r45, r46 |
-| line and branch coverage | 90% | 99.2%, 99.0% | r45, r46 |
+| setup WNS, func, SS 0.63 V 100 C | >= 0 at 1.176 ns | +25.2 ps (TT +254.3, FF +317.5) | r47, r48 (RTL b8a6522, release 1.6) |
+| setup WNS, shift, SS | >= 0 at 5.0 ns | +174.0 ps | r47, r48 |
+| hold WNS, both modes, SS and FF | >= 0 | +6.5 ps (FF), +12.8 ps (TT), +24.9 ps (SS) | r47, r48 |
+| setup and hold uncertainty | 35 ps, 10 ps | in the SDC, checked by sign-off | r47, r48 |
+| port budgets (qm 470/590 ps, fab 800 ps, cmd 590 ps) | as stated | in the SDC, checked by sign-off | r47, r48 |
+| idle latency, notification to command | <= 8 cycles | 6 cycles for every quantum and length, RTL and routed netlist | r47, r48 |
+| grant rate, top class at the throughput condition | 100% | 100.0%, RTL and routed netlist, also with four VOQs in four leaf words, at 2:1 quanta and across hand-overs of the top class (no missed grant) | r47, r48 |
+| grant-to-grant loop | one cycle | closed: pop, visit arbiter, find-next-set and slot choice in one cycle | r47, r48 |
+| SLVT share of instances | <= 28% | 0% of 111,840 cells | r47, r48 (own check) |
+| static IR drop per rail | <= 2% | VDD 1.17%, VSS 1.09% (estimate: macro power from a typical-only model plus 1.5 mW per macro) | r47, r48 |
+| starting utilization, with the macros | 54% (floorplan check: within 1.5 points) | 52.9% at the floorplan | r47, r48 (own check) |
+| die area (outline goal) | <= 25,700 um2 | 25,692 um2, 224.42 x 114.48 um | r47, r48 |
+| DRC, LVS, router violations | none beyond a stock block | 0, pass, 0 | r47, r48 |
+| cells at synthesis | <= 96,000 (1.5 x 64,000) | 93,470 (93,023 without buffers and ties) | r47, r48 |
+| mutants caught (overall, control) | 85%, 70% | 93.3% (28 of 30), 80% (16 of 20) | r47, r48 |
+| line and branch coverage | 90% | 99.2%, 99.0% | r47, r48 |
 
 ## Release
 
-Release 1.5 (commit 799cad6, RTL e2378f6) is signed off on the frozen outline at 53.2% utilization
-at the floorplan. Run r45 built it from a clean clone and gave SIGNOFF PASS with the own checks
-passing ([runs/r45_starting_utilization.rst](runs/r45_starting_utilization.rst)), and run r46
-repeated it from a clean checkout with the release bars, on a byte-identical layout
-([runs/r46_release_1_5.rst](runs/r46_release_1_5.rst)). The layout picture and the targets table
-are of it. Synthesis uses the kit's small AND-OR-invert cells, which take a flop's enable and reset
-in one gate ([tools/README.rst](tools/README.rst)), and the ECO stage gives room to the cells at any
-routing violation that the route stage leaves. Commits after 799cad6 change documents only.
-Release 1.4 (commit 1d929a5, runs r42 and r43) laid out the same RTL at 58.9%, above the starting
-utilization. It needed no ECO script or metal patch outside the flow's own ECO stage, so none is kept
-for it. Release 1.3 (commit 2703eba, RTL bf949bc, runs r37 and r38) was the last release of the
-RTL before the mend. The mend (commits 9576b14,
-44ef15c and e2378f6) removed five defects seen at the block's pins: commands for VOQs credited before a
-long fabric reset went on until its release, a lower class's leaf fetch could overtake a higher
-class's, a DRR round lost a cycle whenever every VOQ whose turn had ended still awaited its head
-return, a VOQ whose turn spanned several head-return loops got a fraction of its byte share, and a
-zero-length packet kept its VOQ's turn open for ever. The classes now take their DRR turns in rounds
-with one turn of lead, the leaf fetch serves the engines in class order, the fabric reset's credit
-clears run during the reset and once in full after it, and every turn ends
-([runs/r39_rtl_mend_review.rst](runs/r39_rtl_mend_review.rst)). A review of the changed plan found
-seven more faults, all fixed (doc/design_review.rst, fourth table). The route stage stops only on an
-edge short of tracks, and the scan chains cross the macro band's east edge once (run r40).
+Release 1.6 (commit ba07e3c, RTL b8a6522) is signed off on the frozen outline at 52.9% utilization
+at the floorplan. Run r47 built it from a clean clone and gave SIGNOFF PASS with the own checks
+passing ([runs/r47_leaf_fetch_mend.rst](runs/r47_leaf_fetch_mend.rst)), and run r48 repeated it
+from a clean checkout with the release bars ([runs/r48_release_1_6.rst](runs/r48_release_1_6.rst)).
+The layout picture and the targets table are of it. Commits after ba07e3c change documents only.
+
+Release 1.6 mends the leaf fetch. An engine whose slot 0 retired a word requested that same word in
+the same cycle, although its summary bit clears at that edge, and the fetch, which found nothing, took
+the read port ahead of every lower class. While the classes above drained, a lower class that became
+the top class with settled VOQs could wait up to eight cycles for its words. The word that slot 0
+retires now counts as held, and the testbench checks the hand-over under the throughput clause's
+six-cycle rule. The layout was built again by the committed flow, so no ECO script or metal patch was
+needed, and none is kept for release 1.5.
+
+Release 1.5 (commit 799cad6, RTL e2378f6, runs r45 and r46) laid out the RTL before this mend at
+53.2%. Synthesis uses the kit's small AND-OR-invert cells, which take a flop's enable and reset in one
+gate ([tools/README.rst](tools/README.rst)), and the ECO stage gives room to the cells at any routing
+violation that the route stage leaves. Release 1.3 (commit 2703eba, RTL bf949bc, runs r37 and r38)
+was the last release before the first mend (commits 9576b14, 44ef15c and e2378f6), which removed five
+defects seen at the block's pins: commands for VOQs credited before a long fabric reset went on until
+its release, a lower class's leaf fetch could overtake a higher class's, a DRR round lost a cycle
+whenever every VOQ whose turn had ended still awaited its head return, a VOQ whose turn spanned
+several head-return loops got a fraction of its byte share, and a zero-length packet kept its VOQ's
+turn open for ever ([runs/r39_rtl_mend_review.rst](runs/r39_rtl_mend_review.rst)). A review of the
+changed plan found seven more faults, all fixed (doc/design_review.rst, fourth table).
 
 Open, and listed in the specification (section Known weaknesses):
 
-- the first global route leaves 51 tracks over the router's reserve with the tightest area at 105%
+- the first global route leaves 122 tracks over the router's reserve with the tightest area at 106%
   and no edge short, detailed routing leaves three violations at one flop pin that the ECO clears
-  (run r45), and no placement draw other than the flow's own was tried;
-- the SS Liberty model gives the `qm_` inputs' hold 59.5 ps more slack than flat timing, 0.5 ps
-  inside the views check's 60 ps tolerance (run r45);
+  (run r47), and no placement draw other than the flow's own was tried;
+- the ECO's hold repair put in 496 buffers for one end within its 3 ps margin (run r47);
 - byte shares follow the quanta only while each VOQ's turn fits in a round: where head returns come
   late, a VOQ with several visits per turn sends once per loop and the others take the cycles (a
   probe with a 9-cycle return delay gave a byte ratio of 0.444, run r44);
 - hold buffers on short scan hops, the static drop over the block's share, the mutants that the
-  bench cannot reach (the credit FIFO's flush address, a reset value of a cached credited bit, a
-  round parity read in slot 3, the leaf-fetch word order), and the partial DRC, LVS and equivalence
-  coverage.
+  bench cannot reach (the credit FIFO's flush address, a reset value of a cached credited bit, the
+  leaf-fetch word order), and the partial DRC, LVS and equivalence coverage.
 
 ## Use
 
